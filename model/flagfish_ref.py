@@ -75,9 +75,7 @@ def encode(negative, numerator, denominator, fmt, flush):
         return sign
 
     # scale so that the quotient keeps exactly the precision bits
-    shift = 0
-    while numerator >= denominator << (shift + fmt.precision):
-        shift += 1
+    shift = max(0, (numerator // denominator).bit_length() - fmt.precision)
     divisor = denominator << shift
     quotient, remainder = divmod(numerator, divisor)
 
@@ -285,6 +283,407 @@ def write_lane_vectors(path, command):
         out.write(LANE_END + "\n")
 
 
+# LINES AND DELTAS
+
+LINE_BITS = 256
+ELEMENT_WIDTHS = {FMT_FP32: 32, FMT_BF16: 16}
+
+
+def split_elements(line, fmt_code):
+    width = ELEMENT_WIDTHS[fmt_code]
+    return [(line >> (width * index)) & ((1 << width) - 1) for index in range(LINE_BITS // width)]
+
+
+def join_elements(elements, fmt_code):
+    width = ELEMENT_WIDTHS[fmt_code]
+    line = 0
+    for index, element in enumerate(elements):
+        line |= element << (width * index)
+    return line
+
+
+def request_delta(fmt_code, mask, data):
+    """Return the request's elements (None where absent or dropped) and the dropped count."""
+    width_bytes = ELEMENT_WIDTHS[fmt_code] // 8
+    full = (1 << width_bytes) - 1
+    delta = []
+    dropped = 0
+    for index, element in enumerate(split_elements(data, fmt_code)):
+        bytes_set = (mask >> (width_bytes * index)) & full
+        if bytes_set == full:
+            delta.append(element)
+        else:
+            delta.append(None)
+            dropped += bytes_set != 0
+    return delta, dropped
+
+
+def merge(op, fmt_code, entry, other):
+    fmt = FORMATS[fmt_code]
+    merged = []
+    for held, new in zip(entry, other):
+        if held is None or new is None:
+            merged.append(new if held is None else held)
+        else:
+            merged.append(operate(op, held, new, fmt))
+    return merged
+
+
+def fold(op, fmt_code, deltas):
+    result = deltas[0]
+    for delta in deltas[1:]:
+        result = merge(op, fmt_code, result, delta)
+    return result
+
+
+def apply(op, fmt_code, line, delta):
+    fmt = FORMATS[fmt_code]
+    elements = split_elements(line, fmt_code)
+    for index, element in enumerate(delta):
+        if element is not None:
+            elements[index] = operate(op, elements[index], element, fmt)
+    return join_elements(elements, fmt_code)
+
+
+def write_mask(fmt_code, delta):
+    width_bytes = ELEMENT_WIDTHS[fmt_code] // 8
+    mask = 0
+    for index, element in enumerate(delta):
+        if element is not None:
+            mask |= ((1 << width_bytes) - 1) << (width_bytes * index)
+    return mask
+
+
+# SPLIT INVARIANCE
+
+class InexactRun(Exception):
+    pass
+
+
+def exact_value(bits, fmt):
+    kind, negative, magnitude = decode(bits, fmt, flush=False)
+    if kind != NUMBER:
+        return None
+    if magnitude and magnitude < 1 << fmt.fraction_bits:
+        return None
+    return -magnitude if negative else magnitude
+
+
+def representable(total, fmt):
+    magnitude = abs(total)
+    if magnitude == 0:
+        return True
+    if magnitude < 1 << fmt.fraction_bits:
+        return False
+    kind, _, rounded = decode(encode(False, magnitude, 1, fmt, flush=True), fmt)
+    return kind == NUMBER and rounded == magnitude
+
+
+def check_exact_sum(memory, deltas, fmt):
+    """Raise InexactRun unless every sum that a split of the run can form is exact.
+
+    A split folds consecutive deltas from any start and adds the memory element to a prefix,
+    so those are the sums checked. Infinity and NaN in memory absorb every finite sum.
+    """
+    values = [exact_value(delta, fmt) for delta in deltas]
+    if None in values:
+        raise InexactRun("an add delta is infinite, NaN or subnormal")
+    memory_value = exact_value(memory, fmt)
+    kind = decode(memory, fmt)[0]
+    if memory_value is None and kind == NUMBER:
+        raise InexactRun("memory element is subnormal")
+
+    # quick bound: every sum is a multiple of the finest unit and below the precision
+    terms = [abs(value) for value in values + [memory_value or 0] if value]
+    if not terms:
+        return
+    unit = min(value & -value for value in terms)
+    if sum(terms) < unit << fmt.precision and unit >= 1 << fmt.fraction_bits:
+        return
+
+    for start in range(len(values)):
+        total = 0
+        for value in values[start:]:
+            total += value
+            if not representable(total, fmt):
+                raise InexactRun("a partial sum of deltas is not exact")
+    if memory_value is not None:
+        total = memory_value
+        for value in values:
+            total += value
+            if not representable(total, fmt):
+                raise InexactRun("memory plus a prefix of the deltas is not exact")
+
+
+def check_exact(op, fmt_code, line, deltas):
+    if op != OP_ADD:
+        return
+    fmt = FORMATS[fmt_code]
+    for index, memory in enumerate(split_elements(line, fmt_code)):
+        column = [delta[index] for delta in deltas if delta[index] is not None]
+        if column:
+            try:
+                check_exact_sum(memory, column, fmt)
+            except InexactRun as error:
+                raise InexactRun("element %d: %s" % (index, error))
+
+
+# SCENARIOS
+
+TRAFFIC_LINES = 8192
+MEMORY_LINES = 2048
+ADDRESS_LIMIT = 1 << 35
+GAP_LIMIT = 1 << 16
+TAG_LIMIT = 1 << 12
+
+KIND_REQUEST = 0
+KIND_FLUSH = 1
+KIND_WINDOW = 2
+KIND_END = 15
+MEMORY_END = (1 << 36) - 1
+WINDOW_COMMENT = "# window"
+
+
+class ScenarioError(Exception):
+    pass
+
+
+class Item:
+    def __init__(self, kind, address=0, op=0, fmt_code=0, mask=0, data=0, gap=0, tag=0):
+        self.kind = kind
+        self.address = address
+        self.op = op
+        self.fmt_code = fmt_code
+        self.mask = mask
+        self.data = data
+        self.gap = gap
+        self.tag = tag
+
+
+class Scenario:
+    def __init__(self):
+        self.items = []
+        self.memory = {}
+
+
+def parse_number(text, what, base=10):
+    try:
+        return int(text, base)
+    except ValueError:
+        raise ScenarioError("bad %s '%s'" % (what, text))
+
+
+def parse_address(text):
+    if not text.lower().startswith("0x"):
+        raise ScenarioError("address '%s' must be hex (0x...)" % text)
+    address = parse_number(text[2:], "address", 16)
+    if address >= ADDRESS_LIMIT:
+        raise ScenarioError("address '%s' is wider than 35 bits" % text)
+    return address
+
+
+def parse_element(text, fmt):
+    if text.lower().startswith("0x"):
+        bits = parse_number(text[2:], "element", 16)
+        if bits >> fmt.width:
+            raise ScenarioError("element '%s' is wider than %d bits" % (text, fmt.width))
+        return bits
+    word = text.lower()
+    negative = word.startswith("-")
+    magnitude = word.lstrip("+-")
+    sign = fmt.sign_bit if negative else 0
+    if magnitude == "inf":
+        return sign | fmt.infinity
+    if magnitude == "nan":
+        return sign | fmt.quiet_nan
+    try:
+        value = Fraction(magnitude)
+    except ValueError:
+        raise ScenarioError("bad element '%s'" % text)
+    return sign | from_fraction(value, fmt)
+
+
+def parse_value(text):
+    prefix, separator, body = text.partition(":")
+    if not separator:
+        raise ScenarioError("value '%s' needs a hex:, f32: or bf16: prefix" % text)
+    if prefix == "hex":
+        if len(body) != 64:
+            raise ScenarioError("hex value needs 64 digits, got %d" % len(body))
+        return parse_number(body, "hex value", 16)
+    formats = {"f32": FMT_FP32, "bf16": FMT_BF16}
+    if prefix not in formats:
+        raise ScenarioError("unknown value prefix '%s'" % prefix)
+    fmt_code = formats[prefix]
+    fields = body.split(",")
+    count = LINE_BITS // ELEMENT_WIDTHS[fmt_code]
+    if len(fields) != count:
+        raise ScenarioError("%s value needs %d elements, got %d" % (prefix, count, len(fields)))
+    return join_elements([parse_element(field, FORMATS[fmt_code]) for field in fields], fmt_code)
+
+
+def parse_options(fields, allowed):
+    options = {}
+    for field in fields:
+        key, separator, text = field.partition("=")
+        if not separator or key not in allowed or key in options:
+            raise ScenarioError("unexpected field '%s'" % field)
+        options[key] = parse_number(text, key)
+    return options
+
+
+def parse_line(scenario, text, request_count):
+    fields = text.split()
+    keyword = fields[0]
+    if keyword == "mem":
+        if len(fields) != 3:
+            raise ScenarioError("mem takes ADDR VALUE")
+        address = parse_address(fields[1])
+        if address in scenario.memory:
+            raise ScenarioError("second mem line for 0x%x" % address)
+        scenario.memory[address] = parse_value(fields[2])
+        return None
+
+    if keyword == "flush":
+        if len(fields) < 2:
+            raise ScenarioError("flush takes ADDR [gap=N]")
+        options = parse_options(fields[2:], ("gap",))
+        return Item(KIND_FLUSH, address=parse_address(fields[1]), gap=options.get("gap", 0))
+
+    if keyword == "req":
+        if len(fields) < 6:
+            raise ScenarioError("req takes ADDR OP FMT MASK VALUE [gap=N] [tag=N]")
+        address = parse_address(fields[1])
+        if fields[2] not in OP_NAMES:
+            raise ScenarioError("unknown op '%s'" % fields[2])
+        if fields[3] not in FMT_NAMES:
+            raise ScenarioError("unknown format '%s'" % fields[3])
+        if len(fields[4]) != 8:
+            raise ScenarioError("mask '%s' needs 8 hex digits" % fields[4])
+        mask = parse_number(fields[4], "mask", 16)
+        data = parse_value(fields[5])
+        options = parse_options(fields[6:], ("gap", "tag"))
+        return Item(KIND_REQUEST, address, OP_NAMES[fields[2]], FMT_NAMES[fields[3]], mask, data,
+                    options.get("gap", 0), options.get("tag", request_count % TAG_LIMIT))
+
+    raise ScenarioError("unknown item '%s'" % keyword)
+
+
+def parse_scenario(lines, name="scenario"):
+    scenario = Scenario()
+    request_count = 0
+    window_seen = False
+    for number, raw in enumerate(lines, 1):
+        text = raw.strip()
+        try:
+            if text == WINDOW_COMMENT:
+                if window_seen:
+                    raise ScenarioError("second window marker")
+                window_seen = True
+                scenario.items.append(Item(KIND_WINDOW))
+                continue
+            if not text or text.startswith("#"):
+                continue
+            item = parse_line(scenario, text, request_count)
+            if item is None:
+                continue
+            if item.gap >= GAP_LIMIT:
+                raise ScenarioError("gap %d does not fit 16 bits" % item.gap)
+            if item.tag >= TAG_LIMIT:
+                raise ScenarioError("tag %d does not fit 12 bits" % item.tag)
+            request_count += item.kind == KIND_REQUEST
+            scenario.items.append(item)
+        except ScenarioError as error:
+            raise ScenarioError("%s:%d: %s" % (name, number, error))
+
+    if len(scenario.items) + 1 > TRAFFIC_LINES:
+        raise ScenarioError("%s: %d items do not fit %d traffic lines" % (name, len(scenario.items), TRAFFIC_LINES - 1))
+    touched = set(scenario.memory) | {item.address for item in scenario.items if item.kind != KIND_WINDOW}
+    if len(touched) + 1 > MEMORY_LINES:
+        raise ScenarioError("%s: %d addresses do not fit %d memory lines" % (name, len(touched), MEMORY_LINES - 1))
+    return scenario
+
+
+# EXPECTED MEMORY
+
+class Run:
+    def __init__(self, op, fmt_code):
+        self.op = op
+        self.fmt_code = fmt_code
+        self.deltas = []
+
+
+def expected_memory(scenario, exact=False):
+    """Return the pool lines after all traffic and a final flush of every address."""
+    lines = dict(scenario.memory)
+    runs = {}
+
+    def close(address):
+        run = runs.pop(address, None)
+        if run is None:
+            return
+        line = lines.get(address, 0)
+        if exact:
+            try:
+                check_exact(run.op, run.fmt_code, line, run.deltas)
+            except InexactRun as error:
+                raise ScenarioError("0x%x: a split of a run changes the result (%s)" % (address, error))
+        lines[address] = apply(run.op, run.fmt_code, line, fold(run.op, run.fmt_code, run.deltas))
+
+    for item in scenario.items:
+        if item.kind == KIND_WINDOW:
+            continue
+        lines.setdefault(item.address, 0)
+        if item.kind == KIND_FLUSH:
+            close(item.address)
+            continue
+        if item.op == OP_RESERVED:
+            continue
+        run = runs.get(item.address)
+        if run is None or run.op != item.op or run.fmt_code != item.fmt_code:
+            close(item.address)
+            run = runs[item.address] = Run(item.op, item.fmt_code)
+        run.deltas.append(request_delta(item.fmt_code, item.mask, item.data)[0])
+
+    for address in list(runs):
+        close(address)
+    return lines
+
+
+# VECTOR FILES
+
+def traffic_word(item):
+    word = item.gap
+    word = word << 4 | item.kind
+    word = word << 4 | item.op
+    word = word << 4 | item.fmt_code
+    word = word << 12 | item.tag
+    word = word << 36 | item.address
+    word = word << 32 | item.mask
+    return word << 256 | item.data
+
+
+def write_traffic(scenario, initial, expected, traffic_path, memory_path, command):
+    with open(traffic_path, "w") as out:
+        out.write("// Generated by %s\n" % command)
+        for item in scenario.items + [Item(KIND_END)]:
+            out.write("%091X\n" % traffic_word(item))
+    with open(memory_path, "w") as out:
+        out.write("// Generated by %s\n" % command)
+        for address in sorted(expected):
+            out.write("%09X%064X%064X\n" % (address, initial.get(address, 0), expected[address]))
+        out.write("%09X%064X%064X\n" % (MEMORY_END, 0, 0))
+
+
+def convert(path, exact, command):
+    with open(path) as source:
+        scenario = parse_scenario(source, repository_path(path))
+    expected = expected_memory(scenario, exact)
+    base = os.path.splitext(path)[0]
+    write_traffic(scenario, scenario.memory, expected, base + ".hex", base + "_mem.hex", command)
+    return scenario, expected
+
+
 # COMMAND LINE
 
 def repository_path(path):
@@ -299,10 +698,22 @@ def main(arguments=None):
     lane = commands.add_parser("lane")
     lane.add_argument("output")
 
+    traffic = commands.add_parser("traffic")
+    traffic.add_argument("--exact", action="store_true")
+    traffic.add_argument("scenario")
+
     options = parser.parse_args(arguments)
     if options.command == "lane":
         command = "python3 model/flagfish_ref.py lane %s" % repository_path(options.output)
         write_lane_vectors(options.output, command)
+    elif options.command == "traffic":
+        exact = " --exact" if options.exact else ""
+        command = "python3 model/flagfish_ref.py traffic%s %s" % (exact, repository_path(options.scenario))
+        try:
+            convert(options.scenario, options.exact, command)
+        except ScenarioError as error:
+            print("error: %s" % error, file=sys.stderr)
+            return 1
     return 0
 
 
