@@ -94,10 +94,10 @@ def encode(negative, numerator, denominator, fmt, flush):
     return sign | (exponent << fmt.fraction_bits) | (quotient & fmt.fraction_mask)
 
 
-def from_fraction(value, fmt, flush=False):
+def from_fraction(value, fmt):
     value = Fraction(value)
     scaled = abs(value) / Fraction(2) ** fmt.unit_exponent
-    return encode(value < 0, scaled.numerator, scaled.denominator, fmt, flush)
+    return encode(value < 0, scaled.numerator, scaled.denominator, fmt, flush=False)
 
 
 def to_fraction(bits, fmt):
@@ -343,15 +343,6 @@ def apply(op, fmt_code, line, delta):
         if element is not None:
             elements[index] = operate(op, elements[index], element, fmt)
     return join_elements(elements, fmt_code)
-
-
-def write_mask(fmt_code, delta):
-    width_bytes = ELEMENT_WIDTHS[fmt_code] // 8
-    mask = 0
-    for index, element in enumerate(delta):
-        if element is not None:
-            mask |= ((1 << width_bytes) - 1) << (width_bytes * index)
-    return mask
 
 
 # SPLIT INVARIANCE
