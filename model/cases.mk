@@ -15,3 +15,8 @@ cases:
 	  echo "$(CASES_MODEL) traffic $$exact $$scenario"; \
 	  $(CASES_MODEL) traffic $$exact $$scenario; \
 	done
+
+# MODEL SELF-TESTS
+.PHONY: model-test
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/
