@@ -618,7 +618,7 @@ def expected_memory(scenario, exact=False):
             try:
                 check_exact(run.op, run.fmt_code, line, run.deltas)
             except InexactRun as error:
-                raise ScenarioError("0x%x: a split of a run changes the result (%s)" % (address, error))
+                raise ScenarioError("0x%x: a split of a run could change the result (%s)" % (address, error))
         lines[address] = apply(run.op, run.fmt_code, line, fold(run.op, run.fmt_code, run.deltas))
 
     for item in scenario.items:
@@ -669,7 +669,10 @@ def write_traffic(scenario, initial, expected, traffic_path, memory_path, comman
 def convert(path, exact, command):
     with open(path) as source:
         scenario = parse_scenario(source, repository_path(path))
-    expected = expected_memory(scenario, exact)
+    try:
+        expected = expected_memory(scenario, exact)
+    except ScenarioError as error:
+        raise ScenarioError("%s: %s" % (repository_path(path), error))
     base = os.path.splitext(path)[0]
     write_traffic(scenario, scenario.memory, expected, base + ".hex", base + "_mem.hex", command)
     return scenario, expected
