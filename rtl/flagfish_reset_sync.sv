@@ -6,19 +6,19 @@ module flagfish_reset_sync (
   output logic reset
 );
 
-  logic stage1;
+  logic stage1;     // active low, like the pin
   logic stage2;
   logic stage3;
 
-  // Assertion passes all three stages too. The pin then reaches stage1 alone, and
-  // every flop of the domain sees a reset that is aligned to the clock.
+  // Assertion passes all three stages too. The pin then reaches stage1 alone, with no
+  // gate in front of it, and every flop of the domain sees a reset aligned to the clock.
   always_ff @(posedge clk) begin
-    stage1 <= ~reset_n;
+    stage1 <= reset_n;
     stage2 <= stage1;
     stage3 <= stage2;
   end
 
-  assign early_reset = stage2;
-  assign reset = stage3;
+  assign early_reset = ~stage2;
+  assign reset = ~stage3;
 
 endmodule
