@@ -1,0 +1,50 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/fakeregfile_32x46.lef]
+set slow_libraries {}
+foreach vt {LVT SLVT} {
+  lappend slow_libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  foreach group {INVBUF_*_SS_nldm_220122 AO_*_SS_nldm_211120 OA_*_SS_nldm_211120 SIMPLE_*_SS_nldm_211120} {
+    lappend slow_libraries $platform/lib/NLDM/asap7sc7p5t_[string map [list * $vt] $group].lib.gz
+  }
+}
+lappend slow_libraries $platform/lib/NLDM/fakeregfile_32x46.lib
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set macro_master fakeregfile_32x46
+
+# FLOORPLAN
+# Until the outline is frozen, the core is sized from the synthesized area at the
+# starting utilization, twice as tall as wide.
+set core_utilization 0.54
+set core_aspect 2.0
+set core_width {}
+set core_height {}
+set core_margin 1.08
+set control_band_height 44.0
+set lane_count 8
+
+# MACROS
+# The column stands 20 um in from the west edge so that the ingress data flops fit
+# between the pins and the macros.
+set macro_column_x 20.0
+set macro_pitch 19.6
+set macro_halo 0.54
+set hold_keepout_width 2.7
+set tap_distance 25
+
+# PINS
+set pin_layer_vertical_edges M4
+set pin_layer_horizontal_edges M5
+
+# ROUTING LAYERS
+set signal_layers M1-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set place_density 0.64
+set scan_chains_core 15

@@ -1,0 +1,46 @@
+# SETTINGS
+FLOW_BUILD := build/flow
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC := flow/constraints/func.sdc
+FLOW_SDC_FILES := $(wildcard flow/constraints/*.sdc)
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
+
+.PHONY: synth floorplan place place-ci equivalence check-floorplan FORCE
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+place-ci: $(FLOW_BUILD)/place_global.odb
+place: $(FLOW_BUILD)/place.odb
+
+$(FLOW_BUILD):
+	mkdir -p $@
+
+# CONTENT STAMPS
+# A stage reruns when the content of its scripts or sources changes, not on a new
+# date alone. Each stamp holds the checksums of one stage's own inputs.
+define content_stamp
+$(FLOW_BUILD)/$(1).sum: FORCE | $(FLOW_BUILD)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SDC_FILES) tools/synthesis.tcl flow/vt_share.py))
+$(eval $(call content_stamp,floorplan,flow/config.tcl flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl))
+$(eval $(call content_stamp,place_global,flow/place_global.tcl flow/scan_stitch.tcl flow/checks.tcl flow/supplies.tcl))
+$(eval $(call content_stamp,place,flow/place.tcl))
+
+# SYNTHESIS
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.sum
+	$(FLOW_ENV) FLOW_RTL="$(FLOW_RTL)" $(SYNTHESIS) > $(FLOW_BUILD)/synth.log 2>&1 || (tail -30 $(FLOW_BUILD)/synth.log; false)
+	grep -E "FLOW-040|^cells|^area|worst slack" $(FLOW_BUILD)/synth.log
+	python3 flow/vt_share.py $@
+
+# FLOORPLAN
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/floorplan.sum $(FLOW_SDC_FILES)
+	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/floorplan.log flow/floorplan.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/floorplan.log; false)
+
+# PLACEMENT
+$(FLOW_BUILD)/place_global.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place_global.sum
+	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/place_global.log flow/place_global.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/place_global.log; false)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place_global.odb $(FLOW_BUILD)/place.sum
+	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/place.log flow/place.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/place.log; false)

@@ -1,0 +1,41 @@
+# MACRO COLUMN
+# Macro j holds bits 46j to 46j+45 of the entry word, which belong to lanes about
+# 1.35j apart, so the column is spread on a fixed pitch about the middle of the lane
+# bands. MY turns the pins, which the view has on its west edge, to face the lanes.
+set lane_middle [expr {($core_y0 + $control_y0) / 2}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set name [$inst getName]
+  if {![regexp {gen_macro\\?\[(\d+)\\?\]} $name -> index]} {
+    error "macro $name has no column index"
+  }
+  set master [$inst getMaster]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set y [expr {$lane_middle + ($index - 2.5) * $macro_pitch - $height / 2}]
+  set y [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
+  set x [expr {$core_x0 + round(($macro_column_x - $core_x0) / $site_width) * $site_width}]
+  place_macro -macro_name $name -location [list $x $y] -orientation MY
+  $inst setPlacementStatus FIRM
+}
+
+# HOLD KEEP-OUTS
+# Every macro input needs about five hold buffers at the slow clock tree's fast
+# corner. A strip in front of each pin edge is kept free of placement until hold
+# repair, so those buffers land next to the pins. The strip starts behind the end
+# caps of the rows that the halo cuts.
+set tap_width [[[ord::get_db] findMaster $tap_cell] getWidth]
+set site_dbu [expr {round($site_width * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set core_left [expr {round($core_x0 * $dbu)}]
+  set x0 [expr {[$box xMax] + round($macro_halo * $dbu) + $tap_width - $core_left}]
+  set x0 [expr {$core_left + (($x0 + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+  set x1 [expr {$x0 + round($hold_keepout_width * $dbu)}]
+  set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+}

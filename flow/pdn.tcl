@@ -1,0 +1,53 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 follow the rows. M5 and M6 carry the supply between the rows and the
+# mesh at a pitch that leaves most M5 and M6 tracks to signals.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# MESH
+# The bumps of each rail lie on a 40 um grid with 16 um pads, VDD and VSS half a
+# pitch apart. M9 straps come in groups of four at a 4 um pitch, one group under
+# each column of pads, so at least three straps meet every pad. The first VDD
+# column is a quarter pitch in from the west edge.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+set pad_pitch 40.0
+set pad_size 16.0
+set strap_pitch 4.0
+set strap_width 1.6
+for {set column 0} {$column * $pad_pitch / 2 < $die_width} {incr column} {
+  set net [expr {$column % 2 ? "VSS" : "VDD"}]
+  set middle [expr {($column + 0.5) * $pad_pitch / 2}]
+  for {set strap 0} {$strap < 4} {incr strap} {
+    set x [expr {$middle + ($strap - 1.5) * $strap_pitch}]
+    if {$x - $strap_width / 2 < $core_x0 || $x + $strap_width / 2 > $core_x1} continue
+    add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width -pitch [expr {2 * $die_width}] \
+      -offset [expr {$x - $strap_width / 2 - $core_x0}] -number_of_straps 1
+  }
+}
+
+# VIAS
+# The cut pitches keep V6 and V8 arrays at the deck's spacing.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# MACRO GRID
+# The register file's supply pins run east-west on M4. Four M5 straps cross each
+# macro, two of each rail, and join the core grid's M6.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_master -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 1.32 -pitch 2.88 -offset 0.5
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen

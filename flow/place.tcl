@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build/place_global.odb
+read_constraints $::env(FLOW_SDC)
+source [file join [file dirname [info script]] parasitics.tcl]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+
+# TIMING REPAIR
+# Setup is repaired at the slow corner with the derates and uncertainty of the
+# constraints. Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+source [file join [file dirname [info script]] supplies.tcl]
+
+# REPORTS
+estimate_parasitics -placement
+set report $build/place_timing.rpt
+report_worst_slack -max > $report
+report_tns >> $report
+report_design_area >> $report
+report_checks -path_delay max -group_path_count 20 -format end >> $report
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} >> $report
+report_worst_slack -max
+report_tns
+
+write_db $build/place.odb
+write_def $build/place.def
+write_verilog $build/place.v

@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] config.tcl]
+set build $::env(FLOW_BUILD)
+
+# LIBRARIES
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach library $slow_libraries {
+  read_liberty $library
+}
+
+# CONSTRAINTS
+# A query in the constraints that finds nothing stops the stage, since a
+# constraint that matches nothing leaves its paths as they were.
+proc read_constraints {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::unchecked_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::unchecked_QUERY {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        error "constraints: QUERY $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::unchecked_$query ::$query
+  }
+  if {$failed} {
+    error $message
+  }
+}
