@@ -1,29 +1,14 @@
-set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source flow/config.tcl
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES
 # The first file sets the units (ps, fF). The register file's view is in ns and pF,
-# so it is read last.
-set libraries {}
-foreach vt {LVT SLVT} {
-  lappend libraries $platform/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  foreach group {INVBUF_*_SS_nldm_220122 AO_*_SS_nldm_211120 OA_*_SS_nldm_211120 SIMPLE_*_SS_nldm_211120} {
-    lappend libraries $platform/asap7sc7p5t_[string map [list * $vt] $group].lib.gz
-  }
-}
-lappend libraries $platform/fakeregfile_32x46.lib
-read_liberty {*}$libraries
+# so it comes last in the list.
+read_liberty {*}$slow_libraries
 
 # CELLS
-# Flops are limited to those with a scan twin of the same output (DFFHQN to SDFH),
-# since scan is swapped in after the floorplan. The kit's small and fractional
-# drive strengths are left out against pin congestion.
-set_dont_use {
-  DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*
-  *x1p*_ASAP7* *xp*_ASAP7*
-  TAPCELL* FILLER* DECAP*
-}
+set_dont_use $dont_use_cells
 
 # DESIGN
 read_rtl -top flagfish_amo {*}$::env(FLOW_RTL)
