@@ -14,6 +14,15 @@ foreach vt {LVT SLVT} {
 }
 lappend slow_libraries $platform/lib/NLDM/fakeregfile_32x46.lib
 set site asap7sc7p5t
+
+# CELLS
+# Flops are limited to those with a scan twin of the same output (DFFHQN to SDFH),
+# since scan is swapped in after the floorplan. The kit's fractional drive strengths
+# are left out against pin congestion.
+set dont_use_cells {
+  DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*
+  *x1p*_ASAP7* *xp*_ASAP7*
+}
 set tap_cell TAPCELL_ASAP7_75t_L
 set macro_master fakeregfile_32x46
 

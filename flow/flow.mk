@@ -3,6 +3,7 @@ FLOW_BUILD := build/flow
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC := flow/constraints/func.sdc
 FLOW_SDC_FILES := $(wildcard flow/constraints/*.sdc)
+FLOW_LIBERTY := $(shell echo 'source flow/config.tcl; puts $$slow_libraries' | tclsh)
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
 .PHONY: synth floorplan place place-ci equivalence check-floorplan FORCE
@@ -23,7 +24,7 @@ $(FLOW_BUILD)/$(1).sum: FORCE | $(FLOW_BUILD)
 	@md5sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SDC_FILES) tools/synthesis.tcl flow/vt_share.py))
+$(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SDC_FILES) flow/config.tcl tools/synthesis.tcl flow/vt_share.py))
 $(eval $(call content_stamp,floorplan,flow/config.tcl flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl))
 $(eval $(call content_stamp,place_global,flow/place_global.tcl flow/scan_stitch.tcl flow/checks.tcl flow/supplies.tcl))
 $(eval $(call content_stamp,place,flow/place.tcl))
@@ -44,3 +45,14 @@ $(FLOW_BUILD)/place_global.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place_
 
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place_global.odb $(FLOW_BUILD)/place.sum
 	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/place.log flow/place.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/place.log; false)
+
+# EQUIVALENCE
+# The last netlist through global placement against the RTL, with scan held off.
+equivalence: $(FLOW_BUILD)/equivalence.pass
+
+$(FLOW_BUILD)/equivalence.pass: $(FLOW_BUILD)/place_global.odb $(FLOW_RTL) $(EQUIVALENCE_JOB)
+	rm -f $@
+	$(EQUIVALENCE) $(FLOW_BUILD)/place_global.v $(FLOW_BUILD)/synth_stages $(FLOW_BUILD)/equivalence \
+	  $(FLOW_LIBERTY) -- $(FLOW_RTL) > $(FLOW_BUILD)/equivalence.log 2>&1 || (tail -20 $(FLOW_BUILD)/equivalence.log; false)
+	tail -1 $(FLOW_BUILD)/equivalence.log
+	touch $@

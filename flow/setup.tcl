@@ -9,6 +9,7 @@ foreach lef $cell_lefs {
 foreach library $slow_libraries {
   read_liberty $library
 }
+set_dont_use $dont_use_cells
 
 # CONSTRAINTS
 # A query in the constraints that finds nothing stops the stage, since a
