@@ -22,6 +22,7 @@ module flagfish_lane_datapath #(
   localparam int SHIFT_BITS = $clog2(EXTENDED + 1);
   localparam int COUNT_BITS = $clog2(SUM + 1);
   localparam int HALF = FRACTION - 7;                // BF16 LSB in the fraction field
+  localparam logic [WIDTH-2:0] BELOW_HALF = (WIDTH-1)'((64'd1 << HALF) - 64'd1);
 
   // X0 FIELDS
   logic       entry_sign;
@@ -73,13 +74,31 @@ module flagfish_lane_datapath #(
   // X0 ORDER
   // Subnormals are compared by their raw bits. Against a zero or another subnormal of the same
   // sign both flush to the same zero, and the pick between them does not matter.
-  logic magnitude_less;
-  logic entry_less;
-  logic choose_entry;
-  logic big_is_entry;
-  logic big_is_other;
+  // The order of the magnitudes is the carry out of entry - other. The carry network keeps it
+  // to a tree of logarithmic depth, and synthesis drops the carries that nothing reads.
+  logic [WIDTH-1:0] compare_entry;
+  logic [WIDTH-1:0] compare_other;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [WIDTH-1:0] compare_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic             magnitude_less;
+  logic             entry_less;
+  logic             choose_entry;
+  logic             big_is_entry;
+  logic             big_is_other;
 
-  assign magnitude_less = x0_entry[WIDTH-2:0] < x0_other[WIDTH-2:0];
+  assign compare_entry = {x0_entry[WIDTH-2:0], 1'b1};
+  assign compare_other = {~x0_other[WIDTH-2:0], 1'b1};
+
+  flagfish_lane_prefix #(
+    .WIDTH(WIDTH)
+  ) compare_network (
+    .bit_generate (compare_entry & compare_other),
+    .bit_propagate(compare_entry ^ compare_other),
+    .carry        (compare_carry)
+  );
+
+  assign magnitude_less = ~compare_carry[WIDTH-1];
   assign entry_less = entry_sign & ~other_sign | ~entry_sign & ~other_sign & magnitude_less | entry_sign & other_sign & ~magnitude_less;
 
   always_comb begin
@@ -196,8 +215,8 @@ module flagfish_lane_datapath #(
   assign x2_sum[SUM-2:0] = operand_a[SUM-1:1] ^ operand_b[SUM-1:1] ^ carry[SUM-2:0];
 
   // X2 LEADING ZEROS
+  // A zero sum counts SUM leading zeros.
   logic [COUNT_BITS-1:0] x2_leading_zeros;
-  logic                  x2_sum_zero;
 
   always_comb begin
     x2_leading_zeros = COUNT_BITS'(SUM);
@@ -208,14 +227,11 @@ module flagfish_lane_datapath #(
     end
   end
 
-  assign x2_sum_zero = x2_sum == '0;
-
   // X3 REGISTERS
   logic                  x3_sign;
   logic [7:0]            x3_exponent;
   logic [SUM-1:0]        x3_sum;
   logic [COUNT_BITS-1:0] x3_leading_zeros;
-  logic                  x3_sum_zero;
   logic                  x3_subtract;
   logic                  x3_nan;
   logic                  x3_infinite;
@@ -226,7 +242,6 @@ module flagfish_lane_datapath #(
     x3_exponent <= x2_big[WIDTH-2:FRACTION];
     x3_sum <= x2_sum;
     x3_leading_zeros <= x2_leading_zeros;
-    x3_sum_zero <= x2_sum_zero;
     x3_subtract <= x2_subtract;
     x3_nan <= x2_nan;
     x3_infinite <= x2_infinite;
@@ -234,33 +249,78 @@ module flagfish_lane_datapath #(
     x3_result_valid <= x2_result_valid;
   end
 
-  // X3 NORMALIZE
-  logic [SUM-1:0] normalized;
-  logic [9:0]     normal_exponent;
-  logic           underflow;
+  // X3 NEAR RESULT
+  // Three or more leading zeros only follow a subtraction of exponents at most one apart. Such a
+  // result is exact, so it is normalized by the full count and needs no rounding.
+  logic                  near;
+  logic                  sum_zero;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SUM-1:0]        near_normalized;   // hidden bit on top, exact zeros below the fraction
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [9:0]            near_exponent;
+  logic                  near_underflow;
 
-  assign normalized = x3_sum << x3_leading_zeros;
-  assign normal_exponent = {2'b00, x3_exponent} + 10'd1 - 10'(x3_leading_zeros);
-  assign underflow = normal_exponent[9] | normal_exponent == 10'd0;
+  assign near = x3_sum[SUM-1:SUM-3] == 3'b000;
+  assign sum_zero = x3_leading_zeros == COUNT_BITS'(SUM);
+  assign near_normalized = x3_sum << x3_leading_zeros;
+  assign near_exponent = {2'b00, x3_exponent} + 10'd1 - 10'(x3_leading_zeros);
+  assign near_underflow = near_exponent[9] | near_exponent == 10'd0;
+
+  // X3 FAR RESULT
+  // Any other sum is normalized by a shift of 0, 1 or 2, taken from its top bits.
+  logic [SUM-1:0] far_normalized;
+  logic [7:0]     far_exponent;
+  logic           far_underflow;
+
+  always_comb begin
+    if (x3_sum[SUM-1]) begin
+      far_normalized = x3_sum;
+      far_exponent = x3_exponent + 8'd1;
+      far_underflow = 1'b0;
+    end else if (x3_sum[SUM-2]) begin
+      far_normalized = {x3_sum[SUM-2:0], 1'b0};
+      far_exponent = x3_exponent;
+      far_underflow = x3_exponent == 8'd0;
+    end else begin
+      far_normalized = {x3_sum[SUM-3:0], 2'b00};
+      far_exponent = x3_exponent - 8'd1;
+      far_underflow = x3_exponent <= 8'd1;
+    end
+  end
 
   // X3 ROUND
   // A carry out of the rounded fraction runs into the exponent field above it. That renormalizes
-  // the result, and from exponent 254 it gives the encoding of infinity.
+  // the result, and from exponent 254 it gives the encoding of infinity. At the BF16 position the
+  // bits below it propagate the carry and are dropped afterwards.
   logic             guard;
   logic             round_sticky;
   logic             least;
   logic             round_up;
-  logic [WIDTH-2:0] increment;
+  logic [WIDTH-2:0] unrounded;
+  logic [WIDTH-2:0] round_propagate;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [WIDTH-1:0] round_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [WIDTH-2:0] rounded;
   logic             overflow;
 
-  assign guard = x3_round_half ? normalized[HALF+3] : normalized[3];
-  assign round_sticky = x3_round_half ? |normalized[HALF+2:0] : |normalized[2:0];
-  assign least = x3_round_half ? normalized[HALF+4] : normalized[4];
+  assign guard = x3_round_half ? far_normalized[HALF+3] : far_normalized[3];
+  assign round_sticky = x3_round_half ? |far_normalized[HALF+2:0] : |far_normalized[2:0];
+  assign least = x3_round_half ? far_normalized[HALF+4] : far_normalized[4];
   assign round_up = guard & (round_sticky | least);
-  assign increment = x3_round_half ? (WIDTH-1)'(round_up) << HALF : (WIDTH-1)'(round_up);
-  assign rounded = {normal_exponent[7:0], normalized[SUM-2:4]} + increment;
-  assign overflow = normal_exponent == 10'd255 | &rounded[WIDTH-2:FRACTION];
+  assign unrounded = {far_exponent, far_normalized[SUM-2:4]};
+  assign round_propagate = unrounded | BELOW_HALF & {(WIDTH-1){x3_round_half}};
+
+  flagfish_lane_prefix #(
+    .WIDTH(WIDTH)
+  ) round_network (
+    .bit_generate ({(WIDTH-1)'(0), round_up}),
+    .bit_propagate({round_propagate, 1'b0}),
+    .carry        (round_carry)
+  );
+
+  assign rounded = unrounded ^ round_carry[WIDTH-2:0];
+  assign overflow = far_exponent == 8'd255 | &rounded[WIDTH-2:FRACTION];
 
   // X3 PACK
   always_comb begin
@@ -270,8 +330,12 @@ module flagfish_lane_datapath #(
       x3_result = {x3_sign, x3_exponent, x3_sum[FRACTION+2:3]};
     end else if (x3_infinite) begin
       x3_result = {x3_sign, 8'hFF, FRACTION'(0)};
-    end else if (x3_sum_zero | underflow) begin
-      x3_result = {x3_sign & ~(x3_sum_zero & x3_subtract), (WIDTH-1)'(0)};
+    end else if (sum_zero) begin
+      x3_result = {x3_sign & ~x3_subtract, (WIDTH-1)'(0)};
+    end else if (near ? near_underflow : far_underflow) begin
+      x3_result = {x3_sign, (WIDTH-1)'(0)};
+    end else if (near) begin
+      x3_result = {x3_sign, near_exponent[7:0], near_normalized[SUM-2:4]};
     end else if (overflow) begin
       x3_result = {x3_sign, 8'hFF, FRACTION'(0)};
     end else begin

@@ -140,7 +140,7 @@ module flagfish_lane_prefix #(
   logic [SPANS:0] group_generate [WIDTH];
   logic [SPANS:0] group_propagate [WIDTH];
 
-  for (genvar c = 0; c < WIDTH; c++) begin : column
+  for (genvar c = 0; c < WIDTH; c++) begin : tree_column
     localparam int COUNT = span_count(c);
 
     assign group_generate[c][0] = bit_generate[c];
@@ -164,7 +164,7 @@ module flagfish_lane_prefix #(
   // PREFIX OUTPUTS
   assign carry[0] = bit_generate[0];
 
-  for (genvar c = 1; c < WIDTH; c++) begin : prefix
+  for (genvar c = 1; c < WIDTH; c++) begin : prefix_column
     localparam int COUNT = span_count(c);
     localparam int START = (COUNT == 0) ? c : span_start(c, COUNT - 1);
 
