@@ -46,6 +46,12 @@ set macro_halo 0.54
 set hold_keepout_width 2.7
 set tap_distance 25
 
+# SLICES
+# Lane registers start past the macros and their hold keep-outs, and stop short of
+# the east edge, which the memory data flops take.
+set slice_west_offset 12.0
+set slice_east_margin 4.0
+
 # PINS
 set pin_layer_vertical_edges M4
 set pin_layer_horizontal_edges M5

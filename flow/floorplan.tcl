@@ -66,6 +66,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 source [file join [file dirname [info script]] pdn.tcl]
 source [file join [file dirname [info script]] scan_swap.tcl]
+source [file join [file dirname [info script]] slices.tcl]
 
 write_db $build/floorplan.odb
 write_def $build/floorplan.def
