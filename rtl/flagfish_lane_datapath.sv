@@ -161,7 +161,7 @@ module flagfish_lane_datapath #(
   logic [EXTENDED-1:0]   small_shifted;
   logic [EXTENDED-1:0]   lost_mask;
   logic                  sticky;
-  logic [EXTENDED-1:0]   x1_aligned;
+  logic [EXTENDED-1:0]   x1_addend;
 
   assign exponent_difference = x1_big[WIDTH-2:FRACTION] - x1_small_exponent;
   assign shift = (exponent_difference >= 8'(EXTENDED)) ? SHIFT_BITS'(EXTENDED) : exponent_difference[SHIFT_BITS-1:0];
@@ -169,11 +169,11 @@ module flagfish_lane_datapath #(
   assign small_shifted = small_extended >> shift;
   assign lost_mask = ~({EXTENDED{1'b1}} << shift);
   assign sticky = |(small_extended & lost_mask);
-  assign x1_aligned = {small_shifted[EXTENDED-1:1], small_shifted[0] | sticky};
+  assign x1_addend = {small_shifted[EXTENDED-1:1], small_shifted[0] | sticky} ^ {EXTENDED{x1_subtract}};
 
   // X2 REGISTERS
   logic [WIDTH-1:0]    x2_big;
-  logic [EXTENDED-1:0] x2_aligned;
+  logic [EXTENDED-1:0] x2_addend;              // complemented for a subtraction
   logic                x2_subtract;
   logic                x2_nan;
   logic                x2_infinite;
@@ -182,7 +182,7 @@ module flagfish_lane_datapath #(
 
   always_ff @(posedge clk_x2) begin
     x2_big <= x1_big;
-    x2_aligned <= x1_aligned;
+    x2_addend <= x1_addend;
     x2_subtract <= x1_subtract;
     x2_nan <= x1_nan;
     x2_infinite <= x1_infinite;
@@ -201,7 +201,7 @@ module flagfish_lane_datapath #(
 
   assign big_significand = {x2_big[WIDTH-2:FRACTION] != 8'd0, x2_big[FRACTION-1:0], 3'b000};
   assign operand_a = {big_significand, x2_subtract};
-  assign operand_b = {x2_aligned ^ {EXTENDED{x2_subtract}}, x2_subtract};
+  assign operand_b = {x2_addend, x2_subtract};
 
   flagfish_lane_prefix #(
     .WIDTH(SUM)
