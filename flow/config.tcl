@@ -14,6 +14,8 @@ foreach vt {LVT SLVT} {
 }
 lappend slow_libraries $platform/lib/NLDM/fakeregfile_32x46.lib
 set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
 
 # CELLS
 # Flops are limited to those with a scan twin of the same output (DFFHQN to SDFH),
@@ -62,4 +64,5 @@ set clock_layers M4-M7
 
 # PLACEMENT
 set place_density 0.64
+set placed_utilization_limit 0.75
 set scan_chains_core 15

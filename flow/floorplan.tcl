@@ -23,8 +23,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set row_height 0.27
-set site_width 0.054
 if {$core_width eq "" || $core_height eq ""} {
   set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
   set core_width [expr {ceil(sqrt($core_area / $core_aspect) / (8 * $site_width)) * 8 * $site_width}]
@@ -50,10 +48,12 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # BANDS
-set core_x0 $core_margin
-set core_y0 $core_margin
-set core_x1 [expr {$core_margin + $core_width}]
-set core_y1 [expr {$core_margin + $core_height}]
+# Bands count from the core as the rows cut it.
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
 set control_y0 [expr {$core_y1 - $control_band_height}]
 set lane_height [expr {($control_y0 - $core_y0) / $lane_count}]
 

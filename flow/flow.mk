@@ -25,8 +25,8 @@ $(FLOW_BUILD)/$(1).sum: FORCE | $(FLOW_BUILD)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 $(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SDC_FILES) flow/config.tcl tools/synthesis.tcl flow/vt_share.py))
-$(eval $(call content_stamp,floorplan,flow/config.tcl flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/slices.tcl))
-$(eval $(call content_stamp,place_global,flow/place_global.tcl flow/scan_stitch.tcl flow/checks.tcl flow/supplies.tcl))
+$(eval $(call content_stamp,floorplan,flow/config.tcl flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/slices.tcl))
+$(eval $(call content_stamp,place_global,flow/place_global.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/checks.tcl flow/supplies.tcl))
 $(eval $(call content_stamp,place,flow/place.tcl))
 
 # SYNTHESIS
@@ -56,3 +56,9 @@ $(FLOW_BUILD)/equivalence.pass: $(FLOW_BUILD)/place_global.odb $(FLOW_RTL) $(EQU
 	  $(FLOW_LIBERTY) -- $(FLOW_RTL) > $(FLOW_BUILD)/equivalence.log 2>&1 || (tail -20 $(FLOW_BUILD)/equivalence.log; false)
 	tail -1 $(FLOW_BUILD)/equivalence.log
 	touch $@
+
+# FLOORPLAN CHECK
+# Holds the legalized design to the floorplan, pin, slice, scan and layer targets.
+check-floorplan: $(FLOW_BUILD)/place.odb
+	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/check_floorplan.log flow/check_floorplan.tcl > /dev/null || (grep FAIL $(FLOW_BUILD)/check_floorplan.log; tail -3 $(FLOW_BUILD)/check_floorplan.log; false)
+	grep -E "utilization|check:" $(FLOW_BUILD)/check_floorplan.log
