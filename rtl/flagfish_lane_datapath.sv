@@ -61,14 +61,12 @@ module flagfish_lane_datapath #(
   logic x0_min;
   logic operate;
   logic pass_entry;
-  logic pass_other;
   logic x0_result_valid;
 
   assign x0_add = x0_op == 2'd0;
   assign x0_min = x0_op == 2'd1;
   assign operate = x0_entry_valid & (x0_apply | x0_other_valid);
   assign pass_entry = x0_entry_valid & ~x0_apply & ~x0_other_valid;
-  assign pass_other = ~x0_entry_valid & (x0_apply | x0_other_valid);
   assign x0_result_valid = x0_entry_valid | ~x0_apply & x0_other_valid;
 
   // X0 ORDER
@@ -84,8 +82,6 @@ module flagfish_lane_datapath #(
   logic             magnitude_less;
   logic             entry_less;
   logic             choose_entry;
-  logic             big_is_entry;
-  logic             big_is_other;
 
   assign compare_entry = {x0_entry[WIDTH-2:0], 1'b1};
   assign compare_other = {~x0_other[WIDTH-2:0], 1'b1};
@@ -111,42 +107,55 @@ module flagfish_lane_datapath #(
     end
   end
 
-  assign big_is_entry = pass_entry | operate & choose_entry;
-  assign big_is_other = pass_other | operate & ~choose_entry;
-
   // X0 OPERANDS
-  logic [WIDTH-1:0] entry_clean;
-  logic [WIDTH-1:0] other_clean;
-  logic [WIDTH-1:0] x0_big;
-  logic [WIDTH-2:0] x0_small;
-  logic             x0_subtract;
-  logic             x0_nan;
-  logic             x0_infinite;
-  logic             x0_passthrough;
+  // Both operands are registered and swapped at X1. The other operand is zero where neither
+  // element is valid, and the exponent difference is ready for either order.
+  logic [WIDTH-1:0]      entry_clean;
+  logic [WIDTH-1:0]      other_clean;
+  logic [7:0]            entry_over_other;
+  logic [7:0]            other_over_entry;
+  logic [SHIFT_BITS-1:0] x0_entry_shift;       // align shift when the entry is big
+  logic [SHIFT_BITS-1:0] x0_other_shift;
+  logic                  x0_big_is_entry;
+  logic                  x0_align;
+  logic                  x0_subtract;
+  logic                  x0_nan;
+  logic                  x0_infinite;
+  logic                  x0_passthrough;
 
   assign entry_clean = {x0_entry[WIDTH-1:FRACTION], x0_entry[FRACTION-1:0] & ~{FRACTION{entry_exponent_zero & operate}}};
-  assign other_clean = {x0_other[WIDTH-1:FRACTION], x0_other[FRACTION-1:0] & ~{FRACTION{other_exponent_zero & operate}}};
-  assign x0_big = {WIDTH{big_is_entry}} & entry_clean | {WIDTH{big_is_other}} & other_clean;
-  assign x0_small = {(WIDTH-1){operate & x0_add}} & (choose_entry ? other_clean[WIDTH-2:0] : entry_clean[WIDTH-2:0]);
+  assign other_clean = {x0_other[WIDTH-1:FRACTION], x0_other[FRACTION-1:0] & ~{FRACTION{other_exponent_zero & operate}}} & {WIDTH{x0_apply | x0_other_valid}};
+  assign entry_over_other = entry_exponent - other_exponent;
+  assign other_over_entry = other_exponent - entry_exponent;
+  assign x0_entry_shift = (entry_over_other >= 8'(EXTENDED)) ? SHIFT_BITS'(EXTENDED) : entry_over_other[SHIFT_BITS-1:0];
+  assign x0_other_shift = (other_over_entry >= 8'(EXTENDED)) ? SHIFT_BITS'(EXTENDED) : other_over_entry[SHIFT_BITS-1:0];
+  assign x0_big_is_entry = pass_entry | operate & choose_entry;
+  assign x0_align = operate & x0_add;
   assign x0_subtract = operate & x0_add & (entry_sign ^ other_sign);
   assign x0_nan = operate & (entry_nan | other_nan | x0_add & entry_infinite & other_infinite & (entry_sign ^ other_sign));
   assign x0_infinite = operate & x0_add & (entry_infinite | other_infinite);
   assign x0_passthrough = ~operate | ~x0_add;
 
   // X1 REGISTERS
-  logic [WIDTH-1:0]    x1_big;
-  logic [7:0]          x1_small_exponent;
-  logic [FRACTION:0]   x1_small_significand;
-  logic                x1_subtract;
-  logic                x1_nan;
-  logic                x1_infinite;
-  logic                x1_passthrough;
-  logic                x1_result_valid;
+  logic [WIDTH-1:0]      x1_entry;
+  logic [WIDTH-1:0]      x1_other;
+  logic [SHIFT_BITS-1:0] x1_entry_shift;
+  logic [SHIFT_BITS-1:0] x1_other_shift;
+  logic                  x1_big_is_entry;
+  logic                  x1_align;
+  logic                  x1_subtract;
+  logic                  x1_nan;
+  logic                  x1_infinite;
+  logic                  x1_passthrough;
+  logic                  x1_result_valid;
 
   always_ff @(posedge clk_x1) begin
-    x1_big <= x0_big;
-    x1_small_exponent <= x0_small[WIDTH-2:FRACTION];
-    x1_small_significand <= {x0_small[WIDTH-2:FRACTION] != 8'd0, x0_small[FRACTION-1:0]};
+    x1_entry <= entry_clean;
+    x1_other <= other_clean;
+    x1_entry_shift <= x0_entry_shift;
+    x1_other_shift <= x0_other_shift;
+    x1_big_is_entry <= x0_big_is_entry;
+    x1_align <= x0_align;
     x1_subtract <= x0_subtract;
     x1_nan <= x0_nan;
     x1_infinite <= x0_infinite;
@@ -154,18 +163,23 @@ module flagfish_lane_datapath #(
     x1_result_valid <= x0_result_valid;
   end
 
-  // X1 ALIGN
-  logic [7:0]            exponent_difference;
+  // X1 SWAP
+  logic [WIDTH-1:0]      x1_big;
+  logic [WIDTH-2:0]      small_operand;
   logic [SHIFT_BITS-1:0] shift;
-  logic [EXTENDED-1:0]   small_extended;
-  logic [EXTENDED-1:0]   small_shifted;
-  logic [EXTENDED-1:0]   lost_mask;
-  logic                  sticky;
-  logic [EXTENDED-1:0]   x1_addend;
 
-  assign exponent_difference = x1_big[WIDTH-2:FRACTION] - x1_small_exponent;
-  assign shift = (exponent_difference >= 8'(EXTENDED)) ? SHIFT_BITS'(EXTENDED) : exponent_difference[SHIFT_BITS-1:0];
-  assign small_extended = {x1_small_significand, 3'b000};
+  assign x1_big = x1_big_is_entry ? x1_entry : x1_other;
+  assign small_operand = {(WIDTH-1){x1_align}} & (x1_big_is_entry ? x1_other[WIDTH-2:0] : x1_entry[WIDTH-2:0]);
+  assign shift = x1_big_is_entry ? x1_entry_shift : x1_other_shift;
+
+  // X1 ALIGN
+  logic [EXTENDED-1:0] small_extended;
+  logic [EXTENDED-1:0] small_shifted;
+  logic [EXTENDED-1:0] lost_mask;
+  logic                sticky;
+  logic [EXTENDED-1:0] x1_addend;
+
+  assign small_extended = {small_operand[WIDTH-2:FRACTION] != 8'd0, small_operand[FRACTION-1:0], 3'b000};
   assign small_shifted = small_extended >> shift;
   assign lost_mask = ~({EXTENDED{1'b1}} << shift);
   assign sticky = |(small_extended & lost_mask);
