@@ -15,6 +15,12 @@ read_rtl -top flagfish_amo {*}$::env(FLOW_RTL)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# A run for the unit counts keeps the named units as modules. Its netlist only
+# sizes the floorplan's bands and is not laid out.
+if {[info exists ::env(FLOW_UNIT_COUNTS)]} {
+  set_keep_hierarchy $::env(FLOW_UNIT_COUNTS)
+}
 link_design flagfish_amo
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx2_ASAP7_75t_L"]
 
@@ -27,5 +33,6 @@ synthesize -stages $build/synth_stages
 report_results
 report_checks -path_count 20 > $build/synth_paths.rpt
 report_cell_usage -flat > $build/synth_cells.rpt
+report_cell_usage > $build/synth_units.rpt
 write_register_record $build/synth_registers.tsv
 write_netlist $build/synth.v
