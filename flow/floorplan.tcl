@@ -60,6 +60,20 @@ set lane_height [expr {($control_y0 - $core_y0) / $lane_count}]
 source [file join [file dirname [info script]] pins.tcl]
 source [file join [file dirname [info script]] macros.tcl]
 
+# The macros, their halos and keep-outs take this much of the lane bands.
+set blocked 0.0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set blocked [expr {$blocked + ([$box dx] / double($dbu) + 2 * $macro_halo) * ([$box dy] / double($dbu) + 2 * $macro_halo)}]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set blocked [expr {$blocked + [$box dx] * [$box dy] / double($dbu) / $dbu}]
+}
+set outline [open $build/outline.txt a]
+puts $outline [format "lane_blocked_um2 %.1f" $blocked]
+close $outline
+
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -6,7 +6,7 @@ FLOW_SDC_FILES := $(wildcard flow/constraints/*.sdc)
 FLOW_LIBERTY := $(shell echo 'source flow/config.tcl; puts $$slow_libraries' | tclsh)
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place place-ci equivalence check-floorplan FORCE
+.PHONY: synth floorplan place place-ci equivalence check-floorplan unit-counts FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -34,6 +34,16 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.sum
 	$(FLOW_ENV) FLOW_RTL="$(FLOW_RTL)" $(SYNTHESIS) > $(FLOW_BUILD)/synth.log 2>&1 || (tail -30 $(FLOW_BUILD)/synth.log; false)
 	grep -E "FLOW-040|^cells|^area|worst slack" $(FLOW_BUILD)/synth.log
 	python3 flow/vt_share.py $@
+
+# UNIT COUNTS
+# A second synthesis keeps the units apart, so that the band heights follow the
+# cells of the units that each band holds.
+FLOW_UNITS := flagfish_ingress flagfish_match flagfish_pipe flagfish_store flagfish_writeback flagfish_regs flagfish_apb flagfish_lane
+unit-counts: $(FLOW_BUILD)/floorplan.odb
+	mkdir -p $(FLOW_BUILD)/units
+	FLOW_UNIT_COUNTS="$(FLOW_UNITS)" FLOW_BUILD=$(FLOW_BUILD)/units FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) FLOW_RTL="$(FLOW_RTL)" \
+	  $(SYNTHESIS) > $(FLOW_BUILD)/units/synth.log 2>&1 || (tail -30 $(FLOW_BUILD)/units/synth.log; false)
+	python3 flow/band_heights.py $(FLOW_BUILD)/units/synth_units.rpt $(FLOW_BUILD)/outline.txt | tee $(FLOW_BUILD)/units/band_heights.txt
 
 # FLOORPLAN
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/floorplan.sum $(FLOW_SDC_FILES)
