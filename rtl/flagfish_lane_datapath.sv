@@ -70,10 +70,10 @@ module flagfish_lane_datapath #(
   assign x0_result_valid = x0_entry_valid | ~x0_apply & x0_other_valid;
 
   // X0 ORDER
-  // Subnormals are compared by their raw bits. Against a zero or another subnormal of the same
-  // sign both flush to the same zero, and the pick between them does not matter.
-  // The order of the magnitudes is the carry out of entry - other. The carry network keeps it
-  // to a tree of logarithmic depth, and synthesis drops the carries that nothing reads.
+  // The magnitude order is the carry out of entry - other, taken from the carry network, of which
+  // synthesis keeps only the tree behind that carry. Subnormals are compared by their raw bits.
+  // Against a zero or another subnormal of the same sign both flush to the same zero, and either
+  // pick gives the same result.
   logic [WIDTH-1:0] compare_entry;
   logic [WIDTH-1:0] compare_other;
   /* verilator lint_off UNUSEDSIGNAL */
