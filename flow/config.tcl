@@ -48,6 +48,9 @@ set macro_halo 0.54
 set hold_keepout_width 2.7
 set tap_distance 25
 
+# REGIONS
+set control_units {u_match u_pipe u_writeback u_regs u_apb u_core_reset u_apb_reset}
+
 # SLICES
 # Lane registers start past the macros and their hold keep-outs, and stop short of
 # the east edge, which the memory data flops take.

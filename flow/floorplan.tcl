@@ -80,6 +80,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 source [file join [file dirname [info script]] pdn.tcl]
 source [file join [file dirname [info script]] scan_swap.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 source [file join [file dirname [info script]] slices.tcl]
 
 write_db $build/floorplan.odb

@@ -25,7 +25,7 @@ $(FLOW_BUILD)/$(1).sum: FORCE | $(FLOW_BUILD)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 $(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SDC_FILES) flow/config.tcl tools/synthesis.tcl flow/vt_share.py))
-$(eval $(call content_stamp,floorplan,flow/config.tcl flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/slices.tcl))
+$(eval $(call content_stamp,floorplan,flow/config.tcl flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/slices.tcl))
 $(eval $(call content_stamp,place_global,flow/place_global.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/checks.tcl flow/supplies.tcl))
 $(eval $(call content_stamp,place,flow/place.tcl))
 
