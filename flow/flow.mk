@@ -6,7 +6,7 @@ FLOW_SDC_FILES := $(wildcard flow/constraints/*.sdc)
 FLOW_LIBERTY := $(shell echo 'source flow/config.tcl; puts $$slow_libraries' | tclsh)
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place place-ci equivalence check-floorplan unit-counts FORCE
+.PHONY: synth floorplan place place-ci equivalence check-floorplan unit-counts picture FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -72,3 +72,11 @@ $(FLOW_BUILD)/equivalence.pass: $(FLOW_BUILD)/place_global.odb $(FLOW_RTL) $(EQU
 check-floorplan: $(FLOW_BUILD)/place.odb
 	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/check_floorplan.log flow/check_floorplan.tcl > /dev/null || (grep FAIL $(FLOW_BUILD)/check_floorplan.log; tail -3 $(FLOW_BUILD)/check_floorplan.log; false)
 	grep -E "utilization|check:" $(FLOW_BUILD)/check_floorplan.log
+
+# PICTURE
+picture: doc/layout_placed.png
+
+# The picture is cut to 16 colours to stay small in the repository.
+doc/layout_placed.png: $(FLOW_BUILD)/place.odb flow/picture.tcl
+	FLOW_PICTURE_DEF=$(FLOW_BUILD)/place.def FLOW_PICTURE=$(FLOW_BUILD)/layout_placed.png $(LAYOUT_PICTURE) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || (tail -5 $(FLOW_BUILD)/picture.log; false)
+	convert $(FLOW_BUILD)/layout_placed.png -colors 16 PNG8:$@

@@ -8,7 +8,7 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_def $::env(FLOW_PICTURE_DEF)
-save_image -resolution 0.2 \
+save_image -resolution 0.22 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Tracks/Pref false} \
