@@ -29,6 +29,12 @@ $(eval $(call content_stamp,floorplan,flow/config.tcl flow/setup.tcl flow/parasi
 $(eval $(call content_stamp,place_global,flow/place_global.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/checks.tcl flow/supplies.tcl))
 $(eval $(call content_stamp,place,flow/place.tcl))
 
+# A netlist stamp changes only when the netlist does, so a synthesis run that
+# gives the same netlist (after a comment change in the RTL) stops there.
+$(FLOW_BUILD)/synth.v.sum: $(FLOW_BUILD)/synth.v
+	@grep -v "generated-by" $< | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # SYNTHESIS
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.sum
 	$(FLOW_ENV) FLOW_RTL="$(FLOW_RTL)" $(SYNTHESIS) > $(FLOW_BUILD)/synth.log 2>&1 || (tail -30 $(FLOW_BUILD)/synth.log; false)
@@ -46,7 +52,7 @@ unit-counts: $(FLOW_BUILD)/floorplan.odb
 	python3 flow/band_heights.py $(FLOW_BUILD)/units/synth_units.rpt $(FLOW_BUILD)/outline.txt | tee $(FLOW_BUILD)/units/band_heights.txt
 
 # FLOORPLAN
-$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/floorplan.sum $(FLOW_SDC_FILES)
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v.sum $(FLOW_BUILD)/floorplan.sum $(FLOW_SDC_FILES)
 	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/floorplan.log flow/floorplan.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/floorplan.log; false)
 
 # PLACEMENT
