@@ -10,13 +10,15 @@ module flagfish_lane_prefix #(
   // CONSTRUCTION
   // The network is the circuit Z(d) of "Constructing Zero-deficiency Parallel Prefix Adder of
   // Minimum Depth" (Zhu, Cheng and Graham), Section IV, with its upper columns dropped. As in
-  // Section V, d is one level above the least depth that covers WIDTH, which keeps every prefix
-  // output at four or fewer lateral loads at 12 and 28 columns.
+  // Section V, d is one level above the least depth that covers WIDTH, and no prefix output
+  // feeds more than FANOUT prefix nodes.
   //
   // Columns count from 0. Column 0 is an input and column 1 the first ridge node. Segment j
   // (j = 1 to d-1) holds a tree T(k,j) with k = min(j, d-j), whose group outputs end in the
   // segment's columns. Every column above 0 then has one prefix node, which joins the largest
-  // group that ends in it with the prefix output of the column below that group.
+  // group that ends in it with the prefix output of the column below that group. Where a prefix
+  // output would feed too many, its nearest loads slide down one level and take the prefix of
+  // the column just below them instead. At 12, 16, 28 and 32 columns this stays within depth d.
 
   function automatic int tree_width(input int limit, input int depth);
     int binomial;
@@ -57,84 +59,110 @@ module flagfish_lane_prefix #(
 
   localparam int DEPTH = least_depth(WIDTH) + 1;
   localparam int SPANS = DEPTH / 2;
+  localparam int SLOTS = SPANS + 1;
+  localparam int FANOUT = 4;
 
-  // Walk down the trees of the column's segment and count the groups that end in the column.
-  // With index >= 0 the walk returns the start of the index-th group, the smallest first.
-  function automatic int span_walk(input int column, input int index);
+  typedef int column_table_t [WIDTH];
+  typedef int span_table_t [WIDTH*SLOTS];
+
+  // Groups that end in each column, from the input bit (slot 0) to the largest, -1 when absent.
+  // The walk goes down the trees of the column's segment and meets the largest group first.
+  function automatic span_table_t span_starts();
+    span_table_t starts;
+    int found [SPANS];
+    int count;
     int low;
     int segment;
     int limit;
     int depth;
-    int count;
-    int found;
-    int start;
     int low_limit;
     int low_width;
-    if (column < 2) begin
-      return (index < 0) ? 0 : column;
-    end
-    low = 2;
-    segment = 1;
-    while (column >= low + tree_width(segment_limit(DEPTH, segment), segment)) begin
-      low = low + tree_width(segment_limit(DEPTH, segment), segment);
-      segment = segment + 1;
-    end
-    limit = segment_limit(DEPTH, segment);
-    depth = segment;
-    count = 0;
-    found = 0;
-    start = column;
-    for (int pass = 0; pass < 2; pass++) begin
-      int walk_low;
-      int walk_limit;
-      int walk_depth;
-      walk_low = low;
-      walk_limit = limit;
-      walk_depth = depth;
-      while (tree_width(walk_limit, walk_depth) > 1) begin
-        if (column == walk_low + tree_width(walk_limit, walk_depth) - 1) begin
-          if (pass == 0) begin
+    for (int column = 0; column < WIDTH; column++) begin
+      count = 0;
+      if (column >= 2) begin
+        low = 2;
+        segment = 1;
+        while (column >= low + tree_width(segment_limit(DEPTH, segment), segment)) begin
+          low = low + tree_width(segment_limit(DEPTH, segment), segment);
+          segment = segment + 1;
+        end
+        limit = segment_limit(DEPTH, segment);
+        depth = segment;
+        while (tree_width(limit, depth) > 1) begin
+          if (column == low + tree_width(limit, depth) - 1) begin
+            found[count] = low;
             count = count + 1;
-          end else begin
-            if (found == count - 1 - index) begin
-              start = walk_low;
-            end
-            found = found + 1;
           end
+          low_limit = (limit < depth - 1) ? limit : depth - 1;
+          low_width = tree_width(low_limit, depth - 1);
+          if (column < low + low_width) begin
+            limit = low_limit;
+          end else begin
+            low = low + low_width;
+            limit = limit - 1;
+          end
+          depth = depth - 1;
         end
-        low_limit = (walk_limit < walk_depth - 1) ? walk_limit : walk_depth - 1;
-        low_width = tree_width(low_limit, walk_depth - 1);
-        if (column < walk_low + low_width) begin
-          walk_limit = low_limit;
-        end else begin
-          walk_low = walk_low + low_width;
-          walk_limit = walk_limit - 1;
-        end
-        walk_depth = walk_depth - 1;
+      end
+      starts[column*SLOTS] = column;
+      for (int i = 1; i < SLOTS; i++) begin
+        starts[column*SLOTS+i] = (i <= count) ? found[count-i] : -1;
       end
     end
-    return (index < 0) ? count : start;
+    return starts;
   endfunction
+
+  localparam span_table_t START = span_starts();
 
   function automatic int span_count(input int column);
-    return span_walk(column, -1);
+    int count;
+    count = 0;
+    for (int i = 1; i < SLOTS; i++) begin
+      if (START[column*SLOTS+i] >= 0) begin
+        count = i;
+      end
+    end
+    return count;
   endfunction
 
-  function automatic int span_start(input int column, input int index);
-    return span_walk(column, index);
-  endfunction
-
-  // Position of a group in its column, 0 for the input bit itself
   function automatic int span_index(input int column, input int start);
     int position;
     position = 0;
-    for (int i = 0; i < span_count(column); i++) begin
-      if (span_start(column, i) == start) begin
-        position = i + 1;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (START[column*SLOTS+i] == start) begin
+        position = i;
       end
     end
     return position;
   endfunction
+
+  // Column whose prefix output each prefix node joins. A prefix output with more than FANOUT
+  // loads hands its nearest ones, other than the next column, to the column below them.
+  function automatic column_table_t prefix_sources();
+    column_table_t source;
+    int loads;
+    source[0] = 0;
+    for (int c = 1; c < WIDTH; c++) begin
+      source[c] = START[c*SLOTS+span_count(c)] - 1;
+    end
+    for (int j = 0; j < WIDTH; j++) begin
+      loads = 0;
+      for (int c = 1; c < WIDTH; c++) begin
+        if (source[c] == j) begin
+          loads = loads + 1;
+        end
+      end
+      for (int c = j + 2; c < WIDTH; c++) begin
+        if (source[c] == j && loads > FANOUT) begin
+          source[c] = c - 1;
+          loads = loads - 1;
+        end
+      end
+    end
+    return source;
+  endfunction
+
+  localparam column_table_t SOURCE = prefix_sources();
 
   // GROUP TREES
   logic [SPANS:0] group_generate [WIDTH];
@@ -148,9 +176,8 @@ module flagfish_lane_prefix #(
 
     for (genvar i = 1; i <= SPANS; i++) begin : node
       if (i <= COUNT) begin : black
-        localparam int UPPER_START = (i == 1) ? c : span_start(c, i - 2);
-        localparam int LOWER_COLUMN = UPPER_START - 1;
-        localparam int LOWER_INDEX = span_index(LOWER_COLUMN, span_start(c, i - 1));
+        localparam int LOWER_COLUMN = START[c*SLOTS+i-1] - 1;
+        localparam int LOWER_INDEX = span_index(LOWER_COLUMN, START[c*SLOTS+i]);
 
         assign group_generate[c][i] = group_generate[c][i-1] | group_propagate[c][i-1] & group_generate[LOWER_COLUMN][LOWER_INDEX];
         assign group_propagate[c][i] = group_propagate[c][i-1] & group_propagate[LOWER_COLUMN][LOWER_INDEX];
@@ -165,10 +192,9 @@ module flagfish_lane_prefix #(
   assign carry[0] = bit_generate[0];
 
   for (genvar c = 1; c < WIDTH; c++) begin : prefix_column
-    localparam int COUNT = span_count(c);
-    localparam int START = (COUNT == 0) ? c : span_start(c, COUNT - 1);
+    localparam int INDEX = span_index(c, SOURCE[c] + 1);
 
-    assign carry[c] = group_generate[c][COUNT] | group_propagate[c][COUNT] & carry[START-1];
+    assign carry[c] = group_generate[c][INDEX] | group_propagate[c][INDEX] & carry[SOURCE[c]];
   end
 
 endmodule

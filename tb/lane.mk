@@ -14,7 +14,7 @@ lane-lint:
 # The simulator's own closing lines start with a dash and are not the bench's.
 $(LANE_BUILD)/obj_dir/Vflagfish_lane_tb: $(LANE_SOURCES)
 	mkdir -p $(LANE_BUILD)
-	verilator --binary --timing -Wno-fatal --top-module flagfish_lane_tb -Mdir $(LANE_BUILD)/obj_dir \
+	verilator -j 4 --binary --timing -Wno-fatal --top-module flagfish_lane_tb -Mdir $(LANE_BUILD)/obj_dir \
 		$(LANE_SOURCES) > $(LANE_BUILD)/verilate.log 2>&1 || (cat $(LANE_BUILD)/verilate.log; exit 1)
 
 lane-test: lane-lint $(LANE_BUILD)/obj_dir/Vflagfish_lane_tb $(LANE_VECTORS)
