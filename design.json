@@ -5,6 +5,8 @@
     "rtl/flagfish_sync.sv",
     "rtl/flagfish_reset_sync.sv",
     "rtl/flagfish_sram.sv",
+    "rtl/flagfish_lane_prefix.sv",
+    "rtl/flagfish_lane_datapath.sv",
     "rtl/flagfish_lane.sv",
     "rtl/flagfish_ingress.sv",
     "rtl/flagfish_match.sv",
@@ -17,25 +19,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "flagfish_amo_tb",
-    "files": ["tb/fakeregfile_32x46.v", "tb/flagfish_amo_tb.sv"],
+    "files": [
+      "tb/fakeregfile_32x46.v",
+      "tb/flagfish_amo_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/flagfish_ref.py",
-  "macros": ["fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "distinct_update_rate", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Constructing Zero-deficiency Parallel Prefix Adder of Minimum Depth"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "distinct_update_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Constructing Zero-deficiency Parallel Prefix Adder of Minimum Depth"
+    ]
+  }
 }
