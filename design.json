@@ -46,6 +46,8 @@
     "top": "flagfish_amo_tb",
     "files": [
       "tb/fakeregfile_32x46.v",
+      "tb/flagfish_pool_model.sv",
+      "tb/flagfish_apb_master.sv",
       "tb/flagfish_amo_tb.sv"
     ],
     "inc": [],
@@ -55,7 +57,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=same_address",
+      "+test=arith",
+      "+test=directed",
+      "+test=chains",
+      "+test=flush_age",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
