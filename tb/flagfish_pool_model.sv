@@ -223,7 +223,7 @@ module flagfish_pool_model #(
   always @(posedge clk) begin
     cycle++;
     if (in_reset) begin
-      if (write_fire && !$isunknown(sample_wr_addr)) begin
+      if (checking && write_fire && !$isunknown(sample_wr_addr)) begin
         apply_write(sample_wr_addr, sample_wr_data, sample_wr_mask, 0);
       end
       port_reset();
