@@ -3,7 +3,7 @@ include tools/checks_simulator.mk
 CHECKS_BUILD := build/checks
 CHECKS_TIMEOUT := timeout 600
 
-.PHONY: check-reset-x
+.PHONY: check-reset-x check-scan-shift
 
 # RESET CHECK
 # The RTL starts unknown, both reset pins fall at once, and the run is repeated with
@@ -19,7 +19,35 @@ check-reset-x: $(RESET_X_RUNS)
 
 $(RESET_X_RUNS): reset-x-%: $(RESET_X_SOURCES)
 	mkdir -p $(RESET_X_BUILD)
-	printf '%s\n' $(RESET_X_SOURCES) > $(RESET_X_BUILD)/files.f
-	$(CHECKS_TIMEOUT) $(call CHECKS_SIMULATE,$(RESET_X_BUILD)/files.f,reset_x_tb) +release=$* \
+	printf '%s\n' $(RESET_X_SOURCES) > $(RESET_X_BUILD)/$*.f
+	$(CHECKS_TIMEOUT) $(call CHECKS_SIMULATE,$(RESET_X_BUILD)/$*.f,reset_x_tb) +release=$* \
 	  > $(RESET_X_BUILD)/$*.log 2>&1 || (tail -20 $(RESET_X_BUILD)/$*.log; false)
 	grep -x -B1 'RESET X PASS' $(RESET_X_BUILD)/$*.log
+
+# SCAN SHIFT
+# The chains are traced in the netlist first, which gives each chain's length and
+# inversions to the bench. Cell models come from the Liberty files of the flow.
+SCAN_NETLIST ?= build/flow/place_global.v
+SCAN_CHAINS ?= core_clk:15 apb_clk:1
+SCAN_BUILD ?= $(CHECKS_BUILD)/scan_shift
+SCAN_LIBERTY = $(filter-out %/fakeregfile_32x46.lib,$(shell echo 'source flow/config.tcl; puts $$slow_libraries' | tclsh))
+SCAN_MODELS := tb/fakeregfile_32x46.v
+
+# Global placement writes the stitched netlist beside its database.
+build/flow/place_global.v: build/flow/place_global.odb
+
+check-scan-shift: $(SCAN_NETLIST) $(SCAN_MODELS)
+	rm -rf $(SCAN_BUILD)
+	mkdir -p $(SCAN_BUILD)
+	@printf '%s\n' $(SCAN_LIBERTY) > $(SCAN_BUILD)/liberty.txt
+	python3 tests/scan_shift/scan_chains.py $(SCAN_NETLIST) --liberty @$(SCAN_BUILD)/liberty.txt \
+	  $(SCAN_CHAINS:%=--clock %) --out $(SCAN_BUILD) > $(SCAN_BUILD)/chains.log 2>&1 || (cat $(SCAN_BUILD)/chains.log; false)
+	cat $(SCAN_BUILD)/chains.log
+	python3 tests/scan_shift/cell_models.py $(SCAN_BUILD)/cells.txt --liberty @$(SCAN_BUILD)/liberty.txt \
+	  --model $(SCAN_MODELS) --out $(SCAN_BUILD)/cell_models.v
+	printf '%s\n' +incdir+$(SCAN_BUILD) $(SCAN_MODELS) $(SCAN_BUILD)/cell_models.v $(SCAN_NETLIST) \
+	  tests/scan_shift/scan_shift_tb.sv > $(SCAN_BUILD)/files.f
+	$(CHECKS_TIMEOUT) $(call CHECKS_SIMULATE,$(SCAN_BUILD)/files.f,scan_shift_tb) \
+	  > $(SCAN_BUILD)/shift.log 2>&1 || (tail -20 $(SCAN_BUILD)/shift.log; false)
+	grep '^chain ' $(SCAN_BUILD)/shift.log | sort -n -k2
+	grep -x 'SCAN SHIFT PASS' $(SCAN_BUILD)/shift.log
