@@ -131,8 +131,9 @@ dict for {index inst} $macros {
   if {[dict exists $macros [expr {$index + 1}]]} {
     set next [[dict get $macros [expr {$index + 1}]] getBBox]
     set pitch [um [expr {([$next yMin] + [$next yMax] - [$box yMin] - [$box yMax]) / 2}]]
-    if {abs($pitch - $macro_pitch) > 0.5} {
-      fail [format "macros %d and %d are %.2f um apart, not %.1f" $index [expr {$index + 1}] $pitch $macro_pitch]
+    set least [expr {[um [$box dy]] + 2 * $macro_halo}]
+    if {$pitch < $least - 0.3 || $pitch > $macro_pitch + 0.3} {
+      fail [format "macros %d and %d are %.2f um apart, not between %.2f and %.1f" $index [expr {$index + 1}] $pitch $least $macro_pitch]
     }
   }
 

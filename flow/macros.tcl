@@ -1,7 +1,10 @@
 # MACRO COLUMN
 # Macro j holds bits 46j to 46j+45 of the entry word, which belong to lanes about
-# 1.35j apart, so the column is spread on a fixed pitch about the middle of the lane
-# bands. MY turns the pins, which the view has on its west edge, to face the lanes.
+# 1.35j apart, so the column is spread on an even pitch about the middle of the
+# lane bands. Where the lane bands are shorter than six pitches, the pitch shrinks
+# down to the macro height and its halos, and the column then starts at the south
+# edge of the core and may reach into the control band. MY turns the pins, which
+# the view has on its west edge, to face the lanes.
 set lane_middle [expr {($core_y0 + $control_y0) / 2}]
 set macros {}
 foreach inst [$block getInsts] {
@@ -9,15 +12,17 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
+set macro_height [expr {double([[[lindex $macros 0] getMaster] getHeight]) / $dbu}]
+set column_pitch [expr {min($macro_pitch, ($control_y0 - $core_y0) / [llength $macros])}]
+set column_pitch [expr {max($column_pitch, $macro_height + 2 * $macro_halo)}]
+set column_y0 [expr {$lane_middle - [llength $macros] / 2.0 * $column_pitch}]
+set column_y0 [expr {max($column_y0, $core_y0)}]
 foreach inst $macros {
   set name [$inst getName]
   if {![regexp {gen_macro\\?\[(\d+)\\?\]} $name -> index]} {
     error "macro $name has no column index"
   }
-  set master [$inst getMaster]
-  set height [expr {double([$master getHeight]) / $dbu}]
-  set width [expr {double([$master getWidth]) / $dbu}]
-  set y [expr {$lane_middle + ($index - 2.5) * $macro_pitch - $height / 2}]
+  set y [expr {$column_y0 + ($index + 0.5) * $column_pitch - $macro_height / 2}]
   set y [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
   set x [expr {$core_x0 + round(($macro_column_x - $core_x0) / $site_width) * $site_width}]
   place_macro -macro_name $name -location [list $x $y] -orientation MY
@@ -25,8 +30,7 @@ foreach inst $macros {
 }
 
 # HOLD KEEP-OUTS
-# Every macro input needs about five hold buffers at the slow clock tree's fast
-# corner. A strip in front of each pin edge is kept free of placement until hold
+# Every macro input needs about five hold buffers at the fast corner. A strip in front of each pin edge is kept free of placement until hold
 # repair, so those buffers land next to the pins. The strip starts behind the end
 # caps of the rows that the halo cuts.
 set tap_width [[[ord::get_db] findMaster $tap_cell] getWidth]

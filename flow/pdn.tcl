@@ -13,6 +13,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
+# M6 TO M8
+# M6 and M8 both run east-west, so narrow M7 straps at a wide pitch join them
+# and leave most M7 tracks to signals.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.352 -pitch 10.8 -offset 2.0
+
 # MESH
 # The bumps of each rail lie on a 40 um grid with 16 um pads, VDD and VSS half a
 # pitch apart. M9 straps come in groups of four at a 4 um pitch, one group under
@@ -35,11 +40,12 @@ for {set column 0} {$column * $pad_pitch / 2 < $die_width} {incr column} {
 }
 
 # VIAS
-# The cut pitches keep V6 and V8 arrays at the deck's spacing.
+# The cut pitches keep the V6, V7 and V8 arrays at the deck's spacing.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
