@@ -30,7 +30,9 @@ report_worst_slack -max > $report
 report_tns >> $report
 report_design_area >> $report
 report_checks -path_delay max -group_path_count 20 -format end >> $report
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} >> $report
+foreach group {core_clk apb_clk} {
+  report_checks -path_delay max -path_group $group -group_path_count 5 -fields {slew cap fanout} >> $report
+}
 report_worst_slack -max
 report_tns
 
