@@ -451,19 +451,33 @@ module flagfish_amo_tb;
     history_position[addr] = 0;
   endfunction
 
-  // A fresh line with random integers in the format it will be used in.
+  // Fresh lines with random integers in the format they will be used in, made in one place.
+  logic [255:0] spare_values [2][$];
+
+  function automatic void make_spare_values(int count);
+    logic [255:0] value;
+    for (int fmt = 0; fmt < 2; fmt++) begin
+      for (int i = 0; i < (fmt == 1 ? count / 4 : count); i++) begin
+        value = '0;
+        for (int k = 0; k < element_count(1'(fmt)); k++) begin
+          if (fmt == 1) value[16*k +: 16] = 16'(element_bits(random_range(-50, 50), BF16));
+          else value[32*k +: 32] = element_bits(random_range(-50, 50), FP32);
+        end
+        spare_values[fmt].push_back(value);
+      end
+    end
+  endfunction
+
   function automatic logic [34:0] new_line(bit fmt, bit is_mixed = 0);
     logic [34:0] addr;
-    logic [255:0] value;
+    if (spare_values[fmt].size() == 0) begin
+      fail("the bench ran out of fresh lines");
+      return '0;
+    end
     next_address++;
     addr = {11'(next_random()), 24'(next_address * 37)};
-    value = '0;
-    for (int k = 0; k < element_count(fmt); k++) begin
-      if (fmt) value[16*k +: 16] = 16'(element_bits(random_range(-50, 50), BF16));
-      else value[32*k +: 32] = element_bits(random_range(-50, 50), FP32);
-    end
     if (is_mixed) mixed[addr] = 1;
-    set_line(addr, value);
+    set_line(addr, spare_values[fmt].pop_front());
     return addr;
   endfunction
 
@@ -1145,6 +1159,7 @@ module flagfish_amo_tb;
     random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     if (random_state == 0) random_state = 1;
     pool.seed(seed);
+    make_spare_values(800);
 
     scan_en = 0;
     scan_in = '0;
