@@ -54,9 +54,6 @@ class Design:
         nets = self.netlist.instances[index].pins.get(pin, [])
         return self.find(nets[0]) if len(nets) == 1 else None
 
-    def role(self, index):
-        return self.cells.get(self.netlist.instances[index].cell)
-
 
 def cell_roles(cells):
     roles = {}
@@ -76,7 +73,7 @@ def cell_roles(cells):
 
 # FORWARD TRACE
 # From one net, the chain continues through buffers and inverters to the SI pin of
-# the next scan flop or to an output port. More than one such end is a fork.
+# the next scan flop or to a scan output. More than one such end is a fork.
 def next_stops(design, roles, net):
     stops = []
     visited = set()
@@ -295,10 +292,12 @@ def main():
             listing.write(f"{name} {kind}\n")
     with open(os.path.join(arguments.out, "chains.txt")) as table:
         sys.stdout.write(table.read())
-    for fault in faults:
+    with open(os.path.join(arguments.out, "faults.txt"), "w") as listing:
+        listing.writelines(f"FAIL {fault}\n" for fault in faults)
+    for fault in faults[:30]:
         print(f"FAIL {fault}")
     if faults:
-        print(f"scan chains: {len(faults)} faults")
+        print(f"scan chains: {len(faults)} faults, all in {os.path.join(arguments.out, 'faults.txt')}")
         return 1
     write_bench_files(arguments.out, design, chains, clocks, arguments.scan_enable)
     print(f"scan chains: {len(chains)} chains, {sum(len(chain['flops']) for chain in chains)} flops")
