@@ -179,6 +179,7 @@ module flagfish_amo_tb;
   int unsigned random_state;
   bit     checking;
   bit     apb_checking;
+  bit     trace;
 
   // TRAFFIC FILES
   logic [363:0] items [0:8191];
@@ -561,7 +562,8 @@ module flagfish_amo_tb;
       // NOTHING ACCEPTED IN RESET
       if (late_reset && (in_ready !== 1'b0 || flush_ready !== 1'b0 || mem_rsp_ready !== 1'b0 ||
                          mem_rd_valid !== 1'b0 || mem_wr_valid !== 1'b0)) begin
-        fail("a ready or memory valid is high while the core logic is in reset");
+        fail($sformatf("in reset: in_ready %b flush_ready %b mem_rsp_ready %b mem_rd_valid %b mem_wr_valid %b",
+                       in_ready, flush_ready, mem_rsp_ready, mem_rd_valid, mem_wr_valid));
       end
 
       // FLUSH RULES
@@ -577,6 +579,7 @@ module flagfish_amo_tb;
       flush_outstanding = 0;
     end
 
+    if (trace) trace_cycle();
     if (read_fire) begin
       reads_seen++;
       read_cycle[mem_rd_addr] = cycle;
@@ -598,6 +601,20 @@ module flagfish_amo_tb;
     if (flush_fire) begin
       take_flush(flush_addr);
     end
+  endfunction
+
+  // With +trace every transfer is printed, one line a cycle.
+  function automatic void trace_cycle();
+    string text;
+    text = "";
+    if (in_fire) text = {text, $sformatf(" request %h op %0d fmt %0d tag %h", in_addr, in_op, in_fmt, in_tag)};
+    if (flush_fire) text = {text, $sformatf(" flush %h", flush_addr)};
+    if (flush_done === 1'b1) text = {text, " flush_done"};
+    if (read_fire) text = {text, $sformatf(" read %h id %0d", mem_rd_addr, mem_rd_id)};
+    if (mem_rsp_valid === 1'b1 && mem_rsp_ready === 1'b1) text = {text, $sformatf(" response id %0d", mem_rsp_id)};
+    if (mem_wr_valid === 1'b1) text = {text, $sformatf(" write %h mask %h", mem_wr_addr, mem_wr_mask)};
+    if (mem_wr_credit === 1'b1) text = {text, " credit"};
+    if (text != "") $display("cycle %0d:%s", cycle, text);
   endfunction
 
   function automatic void check_known();
@@ -1156,6 +1173,7 @@ module flagfish_amo_tb;
     reset_counts();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
     random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     if (random_state == 0) random_state = 1;
     pool.seed(seed);
@@ -1413,6 +1431,7 @@ module flagfish_amo_tb;
     logic [31:0] stray_end;
     logic [4:0] id;
     int sent;
+    int responses;
     settle();
     reg_read(STRAY_RESPONSES, stray_start);
     align();
@@ -1421,8 +1440,13 @@ module flagfish_amo_tb;
     pool.hold_all = 1;
     flush_line(x);
     id = read_id[x];
-    pool.inject_response(id, random_line());
+
+    // The duplicates follow the real response, never lead it, because a response for a
+    // READING entry is applied whatever its origin.
+    responses = pool.responses;
     pool.hold_all = 0;
+    while (pool.responses == responses) step();
+    pool.inject_response(id, random_line());
     idle(3);
     pool.inject_response(id, random_line());
     idle(20);
@@ -1558,16 +1582,27 @@ module flagfish_amo_tb;
     flush_line(z);
   endtask
 
+  function automatic void begin_case(string name);
+    $display("cycle %0d: %s", cycle, name);
+  endfunction
+
   task automatic test_directed();
     shadow_on = 1;
     reg_write(AGE_LIMIT, 255);
     align();
+    begin_case("apply delays hit");
     directed_apply_delays_hit();
+    begin_case("write port delays hit");
     directed_write_port_delays_hit();
+    begin_case("flush behind stalled request");
     directed_flush_behind_stalled_request();
+    begin_case("duplicate responses");
     directed_duplicate_responses();
+    begin_case("short round trip");
     directed_short_round_trip();
+    begin_case("stale link");
     directed_stale_link();
+    begin_case("empty and reserved");
     directed_empty_and_reserved();
   endtask
 
@@ -1648,9 +1683,11 @@ module flagfish_amo_tb;
     align();
 
     // NO ENTRY
+    begin_case("no entry");
     flush_expect_quick(new_line(FP32), "no entry");
 
     // OPEN TAIL
+    begin_case("open tail");
     x = new_line(FP32);
     send(x, OP_ADD, FP32);
     idle(12);
@@ -1664,6 +1701,7 @@ module flagfish_amo_tb;
     idle(12);
 
     // CLOSED TAIL, closed at once by the full rule
+    begin_case("closed tail");
     reg_write(OPEN_LIMIT, 0);
     align();
     pool.ready_hold_low = 1;
@@ -1681,6 +1719,7 @@ module flagfish_amo_tb;
     idle(12);
 
     // READING TAIL, its response held back
+    begin_case("reading tail");
     x = new_line(FP32);
     send(x, OP_ADD, FP32);
     pool.hold_all = 1;
@@ -1690,6 +1729,7 @@ module flagfish_amo_tb;
     idle(12);
 
     // APPLYING TAIL, the flush placed across the apply
+    begin_case("applying tail");
     for (int offset = 0; offset <= 6; offset++) begin
       x = new_line(FP32);
       send(x, OP_MIN, FP32);
@@ -1706,6 +1746,7 @@ module flagfish_amo_tb;
     end
 
     // MERGE LATENCY
+    begin_case("merge latency");
     // The read cannot leave before the hit is in its entry. The hit must be there within the
     // 9-cycle merge limit, and the write-back budget gives 3 more cycles to close the entry
     // and send its read, so with no contention the read is accepted by cycle 12.
@@ -1730,6 +1771,7 @@ module flagfish_amo_tb;
     end
 
     // AGE CLOSES
+    begin_case("age closes");
     // A candidate is 16 x AGE_LIMIT + 1 to 16 x AGE_LIMIT + 16 cycles after allocation, which
     // is cycle 1 at the earliest. The upper bound allows 12 more cycles for M, the close slot
     // and the read.
@@ -1756,6 +1798,7 @@ module flagfish_amo_tb;
     idle(12);
 
     // OPEN_LIMIT CLOSES
+    begin_case("open limit closes");
     reg_write(OPEN_LIMIT, 2);
     align();
     for (int i = 0; i < 4; i++) lines_open.push_back(new_line(FP32));
@@ -1775,6 +1818,7 @@ module flagfish_amo_tb;
     end
 
     // A chained entry keeps merging while the full rule closes younger entries.
+    begin_case("chained entry kept open");
     pool.ready_hold_low = 1;
     x = new_line(FP32);
     send(x, OP_ADD, FP32);
@@ -1794,6 +1838,7 @@ module flagfish_amo_tb;
     if (status[13:8] != 2) fail($sformatf("STATUS shows %0d open entries with OPEN_LIMIT at 2", status[13:8]));
 
     // With the full rule off, allocations wait for a flush once every entry is open.
+    begin_case("full rule off");
     reg_write(OPEN_LIMIT, 32);
     align();
     lines_open.delete();
@@ -1805,15 +1850,17 @@ module flagfish_amo_tb;
     reg_read(STATUS, status);
     if (status[5:0] != 0 || status[13:8] != 32) fail($sformatf("STATUS %h with every entry open", status));
     align();
+
+    // The request waits at M, and a flush would wait behind it, so the full rule is turned
+    // back on to free entries.
     x = new_line(FP32);
     send(x, OP_ADD, FP32);
     idle(30);
     if (reads_of(lines_open[0]) != 0) fail("an entry closed with the full rule off");
-    flush_line(lines_open[0]);
-    idle(30);
     reg_write(OPEN_LIMIT, 4);
     align();
-    idle(60);
+    idle(100);
+    if (reads_of(lines_open[0]) != 1) fail("the full rule did not close the oldest entry once turned back on");
     reg_read(STATUS, status);
     if (status[13:8] != 4) fail($sformatf("STATUS shows %0d open entries with OPEN_LIMIT back at 4", status[13:8]));
     align();
