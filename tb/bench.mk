@@ -4,9 +4,9 @@ BENCH_BUILD ?= build/bench
 BENCH_TOP := flagfish_amo_tb
 BENCH_PERIOD := 1.25
 BENCH_TIMEOUT := timeout 900
-BENCH_JSON = python3 -c 'import json, sys; bench = json.load(open("design.json")); print(sys.argv[1].join($(1)))'
-BENCH_RTL = $(shell $(call BENCH_JSON,bench["files"]) " ")
-BENCH_FILES = $(shell $(call BENCH_JSON,bench["bench"]["files"]) " ")
+BENCH_JSON = python3 -c 'import json; design = json.load(open("design.json")); print($(2).join(design$(1)))'
+BENCH_RTL = $(shell $(call BENCH_JSON,["files"]," "))
+BENCH_FILES = $(shell $(call BENCH_JSON,["bench"]["files"]," "))
 BENCH_MODELS := tb/ICGx2_ASAP7_75t_L.v
 VERILATOR_BENCH = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module $(BENCH_TOP)
@@ -36,7 +36,7 @@ define bench_runs
 	    failed=$$(( failed + 1 )); \
 	    echo "FAIL  $$name  $$(grep -m 1 -e ERROR -e '^%Error' $$log || echo "$$verdict")"; \
 	  fi; \
-	done < <($(call BENCH_JSON,bench["bench"]["plusargs"]) "\n"); \
+	done < <($(call BENCH_JSON,["bench"]["plusargs"],"\n")); \
 	echo "runs took $$total ms in all, logs in $(1)"; \
 	echo "$$passed passed, $$(( failed + missed )) failed"; \
 	test $$failed -eq 0

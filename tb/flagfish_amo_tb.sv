@@ -1,5 +1,5 @@
-`timescale 1ns/1ps
 // Self-checking testbench of the atomic reduction proxy, driven and judged at its ports.
+`timescale 1ns/1ps
 module flagfish_amo_tb;
 
   // REGISTER OFFSETS
@@ -272,6 +272,7 @@ module flagfish_amo_tb;
   task automatic finish_run();
     int count;
     count = total_errors();
+    $display("FIGURE cycles %0d", cycle);
     if (count == 0) begin
       $display("test %s done at cycle %0d", test_name, cycle);
       $display("BENCH PASS");

@@ -1,5 +1,5 @@
-`timescale 1ns/1ps
 // APB3 requester for the register port of the testbench.
+`timescale 1ns/1ps
 module flagfish_apb_master (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,5 +1,5 @@
-`timescale 1ns/1ps
 // Pool model for the memory side: line image, locks, responses and write credits.
+`timescale 1ns/1ps
 module flagfish_pool_model #(
   parameter int CREDITS = 16
 ) (
