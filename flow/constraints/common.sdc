@@ -23,6 +23,13 @@ set memory_outputs [get_ports {mem_rd_valid mem_rd_addr* mem_rd_id* mem_wr_valid
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
+# Chains 0 to 14 hold core_clk flops and chain 15 the APB domain's.
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set scan_core_inputs [get_ports [lmap chain $core_chains {format "scan_in\[%d\]" $chain}]]
+set scan_core_outputs [get_ports [lmap chain $core_chains {format "scan_out\[%d\]" $chain}]]
+set scan_apb_inputs [get_ports {scan_in[15]}]
+set scan_apb_outputs [get_ports {scan_out[15]}]
+
 source /opt/signoff/sdc.tcl
 
 # CROSSINGS

@@ -38,8 +38,13 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # SCAN
-# The chains carry no functional data. With scan_en held low, scan_in reaches only
-# unselected scan inputs and scan_out changes with functional state that no one
-# outside reads, so both are cut in this mode.
-set_false_path -from [get_ports scan_in*]
+# The scan ports have no functional budget. Outside shift the tester holds the
+# scan inputs low, like scan_en, so they start no path in this mode.
+set_case_analysis 0 [get_ports scan_in*]
+
+# scan_out follows the last flop of its chain, which only the tester reads, and
+# only in shift, so these paths are cut here. The outputs are clocked like their
+# chains so that every port has a delay.
+set_output_delay {*}$core 0 $scan_core_outputs
+set_output_delay {*}$apb 0 $scan_apb_outputs
 set_false_path -to [get_ports scan_out*]

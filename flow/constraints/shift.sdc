@@ -15,8 +15,8 @@ source [file join [file dirname [info script]] common.sdc]
 # CORE_CLK: TESTER SIDE
 # Chains 0 to 14 and every functional port but APB sit on core_clk.
 set core [at_mean_arrival core_clk]
-set core_inputs [concat $ingress_inputs $flush_inputs $memory_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]]
-set core_outputs [concat $ingress_outputs $flush_outputs $memory_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]]
+set core_inputs [concat $ingress_inputs $flush_inputs $memory_inputs [get_ports scan_en] $scan_core_inputs]
+set core_outputs [concat $ingress_outputs $flush_outputs $memory_outputs $scan_core_outputs]
 set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 5000 $core_outputs
@@ -25,8 +25,8 @@ set_output_delay {*}$core -min 0 $core_outputs
 # APB_CLK: TESTER SIDE
 # Chain 15 holds the APB domain's flops.
 set apb [at_mean_arrival apb_clk]
-set apb_side_inputs [concat $apb_inputs [get_ports {scan_in[15]}]]
-set apb_side_outputs [concat $apb_outputs [get_ports {scan_out[15]}]]
+set apb_side_inputs [concat $apb_inputs $scan_apb_inputs]
+set apb_side_outputs [concat $apb_outputs $scan_apb_outputs]
 set_input_delay {*}$apb -max 5000 $apb_side_inputs
 set_input_delay {*}$apb -min 0 $apb_side_inputs
 set_output_delay {*}$apb -max 5000 $apb_side_outputs
