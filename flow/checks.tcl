@@ -1,16 +1,13 @@
 # UNCONSTRAINED ENDPOINTS
-# The constraints leave three kinds of endpoint without a clocked check on purpose:
-# scan outputs and the scan inputs of the first flops, which are cut outside shift,
-# and the first reset synchronizer stages, which have a maximum delay from their
-# pins instead. Any other unconstrained endpoint stops the stage.
+# The first stages of the reset synchronizers are timed by a maximum delay from
+# their pins, not by a clock, and check_setup lists them. Any other unconstrained
+# endpoint stops the stage.
 sta::with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
 set unexpected {}
 foreach line [split $text "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match "Warning:*" $name]} continue
   set starts [lmap start [get_fanin -to $name -startpoints_only] {get_full_name $start}]
-  if {[regexp {^scan_out\[\d+\]$} $name]} continue
-  if {[string match */SI $name] && [llength $starts] == 1 && [string match scan_in* [lindex $starts 0]]} continue
   if {[string match */D $name] && [llength $starts] && ![llength [lsearch -all -inline -not -regexp $starts {^(core|apb)_rst_n$}]]} continue
   lappend unexpected $name
 }
