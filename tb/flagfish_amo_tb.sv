@@ -1675,6 +1675,7 @@ module flagfish_amo_tb;
     logic [34:0] lines_open [$];
     longint when;
     longint accepted_at;
+    longint bound;
     int reads_before;
     logic [31:0] status;
     shadow_on = 1;
@@ -1749,8 +1750,9 @@ module flagfish_amo_tb;
     // MERGE LATENCY
     begin_case("merge latency");
     // The read cannot leave before the hit is in its entry. The hit must be there within the
-    // 9-cycle merge limit, and the write-back budget gives 3 more cycles to close the entry
-    // and send its read, so with no contention the read is accepted by cycle 12.
+    // 9-cycle merge limit, and the write-back budget gives 3 cycles to close an entry and
+    // send its read, so with no contention the read is accepted by cycle 12 of the hit, or 4
+    // cycles after the flush if the flush came late.
     for (int same_cycle = 0; same_cycle <= 1; same_cycle++) begin
       x = new_line(FP32);
       send(x, OP_ADD, FP32);
@@ -1764,7 +1766,9 @@ module flagfish_amo_tb;
       accepted_at = last_accept_cycle;
       flush_expect_after_read = 1;
       wait_flush_done();
-      if (!read_cycle.exists(x) || read_cycle[x] > accepted_at + 12) begin
+      bound = accepted_at + 12;
+      if (flush_accept_cycle + 4 > bound) bound = flush_accept_cycle + 4;
+      if (!read_cycle.exists(x) || read_cycle[x] > bound) begin
         fail($sformatf("merge latency: the read of a flushed hit came %0d cycles after the hit",
                        read_cycle.exists(x) ? read_cycle[x] - accepted_at : -1));
       end
