@@ -19,7 +19,7 @@ VERILATOR_BENCH = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-sty
 # in tb/pending under the given key prefix is reported as a known miss and does not stop make.
 # Arguments are the log folder, the run command and the key prefix.
 define bench_runs
-	set -u; passed=0; failed=0; missed=0; total=0; \
+	@set -u; passed=0; failed=0; missed=0; total=0; \
 	while read -r arguments; do \
 	  name=$$(echo "$$arguments" | sed 's/^+//; s/ +/,/g'); \
 	  log=$(1)/$$name.log; \
