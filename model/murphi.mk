@@ -1,0 +1,31 @@
+MURPHI_BUILD := build/model
+MURPHI_THREADS := 4
+MURPHI_TIME_LIMIT := 300
+MURPHI_MODELS := flagfish_messages flagfish_pipeline
+MURPHI_CHECKERS := $(addprefix $(MURPHI_BUILD)/,$(MURPHI_MODELS))
+
+.PHONY: model $(addprefix model-,$(MURPHI_MODELS))
+
+model: $(addprefix model-,$(MURPHI_MODELS))
+
+$(addsuffix .c,$(MURPHI_CHECKERS)): $(MURPHI_BUILD)/%.c: model/%.m
+	mkdir -p $(MURPHI_BUILD)
+	rumur --threads $(MURPHI_THREADS) --output $@ $<
+
+$(MURPHI_CHECKERS): %: %.c
+	cc -O2 -mcx16 -o $@ $< -lpthread
+
+# A time-out, a crash or any reported error fails the target. The summary must also
+# say that no error was found, so a checker that stops early cannot pass.
+$(addprefix model-,$(MURPHI_MODELS)): model-%: $(MURPHI_BUILD)/%
+	@echo "model $*: running, limit $(MURPHI_TIME_LIMIT) s"
+	@start=$$(date +%s); \
+	timeout $(MURPHI_TIME_LIMIT) ./$< > $(MURPHI_BUILD)/$*.log 2>&1; \
+	status=$$?; \
+	end=$$(date +%s); \
+	grep -v -e '^[[:space:]]*thread [0-9]*:' -e 'further liveness' $(MURPHI_BUILD)/$*.log | tail -n 12; \
+	echo "model $*: exit $$status after $$((end - start)) s"; \
+	if [ $$status -eq 124 ]; then echo "model $*: FAIL, time-out"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "model $*: FAIL, see $(MURPHI_BUILD)/$*.log"; exit 1; fi; \
+	if ! grep -q 'No error found' $(MURPHI_BUILD)/$*.log; then echo "model $*: FAIL, no verdict"; exit 1; fi; \
+	echo "model $*: PASS"
