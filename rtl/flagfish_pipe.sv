@@ -101,10 +101,10 @@ module flagfish_pipe #(
   assign x3_merge = stage_valid[3] & ~stage_apply[3];
 
   // REQUEST PROGRESS
-  // A hit is done with a pass when it holds the lanes (S2 otherwise). A new entry is done
-  // when W leaves the write port free (S3).
+  // A hit is done with a pass when it holds the lanes (S2 otherwise). A new entry writes
+  // both passes at once when W leaves the write port free (S3).
   assign request_done = request_valid & (request_hit ? (lane_valid & ~lane_apply) : ~w_merge);
-  assign request_leaves = request_done & (request_pass == LAST_PASS);
+  assign request_leaves = request_done & (~request_hit | (request_pass == LAST_PASS));
   assign r_accept = ~request_valid | request_leaves;
   assign new_entry_write = request_valid & ~request_hit & ~w_merge;
 
@@ -224,7 +224,7 @@ module flagfish_pipe #(
   assign write_from_lanes_next = x3_merge;
   assign write_valid_next = x3_merge | (request_valid_next & ~request_hit_next);
   assign write_entry_next = x3_merge ? stage_entry[3] : request_entry_next;
-  assign write_pass_next = x3_merge ? stage_pass[3] : request_pass_next;
+  assign write_pass_next = stage_pass[3];
 
   // X0 TO W
   always_ff @(posedge clk) begin
@@ -257,7 +257,7 @@ module flagfish_pipe #(
   always_comb begin
     loop_busy = 32'd0;
     in_flight = 32'd0;
-    if (request_valid & request_hit) begin
+    if (request_valid & request_hit & ~request_pass) begin
       loop_busy[request_entry] = 1'b1;
     end
     for (int s = 0; s < 2; s++) begin
@@ -289,7 +289,7 @@ module flagfish_pipe #(
   credits_bounded : assert property (@(posedge clk) disable iff (reset) credits <= 5'(WRITE_CREDITS));
   read_write_collision : assert property (@(posedge clk) disable iff (reset)
     lane_valid & ((w_merge & (stage_entry[4] == lane_entry) & (stage_pass[4] == lane_pass))
-                  | (new_entry_write & (request_entry == lane_entry) & (request_pass == lane_pass)))
+                  | (new_entry_write & (request_entry == lane_entry)))
     |-> (r_entry_select == 2'd2));
 
 endmodule

@@ -137,7 +137,7 @@ module flagfish_store #(
         write_enable <= 1'b0;
       end else begin
         read_enable <= read_valid_next & (read_pass_next == PASS);
-        write_enable <= write_valid_next & (write_pass_next == PASS);
+        write_enable <= write_valid_next & (~write_from_lanes_next | (write_pass_next == PASS));
       end
     end
 
