@@ -20,6 +20,8 @@ set_design_rules -same_polarity
 # sizes the floorplan's bands and is not laid out.
 if {[info exists ::env(FLOW_UNIT_COUNTS)]} {
   set_keep_hierarchy $::env(FLOW_UNIT_COUNTS)
+} else {
+  set_keep_hierarchy -all -across
 }
 link_design flagfish_amo
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx2_ASAP7_75t_L"]
@@ -35,4 +37,4 @@ report_checks -path_count 20 > $build/synth_paths.rpt
 report_cell_usage -flat > $build/synth_cells.rpt
 report_cell_usage > $build/synth_units.rpt
 write_register_record $build/synth_registers.tsv
-write_netlist $build/synth.v
+write_netlist -flat -paths $build/synth.v
