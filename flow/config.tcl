@@ -33,10 +33,10 @@ set macro_master fakeregfile_32x46
 # starting utilization, twice as tall as wide.
 set core_utilization 0.54
 set core_aspect 2.0
-set core_width {}
-set core_height {}
+set core_width 74.304
+set core_height 149.04
 set core_margin 1.08
-set control_band_height 44.0
+set control_band_height 50.22
 set lane_count 8
 
 # MACROS

@@ -72,6 +72,7 @@ foreach blockage [$block getBlockages] {
 }
 set outline [open $build/outline.txt a]
 puts $outline [format "lane_blocked_um2 %.1f" $blocked]
+puts $outline [format "macro_pitch_least_um %.3f" [expr {$macro_height + 2 * $macro_halo}]]
 close $outline
 
 # TAPS
