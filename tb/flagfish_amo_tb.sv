@@ -538,7 +538,6 @@ module flagfish_amo_tb;
   function automatic void monitor();
     request_t request;
     bit in_reset;
-    bit late_reset;
     while (pool.write_log.size() > 0) begin
       check_write(pool.write_log[0].addr, pool.write_log[0].value);
       void'(pool.write_log.pop_front());
@@ -548,7 +547,6 @@ module flagfish_amo_tb;
     flush_fire = (flush_valid === 1'b1) && (flush_ready === 1'b1);
     read_fire = (mem_rd_valid === 1'b1) && (mem_rd_ready === 1'b1);
     in_reset = core_sync[3];
-    late_reset = core_sync[3] || core_reset_late;
 
     if (checking) begin
       check_known();
@@ -561,7 +559,10 @@ module flagfish_amo_tb;
       end
 
       // NOTHING ACCEPTED IN RESET
-      if (late_reset && (in_ready !== 1'b0 || flush_ready !== 1'b0 || mem_rsp_ready !== 1'b0 ||
+      // The internal reset is the third stage, high from the third edge after the pin falls
+      // to the third edge after it rises, so the cycle in which a pin changes counts as the
+      // first of the cycles that the reset rules count.
+      if (in_reset && (in_ready !== 1'b0 || flush_ready !== 1'b0 || mem_rsp_ready !== 1'b0 ||
                          mem_rd_valid !== 1'b0 || mem_wr_valid !== 1'b0)) begin
         fail($sformatf("in reset: in_ready %b flush_ready %b mem_rsp_ready %b mem_rd_valid %b mem_wr_valid %b",
                        in_ready, flush_ready, mem_rsp_ready, mem_rd_valid, mem_wr_valid));
@@ -1889,6 +1890,7 @@ module flagfish_amo_tb;
           step();
           core_rst_n = 0;
           reset_start = cycle;
+          if (trace) $display("cycle %0d: core_rst_n falls", cycle);
         end
       join
       repeat (4) apb.step();
@@ -1903,6 +1905,7 @@ module flagfish_amo_tb;
     end else begin
       align();
       core_rst_n = 0;
+      if (trace) $display("cycle %0d: core_rst_n falls", cycle);
       idle(hold);
     end
 
@@ -1911,6 +1914,7 @@ module flagfish_amo_tb;
     flush_check.delete();
     reset_counts();
     core_rst_n = 1;
+    if (trace) $display("cycle %0d: core_rst_n rises", cycle);
 
     if (with_apb) begin
       // An access in the first APB cycle after the release may end either way.

@@ -41,6 +41,8 @@ module flagfish_pool_model #(
   bit           read_outstanding [32];
   longint       apply_cycle [logic [34:0]];
   bit           apply_exact [logic [34:0]];
+  int           apply_free [logic [34:0]];
+  bit           apply_pulse [logic [34:0]];
 
   // SETTINGS
   real    drive_delay;
@@ -277,6 +279,8 @@ module flagfish_pool_model #(
     // cycle of the reservation is left out, so the check holds either way.
     apply_cycle[offered.addr] = cycle - 1;
     apply_exact[offered.addr] = (free_for_applies >= 1);
+    apply_free[offered.addr] = free_for_applies;
+    apply_pulse[offered.addr] = mem_wr_credit;
     free_for_applies--;
   endtask
 
@@ -295,6 +299,8 @@ module flagfish_pool_model #(
       check_write_timing(sample_wr_addr);
       apply_cycle.delete(sample_wr_addr);
       apply_exact.delete(sample_wr_addr);
+      apply_free.delete(sample_wr_addr);
+      apply_pulse.delete(sample_wr_addr);
     end
     locked.delete(sample_wr_addr);
     for (int i = 0; i < 32; i++) begin
@@ -311,8 +317,9 @@ module flagfish_pool_model #(
       error($sformatf("write to line %h %0d cycles after its response", addr, cycle - 1 - apply_cycle[addr]));
     end
     if (write_timing_check && lanes == 8 && apply_exact[addr] && cycle - 1 != expected) begin
-      error($sformatf("write to line %h %0d cycles after its response, with a credit free",
-                      addr, cycle - 1 - apply_cycle[addr]));
+      error($sformatf("write to line %h %0d cycles after its response, with %0d credits free%s",
+                      addr, cycle - 1 - apply_cycle[addr], apply_free[addr],
+                      apply_pulse[addr] ? ", one of them returned in the response's cycle" : ""));
     end
   endfunction
 
