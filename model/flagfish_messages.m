@@ -119,7 +119,7 @@ begin
   return n;
 end;
 
-function oldest_open_with_link(e: Entry; need_no_link: boolean): boolean;
+function oldest_open(e: Entry; need_no_link: boolean): boolean;
 begin
   return entries[e].state = OPEN
        & (!need_no_link | isundefined(entries[e].pred))
@@ -422,7 +422,7 @@ rule "close full"
 ==>
 begin
   for e: Entry do
-    if oldest_open_with_link(e, true) then
+    if oldest_open(e, true) then
       entries[e].state := CLOSED;
     endif;
   endfor;
@@ -430,7 +430,7 @@ end;
 
 ruleset e: Entry do
   rule "close age"
-    oldest_open_with_link(e, false)
+    oldest_open(e, false)
   ==>
   begin
     entries[e].state := CLOSED;
