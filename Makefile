@@ -4,12 +4,13 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/flagfish_amo.toml
 SIGNOFF_JOBS ?= 4
 
--include tools/tools.mk
--include flow/flow.mk
--include tb/bench.mk
--include tb/lane.mk
--include model/cases.mk
--include model/murphi.mk
+include tools/tools.mk
+include flow/flow.mk
+include tb/bench.mk
+include tb/lane.mk
+include model/cases.mk
+include model/murphi.mk
+include tests/checks.mk
 
 .PHONY: all ci check-function check-early signoff clean
 
@@ -18,7 +19,7 @@ all: place
 # CI
 # Function checks on the sources, the flow through global placement, the equivalence
 # proof of its netlist, the early constraint check and our own floorplan check.
-ci: check-function lane-test model-test place-ci equivalence check-early check-floorplan
+ci: check-function lane-test model-test check-reset-x place-ci equivalence check-early check-floorplan check-scan-shift
 
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
