@@ -86,7 +86,8 @@ module flagfish_amo #(
   logic [4:0]     response_entry;
 
   // STAGE CONTROL
-  logic        r_accept;
+  logic        r_accept_hit;
+  logic        r_accept_new;
   logic [31:0] loop_busy;
   logic [31:0] in_flight;
   logic        apply_request;
@@ -94,6 +95,7 @@ module flagfish_amo #(
   logic [1:0]  apply_op;
   logic        apply_fmt;
   logic        apply_grant;
+  logic        apply_hold_next;
   logic [4:0]  credits;
   logic        r_lane_valid;
   logic        r_lane_apply;
@@ -108,6 +110,8 @@ module flagfish_amo #(
   logic        write_from_lanes_next;
   logic [4:0]  write_entry_next;
   logic        write_pass_next;
+  logic [1:0]  new_load;
+  logic        write_slot_next;
   logic        x0_pass;
   logic        x3_write_back;
   logic [4:0]  x3_entry;
@@ -220,7 +224,8 @@ module flagfish_amo #(
     .m_advance              (m_advance),
     .m_hit                  (m_hit),
     .m_entry                (m_entry),
-    .r_accept               (r_accept),
+    .r_accept_hit           (r_accept_hit),
+    .r_accept_new           (r_accept_new),
     .loop_busy              (loop_busy),
     .in_flight              (in_flight),
     .w_write_back           (w_write_back),
@@ -261,7 +266,8 @@ module flagfish_amo #(
     .m_entry               (m_entry),
     .m_op                  (m_op),
     .m_fmt                 (m_fmt),
-    .r_accept              (r_accept),
+    .r_accept_hit          (r_accept_hit),
+    .r_accept_new          (r_accept_new),
     .loop_busy             (loop_busy),
     .in_flight             (in_flight),
     .apply_request         (apply_request),
@@ -269,6 +275,7 @@ module flagfish_amo #(
     .apply_op              (apply_op),
     .apply_fmt             (apply_fmt),
     .apply_grant           (apply_grant),
+    .apply_hold_next       (apply_hold_next),
     .mem_wr_credit         (mem_wr_credit),
     .credits               (credits),
     .r_lane_valid          (r_lane_valid),
@@ -284,6 +291,8 @@ module flagfish_amo #(
     .write_from_lanes_next (write_from_lanes_next),
     .write_entry_next      (write_entry_next),
     .write_pass_next       (write_pass_next),
+    .new_load              (new_load),
+    .write_slot_next       (write_slot_next),
     .x0_pass               (x0_pass),
     .x3_write_back         (x3_write_back),
     .x3_entry              (x3_entry),
@@ -300,6 +309,7 @@ module flagfish_amo #(
     .reset                 (core_reset),
     .scan_en               (scan_en),
     .m_advance             (m_advance),
+    .m_hit                 (m_hit),
     .m_data                (m_data),
     .m_mask                (m_mask),
     .m_fmt                 (m_fmt),
@@ -315,6 +325,8 @@ module flagfish_amo #(
     .write_from_lanes_next (write_from_lanes_next),
     .write_entry_next      (write_entry_next),
     .write_pass_next       (write_pass_next),
+    .new_load              (new_load),
+    .write_slot_next       (write_slot_next),
     .x0_pass               (x0_pass),
     .lane_sram_entry       (lane_sram_entry),
     .lane_w_data           (lane_w_data),
@@ -372,6 +384,7 @@ module flagfish_amo #(
     .apply_op             (apply_op),
     .apply_fmt            (apply_fmt),
     .apply_grant          (apply_grant),
+    .apply_hold_next      (apply_hold_next),
     .apply_data           (apply_data),
     .x3_write_back        (x3_write_back),
     .x3_entry             (x3_entry),

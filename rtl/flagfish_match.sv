@@ -19,7 +19,8 @@ module flagfish_match (
   output logic [4:0]    m_entry,
 
   // Stage control
-  input  logic          r_accept,
+  input  logic          r_accept_hit,
+  input  logic          r_accept_new,
   input  logic [31:0]   loop_busy,
   input  logic [31:0]   in_flight,
   input  logic          w_write_back,
@@ -193,7 +194,7 @@ module flagfish_match (
 
   assign hit = |hit_vector;
   assign force_out = |force_vector;
-  assign m_advance = m_request & r_accept & (hit ? ~|(hit_vector & loop_busy) : pick_valid);
+  assign m_advance = m_request & (hit ? (r_accept_hit & ~|(hit_vector & loop_busy)) : (r_accept_new & pick_valid));
   assign m_take = m_valid & (m_flush | m_reserved | m_advance);
   assign m_hit = hit;
   assign m_entry = hit ? encode(hit_vector) : pick_index;

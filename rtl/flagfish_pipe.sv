@@ -12,8 +12,9 @@ module flagfish_pipe #(
   input  logic [4:0]  m_entry,
   input  logic [1:0]  m_op,
   input  logic        m_fmt,
-  output logic        r_accept,           // R can take a request at the end of this cycle
-  output logic [31:0] loop_busy,          // entries that a hit at M must wait for (S1)
+  output logic        r_accept_hit,       // R can take a hit at the end of this cycle
+  output logic        r_accept_new,       // R can take a new entry at the end of this cycle
+  output logic [31:0] loop_busy,          // entries that a hit at M must wait for
   output logic [31:0] in_flight,          // entries with a merge or new-entry write in R to W
 
   // Apply from the response skid
@@ -22,6 +23,7 @@ module flagfish_pipe #(
   input  logic [1:0]  apply_op,
   input  logic        apply_fmt,
   output logic        apply_grant,        // the apply enters R next cycle
+  output logic        apply_hold_next,    // no apply can enter R in the next cycle
   input  logic        mem_wr_credit,
   output logic [4:0]  credits,
 
@@ -41,6 +43,8 @@ module flagfish_pipe #(
   output logic        write_from_lanes_next,
   output logic [4:0]  write_entry_next,
   output logic        write_pass_next,
+  output logic [1:0]  new_load,           // queue slot that takes the request data at M
+  output logic        write_slot_next,    // queue slot written in the next cycle
 
   // Later stages
   output logic        x0_pass,
@@ -54,13 +58,18 @@ module flagfish_pipe #(
   localparam int PASSES = 8 / LANES;
   localparam logic LAST_PASS = (PASSES == 2);
 
-  // REQUEST SLOT
-  logic       request_valid;
-  logic       request_hit;
-  logic [4:0] request_entry;
-  logic [1:0] request_op;
-  logic       request_fmt;
-  logic       request_pass;
+  // HIT SLOT
+  logic       hit_valid;
+  logic [4:0] hit_entry;
+  logic [1:0] hit_op;
+  logic       hit_fmt;
+  logic       hit_pass;
+
+  // NEW ENTRY QUEUE
+  logic [1:0] new_valid;
+  logic [4:0] new_entry [2];
+  logic       new_head;         // slot written next
+  logic       new_tail;         // slot loaded next
 
   // LANE SLOT
   logic       lane_valid;
@@ -78,15 +87,18 @@ module flagfish_pipe #(
 
   logic       w_merge;
   logic       x3_merge;
-  logic       request_done;
-  logic       request_leaves;
+  logic       hit_done;
+  logic       hit_leaves;
+  logic       hit_waits;
+  logic       new_write;
   logic       lane_continues;
-  logic       new_entry_write;
 
-  logic       request_valid_next;
-  logic       request_hit_next;
-  logic [4:0] request_entry_next;
-  logic       request_pass_next;
+  logic       hit_valid_next;
+  logic [4:0] hit_entry_next;
+  logic       hit_pass_next;
+  logic [1:0] new_valid_next;
+  logic       new_head_next;
+  logic       new_tail_next;
   logic       lane_valid_next;
   logic       lane_apply_next;
   logic [4:0] lane_entry_next;
@@ -100,63 +112,95 @@ module flagfish_pipe #(
   assign w_merge = stage_valid[4] & ~stage_apply[4];
   assign x3_merge = stage_valid[3] & ~stage_apply[3];
 
-  // REQUEST PROGRESS
-  // A hit is done with a pass when it holds the lanes (S2 otherwise). A new entry writes
-  // both passes at once when W leaves the write port free (S3).
-  assign request_done = request_valid & (request_hit ? (lane_valid & ~lane_apply) : ~w_merge);
-  assign request_leaves = request_done & (~request_hit | (request_pass == LAST_PASS));
-  assign r_accept = ~request_valid | request_leaves;
-  assign new_entry_write = request_valid & ~request_hit & ~w_merge;
+  // R SLOTS
+  // A hit waits for the lanes (S2) and a new entry for the write port (S3), so each has a
+  // place of its own, and a new entry goes past a hit that an apply holds back. New
+  // entries queue two deep, because every hit's merge later takes one cycle of the write
+  // port from them. A hit on a queued entry waits at M until that entry is written.
+  assign hit_done = hit_valid & lane_valid & ~lane_apply;
+  assign hit_leaves = hit_done & (hit_pass == LAST_PASS);
+  assign hit_waits = hit_valid & ~hit_done;
+  assign new_write = new_valid[new_head] & ~w_merge;
+  assign r_accept_hit = ~hit_valid | hit_leaves;
+  assign r_accept_new = ~&new_valid | new_write;
 
   always_comb begin
-    request_valid_next = request_valid;
-    request_hit_next = request_hit;
-    request_entry_next = request_entry;
-    request_pass_next = request_pass;
-    if (m_advance) begin
-      request_valid_next = 1'b1;
-      request_hit_next = m_hit;
-      request_entry_next = m_entry;
-      request_pass_next = 1'b0;
-    end else if (request_leaves) begin
-      request_valid_next = 1'b0;
-    end else if (request_done) begin
-      request_pass_next = 1'b1;
+    hit_valid_next = hit_valid;
+    hit_entry_next = hit_entry;
+    hit_pass_next = hit_pass;
+    if (m_advance & m_hit) begin
+      hit_valid_next = 1'b1;
+      hit_entry_next = m_entry;
+      hit_pass_next = 1'b0;
+    end else if (hit_leaves) begin
+      hit_valid_next = 1'b0;
+    end else if (hit_done) begin
+      hit_pass_next = 1'b1;
+    end
+  end
+
+  always_comb begin
+    new_valid_next = new_valid;
+    new_head_next = new_head;
+    new_tail_next = new_tail;
+    new_load = 2'b00;
+    if (new_write) begin
+      new_valid_next[new_head] = 1'b0;
+      new_head_next = ~new_head;
+    end
+    if (m_advance & ~m_hit) begin
+      new_valid_next[new_tail] = 1'b1;
+      new_load[new_tail] = 1'b1;
+      new_tail_next = ~new_tail;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      request_valid <= 1'b0;
-      request_pass <= 1'b0;
+      hit_valid <= 1'b0;
+      hit_pass <= 1'b0;
+      new_valid <= 2'b00;
+      new_head <= 1'b0;
+      new_tail <= 1'b0;
     end else begin
-      request_valid <= request_valid_next;
-      request_pass <= request_pass_next;
+      hit_valid <= hit_valid_next;
+      hit_pass <= hit_pass_next;
+      new_valid <= new_valid_next;
+      new_head <= new_head_next;
+      new_tail <= new_tail_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    request_hit <= request_hit_next;
-    request_entry <= request_entry_next;
-    if (m_advance) begin
-      request_op <= m_op;
-      request_fmt <= m_fmt;
+    hit_entry <= hit_entry_next;
+    for (int q = 0; q < 2; q++) begin
+      if (new_load[q]) begin
+        new_entry[q] <= m_entry;
+      end
+    end
+    if (m_advance & m_hit) begin
+      hit_op <= m_op;
+      hit_fmt <= m_fmt;
     end
   end
 
   // LANE SLOT ARBITRATION
   // At LANES=4 the second pass follows the first in the next cycle, so nothing else can
-  // take the lanes then. Otherwise an apply with a credit wins over a hit.
+  // take the lanes then. An apply with a credit wins over a hit, but a hit that has waited
+  // one slot takes the next. The response port is held for that slot at LANES=8, so that
+  // every apply still enters R in the cycle after its response. A credit returned in the
+  // cycle of a reservation is spent at once.
   assign lane_continues = (PASSES == 2) & lane_valid & ~lane_pass;
-  assign apply_grant = apply_request & (credits != 5'd0) & ~lane_continues;
+  assign apply_grant = apply_request & ((credits != 5'd0) | mem_wr_credit) & ~lane_continues & ~hit_waits;
+  assign apply_hold_next = (PASSES == 1) & hit_valid_next & apply_grant;
 
   always_comb begin
     lane_valid_next = 1'b0;
     lane_apply_next = 1'b0;
-    lane_entry_next = request_entry_next;
-    lane_pass_next = request_pass_next;
-    lane_op_next = m_advance ? m_op : request_op;
-    lane_fmt_next = m_advance ? m_fmt : request_fmt;
+    lane_entry_next = hit_entry_next;
+    lane_pass_next = hit_pass_next;
+    lane_op_next = (m_advance & m_hit) ? m_op : hit_op;
+    lane_fmt_next = (m_advance & m_hit) ? m_fmt : hit_fmt;
     if (lane_continues) begin
       lane_valid_next = 1'b1;
       lane_apply_next = lane_apply;
@@ -171,7 +215,7 @@ module flagfish_pipe #(
       lane_pass_next = 1'b0;
       lane_op_next = apply_op;
       lane_fmt_next = apply_fmt;
-    end else if (request_valid_next & request_hit_next) begin
+    end else if (hit_valid_next) begin
       lane_valid_next = 1'b1;
     end
   end
@@ -222,8 +266,9 @@ module flagfish_pipe #(
   assign read_pass_next = lane_pass_next;
 
   assign write_from_lanes_next = x3_merge;
-  assign write_valid_next = x3_merge | (request_valid_next & ~request_hit_next);
-  assign write_entry_next = x3_merge ? stage_entry[3] : request_entry_next;
+  assign write_valid_next = x3_merge | new_valid_next[new_head_next];
+  assign write_entry_next = x3_merge ? stage_entry[3] : (new_load[new_head_next] ? m_entry : new_entry[new_head_next]);
+  assign write_slot_next = new_head_next;
   assign write_pass_next = stage_pass[3];
 
   // X0 TO W
@@ -253,20 +298,30 @@ module flagfish_pipe #(
 
   // ENTRY HAZARD VECTORS
   // A hit at M enters R with pass 0, so only pass 0 of an earlier merge can still be
-  // short of X2 when it reaches R.
+  // short of X2 when it reaches R. A hit also waits for its entry's first write.
   always_comb begin
     loop_busy = 32'd0;
     in_flight = 32'd0;
-    if (request_valid & request_hit & ~request_pass) begin
-      loop_busy[request_entry] = 1'b1;
+    if (hit_valid & ~hit_pass) begin
+      loop_busy[hit_entry] = 1'b1;
+    end
+    for (int q = 0; q < 2; q++) begin
+      if (new_valid[q] & ~(new_write & (new_head == 1'(q)))) begin
+        loop_busy[new_entry[q]] = 1'b1;
+      end
     end
     for (int s = 0; s < 2; s++) begin
       if (stage_valid[s] & ~stage_apply[s] & ~stage_pass[s]) begin
         loop_busy[stage_entry[s]] = 1'b1;
       end
     end
-    if (request_valid) begin
-      in_flight[request_entry] = 1'b1;
+    if (hit_valid) begin
+      in_flight[hit_entry] = 1'b1;
+    end
+    for (int q = 0; q < 2; q++) begin
+      if (new_valid[q]) begin
+        in_flight[new_entry[q]] = 1'b1;
+      end
     end
     for (int s = 0; s < 5; s++) begin
       if (stage_valid[s] & ~stage_apply[s]) begin
@@ -285,11 +340,13 @@ module flagfish_pipe #(
   end
 
   // ASSERTIONS
-  latency_five : assert property (@(posedge clk) disable iff (reset) $past(lane_valid, 5) |-> stage_valid[4]);
+  latency_five : assert property (@(posedge clk) disable iff (reset)
+    $past(lane_valid, 5) & ~$past(reset, 5) & ~$past(reset, 4) & ~$past(reset, 3) & ~$past(reset, 2) & ~$past(reset, 1)
+    |-> stage_valid[4]);
   credits_bounded : assert property (@(posedge clk) disable iff (reset) credits <= 5'(WRITE_CREDITS));
   read_write_collision : assert property (@(posedge clk) disable iff (reset)
     lane_valid & ((w_merge & (stage_entry[4] == lane_entry) & (stage_pass[4] == lane_pass))
-                  | (new_entry_write & (request_entry == lane_entry)))
+                  | (new_write & (new_entry[new_head] == lane_entry)))
     |-> (r_entry_select == 2'd2));
 
 endmodule

@@ -8,6 +8,7 @@ module flagfish_store #(
 
   // M stage request
   input  logic                 m_advance,
+  input  logic                 m_hit,
   input  logic [255:0]         m_data,
   input  logic [31:0]          m_mask,
   input  logic                 m_fmt,
@@ -27,6 +28,8 @@ module flagfish_store #(
   input  logic                 write_from_lanes_next,
   input  logic [4:0]           write_entry_next,
   input  logic                 write_pass_next,
+  input  logic [1:0]           new_load,
+  input  logic                 write_slot_next,
 
   // X0 entry operands
   input  logic                 x0_pass,
@@ -47,12 +50,12 @@ module flagfish_store #(
     return (element < 4) ? 34 * element : 138 + 34 * (element - 4);
   endfunction
 
-  logic [255:0] request_data;
-  logic [15:0]  request_half_valid;
+  logic [255:0] hit_data;
+  logic [15:0]  hit_half_valid;
   logic [15:0]  half_valid;
-  logic         request_clk;
+  logic         hit_clk;
 
-  logic [WORD-1:0] new_word;
+  logic [WORD-1:0] new_word [2];
   logic [WORD-1:0] lane_word;
   logic [WORD-1:0] read_word;
 
@@ -69,16 +72,41 @@ module flagfish_store #(
     end
   end
 
-  flagfish_clock_gate u_request_gate (
+  flagfish_clock_gate u_hit_gate (
     .clk         (clk),
-    .enable      (m_advance),
+    .enable      (m_advance & m_hit),
     .test_enable (scan_en),
-    .gated_clk   (request_clk)
+    .gated_clk   (hit_clk)
   );
 
-  always_ff @(posedge request_clk) begin
-    request_data <= m_data;
-    request_half_valid <= half_valid;
+  always_ff @(posedge hit_clk) begin
+    hit_data <= m_data;
+    hit_half_valid <= half_valid;
+  end
+
+  for (genvar q = 0; q < 2; q++) begin : gen_new
+    logic         new_clk;
+    logic [255:0] new_data;
+    logic [15:0]  new_half_valid;
+
+    flagfish_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (new_load[q]),
+      .test_enable (scan_en),
+      .gated_clk   (new_clk)
+    );
+
+    always_ff @(posedge new_clk) begin
+      new_data <= m_data;
+      new_half_valid <= half_valid;
+    end
+
+    always_comb begin
+      new_word[q] = '0;
+      for (int e = 0; e < 8; e++) begin
+        new_word[q][element_base(e) +: 34] = {new_half_valid[2 * e +: 2], new_data[32 * e +: 32]};
+      end
+    end
   end
 
   // LANE OPERANDS AT R
@@ -90,8 +118,8 @@ module flagfish_store #(
         lane_other[32 * k +: 32] = apply_data[32 * element +: 32];
         lane_other_valid[2 * k +: 2] = 2'b11;
       end else begin
-        lane_other[32 * k +: 32] = request_data[32 * element +: 32];
-        lane_other_valid[2 * k +: 2] = request_half_valid[2 * element +: 2];
+        lane_other[32 * k +: 32] = hit_data[32 * element +: 32];
+        lane_other_valid[2 * k +: 2] = hit_half_valid[2 * element +: 2];
       end
     end
   end
@@ -99,10 +127,8 @@ module flagfish_store #(
   // ENTRY WORDS
   // At LANES=4 lane k feeds elements k and k+4, and the macro enables pick the pass.
   always_comb begin
-    new_word = '0;
     lane_word = '0;
     for (int e = 0; e < 8; e++) begin
-      new_word[element_base(e) +: 34] = {request_half_valid[2 * e +: 2], request_data[32 * e +: 32]};
       lane_word[element_base(e) +: 34] = {lane_w_data_valid[2 * (e % LANES) +: 2], lane_w_data[32 * (e % LANES) +: 32]};
     end
   end
@@ -129,6 +155,7 @@ module flagfish_store #(
     logic        write_enable;
     logic [4:0]  write_address;
     logic        write_from_lanes;
+    logic        write_slot;
     logic [45:0] write_data;
 
     always_ff @(posedge clk) begin
@@ -145,9 +172,10 @@ module flagfish_store #(
       read_address <= read_entry_next;
       write_address <= write_entry_next;
       write_from_lanes <= write_from_lanes_next;
+      write_slot <= write_slot_next;
     end
 
-    assign write_data = write_from_lanes ? lane_word[46 * j +: 46] : new_word[46 * j +: 46];
+    assign write_data = write_from_lanes ? lane_word[46 * j +: 46] : new_word[write_slot][46 * j +: 46];
 
     flagfish_sram u_sram (
       .clk           (clk),

@@ -37,6 +37,7 @@ module flagfish_writeback #(
   output logic [1:0]          apply_op,
   output logic                apply_fmt,
   input  logic                apply_grant,
+  input  logic                apply_hold_next,
   output logic [255:0]        apply_data,
 
   // Line write
@@ -91,7 +92,7 @@ module flagfish_writeback #(
   assign read_pick = oldest(read_candidates, entry_older);
 
   always_ff @(posedge clk) begin
-    if (early_reset) begin
+    if (early_reset | reset) begin
       mem_rd_valid <= 1'b0;
     end else if (read_load) begin
       mem_rd_valid <= |read_pick;
@@ -106,9 +107,10 @@ module flagfish_writeback #(
   end
 
   // RESPONSE SKID
-  // Every accepted response is captured in the slot at the write pointer. A response that
-  // wins the lanes at once is granted from the pins, so its apply is at R in the next cycle,
-  // and later responses wait in order. A slot is rewritten only after its last R cycle.
+  // Every accepted response is captured in the slot at the write pointer and granted from
+  // the pins, so its apply is at R in the next cycle. The port takes a response only while
+  // no other waits, because one waiting for a credit would delay every later response by a
+  // cycle. A slot is rewritten only after its last R cycle.
   logic         response_fire;
   logic         stray;
   logic [255:0] slot_data [2];
@@ -170,10 +172,10 @@ module flagfish_writeback #(
   end
 
   always_ff @(posedge clk) begin
-    if (early_reset) begin
+    if (early_reset | reset) begin
       mem_rsp_ready <= 1'b0;
     end else begin
-      mem_rsp_ready <= (held_next < 2'd2);
+      mem_rsp_ready <= (held_next == 2'd0) & ~apply_hold_next;
     end
   end
 
@@ -224,7 +226,7 @@ module flagfish_writeback #(
   assign mem_wr_data = line_data;
 
   always_ff @(posedge clk) begin
-    if (early_reset) begin
+    if (early_reset | reset) begin
       mem_wr_valid <= 1'b0;
     end else begin
       mem_wr_valid <= x3_write_back;
