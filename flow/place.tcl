@@ -28,6 +28,7 @@ estimate_parasitics -placement
 set report $build/place_timing.rpt
 report_worst_slack -max > $report
 report_tns >> $report
+report_worst_slack -min >> $report
 report_design_area >> $report
 report_checks -path_delay max -group_path_count 20 -format end >> $report
 foreach group {core_clk apb_clk} {
@@ -35,6 +36,7 @@ foreach group {core_clk apb_clk} {
 }
 report_worst_slack -max
 report_tns
+report_worst_slack -min
 
 write_db $build/place.odb
 write_def $build/place.def
