@@ -204,6 +204,9 @@ module flagfish_amo_tb;
   longint read_cycle [logic [34:0]];
   logic [4:0] read_id [logic [34:0]];
   int     read_count [logic [34:0]];
+  longint write_cycle [logic [34:0]];
+  longint last_credit_cycle;
+  longint last_response_cycle;
   bit     core_sync [1:3];
   bit     core_reset_late;
   bit     apb_sync [1:3];
@@ -540,8 +543,11 @@ module flagfish_amo_tb;
     bit in_reset;
     while (pool.write_log.size() > 0) begin
       check_write(pool.write_log[0].addr, pool.write_log[0].value);
+      write_cycle[pool.write_log[0].addr] = pool.write_log[0].cycle;
       void'(pool.write_log.pop_front());
     end
+    if (mem_wr_credit === 1'b1) last_credit_cycle = cycle;
+    if (mem_rsp_valid === 1'b1 && mem_rsp_ready === 1'b1) last_response_cycle = cycle;
 
     in_fire = (in_valid === 1'b1) && (in_ready === 1'b1);
     flush_fire = (flush_valid === 1'b1) && (flush_ready === 1'b1);
@@ -1156,6 +1162,8 @@ module flagfish_amo_tb;
     last_flush_accept_cycle = 0;
     last_flush_done_cycle = 0;
     reads_seen = 0;
+    last_credit_cycle = 0;
+    last_response_cycle = 0;
     flush_outstanding = 0;
     flush_target = '0;
     flush_accept_cycle = 0;
@@ -1472,6 +1480,56 @@ module flagfish_amo_tb;
     if (stray_end - stray_start != 32'(sent)) fail($sformatf("STRAY_RESPONSES rose by %0d for %0d strays", stray_end - stray_start, sent));
   endtask
 
+  // With every credit spent, one credit comes back around the cycle in which a response is
+  // accepted. A pulse counts from the next cycle, which is when the apply enters R, so a
+  // response that waits for its credit (S5) leaves at the latest 6 cycles after the pulse.
+  task automatic directed_credit_around_response();
+    logic [34:0] x;
+    logic [34:0] z;
+    longint start;
+    longint bound;
+    int waited;
+    settle();
+    for (int offset = -2; offset <= 4; offset++) begin
+      pool.hold_credits = 1;
+      for (int i = 0; i < write_credits; i++) begin
+        x = new_line(FP32);
+        send(x, OP_ADD, FP32);
+        flush_line(x);
+      end
+      waited = 0;
+      while (pool.credits > 0 && waited < 200) begin
+        step();
+        waited++;
+      end
+      if (pool.credits > 0) fail("the credits were not spent");
+      z = new_line(FP32);
+      send(z, OP_ADD, FP32);
+      pool.hold_all = 1;
+      flush_line(z);
+      idle(20);
+      start = cycle;
+      fork
+        begin
+          while (cycle < start + 2 + offset) step();
+          pool.credit_release = 1;
+        end
+        begin
+          while (cycle < start + 2) step();
+          pool.hold_all = 0;
+        end
+      join
+      idle(20);
+      bound = (last_credit_cycle > last_response_cycle ? last_credit_cycle : last_response_cycle) + 6;
+      if (!write_cycle.exists(z) || write_cycle[z] > bound) begin
+        fail($sformatf("credit in cycle %0d, response in cycle %0d, write in cycle %0d", last_credit_cycle,
+                       last_response_cycle, write_cycle.exists(z) ? write_cycle[z] : -1));
+      end
+      pool.hold_credits = 0;
+      idle(40);
+    end
+  endtask
+
   // A short round trip leaves the least time between a close and its read, so the guard
   // on new-entry writes and hits held at M is what keeps the read behind them (R14).
   task automatic directed_short_round_trip();
@@ -1600,6 +1658,8 @@ module flagfish_amo_tb;
     directed_flush_behind_stalled_request();
     begin_case("duplicate responses");
     directed_duplicate_responses();
+    begin_case("credit around response");
+    directed_credit_around_response();
     begin_case("short round trip");
     directed_short_round_trip();
     begin_case("stale link");

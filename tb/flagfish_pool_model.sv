@@ -43,6 +43,8 @@ module flagfish_pool_model #(
   bit           apply_exact [logic [34:0]];
   int           apply_free [logic [34:0]];
   bit           apply_pulse [logic [34:0]];
+  longint       apply_credit [logic [34:0]];   // pulse that ended its wait for a credit
+  logic [34:0]  credit_waiters [$];
 
   // SETTINGS
   real    drive_delay;
@@ -55,6 +57,8 @@ module flagfish_pool_model #(
   int     credit_delay_max;
   int     credit_bunch;        // credits leave in groups on multiples of this cycle count
   bit     hold_all;
+  bit     hold_credits;        // credits due wait until the bench releases them
+  int     credit_release;
   bit     hold_id [32];
   int     lanes;
   bit     checking;
@@ -102,6 +106,8 @@ module flagfish_pool_model #(
     credit_delay_max = 4;
     credit_bunch = 1;
     hold_all = 0;
+    hold_credits = 0;
+    credit_release = 0;
     for (int i = 0; i < 32; i++) begin
       hold_id[i] = 0;
       read_outstanding[i] = 0;
@@ -191,6 +197,8 @@ module flagfish_pool_model #(
     credit_due.delete();
     apply_cycle.delete();
     apply_exact.delete();
+    apply_credit.delete();
+    credit_waiters.delete();
     offering = 0;
     credits = CREDITS;
     free_for_applies = CREDITS;
@@ -281,6 +289,7 @@ module flagfish_pool_model #(
     apply_exact[offered.addr] = (free_for_applies >= 1);
     apply_free[offered.addr] = free_for_applies;
     apply_pulse[offered.addr] = mem_wr_credit;
+    if (free_for_applies < 1) credit_waiters.push_back(offered.addr);
     free_for_applies--;
   endtask
 
@@ -301,6 +310,7 @@ module flagfish_pool_model #(
       apply_exact.delete(sample_wr_addr);
       apply_free.delete(sample_wr_addr);
       apply_pulse.delete(sample_wr_addr);
+      apply_credit.delete(sample_wr_addr);
     end
     locked.delete(sample_wr_addr);
     for (int i = 0; i < 32; i++) begin
@@ -315,6 +325,12 @@ module flagfish_pool_model #(
     expected = apply_cycle[addr] + ((lanes == 4) ? 7 : 6);
     if (cycle - 1 < expected) begin
       error($sformatf("write to line %h %0d cycles after its response", addr, cycle - 1 - apply_cycle[addr]));
+    end
+    // An apply that waited for a credit enters R at the latest in the cycle after the pulse
+    // that freed it, the waiting applies taking the pulses in response order.
+    if (write_timing_check && lanes == 8 && apply_credit.exists(addr) && cycle - 1 > apply_credit[addr] + 6) begin
+      error($sformatf("write to line %h %0d cycles after the credit that ended its wait", addr,
+                      cycle - 1 - apply_credit[addr]));
     end
     if (write_timing_check && lanes == 8 && apply_exact[addr] && cycle - 1 != expected) begin
       error($sformatf("write to line %h %0d cycles after its response, with %0d credits free%s",
@@ -366,11 +382,13 @@ module flagfish_pool_model #(
 
     // One credit a cycle, the earliest due first.
     mem_wr_credit = 0;
-    if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+    if (credit_due.size() > 0 && credit_due[0] <= cycle && (!hold_credits || credit_release > 0)) begin
+      if (hold_credits) credit_release--;
       void'(credit_due.pop_front());
       mem_wr_credit = 1;
       credits++;
       free_for_applies++;
+      if (credit_waiters.size() > 0) apply_credit[credit_waiters.pop_front()] = cycle;
       credits_returned++;
     end
 
