@@ -308,7 +308,7 @@ if {[dict size $on_chain] != $flops} {
   fail "[expr {$flops - [dict size $on_chain]}] of $flops scan flops are on no chain"
 }
 
-# LAYERS
+# LAYERS AND GRID
 # Signals route on M1 to M7 and the supply mesh uses M8 and M9.
 if {$signal_layers ne "M1-M7"} {
   fail "signal layers are $signal_layers, not M1-M7"
@@ -325,6 +325,50 @@ foreach net {VDD VSS} {
   foreach layer {M1 M2 M5 M6 M8 M9} {
     if {![dict exists $layers $layer]} {
       fail "$net has no straps on $layer"
+    }
+  }
+}
+# Two M5 straps of each rail cross every macro, and at least three M9 straps lie
+# under every pad column of their rail.
+proc straps {net layer} {
+  global block
+  set found {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer} {
+        lappend found [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+  return $found
+}
+foreach net {VDD VSS} {
+  set m5 [straps $net M5]
+  dict for {index inst} $macros {
+    set box [$inst getBBox]
+    set across 0
+    foreach strap $m5 {
+      lassign $strap x0 y0 x1 y1
+      if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y1 - $y0 > [$box dy] / 2 && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+        incr across
+      }
+    }
+    if {$across < 2} {
+      fail "$across $net M5 straps cross macro [$inst getName]"
+    }
+  }
+  set m9 [straps $net M9]
+  for {set column [expr {$net eq "VDD" ? 0 : 1}]} {($column + 0.5) * $pad_pitch / 2 + $pad_size / 2 <= [um [$die xMax]]} {incr column 2} {
+    set middle [expr {($column + 0.5) * $pad_pitch / 2}]
+    set under 0
+    foreach strap $m9 {
+      set x [um [expr {([lindex $strap 0] + [lindex $strap 2]) / 2}]]
+      if {abs($x - $middle) < $pad_size / 2} {
+        incr under
+      }
+    }
+    if {$under < 3} {
+      fail [format "%d %s M9 straps lie under the pad column at %.1f um" $under $net $middle]
     }
   }
 }

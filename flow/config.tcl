@@ -57,6 +57,14 @@ set control_units {u_match u_pipe u_writeback u_regs u_apb u_core_reset u_apb_re
 set slice_west_offset 12.0
 set slice_east_margin 4.0
 
+# POWER GRID
+# Bumps of each rail on a 40 um grid with 16 um pads, VDD and VSS half a pitch
+# apart; the first VDD column is a quarter pitch in from the west edge.
+set pad_pitch 40.0
+set pad_size 16.0
+set pad_strap_pitch 4.0
+set pad_strap_width 1.6
+
 # PINS
 set pin_layer_vertical_edges M4
 set pin_layer_horizontal_edges M5

@@ -19,23 +19,17 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.352 -pitch 10.8 -offset 2.0
 
 # MESH
-# The bumps of each rail lie on a 40 um grid with 16 um pads, VDD and VSS half a
-# pitch apart. M9 straps come in groups of four at a 4 um pitch, one group under
-# each column of pads, so at least three straps meet every pad. The first VDD
-# column is a quarter pitch in from the west edge.
+# M9 straps come in groups of four, one group under each column of bump pads, so
+# at least three straps meet every pad even where the core edge cuts one.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
-set pad_pitch 40.0
-set pad_size 16.0
-set strap_pitch 4.0
-set strap_width 1.6
 for {set column 0} {$column * $pad_pitch / 2 < $die_width} {incr column} {
   set net [expr {$column % 2 ? "VSS" : "VDD"}]
   set middle [expr {($column + 0.5) * $pad_pitch / 2}]
   for {set strap 0} {$strap < 4} {incr strap} {
-    set x [expr {$middle + ($strap - 1.5) * $strap_pitch}]
-    if {$x - $strap_width / 2 < $core_x0 || $x + $strap_width / 2 > $core_x1} continue
-    add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width -pitch [expr {2 * $die_width}] \
-      -offset [expr {$x - $strap_width / 2 - $core_x0}] -number_of_straps 1
+    set x [expr {$middle + ($strap - 1.5) * $pad_strap_pitch}]
+    if {$x - $pad_strap_width / 2 < $core_x0 || $x + $pad_strap_width / 2 > $core_x1} continue
+    add_pdn_stripe -grid core -layer M9 -nets $net -width $pad_strap_width -pitch [expr {2 * $die_width}] \
+      -offset [expr {$x - $core_x0}] -number_of_straps 1
   }
 }
 
