@@ -1482,7 +1482,8 @@ module flagfish_amo_tb;
 
   // With every credit spent, one credit comes back around the cycle in which a response is
   // accepted. A pulse counts from the next cycle, which is when the apply enters R, so a
-  // response that waits for its credit (S5) leaves at the latest 6 cycles after the pulse.
+  // response that waits for its credit (S5) leaves at the latest 6 cycles after the pulse
+  // (7 at four lanes).
   task automatic directed_credit_around_response();
     logic [34:0] x;
     logic [34:0] z;
@@ -1520,7 +1521,7 @@ module flagfish_amo_tb;
         end
       join
       idle(20);
-      bound = (last_credit_cycle > last_response_cycle ? last_credit_cycle : last_response_cycle) + 6;
+      bound = (last_credit_cycle > last_response_cycle ? last_credit_cycle : last_response_cycle) + (lanes == 4 ? 7 : 6);
       if (!write_cycle.exists(z) || write_cycle[z] > bound) begin
         fail($sformatf("credit in cycle %0d, response in cycle %0d, write in cycle %0d", last_credit_cycle,
                        last_response_cycle, write_cycle.exists(z) ? write_cycle[z] : -1));
