@@ -16,6 +16,7 @@ r01    synthesis                     --        --        --         --        --
 r02    placement, check fails        +69.9     0         --         --        --     --
 r03    placement                     +78.5     0         --         --        --     6,774
 r04    placement                     +58.3     0         -7.9       0.097     --     6,874
+r05    placement                     +58.5     0         -7.9       0.099     --     7,007
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -31,6 +32,8 @@ Records
   chains, and the scan port constraints that followed.
 - ``r04_placement.rst``: placement of the committed RTL, its worst paths and
   the checks.
+- ``r05_grid_straps.rst``: the M9 straps sat off their pads, and the grid
+  checks that followed.
 
 Commands
 --------
