@@ -29,8 +29,10 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set macro_master fakeregfile_32x46
 
 # FLOORPLAN
-# Until the outline is frozen, the core is sized from the synthesized area at the
-# starting utilization, twice as tall as wide.
+# The outline is the one that the full design's synthesized area gave at the
+# starting utilization, twice as tall as wide, and stays fixed from here on. With
+# the width and height left empty, the floorplan sizes the core from the netlist
+# again. The control band height follows the unit areas (make unit-counts).
 set core_utilization 0.54
 set core_aspect 2.0
 set core_width 74.304
@@ -43,7 +45,7 @@ set lane_count 8
 # The column stands 20 um in from the west edge so that the ingress data flops fit
 # between the pins and the macros.
 set macro_column_x 20.0
-set macro_pitch 19.6
+set macro_pitch 19.6                  ;# nominal, closes up where the lane bands are short
 set macro_halo 0.54
 set hold_keepout_width 2.7
 set tap_distance 25
