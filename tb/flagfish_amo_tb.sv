@@ -221,6 +221,8 @@ module flagfish_amo_tb;
   logic [255:0] flush_check [logic [34:0]];
   bit     flush_expect_after_read;
   int     flush_done_count;
+  int     completions_checked;
+  int     writes_checked;
 
   // Window for the rate figures
   bit     window_open;
@@ -275,6 +277,8 @@ module flagfish_amo_tb;
   task automatic finish_run();
     int count;
     count = total_errors();
+    $display("checked: %0d completions, %0d flush_done pulses, %0d writes against the update order, %0d reads",
+             completions_checked, flush_done_count, writes_checked, reads_seen);
     $display("FIGURE cycles %0d", cycle);
     if (count == 0) begin
       $display("test %s done at cycle %0d", test_name, cycle);
@@ -562,6 +566,8 @@ module flagfish_amo_tb;
         fail($sformatf("cpl_valid is %b, expected %b", cpl_valid, expect_cpl));
       end else if (expect_cpl && cpl_tag !== expect_tag) begin
         fail($sformatf("completion tag %h, expected %h", cpl_tag, expect_tag));
+      end else if (expect_cpl) begin
+        completions_checked++;
       end
 
       // NOTHING ACCEPTED IN RESET
@@ -717,6 +723,7 @@ module flagfish_amo_tb;
       $display("  expected state %h", shadow[addr]);
     end else begin
       history_position[addr] = position;
+      writes_checked++;
     end
   endfunction
 
@@ -1170,6 +1177,8 @@ module flagfish_amo_tb;
     flush_snapshot = '0;
     flush_expect_after_read = 0;
     flush_done_count = 0;
+    completions_checked = 0;
+    writes_checked = 0;
     window_open = 0;
     window_count = 0;
     window_first = 0;
