@@ -211,7 +211,6 @@ foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {![regexp {^gen_lane\[(\d+)\]\.u_lane\.} $name -> lane]} continue
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  if {![regexp {^(x0|x1|x2|x3|w1|w)_} [lindex [split $name .] end]]} continue
   incr pipeline
   set box [$inst getBBox]
   set y0 [expr {$core_y0 + $lane * $lane_height}]

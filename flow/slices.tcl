@@ -52,7 +52,9 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     if {[string first "gen_lane\[$lane\].u_lane." $name] != 0} continue
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set leaf [lindex [split $name .] end]
-    if {![regexp {^(x0|x1|x2|x3|w1|w)_} $leaf -> stage]} continue
+    if {![regexp {^(x0|x1|x2|x3|w1|w)_} $leaf -> stage]} {
+      error "lane register $name belongs to no pipeline stage"
+    }
     set bit 0
     regexp {\[(\d+)\]} $leaf -> bit
     dict lappend by_stage $stage [list $bit $name $inst]
