@@ -96,6 +96,7 @@ module flagfish_amo #(
   logic        apply_fmt;
   logic        apply_grant;
   logic        apply_hold_next;
+  logic        apply_cancel;
   logic [4:0]  credits;
   logic        r_lane_valid;
   logic        r_lane_apply;
@@ -276,6 +277,7 @@ module flagfish_amo #(
     .apply_fmt             (apply_fmt),
     .apply_grant           (apply_grant),
     .apply_hold_next       (apply_hold_next),
+    .apply_cancel          (apply_cancel),
     .mem_wr_credit         (mem_wr_credit),
     .credits               (credits),
     .r_lane_valid          (r_lane_valid),
@@ -385,6 +387,7 @@ module flagfish_amo #(
     .apply_fmt            (apply_fmt),
     .apply_grant          (apply_grant),
     .apply_hold_next      (apply_hold_next),
+    .apply_cancel         (apply_cancel),
     .apply_data           (apply_data),
     .x3_write_back        (x3_write_back),
     .x3_entry             (x3_entry),

@@ -24,6 +24,7 @@ module flagfish_pipe #(
   input  logic        apply_fmt,
   output logic        apply_grant,        // the apply enters R next cycle
   output logic        apply_hold_next,    // no apply can enter R in the next cycle
+  input  logic        apply_cancel,       // the apply at R was granted to a stray response
   input  logic        mem_wr_credit,
   output logic [4:0]  credits,
 
@@ -73,6 +74,7 @@ module flagfish_pipe #(
 
   // LANE SLOT
   logic       lane_valid;
+  logic       lane_cancel;
   logic       lane_apply;
   logic [4:0] lane_entry;
   logic       lane_pass;
@@ -92,6 +94,10 @@ module flagfish_pipe #(
   logic       hit_waits;
   logic       new_write;
   logic       lane_continues;
+  logic       lane_cancel_next;
+  logic       lane_operates;
+  logic       refund;
+  logic [4:0] credits_returned;
 
   logic       hit_valid_next;
   logic [4:0] hit_entry_next;
@@ -196,6 +202,7 @@ module flagfish_pipe #(
 
   always_comb begin
     lane_valid_next = 1'b0;
+    lane_cancel_next = 1'b0;
     lane_apply_next = 1'b0;
     lane_entry_next = hit_entry_next;
     lane_pass_next = hit_pass_next;
@@ -203,6 +210,7 @@ module flagfish_pipe #(
     lane_fmt_next = (m_advance & m_hit) ? m_fmt : hit_fmt;
     if (lane_continues) begin
       lane_valid_next = 1'b1;
+      lane_cancel_next = ~lane_operates;
       lane_apply_next = lane_apply;
       lane_entry_next = lane_entry;
       lane_pass_next = 1'b1;
@@ -230,6 +238,21 @@ module flagfish_pipe #(
     end
   end
 
+  // STRAY RESPONSES
+  // An apply is granted from the response pins before the entry state is looked up, to
+  // keep that lookup off the path to the address registers. A stray response that won the
+  // slot is dropped at R, and its credit is given back.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_cancel <= 1'b0;
+    end else begin
+      lane_cancel <= lane_cancel_next;
+    end
+  end
+
+  assign lane_operates = lane_valid & ~(lane_cancel | (apply_cancel & lane_apply & ~lane_pass));
+  assign refund = lane_valid & lane_apply & ~lane_pass & apply_cancel;
+
   always_ff @(posedge clk) begin
     lane_apply <= lane_apply_next;
     lane_entry <= lane_entry_next;
@@ -254,7 +277,7 @@ module flagfish_pipe #(
     end
   end
 
-  assign r_lane_valid = lane_valid;
+  assign r_lane_valid = lane_operates;
   assign r_lane_apply = lane_apply;
   assign r_lane_pass = lane_pass;
   assign r_lane_op = lane_op;
@@ -276,7 +299,7 @@ module flagfish_pipe #(
     if (reset) begin
       stage_valid <= 5'd0;
     end else begin
-      stage_valid <= {stage_valid[3:0], lane_valid};
+      stage_valid <= {stage_valid[3:0], lane_operates};
     end
   end
 
@@ -331,21 +354,23 @@ module flagfish_pipe #(
   end
 
   // WRITE CREDITS
+  assign credits_returned = credits + 5'(mem_wr_credit) + 5'(refund);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       credits <= 5'(WRITE_CREDITS);
     end else begin
-      credits <= credits - 5'(apply_grant) + 5'(mem_wr_credit);
+      credits <= apply_grant ? credits_returned - 5'd1 : credits_returned;
     end
   end
 
   // ASSERTIONS
   latency_five : assert property (@(posedge clk) disable iff (reset)
-    $past(lane_valid, 5) & ~$past(reset, 5) & ~$past(reset, 4) & ~$past(reset, 3) & ~$past(reset, 2) & ~$past(reset, 1)
+    $past(lane_operates, 5) & ~$past(reset, 5) & ~$past(reset, 4) & ~$past(reset, 3) & ~$past(reset, 2) & ~$past(reset, 1)
     |-> stage_valid[4]);
   credits_bounded : assert property (@(posedge clk) disable iff (reset) credits <= 5'(WRITE_CREDITS));
   read_write_collision : assert property (@(posedge clk) disable iff (reset)
-    lane_valid & ((w_merge & (stage_entry[4] == lane_entry) & (stage_pass[4] == lane_pass))
+    lane_operates & ((w_merge & (stage_entry[4] == lane_entry) & (stage_pass[4] == lane_pass))
                   | (new_write & (new_entry[new_head] == lane_entry)))
     |-> (r_entry_select == 2'd2));
 

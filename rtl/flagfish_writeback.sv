@@ -38,6 +38,7 @@ module flagfish_writeback #(
   output logic                apply_fmt,
   input  logic                apply_grant,
   input  logic                apply_hold_next,
+  output logic                apply_cancel,
   output logic [255:0]        apply_data,
 
   // Line write
@@ -120,6 +121,8 @@ module flagfish_writeback #(
   logic         grant_pointer;
   logic         apply_slot;
   logic         direct;
+  logic         stray_granted;
+  logic         granted;
   logic [1:0]   waiting_next;
   logic [1:0]   held_next;
 
@@ -150,14 +153,16 @@ module flagfish_writeback #(
   end
 
   assign direct = (waiting == 2'd0);
-  assign apply_request = ~direct | response_accepted;
+  assign apply_request = ~direct | response_fire;
+  assign stray_granted = apply_grant & direct & stray;
+  assign granted = apply_grant & ~stray_granted;
   assign apply_entry = direct ? mem_rsp_id : slot_entry[grant_pointer];
   assign apply_op = entry_op[2 * apply_entry +: 2];
   assign apply_fmt = entry_fmt[apply_entry];
 
   // At LANES=4 a slot granted in this cycle is still read by pass 1 two cycles on.
-  assign waiting_next = waiting + 2'(response_accepted) - 2'(apply_grant);
-  assign held_next = waiting_next + 2'((PASSES == 2) & apply_grant);
+  assign waiting_next = waiting + 2'(response_accepted) - 2'(granted);
+  assign held_next = waiting_next + 2'((PASSES == 2) & granted);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -167,7 +172,7 @@ module flagfish_writeback #(
     end else begin
       waiting <= waiting_next;
       write_pointer <= write_pointer ^ response_accepted;
-      grant_pointer <= grant_pointer ^ apply_grant;
+      grant_pointer <= grant_pointer ^ granted;
     end
   end
 
@@ -182,6 +187,14 @@ module flagfish_writeback #(
   always_ff @(posedge clk) begin
     if (apply_grant) begin
       apply_slot <= grant_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      apply_cancel <= 1'b0;
+    end else begin
+      apply_cancel <= stray_granted;
     end
   end
 
