@@ -195,7 +195,6 @@ module flagfish_amo_tb;
   logic [11:0] expect_tag;
   longint last_accept_cycle;
   longint last_flush_accept_cycle;
-  longint last_flush_done_cycle;
   int     accepted_count;
   int     flush_count;
   int     dropped_op_count;
@@ -411,13 +410,11 @@ module flagfish_amo_tb;
 
   // One request applied to a line, for integer values that every format holds exactly.
   function automatic logic [255:0] apply_request(logic [255:0] line, request_t request);
-    int width;
     int old_value;
     int delta;
     int result;
     logic [31:0] old_bits;
     logic [31:0] delta_bits;
-    width = request.fmt ? 16 : 32;
     for (int k = 0; k < element_count(request.fmt); k++) begin
       if (!element_full(request.fmt, request.mask, k)) continue;
       old_bits = request.fmt ? {16'h0, line[16*k +: 16]} : line[32*k +: 32];
@@ -676,7 +673,6 @@ module flagfish_amo_tb;
   // write every update accepted ahead of the flush.
   function automatic void take_flush_done();
     flush_done_count++;
-    last_flush_done_cycle = cycle;
     if (!flush_outstanding) begin
       fail("flush_done with no flush outstanding");
       return;
@@ -1167,7 +1163,6 @@ module flagfish_amo_tb;
     expect_tag = '0;
     last_accept_cycle = 0;
     last_flush_accept_cycle = 0;
-    last_flush_done_cycle = 0;
     reads_seen = 0;
     last_credit_cycle = 0;
     last_response_cycle = 0;

@@ -62,7 +62,6 @@ module flagfish_pool_model #(
   bit     hold_id [32];
   int     lanes;
   bit     checking;
-  bit     write_timing_check;
 
   // STATE
   longint cycle;
@@ -77,12 +76,9 @@ module flagfish_pool_model #(
   int     errors;
 
   // COUNTS
-  int     reads;
   int     writes;
   int     responses;
   int     extra_accepted;
-  int     credits_returned;
-  int     max_locks;
 
   // SAMPLED TRANSFERS
   bit          read_fire;
@@ -115,19 +111,15 @@ module flagfish_pool_model #(
     end
     lanes = 8;
     checking = 0;
-    write_timing_check = 1;
     cycle = 0;
     credits = CREDITS;
     free_for_applies = CREDITS;
     offering = 0;
     random_state = 32'h1234_5678;
     errors = 0;
-    reads = 0;
     writes = 0;
     responses = 0;
     extra_accepted = 0;
-    credits_returned = 0;
-    max_locks = 0;
     read_fire = 0;
     write_fire = 0;
     response_fire = 0;
@@ -232,6 +224,8 @@ module flagfish_pool_model #(
   // ACT ON THE EDGE, THEN DRIVE
   always @(posedge clk) begin
     cycle++;
+    // A write seen while the pin is low is still applied, since the block can send one in the
+    // two cycles before its valids are cleared.
     if (in_reset) begin
       if (checking && write_fire && !$isunknown(sample_wr_addr)) begin
         apply_write(sample_wr_addr, sample_wr_data, sample_wr_mask, 0);
@@ -255,7 +249,6 @@ module flagfish_pool_model #(
   // LOCKED READ
   task automatic take_read();
     response_t response;
-    reads++;
     if (locked.exists(sample_rd_addr)) begin
       error($sformatf("locked read of line %h, which is locked", sample_rd_addr));
     end
@@ -263,7 +256,6 @@ module flagfish_pool_model #(
       error($sformatf("read with id %0d, whose earlier read has not been written", sample_rd_id));
     end
     locked[sample_rd_addr] = 1;
-    if (locked.num() > max_locks) max_locks = locked.num();
     read_outstanding[sample_rd_id] = 1;
     read_addr[sample_rd_id] = sample_rd_addr;
     response.id = sample_rd_id;
@@ -328,11 +320,11 @@ module flagfish_pool_model #(
     end
     // An apply that waited for a credit enters R at the latest in the cycle after the pulse
     // that freed it, the waiting applies taking the pulses in response order.
-    if (write_timing_check && lanes == 8 && apply_credit.exists(addr) && cycle - 1 > apply_credit[addr] + 6) begin
+    if (lanes == 8 && apply_credit.exists(addr) && cycle - 1 > apply_credit[addr] + 6) begin
       error($sformatf("write to line %h %0d cycles after the credit that ended its wait", addr,
                       cycle - 1 - apply_credit[addr]));
     end
-    if (write_timing_check && lanes == 8 && apply_exact[addr] && cycle - 1 != expected) begin
+    if (lanes == 8 && apply_exact[addr] && cycle - 1 != expected) begin
       error($sformatf("write to line %h %0d cycles after its response, with %0d credits free%s",
                       addr, cycle - 1 - apply_cycle[addr], apply_free[addr],
                       apply_pulse[addr] ? ", one of them returned in the response's cycle" : ""));
@@ -389,7 +381,6 @@ module flagfish_pool_model #(
       credits++;
       free_for_applies++;
       if (credit_waiters.size() > 0) apply_credit[credit_waiters.pop_front()] = cycle;
-      credits_returned++;
     end
 
     if (!offering) begin
