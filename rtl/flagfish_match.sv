@@ -93,6 +93,8 @@ module flagfish_match (
   logic [7:0]  age [ENTRIES];
   logic [5:0]  open_count;
   logic [5:0]  free_count;
+  logic [5:0]  open_after_close;
+  logic [5:0]  free_after_write;
 
   // FREE ENTRY PICK
   logic        pick_valid;
@@ -139,6 +141,8 @@ module flagfish_match (
   logic        flush_tracked_read;
 
   logic [4:0]  dropped_count;
+  logic [4:0]  dropped_held;        // count of the item at M in the last cycle
+  logic        advanced;
 
   // CAM ENTRIES
   // The entry that the next allocation takes is free, so its data registers load the item
@@ -313,13 +317,17 @@ module flagfish_match (
     end
   end
 
+  // The allocation is known last, so it only picks between two sums.
+  assign open_after_close = open_count - 6'(|close_vector);
+  assign free_after_write = free_count + 6'(w_write_back);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       open_count <= 6'd0;
       free_count <= 6'd32;
     end else begin
-      open_count <= open_count + 6'(allocate) - 6'(|close_vector);
-      free_count <= free_count - 6'(allocate) + 6'(w_write_back);
+      open_count <= allocate ? open_after_close + 6'd1 : open_after_close;
+      free_count <= allocate ? free_after_write - 6'd1 : free_after_write;
     end
   end
 
@@ -327,7 +335,8 @@ module flagfish_match (
   assign status_free = free_count;
 
   // READ READINESS
-  assign entry_ready = state_closed & ~linked & ~in_flight & ~hit_vector;
+  // A hit at M names only an OPEN entry, so the guard needs no term for it here.
+  assign entry_ready = state_closed & ~linked & ~in_flight;
   assign entry_reading = state_reading;
 
   // FLUSH
@@ -383,7 +392,7 @@ module flagfish_match (
       event_close_full <= 1'b0;
       event_close_age <= 1'b0;
       event_dropped_op <= 1'b0;
-      event_dropped_elements <= 5'd0;
+      advanced <= 1'b0;
     end else begin
       event_hit <= m_advance & hit;
       event_force_out <= allocate & (force_out | forced);
@@ -393,13 +402,20 @@ module flagfish_match (
       event_close_full <= close_full;
       event_close_age <= close_age;
       event_dropped_op <= m_reserved;
-      event_dropped_elements <= m_advance ? dropped_count : 5'd0;
+      advanced <= m_advance;
     end
   end
+
+  always_ff @(posedge clk) begin
+    dropped_held <= dropped_count;
+  end
+
+  assign event_dropped_elements = advanced ? dropped_held : 5'd0;
 
   // ASSERTIONS
   one_open_per_line : assert property (@(posedge clk) disable iff (reset)
     m_valid |-> $onehot0(address_match & state_open));
+  hit_only_open : assert property (@(posedge clk) disable iff (reset) ~|(hit_vector & ~state_open));
   allocate_free : assert property (@(posedge clk) disable iff (reset)
     allocate |-> ~|(pick & (state_open | state_closed | state_reading | state_applying)));
 
