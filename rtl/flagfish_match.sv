@@ -1,4 +1,4 @@
-// Pending-update buffer control: address CAM, entry states, ordering links, age and closes.
+// Control of the pending-update buffer entries.
 module flagfish_match (
   input  logic          clk,
   input  logic          reset,

@@ -1,4 +1,4 @@
-// Stage control from R to W: lane slot, SRAM port use, stalls, bypass selects and write credits.
+// Stage control of the pipeline from R to W.
 module flagfish_pipe #(
   parameter int LANES = 8,
   parameter int WRITE_CREDITS = 16
@@ -119,10 +119,9 @@ module flagfish_pipe #(
   assign x3_merge = stage_valid[3] & ~stage_apply[3];
 
   // R SLOTS
-  // A hit waits for the lanes (S2) and a new entry for the write port (S3), so each has a
-  // place of its own, and a new entry goes past a hit that an apply holds back. New
-  // entries queue two deep, because every hit's merge later takes one cycle of the write
-  // port from them. A hit on a queued entry waits at M until that entry is written.
+  // A hit waiting for the lanes (S2) and a new entry waiting for the write port (S3) have
+  // places of their own, so that neither holds up the other. New entries queue two deep,
+  // because each hit's merge later takes a cycle of the write port from them.
   assign hit_done = hit_valid & lane_valid & ~lane_apply;
   assign hit_leaves = hit_done & (hit_pass == LAST_PASS);
   assign hit_waits = hit_valid & ~hit_done;
@@ -191,11 +190,9 @@ module flagfish_pipe #(
   end
 
   // LANE SLOT ARBITRATION
-  // At LANES=4 the second pass follows the first in the next cycle, so nothing else can
-  // take the lanes then. An apply with a credit wins over a hit, but a hit that has waited
-  // one slot takes the next. The response port is held for that slot at LANES=8, so that
-  // every apply still enters R in the cycle after its response. A credit returned in the
-  // cycle of a reservation is spent at once.
+  // A hit that has waited one slot for an apply takes the next, and at LANES=8 the response
+  // port is held for that slot, so that every apply still enters R in the cycle after its
+  // response. A credit returned in the cycle of a reservation is spent at once.
   assign lane_continues = (PASSES == 2) & lane_valid & ~lane_pass;
   assign apply_grant = apply_request & ((credits != 5'd0) | mem_wr_credit) & ~lane_continues & ~hit_waits;
   assign apply_hold_next = (PASSES == 1) & hit_valid_next & apply_grant;

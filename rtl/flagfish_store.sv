@@ -1,4 +1,4 @@
-// Entry store: six SRAM macros with their address registers and the R stage operands.
+// Entry store with its SRAM macros and the R stage operands.
 module flagfish_store #(
   parameter int LANES = 8
 ) (

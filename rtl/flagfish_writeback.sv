@@ -1,4 +1,4 @@
-// Write-back engine: locked reads, response skid, apply requests and the line writes.
+// Write-back engine for the locked reads, responses and line writes.
 module flagfish_writeback #(
   parameter int LANES = 8
 ) (
@@ -108,15 +108,14 @@ module flagfish_writeback #(
   end
 
   // RESPONSE SKID
-  // Every accepted response is captured in the slot at the write pointer and granted from
-  // the pins, so its apply is at R in the next cycle. The port takes a response only while
-  // no other waits, because one waiting for a credit would delay every later response by a
-  // cycle. A slot is rewritten only after its last R cycle.
+  // Every accepted response is captured at the write pointer and granted from the pins, so
+  // its apply is at R in the next cycle. The port takes a response only while none waits,
+  // because one waiting for a credit would delay each later response by a cycle.
   logic         response_fire;
   logic         stray;
   logic [255:0] slot_data [2];
   logic [4:0]   slot_entry [2];
-  logic [1:0]   waiting;          // responses not yet granted, 0 to 2
+  logic [1:0]   waiting;          // responses not yet granted
   logic         write_pointer;
   logic         grant_pointer;
   logic         apply_slot;
@@ -265,6 +264,6 @@ module flagfish_writeback #(
 
   // ASSERTIONS
   grant_needs_request : assert property (@(posedge clk) disable iff (reset) apply_grant |-> apply_request);
-  skid_bounded : assert property (@(posedge clk) disable iff (reset) waiting <= 2'd2);
+  skid_bounded : assert property (@(posedge clk) disable iff (reset) waiting <= 2'd1);
 
 endmodule
