@@ -233,6 +233,7 @@ module flagfish_amo_tb;
   bit     shadow_on;
   logic [255:0] shadow [logic [34:0]];
   logic [255:0] history [logic [34:0]][$];
+  logic [31:0]  history_mask [logic [34:0]][$];
   int     history_position [logic [34:0]];
   bit     mixed [logic [34:0]];
   logic [34:0] touched [$];
@@ -454,6 +455,8 @@ module flagfish_amo_tb;
     shadow[addr] = value;
     history[addr].delete();
     history[addr].push_back(value);
+    history_mask[addr].delete();
+    history_mask[addr].push_back('0);
     history_position[addr] = 0;
   endfunction
 
@@ -543,7 +546,7 @@ module flagfish_amo_tb;
     request_t request;
     bit in_reset;
     while (pool.write_log.size() > 0) begin
-      check_write(pool.write_log[0].addr, pool.write_log[0].value);
+      check_write(pool.write_log[0].addr, pool.write_log[0].value, pool.write_log[0].mask);
       write_cycle[pool.write_log[0].addr] = pool.write_log[0].cycle;
       void'(pool.write_log.pop_front());
     end
@@ -654,6 +657,7 @@ module flagfish_amo_tb;
       if (!shadow.exists(request.addr)) set_line(request.addr, pool.line(request.addr));
       shadow[request.addr] = apply_request(shadow[request.addr], request);
       history[request.addr].push_back(shadow[request.addr]);
+      history_mask[request.addr].push_back(updated_bytes(request));
     end
   endfunction
 
@@ -696,10 +700,13 @@ module flagfish_amo_tb;
     end
   endfunction
 
-  // Every write leaves the line in a state of its update sequence, never going back.
-  function automatic void check_write(logic [34:0] addr, logic [255:0] value);
+  // Every write leaves the line in a state of its update sequence, never going back, and
+  // writes only elements that a request since the previous write of the line updated.
+  function automatic void check_write(logic [34:0] addr, logic [255:0] value, logic [31:0] mask);
     int position;
+    int last;
     bit found;
+    logic [31:0] allowed;
     if (flush_check.exists(addr)) begin
       if (value !== flush_check[addr]) begin
         fail($sformatf("write of %h after its flush lacks updates accepted ahead of the flush", addr));
@@ -718,9 +725,28 @@ module flagfish_amo_tb;
       fail($sformatf("write of %h matches no state of its updates in acceptance order: %h", addr, value));
       $display("  expected state %h", shadow[addr]);
     end else begin
+      last = position;
+      while (last + 1 < history[addr].size() && history[addr][last + 1] === value) last++;
+      allowed = '0;
+      for (int i = history_position[addr] + 1; i <= last; i++) allowed |= history_mask[addr][i];
+      if ((mask & ~allowed) != 0) begin
+        fail($sformatf("write of %h has mask %h, but its requests updated only bytes %h", addr, mask, allowed));
+      end
       history_position[addr] = position;
       writes_checked++;
     end
+  endfunction
+
+  // Bytes of the elements that a request updates.
+  function automatic logic [31:0] updated_bytes(request_t request);
+    logic [31:0] bytes;
+    bytes = '0;
+    for (int k = 0; k < element_count(request.fmt); k++) begin
+      if (!element_full(request.fmt, request.mask, k)) continue;
+      if (request.fmt) bytes[2*k +: 2] = 2'b11;
+      else bytes[4*k +: 4] = 4'hF;
+    end
+    return bytes;
   endfunction
 
   // DRIVERS

@@ -32,6 +32,7 @@ module flagfish_pool_model #(
     logic [34:0] addr;
     longint      cycle;
     logic [255:0] value;
+    logic [31:0] mask;
   } write_record_t;
 
   // LINE IMAGE AND LOCKS
@@ -347,6 +348,7 @@ module flagfish_pool_model #(
       entry.addr = addr;
       entry.cycle = cycle - 1;
       entry.value = value;
+      entry.mask = mask;
       write_log.push_back(entry);
     end
   endfunction
