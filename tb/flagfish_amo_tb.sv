@@ -1146,9 +1146,14 @@ module flagfish_amo_tb;
   endtask
 
   task automatic final_check_file();
-    int wrong;
     flush_all();
     wait_idle();
+    compare_file_lines();
+    check_counters();
+  endtask
+
+  function automatic void compare_file_lines();
+    int wrong;
     wrong = 0;
     for (int i = 0; i < line_count; i++) begin
       if (pool.line(lines[i][546:512]) !== lines[i][255:0]) begin
@@ -1159,8 +1164,7 @@ module flagfish_amo_tb;
       end
     end
     if (wrong > 0) fail($sformatf("%0d of %0d lines differ", wrong, line_count));
-    check_counters();
-  endtask
+  endfunction
 
   function automatic int window_rate();
     if (window_count < 2 || window_last == window_first) return 0;
@@ -1346,11 +1350,18 @@ module flagfish_amo_tb;
     if (rate < 250) fail($sformatf("same-address rate %0d per 1000 cycles, below 250", rate));
   endtask
 
+  // The model's vectors, then the same cases moved to every lane and half.
   task automatic test_arith();
-    load_traffic("arith");
     pool.latency_min = 3;
     pool.latency_max = 20;
     pool.in_order = 0;
+    load_traffic("arith");
+    play_items();
+    flush_all();
+    wait_idle();
+    compare_file_lines();
+    align();
+    load_traffic("lanes");
     play_items();
   endtask
 
