@@ -1779,6 +1779,7 @@ module flagfish_amo_tb;
     longint when;
     longint accepted_at;
     longint bound;
+    longint opened_at [8];
     int reads_before;
     logic [31:0] status;
     shadow_on = 1;
@@ -1972,6 +1973,87 @@ module flagfish_amo_tb;
     reg_read(STATUS, status);
     if (status[13:8] != 4) fail($sformatf("STATUS shows %0d open entries with OPEN_LIMIT back at 4", status[13:8]));
     align();
+    settle();
+
+    // Entries are freed and taken again in a random order, so that their indices and ages
+    // disagree. Lowering OPEN_LIMIT must then close exactly the oldest ones.
+    begin_case("oldest closes first");
+    for (int round = 0; round < 3; round++) oldest_close_round();
+
+    // Each of several entries closes by its own age.
+    begin_case("age of several entries");
+    reg_write(AGE_LIMIT, 2);
+    align();
+    lines_open.delete();
+    for (int i = 0; i < 8; i++) begin
+      lines_open.push_back(new_line(FP32));
+      send(lines_open[i], OP_ADD, FP32);
+      opened_at[i] = last_accept_cycle;
+      idle(random_range(8, 20));
+    end
+    idle(80);
+    for (int i = 0; i < 8; i++) begin
+      when = read_cycle.exists(lines_open[i]) ? read_cycle[lines_open[i]] : -1;
+      if (when < opened_at[i] + 34 || when > opened_at[i] + 61) begin
+        fail($sformatf("entry %0d of 8 closed %0d cycles after its request with AGE_LIMIT at 2", i,
+                       when < 0 ? -1 : when - opened_at[i]));
+      end
+    end
+    reg_write(AGE_LIMIT, 255);
+    align();
+  endtask
+
+  task automatic oldest_close_round();
+    logic [34:0] lines_open [$];
+    logic [34:0] kept [$];
+    logic [34:0] renewed [$];
+    logic [34:0] addr;
+    reg_write(OPEN_LIMIT, 32);
+    reg_write(AGE_LIMIT, 255);
+    align();
+    for (int i = 0; i < 32; i++) begin
+      lines_open.push_back(new_line(FP32));
+      send(lines_open[i], OP_ADD, FP32);
+    end
+    for (int i = 31; i > 0; i--) begin
+      int j;
+      j = random_range(0, i);
+      addr = lines_open[i];
+      lines_open[i] = lines_open[j];
+      lines_open[j] = addr;
+    end
+    for (int i = 0; i < 32; i++) begin
+      if (i < 16) begin
+        flush_line(lines_open[i]);
+      end else begin
+        kept.push_back(lines_open[i]);
+      end
+    end
+    idle(30);
+    for (int i = 0; i < 16; i++) begin
+      addr = new_line(FP32);
+      renewed.push_back(addr);
+      send(addr, OP_MAX, FP32);
+      idle(random_range(0, 2));
+    end
+    reg_write(OPEN_LIMIT, 16);
+    align();
+    idle(60);
+    foreach (kept[i]) begin
+      if (reads_of(kept[i]) != 1) fail("lowering OPEN_LIMIT left one of the oldest entries open");
+    end
+    foreach (renewed[i]) begin
+      if (reads_of(renewed[i]) != 0) fail("lowering OPEN_LIMIT closed a younger entry");
+    end
+    reg_write(OPEN_LIMIT, 8);
+    align();
+    idle(60);
+    foreach (renewed[i]) begin
+      if (reads_of(renewed[i]) != (i < 8 ? 1 : 0)) fail("lowering OPEN_LIMIT again did not close the next oldest entries");
+    end
+    reg_write(OPEN_LIMIT, 4);
+    align();
+    settle();
   endtask
 
   // CORE RESET ALONE
