@@ -2137,6 +2137,28 @@ module flagfish_amo_tb;
       end
     join
     wait_flush_done();
+
+    // A request and a flush are offered together, with the pin falling from two cycles
+    // before to four cycles after, so that they meet each stage of the synchronizer.
+    begin_case("reset edge sweep");
+    for (int offset = -2; offset <= 4; offset++) begin
+      logic [34:0] x;
+      longint start;
+      x = stream_lines[random_range(0, stream_lines.size() - 1)];
+      idle(10);
+      start = cycle;
+      fork
+        send(x, stream_op[x], stream_fmt[x]);
+        send_flush(x);
+        begin
+          while (cycle < start + 2 + offset) step();
+          core_reset(5, 0);
+        end
+      join
+      wait_flush_done();
+      send(x, stream_op[x], stream_fmt[x]);
+      flush_line(x);
+    end
   endtask
 
   // APB RESET ALONE
