@@ -2254,6 +2254,9 @@ module flagfish_amo_tb;
     reg_expect(OPEN_LIMIT, 32'h15, "OPEN_LIMIT");
     reg_write(AGE_LIMIT, 32'hFFFF_FF5A);
     reg_expect(AGE_LIMIT, 32'h5A, "AGE_LIMIT");
+    reg_write(AGE_LIMIT, 32'h21);
+    reg_write(AGE_LIMIT, 32'h43);
+    reg_expect(AGE_LIMIT, 32'h43, "AGE_LIMIT after two writes back to back");
     reg_write(AGE_LIMIT, 32'hFF);
     reg_write(OPEN_LIMIT, 4);
     reg_expect(12'(OPEN_LIMIT | 3), 4, "OPEN_LIMIT at offset 00B");
@@ -2268,6 +2271,7 @@ module flagfish_amo_tb;
     foreach (unmapped[i]) begin
       reg_expect_error(0, unmapped[i], "unmapped offset");
       reg_expect_error(1, unmapped[i], "unmapped offset");
+      reg_expect(CONFIG, 32'h0010_2000 | 32'(lanes), "CONFIG after a failed access");
     end
     reg_expect(CONFIG, 32'h0010_2000 | 32'(lanes), "CONFIG after writes");
     reg_expect(STATUS, 32'h0010_0020, "STATUS after writes");
