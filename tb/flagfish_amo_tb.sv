@@ -1779,7 +1779,7 @@ module flagfish_amo_tb;
     longint when;
     longint accepted_at;
     longint bound;
-    longint opened_at [8];
+    longint opened_at [32];
     int reads_before;
     logic [31:0] status;
     shadow_on = 1;
@@ -1975,35 +1975,41 @@ module flagfish_amo_tb;
     align();
     settle();
 
-    // Entries are freed and taken again in a random order, so that their indices and ages
-    // disagree. Lowering OPEN_LIMIT must then close exactly the oldest ones.
+    // Half of the entries are freed and taken again, so that indices and ages disagree, and
+    // lowering OPEN_LIMIT must then close exactly the oldest ones. Round b frees the entries
+    // whose allocation position has bit b clear, so every pair of positions meets in both
+    // orders.
     begin_case("oldest closes first");
-    for (int round = 0; round < 3; round++) oldest_close_round();
+    for (int round = 0; round < 5; round++) oldest_close_round(round);
 
-    // Each of several entries closes by its own age.
-    begin_case("age of several entries");
-    reg_write(AGE_LIMIT, 2);
+    // Every entry closes by its own age. They open 16 cycles apart, so a neighbour's age is
+    // at least one tick off.
+    begin_case("age of every entry");
+    reg_write(OPEN_LIMIT, 32);
+    reg_write(AGE_LIMIT, 32);
     align();
+    settle();
     lines_open.delete();
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 32; i++) begin
       lines_open.push_back(new_line(FP32));
       send(lines_open[i], OP_ADD, FP32);
       opened_at[i] = last_accept_cycle;
-      idle(random_range(8, 20));
+      idle(15);
     end
-    idle(80);
-    for (int i = 0; i < 8; i++) begin
+    idle(600);
+    for (int i = 0; i < 32; i++) begin
       when = read_cycle.exists(lines_open[i]) ? read_cycle[lines_open[i]] : -1;
-      if (when < opened_at[i] + 34 || when > opened_at[i] + 61) begin
-        fail($sformatf("entry %0d of 8 closed %0d cycles after its request with AGE_LIMIT at 2", i,
+      if (when < opened_at[i] + 16 * 32 + 2 || when > opened_at[i] + 16 * 32 + 29) begin
+        fail($sformatf("entry %0d of 32 closed %0d cycles after its request with AGE_LIMIT at 32", i,
                        when < 0 ? -1 : when - opened_at[i]));
       end
     end
     reg_write(AGE_LIMIT, 255);
+    reg_write(OPEN_LIMIT, 4);
     align();
   endtask
 
-  task automatic oldest_close_round();
+  task automatic oldest_close_round(int bit_index);
     logic [34:0] lines_open [$];
     logic [34:0] kept [$];
     logic [34:0] renewed [$];
@@ -2015,15 +2021,8 @@ module flagfish_amo_tb;
       lines_open.push_back(new_line(FP32));
       send(lines_open[i], OP_ADD, FP32);
     end
-    for (int i = 31; i > 0; i--) begin
-      int j;
-      j = random_range(0, i);
-      addr = lines_open[i];
-      lines_open[i] = lines_open[j];
-      lines_open[j] = addr;
-    end
     for (int i = 0; i < 32; i++) begin
-      if (i < 16) begin
+      if (((i >> bit_index) & 1) == 0) begin
         flush_line(lines_open[i]);
       end else begin
         kept.push_back(lines_open[i]);
