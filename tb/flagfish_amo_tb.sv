@@ -211,8 +211,7 @@ module flagfish_amo_tb;
   bit     apb_sync [1:3];
   bit     apb_reset_late;
 
-  // Flush bookkeeping. The snapshot is the line once every update accepted ahead of the
-  // flush has been applied, in acceptance order.
+  // Outstanding flush. The snapshot is the line with every update accepted ahead of it.
   bit     flush_outstanding;
   logic [34:0] flush_target;
   longint flush_accept_cycle;
@@ -229,7 +228,7 @@ module flagfish_amo_tb;
   longint window_first;
   longint window_last;
 
-  // Line states in acceptance order, for bench traffic whose values are exact.
+  // Line states in acceptance order
   bit     shadow_on;
   logic [255:0] shadow [logic [34:0]];
   logic [255:0] history [logic [34:0]][$];
@@ -241,7 +240,7 @@ module flagfish_amo_tb;
   int     next_tag;
   int     next_address;
 
-  // Counts at the last counter reset, to compare with the counters
+  // Counter baselines
   int     counter_values [COUNTER_COUNT];
   int     pool_writes_base;
   int     pool_extra_base;
@@ -342,7 +341,7 @@ module flagfish_amo_tb;
     repeat (count) step();
   endtask
 
-  // Aligns to the core drive point after work on the APB clock.
+  // Realign after APB work
   task automatic align();
     realtime offset;
     offset = $realtime - core_edge_time - core_skew;
@@ -460,7 +459,7 @@ module flagfish_amo_tb;
     history_position[addr] = 0;
   endfunction
 
-  // Fresh lines with random integers in the format they will be used in, made in one place.
+  // Fresh lines
   logic [255:0] spare_values [2][$];
 
   function automatic void make_spare_values(int count);
@@ -617,7 +616,7 @@ module flagfish_amo_tb;
     end
   endfunction
 
-  // With +trace every transfer is printed, one line a cycle.
+  // Transfer trace
   function automatic void trace_cycle();
     string text;
     text = "";
@@ -737,7 +736,7 @@ module flagfish_amo_tb;
     end
   endfunction
 
-  // Bytes of the elements that a request updates.
+  // Updated bytes of a request
   function automatic logic [31:0] updated_bytes(request_t request);
     logic [31:0] bytes;
     bytes = '0;
@@ -770,8 +769,8 @@ module flagfish_amo_tb;
     in_data = request.data;
   endtask
 
-  // The request and flush ports each have one driver process. Tests hand it an item and
-  // wait until it is accepted, which keeps the handshake code in one place.
+  // Each port has one driver process that tests hand their items to. With the handshake
+  // in one place the bench builds in about a minute rather than several.
   bit       request_pending;
   bit       request_generate;
   request_t request_item;
@@ -860,7 +859,7 @@ module flagfish_amo_tb;
     wait (!flush_pending);
   endtask
 
-  // Offers a request and a flush in the same cycle. The flush is ordered behind the request.
+  // Request and flush together
   task automatic send_request_and_flush(request_t request, logic [34:0] addr);
     align();
     request_item = request;
@@ -890,8 +889,7 @@ module flagfish_amo_tb;
     wait_flush_done();
   endtask
 
-  // Waits for a locked read of a line accepted after the given cycle, and returns its cycle
-  // (-1 when none comes within the limit).
+  // Next read of a line
   task automatic wait_read(logic [34:0] addr, longint after, int limit, output longint when);
     int waited;
     align();
@@ -912,7 +910,7 @@ module flagfish_amo_tb;
   endfunction
 
   // REGISTERS
-  // APB accesses also run in one process.
+  // APB access process
   bit          apb_pending;
   bit          apb_item_write;
   logic [11:0] apb_item_offset;
@@ -1004,7 +1002,7 @@ module flagfish_amo_tb;
     endcase
   endfunction
 
-  // Counter relations that hold for any traffic once the block is idle.
+  // Counter relations at idle
   task automatic check_counters();
     int values [COUNTER_COUNT];
     int allocated;
@@ -1068,7 +1066,7 @@ module flagfish_amo_tb;
     end
   endtask
 
-  // Writes back every line, so that no entry is left open or in write-back.
+  // Write back every line
   task automatic settle();
     flush_all();
     wait_idle();
@@ -1229,7 +1227,7 @@ module flagfish_amo_tb;
     flush_addr = '0;
     drive_idle_inputs();
 
-    // Both resets are held for 8 APB cycles, the core one released last.
+    // Power-up reset
     core_rst_n = 0;
     apb_rst_n = 0;
     repeat (8) @(posedge apb_clk);
@@ -1350,7 +1348,7 @@ module flagfish_amo_tb;
     if (rate < 250) fail($sformatf("same-address rate %0d per 1000 cycles, below 250", rate));
   endtask
 
-  // The model's vectors, then the same cases moved to every lane and half.
+  // Arithmetic vectors in every lane
   task automatic test_arith();
     pool.latency_min = 3;
     pool.latency_max = 20;
@@ -1474,7 +1472,7 @@ module flagfish_amo_tb;
     idle(20);
   endtask
 
-  // Duplicate and stray responses are dropped and counted, and change no line.
+  // Duplicate and stray responses
   task automatic directed_duplicate_responses();
     logic [34:0] x;
     logic [34:0] y;
@@ -1504,7 +1502,7 @@ module flagfish_amo_tb;
     pool.inject_response(id, random_line());
     sent = 3;
 
-    // No entry is READING while every index gets a stray response.
+    // Strays for every index
     y = new_line(FP32);
     send(y, OP_MIN, FP32);
     pool.ready_hold_low = 1;
@@ -1572,8 +1570,7 @@ module flagfish_amo_tb;
     end
   endtask
 
-  // A short round trip leaves the least time between a close and its read, so the guard
-  // on new-entry writes and hits held at M is what keeps the read behind them (R14).
+  // Round trip of one or two cycles
   task automatic directed_short_round_trip();
     logic [34:0] hot [3];
     logic [1:0] op [3];
@@ -1633,8 +1630,7 @@ module flagfish_amo_tb;
     end
   endtask
 
-  // Requests without a valid element still allocate or merge, and the reserved op changes
-  // nothing, not even an open entry of another op.
+  // Empty requests and the reserved op
   task automatic directed_empty_and_reserved();
     logic [34:0] x;
     logic [34:0] y;
@@ -1926,7 +1922,7 @@ module flagfish_amo_tb;
       fail("the full rule did not close the second oldest open entry");
     end
 
-    // A chained entry keeps merging while the full rule closes younger entries.
+    // Chained entry kept open
     begin_case("chained entry kept open");
     pool.ready_hold_low = 1;
     x = new_line(FP32);
@@ -1946,7 +1942,7 @@ module flagfish_amo_tb;
     reg_read(STATUS, status);
     if (status[13:8] != 2) fail($sformatf("STATUS shows %0d open entries with OPEN_LIMIT at 2", status[13:8]));
 
-    // With the full rule off, allocations wait for a flush once every entry is open.
+    // Full rule off
     begin_case("full rule off");
     reg_write(OPEN_LIMIT, 32);
     align();
@@ -2062,7 +2058,7 @@ module flagfish_amo_tb;
     bit slave_error;
     bit aborted;
     if (with_apb) begin
-      // An access in flight when the reset starts ends with an error.
+      // Access in flight at the reset
       apb.step();
       fork
         begin
@@ -2100,7 +2096,7 @@ module flagfish_amo_tb;
     if (trace) $display("cycle %0d: core_rst_n rises", cycle);
 
     if (with_apb) begin
-      // An access in the first APB cycle after the release may end either way.
+      // Access right after the release, either outcome
       apb.step();
       apb_access(0, CONFIG, 0, value, slave_error, aborted);
       if (!aborted && slave_error === 1'b0 && value[23:0] != 24'(32'h0010_2000 | lanes)) begin
@@ -2181,7 +2177,7 @@ module flagfish_amo_tb;
       end
     join
 
-    // The first access starts in the cycle the reset pin rises.
+    // First access after the release
     apb_access(0, OPEN_LIMIT, 0, value, slave_error, aborted);
     if (aborted || slave_error !== 1'b0 || value !== 32'd6) begin
       fail($sformatf("first access after an APB reset: OPEN_LIMIT %h, pslverr %b", value, slave_error));
@@ -2336,7 +2332,7 @@ module flagfish_amo_tb;
     expected[12] += 1;
     idle(10);
 
-    // Lowering OPEN_LIMIT closes the two oldest of b, d, e and f.
+    // Full closes of b and d
     reg_write(OPEN_LIMIT, 2);
     align();
     idle(40);

@@ -44,8 +44,8 @@ module flagfish_apb_master (
     #(drive_delay);
   endtask
 
-  // One access. It starts in the current cycle and returns aligned to the next drive point.
-  // An APB reset in the access phase aborts it, as it does for the requester itself.
+  // An access starts in the current cycle and returns at the next drive point. An APB reset
+  // in the access phase aborts it, as it does for the requester itself.
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
                         output logic [31:0] read_data, output bit slave_error, output bit aborted);
     int waits;

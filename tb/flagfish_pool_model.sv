@@ -172,7 +172,7 @@ module flagfish_pool_model #(
     return pending.size() + (offering ? 1 : 0);
   endfunction
 
-  // Bench injects a response that answers no read (duplicate or stray).
+  // Duplicate or stray response
   function automatic void inject_response(logic [4:0] id, logic [255:0] data);
     response_t response;
     response.id = id;
@@ -183,7 +183,7 @@ module flagfish_pool_model #(
     pending.push_back(response);
   endfunction
 
-  // Drops every lock and response and restores the credits, as the port reset does.
+  // Port reset
   function automatic void port_reset();
     locked.delete();
     pending.delete();
@@ -374,7 +374,7 @@ module flagfish_pool_model #(
 
     mem_rd_ready = !ready_hold_low && (random_range(1, 100) <= ready_percent);
 
-    // One credit a cycle, the earliest due first.
+    // Credit returns
     mem_wr_credit = 0;
     if (credit_due.size() > 0 && credit_due[0] <= cycle && (!hold_credits || credit_release > 0)) begin
       if (hold_credits) credit_release--;
