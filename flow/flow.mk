@@ -27,7 +27,7 @@ endef
 $(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SDC_FILES) flow/config.tcl tools/synthesis.tcl flow/vt_share.py))
 $(eval $(call content_stamp,floorplan,flow/config.tcl flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/slices.tcl))
 $(eval $(call content_stamp,place_global,flow/place_global.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/checks.tcl flow/supplies.tcl))
-$(eval $(call content_stamp,place,flow/place.tcl))
+$(eval $(call content_stamp,place,flow/place.tcl flow/control_band.tcl))
 
 # A netlist stamp changes only when the netlist does, so a synthesis run that
 # gives the same netlist (after a comment change in the RTL) stops there.

@@ -4,12 +4,14 @@ read_constraints $::env(FLOW_SDC)
 source [file join [file dirname [info script]] parasitics.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] control_band.tcl]
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
 
 # LEGALIZATION
+join_control_band
 detailed_placement
 optimize_mirroring
 
@@ -18,6 +20,7 @@ optimize_mirroring
 # constraints. Hold waits for the clock tree.
 estimate_parasitics -placement
 repair_timing -setup
+join_control_band
 detailed_placement
 check_placement
 
