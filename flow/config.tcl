@@ -13,6 +13,7 @@ foreach vt {LVT SLVT} {
   }
 }
 lappend slow_libraries $platform/lib/NLDM/fakeregfile_32x46.lib
+set fast_libraries [string map {_SS_ _FF_} $slow_libraries]
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27

@@ -6,8 +6,22 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
-foreach library $slow_libraries {
-  read_liberty $library
+# A stage that repairs hold sets corners to {slow fast} before it sources this file.
+# The register file has one view, which serves both corners.
+if {![info exists corners]} {
+  set corners slow
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach library [set ${corner}_libraries] {
+      read_liberty -corner $corner $library
+    }
+  }
+} else {
+  foreach library $slow_libraries {
+    read_liberty $library
+  }
 }
 set_dont_use $dont_use_cells
 
