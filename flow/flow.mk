@@ -6,12 +6,13 @@ FLOW_SDC_FILES := $(wildcard flow/constraints/*.sdc)
 FLOW_LIBERTY := $(shell echo 'source flow/config.tcl; puts $$slow_libraries' | tclsh)
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place place-ci equivalence check-floorplan unit-counts picture FORCE
+.PHONY: synth floorplan place place-ci cts equivalence check-floorplan unit-counts picture FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place-ci: $(FLOW_BUILD)/place_global.odb
 place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/cts.odb
 
 $(FLOW_BUILD):
 	mkdir -p $@
@@ -28,6 +29,7 @@ $(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SDC_FILES) flow/config.tcl 
 $(eval $(call content_stamp,floorplan,flow/config.tcl flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/slices.tcl))
 $(eval $(call content_stamp,place_global,flow/place_global.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/checks.tcl flow/supplies.tcl))
 $(eval $(call content_stamp,place,flow/place.tcl flow/control_band.tcl))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_root.tcl flow/control_band.tcl))
 
 # A netlist stamp changes only when the netlist does, so a synthesis run that
 # gives the same netlist (after a comment change in the RTL) stops there.
@@ -61,6 +63,11 @@ $(FLOW_BUILD)/place_global.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place_
 
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place_global.odb $(FLOW_BUILD)/place.sum
 	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/place.log flow/place.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/place.log; false)
+
+# CLOCK TREE
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.sum
+	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/cts.log flow/cts.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/cts.log; false)
+	grep -E "^core_clk (slow|fast)|^worst slack" $(FLOW_BUILD)/cts.log
 
 # EQUIVALENCE
 # The last netlist through global placement against the RTL, with scan held off.
