@@ -2,12 +2,14 @@
 # Buffers and rebuilt logic that the repairs and the clock tree add join no group,
 # so legalization keeps them out of the control band, and those that serve only
 # control band cells pile up along its south edge. Before each legalization, a new
-# cell whose loads all lie in the control band joins its group and moves to the
-# middle of its loads. Leaves join first, so a branch of the clock tree follows
-# its leaves up to where it also feeds the lane bands.
+# cell whose loads all lie in the control band joins its group. One that stands
+# outside the band moves to the middle of its loads first. Cells that global
+# placement put inside the band stay where they are, since moving a whole cone to
+# the middle of its loads packed it into one spot that the router could not clear.
 proc join_control_band {} {
   set block [ord::get_db_block]
   set group [$block findGroup control_band]
+  set band [lindex [[$group getRegion] getBoundaries] 0]
   set joined {}
   set changed 1
   while {$changed} {
@@ -33,6 +35,10 @@ proc join_control_band {} {
       }
       if {!$inside} continue
       $group addInst $inst
+      lappend joined $inst
+      set changed 1
+      lassign [$inst getLocation] x y
+      if {$y >= [$band yMin] && $y < [$band yMax]} continue
       set x 0
       set y 0
       foreach load $loads {
@@ -41,8 +47,6 @@ proc join_control_band {} {
         incr y $load_y
       }
       $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-      lappend joined $inst
-      set changed 1
     }
   }
   puts "Control band: [llength $joined] new cells join"
