@@ -104,3 +104,10 @@ set macro_clock_buffer BUFx12_ASAP7_75t_L
 set cts_setup_margin 15
 set cts_hold_margin 10
 set hold_delay_cells {HB*xp67_ASAP7_75t_L}
+
+# GLOBAL ROUTE
+# M1 holds the cells' pins, so the global router leaves it nearly free and the
+# detailed router uses it for pin access.
+set route_layer_adjustments {M1 0.9 M2-M7 0.25}
+set route_setup_margin 10
+set route_hold_margin 5

@@ -6,13 +6,14 @@ FLOW_SDC_FILES := $(wildcard flow/constraints/*.sdc)
 FLOW_LIBERTY := $(shell echo 'source flow/config.tcl; puts $$slow_libraries' | tclsh)
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place place-ci cts equivalence check-floorplan unit-counts picture FORCE
+.PHONY: synth floorplan place place-ci cts route equivalence check-floorplan unit-counts picture FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place-ci: $(FLOW_BUILD)/place_global.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
 
 $(FLOW_BUILD):
 	mkdir -p $@
@@ -30,6 +31,7 @@ $(eval $(call content_stamp,floorplan,flow/config.tcl flow/setup.tcl flow/parasi
 $(eval $(call content_stamp,place_global,flow/place_global.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/checks.tcl flow/supplies.tcl))
 $(eval $(call content_stamp,place,flow/place.tcl flow/control_band.tcl))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_root.tcl flow/control_band.tcl))
+$(eval $(call content_stamp,route,flow/route.tcl flow/control_band.tcl))
 
 # A netlist stamp changes only when the netlist does, so a synthesis run that
 # gives the same netlist (after a comment change in the RTL) stops there.
@@ -68,6 +70,11 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place_global.odb $(FLOW_BUILD)/place.sum
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.sum
 	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/cts.log flow/cts.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/cts.log; false)
 	grep -E "^core_clk (slow|fast)|^worst slack" $(FLOW_BUILD)/cts.log
+
+# ROUTING
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/route.sum
+	$(FLOW_ENV) $(ROUTE) $(FLOW_BUILD)/route.log flow/route.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/route.log; false)
+	grep -E "^worst slack|^tns|^Router violations|^Antenna" $(FLOW_BUILD)/route.log
 
 # EQUIVALENCE
 # The last netlist through global placement against the RTL, with scan held off.
