@@ -111,3 +111,14 @@ set hold_delay_cells {HB*xp67_ASAP7_75t_L}
 set route_layer_adjustments {M1 0.9 M2-M7 0.25}
 set route_setup_margin 10
 set route_hold_margin 5
+
+# FILL
+# Each threshold flavour has its own fillers, which must match their neighbours.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# LAYOUT MERGE
+# The register file has no layout, so its cell stays empty in the merged layout
+# and is checked as a black box at its pins.
+set cell_layouts [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+set layout_tech $platform/KLayout/asap7.lyt
+set layout_allow_empty {fakeregfile_.*}

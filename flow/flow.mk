@@ -6,7 +6,7 @@ FLOW_SDC_FILES := $(wildcard flow/constraints/*.sdc)
 FLOW_LIBERTY := $(shell echo 'source flow/config.tcl; puts $$slow_libraries' | tclsh)
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place place-ci cts route equivalence check-floorplan unit-counts picture FORCE
+.PHONY: synth floorplan place place-ci cts route final signoff-inputs equivalence check-floorplan unit-counts picture FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -14,6 +14,7 @@ place-ci: $(FLOW_BUILD)/place_global.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
+final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD):
 	mkdir -p $@
@@ -32,6 +33,8 @@ $(eval $(call content_stamp,place_global,flow/place_global.tcl flow/clock_root.t
 $(eval $(call content_stamp,place,flow/place.tcl flow/control_band.tcl))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_root.tcl flow/control_band.tcl))
 $(eval $(call content_stamp,route,flow/route.tcl flow/control_band.tcl))
+$(eval $(call content_stamp,final,flow/final.tcl))
+$(eval $(call content_stamp,layout_merge,flow/gds_merge.py))
 
 # A netlist stamp changes only when the netlist does, so a synthesis run that
 # gives the same netlist (after a comment change in the RTL) stops there.
@@ -75,6 +78,21 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/cts.sum
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/route.sum
 	$(FLOW_ENV) $(ROUTE) $(FLOW_BUILD)/route.log flow/route.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/route.log; false)
 	grep -E "^worst slack|^tns|^Router violations|^Antenna" $(FLOW_BUILD)/route.log
+
+# FINAL
+# Fill, the final database, DEF and netlist, then the merged layout.
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.sum
+	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/final.log flow/final.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/final.log; false)
+	grep -E "^worst slack|^tns" $(FLOW_BUILD)/final.log
+
+FLOW_LAYOUT_INPUTS := $(shell echo 'source flow/config.tcl; puts "-rd tech=$$layout_tech -rd \x27lef_files=$$tech_lef $$cell_lefs\x27 -rd \x27cell_layouts=$$cell_layouts\x27 -rd \x27allow_empty=$$layout_allow_empty\x27"' | tclsh)
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/layout_merge.sum
+	$(LAYOUT_MERGE) -rd def_file=$< $(FLOW_LAYOUT_INPUTS) -rd output=$@ -r flow/gds_merge.py > $(FLOW_BUILD)/layout_merge.log 2>&1 || (tail -10 $(FLOW_BUILD)/layout_merge.log; false)
+	grep "^Layout merge" $(FLOW_BUILD)/layout_merge.log
+
+# SIGN-OFF INPUTS
+# Everything that the sign-off configuration reads from the build.
+signoff-inputs: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 
 # EQUIVALENCE
 # The last netlist through global placement against the RTL, with scan held off.
