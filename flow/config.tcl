@@ -62,9 +62,11 @@ set slice_east_margin 4.0
 
 # POWER GRID
 # Bumps of each rail on a 40 um grid with 16 um pads, VDD and VSS half a pitch
-# apart; the first VDD column is a quarter pitch in from the west edge.
+# apart in both directions. The first VDD pad is a quarter pitch in from the
+# south-west corner.
 set pad_pitch 40.0
 set pad_size 16.0
+set pad_first {VDD {10.0 10.0} VSS {30.0 30.0}}
 set pad_strap_pitch 4.0
 set pad_strap_width 1.6
 
@@ -122,3 +124,7 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 set cell_layouts [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
 set layout_tech $platform/KLayout/asap7.lyt
 set layout_allow_empty {fakeregfile_.*}
+
+# POWER SOURCES
+set source_layer M9
+set source_step 2.0
