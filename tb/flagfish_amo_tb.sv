@@ -1978,6 +1978,11 @@ module flagfish_amo_tb;
     begin_case("oldest closes first");
     for (int round = 0; round < 5; round++) oldest_close_round(round);
 
+    // Without stalls each new entry beyond OPEN_LIMIT closes exactly the oldest open one,
+    // while random flushes free entries out of order.
+    begin_case("full closes in a stream");
+    for (int round = 0; round < 3; round++) full_close_stream(random_range(2, 10));
+
     // Every entry closes by its own age. They open 16 cycles apart, so a neighbour's age is
     // at least one tick off.
     begin_case("age of every entry");
@@ -2002,6 +2007,38 @@ module flagfish_amo_tb;
     end
     reg_write(AGE_LIMIT, 255);
     reg_write(OPEN_LIMIT, 4);
+    align();
+  endtask
+
+  task automatic full_close_stream(int limit);
+    logic [34:0] lines_open [$];
+    logic [34:0] addr;
+    int pick;
+    reg_write(OPEN_LIMIT, limit);
+    align();
+    for (int step = 0; step < 60; step++) begin
+      if (random_range(0, 4) == 0 && lines_open.size() > 1) begin
+        pick = random_range(0, lines_open.size() - 1);
+        flush_line(lines_open[pick]);
+        lines_open.delete(pick);
+        idle(8);
+      end
+      addr = new_line(FP32);
+      send(addr, OP_ADD, FP32);
+      lines_open.push_back(addr);
+      idle(8);
+      if (lines_open.size() > limit) begin
+        if (reads_of(lines_open[0]) != 1) fail($sformatf("with OPEN_LIMIT at %0d the oldest open entry did not close", limit));
+        void'(lines_open.pop_front());
+      end
+      foreach (lines_open[i]) begin
+        if (reads_of(lines_open[i]) != 0) fail($sformatf("with OPEN_LIMIT at %0d a younger open entry closed", limit));
+      end
+    end
+    reg_write(OPEN_LIMIT, 4);
+    align();
+    foreach (lines_open[i]) flush_line(lines_open[i]);
+    wait_idle();
     align();
   endtask
 
@@ -2048,7 +2085,9 @@ module flagfish_amo_tb;
     end
     reg_write(OPEN_LIMIT, 4);
     align();
-    settle();
+    foreach (renewed[i]) flush_line(renewed[i]);
+    wait_idle();
+    align();
   endtask
 
   // CORE RESET ALONE
