@@ -1519,10 +1519,10 @@ module flagfish_amo_tb;
     if (stray_end - stray_start != 32'(sent)) fail($sformatf("STRAY_RESPONSES rose by %0d for %0d strays", stray_end - stray_start, sent));
   endtask
 
-  // With every credit spent, one credit comes back around the cycle in which a response is
-  // accepted. A pulse counts from the next cycle, which is when the apply enters R, so a
-  // response that waits for its credit (S5) leaves at the latest 6 cycles after the pulse
-  // (7 at four lanes).
+  // With every credit spent, one credit comes back from two cycles before to eight cycles
+  // after the cycle in which a response is accepted. A pulse counts from the next cycle,
+  // which is when the apply enters R, so a response that waits for its credit (S5) leaves
+  // at the latest 6 cycles after the pulse (7 at four lanes).
   task automatic directed_credit_around_response();
     logic [34:0] x;
     logic [34:0] z;
@@ -1530,7 +1530,7 @@ module flagfish_amo_tb;
     longint bound;
     int waited;
     settle();
-    for (int offset = -2; offset <= 4; offset++) begin
+    for (int offset = -2; offset <= 8; offset++) begin
       pool.hold_credits = 1;
       for (int i = 0; i < write_credits; i++) begin
         x = new_line(FP32);
