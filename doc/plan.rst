@@ -12,50 +12,47 @@ together in a 32-entry pending-update buffer, and writes each line once: a locke
 the pool, an apply of the folded delta in the merge lanes, and one write that releases the
 lock.
 
-The block is hardened flat on ASAP7 at 800 MHz, with about 50,000 standard cells and six
-32x46 register-file macros. What the ports and registers show, with every rule that the
-testbench checks, is given in the interface specification (Flagfish-AMO ports and
-registers). This document covers how the design meets it, its floorplan and its clocking.
+The block is hardened flat on ASAP7 at 800 MHz, with about 37,000 standard cells before
+scan and six 32x46 register-file macros. What the ports and registers show, with every
+rule that the testbench checks, is given in the interface specification (Flagfish-AMO
+ports and registers). This document covers how the design meets it, its floorplan and its
+clocking.
 
-Units and cell estimates
-------------------------
+Size
+----
 
-The merge lane is the largest unit and sets the size. ``LANES`` is 8 as planned, and 4 is
-accepted if trial synthesis shows 8 does not fit. At 4 a request takes two passes, so the
-distinct-address rate halves. The estimates below are the architecture's, split by where
-the cells sit in the floorplan.
+The merge lanes set the size. The architecture estimated 50,000 cells at ``LANES`` = 8.
+The first synthesis of the full design gave 36,471 cells, 8,346 of them registers (run
+r01), and the RTL at 368971f gives 37,116 cells, 8,909 of them registers, and 5,981.7 um2
+of Liberty area with the macros (run r05). The planned size is therefore about 37,000
+cells before scan, and ``LANES`` stays at 8. Four lanes would halve the lanes and the
+distinct-address rate, and only 4 and 8 split a request's eight elements evenly.
 
-==========================  =======  =============  ==========  ==============================
-Unit                        Cells    Control band   Lane bands  Contents
-==========================  =======  =============  ==========  ==============================
-Merge lanes (8)             20,000                  20,000      add, minimum, maximum, X0 to W
-Ingress                     6,000    1,000          5,000       capture register, two-entry
-                                                                skid, completion, flush order
-Match                       6,000    6,000                      address CAM, entry states,
-                                                                links, ages, classification
-Entry store                 5,000                   5,000       SRAM wrappers, per-macro
-                                                                address registers, bypasses
-Write-back                  6,000    3,000          3,000       oldest-ready pick, read
-                                                                channel, response skid,
-                                                                credits
-Registers and APB           4,000    4,000                      APB slave, handshake, counters
-Infrastructure              1,000    1,000                      reset synchronizers, clock
-                                                                gates, synchronizers
-Hold buffers                2,000                   2,000       about five for each of the 58
-                                                                used inputs of each macro
-Total                       50,000   15,000         35,000
-==========================  =======  =============  ==========  ==============================
+The unit areas come from a synthesis with the units kept apart (run r01, ``make
+unit-counts``). The band column says where the floorplan puts each unit.
 
-The hold buffers are added in layout, but their rows are kept from the start, so we count
-them in the outline.
+====================  =======  ==========  ================================================
+Unit                  Band     Area (um2)  Contents
+====================  =======  ==========  ================================================
+Merge lanes (8)       lane     2,332.8     add, minimum, maximum, X0 to W+1
+Ingress               lane     442.5       capture register, two-entry skid, completion,
+                                           flush order
+Entry store           lane     381.1       SRAM wrappers, per-macro address registers,
+                                           request and new-entry data
+Match                 control  1,468.2     address CAM, entry states, links, ages,
+                                           classification, closes
+Write-back            control  491.0       oldest-ready pick, read port, response skid,
+                                           line write
+Registers             control  305.4       counters, configuration, core half of the
+                                           APB handshake
+Stage control         control  86.7        R stage, lane slot, bypass selects, credits
+APB slave             control  26.5        APB half of the handshake
+Total                          5,534.2     lane units 3,156.4, control units 2,377.8
+====================  =======  ==========  ================================================
 
-We have no synthesis count yet, so the average cell area is estimated from the kit's LEF
-sizes. We expect about 8,000 flops (16%), mostly DFFHQNx1 and x2 at 0.29 to 0.31 um2. The
-other cells average about 0.095 um2, because the lanes' shifters and adders use many XOR,
-half-adder and full-adder cells (0.13 to 0.20 um2) among the two-input gates (0.058 um2)
-and AOI and OAI cells (0.073 to 0.088 um2). That gives 0.127 um2 a cell and about
-6,350 um2 of cells. This figure is a placeholder. The first synthesis count replaces it,
-and the outline is fixed from that count at RTL freeze.
+The CAM alone is about a quarter of the cell area, far more than the architecture assumed,
+which is why the control band is taller than first planned. Hold buffers at the macro
+inputs are added at the clock tree stage and are not in these figures.
 
 The entry word
 --------------
@@ -82,8 +79,8 @@ Macro  Bits          Contents
 The gap at bits 136 and 137 keeps lanes 0 to 3 in macros 0 to 2 and lanes 4 to 7 in
 macros 3 to 5. At ``LANES`` = 4, pass 0 (elements 0 to 3) touches only macros 0 to 2 and
 pass 1 only macros 3 to 5. A read of one pass therefore never meets a write of the other
-pass in the same macro, and every write covers whole macro words, so the macros' write
-mask inputs are tied high.
+pass in the same macro. Every write covers whole macro words, so the write mask inputs
+are constants, high except for the two unused bits of macros 2 and 5.
 
 Pipeline
 --------
@@ -97,8 +94,8 @@ Stage  Cycle  Work
 A      0      handshake, request captured next to the west edge, completion registered
 M      1      address matched against the 32 entries, hit or allocation decided, closes
               decided, CAM written at the end of the cycle, per-macro addresses registered
-R      2      lane slot granted (an apply wins), SRAM read for a hit or an apply, SRAM
-              write of a new entry's delta, bypass select registered
+R      2      lane slot granted, SRAM read for a hit or an apply, SRAM write of a new
+              entry's delta, bypass select registered
 X0     3      operand select (SRAM, W result, W+1 result, request or memory data), unpack,
               exponent compare
 X1     4      align
@@ -108,21 +105,63 @@ W      7      merged delta written to the SRAM, or the applied line sent on ``me
 =====  =====  =============================================================================
 
 A merged update is in its entry at cycle 8, within the 9-cycle limit, and at cycle 9 at
-``LANES`` = 4, where a request takes two consecutive R slots (pass 0, then pass 1). A new
-entry's delta is written at R without the lanes, so distinct addresses cost the lanes
-nothing until write-back. An apply uses the lanes, so at ``LANES`` = 8 one eviction a cycle
-keeps up with one new line a cycle. A response accepted in cycle t enters R at t+1 and its
-line leaves at W, at t+6.
+``LANES`` = 4, where a request takes two consecutive lane slots (pass 0, then pass 1). A
+new entry's delta is written at R without the lanes, so distinct addresses cost the lanes
+nothing until write-back. An apply uses the lanes, so at ``LANES`` = 8 one eviction a
+cycle keeps up with one new line a cycle.
+
+R stage
+~~~~~~~
+
+R holds two kinds of work in places of their own, so that neither holds up the other.
+
+* A hit slot holds one hit until its last pass has had the lane slot.
+* A queue of two new-entry writes holds new entries until the SRAM write port is free.
+  Each merge takes one cycle of the write port at W, and with one place every such cycle
+  would stop the next allocation at M.
+
+Apart from S1, a hit waits at M only while the hit slot is full, and an allocation only
+while both queue places are full. The lane slot of the next cycle goes, in this order, to
+the second pass of the operation in the slot (``LANES`` = 4), to a hit that has just lost
+a slot to an apply, to an apply, and then to a hit that has just reached R. The second
+pass always follows its first, because S1 compares pass 0 only (see Stalls and
+bypasses). An apply therefore takes the slot only before a hit's first pass, never
+between its passes, and a hit loses at most one apply's slots.
+
+An apply is granted straight from the response pins, so when nothing holds it, its line
+enters R in the cycle after ``mem_rsp`` accepts it. The grant looks only at
+``mem_rsp_valid`` and flops, and the entry state is looked up afterwards, to keep that
+lookup off the path to the macro address registers. A stray response that wins the slot
+is cancelled at R, with both of its passes at ``LANES`` = 4, and its credit is given back.
+
+The response port takes a response only while no other waits in the skid, because a
+waiting one would delay every later response by a cycle. ``mem_rsp_ready`` is therefore
+low in the cycle after one of these.
+
+* A response is left waiting, for a write credit (S5) or, at ``LANES`` = 4, for the
+  second pass of the operation in the lane slot.
+* At ``LANES`` = 8, an apply is granted while a hit waits for the next slot, which is
+  kept for that hit.
+* At ``LANES`` = 4, a response is granted, because its second pass still reads the skid
+  in the cycle after.
+
+A credit is reserved when the apply's first pass is granted, and a ``mem_wr_credit``
+pulse in the same cycle counts, so a returned credit is spent at once. At ``LANES`` = 8
+every write leaves exactly 6 cycles after its response, unless the response waited for a
+credit. At ``LANES`` = 4 it leaves 7 cycles after the response, or 8 or 9 when a hit's
+passes hold the slot as the response arrives (seen in a trace of the chains run at
+3b37570).
 
 Entry states
 ~~~~~~~~~~~~
 
 An entry is FREE, OPEN (takes merges), CLOSED (chosen for write-back), READING (the pool
 accepted its locked read) or APPLYING (its response was accepted and the line is in the
-lanes). It is FREE again once its write is sent. At most one entry of an address is OPEN.
-The youngest entry of an address holds a tail bit, and an entry made while the tail is
-CLOSED, READING or APPLYING links to the tail as its predecessor. The link is cleared when
-the predecessor's write is sent, before that index can be reused.
+lanes). It is FREE again at the end of the cycle in which its write is sent. At most one
+entry of an address is OPEN. The youngest entry of an address holds a tail bit, and an
+entry made while the tail is CLOSED, READING or APPLYING links to the tail as its
+predecessor. Links to an entry are cleared, from the table as it stood at the start of
+the cycle, when that entry's write is sent, before its index can be reused.
 
 Classification at M
 ~~~~~~~~~~~~~~~~~~~
@@ -131,12 +170,14 @@ Requests and flushes reach M in acceptance order, and an item that waits at M is
 classified again in every cycle. A request is one of these.
 
 * Hit. The tail is OPEN with the same op and format, and the request merges into it.
-* Force-out. The tail is OPEN with another op or format. The tail closes, and a new entry
-  is allocated with the tail as predecessor.
+* Force-out. The tail is OPEN with another op or format. The tail closes at once, even
+  when the allocation then waits for a FREE entry (S4), and a new entry is allocated with
+  the tail as predecessor. A request that waits after its force-out is a chained miss in
+  the later cycles, but it still counts as a force-out.
 * Chained miss. The tail is CLOSED, READING or APPLYING, and a new entry is allocated with
   the tail as predecessor. If the tail's write is sent in this same cycle, the new entry
   gets no predecessor and counts as a plain miss, because the link would outlive the
-  entry it names.
+  entry it names. The old tail's tail bit is left to the write, which frees the entry.
 * Miss. There is no entry, and a new one is allocated.
 * Reserved op. Nothing changes.
 
@@ -149,24 +190,32 @@ Stalls and bypasses
 
 These six stalls are the only ones.
 
-* S1, loop. A hit waits at M while a merge to the same entry and pass is in R, X0 or X1.
-* S2, lane slot. A hit waits at R while an apply holds the slot.
-* S3, write port. A new entry's SRAM write waits at R while W writes the SRAM.
+* S1, loop. A hit waits at M while a merge to the same entry with pass 0 is in the hit
+  slot, X0 or X1, and while the entry's own new-entry write still waits in the queue.
+  Comparing any pass would add a cycle to the loop, and the lane slot order above makes
+  pass 0 enough.
+* S2, lane slot. A hit waits in the hit slot while an apply holds the lane slot, for one
+  slot (two at ``LANES`` = 4).
+* S3, write port. A new entry's SRAM write waits in the queue while W writes a merge.
 * S4, no entry. An allocation waits at M while no entry is FREE.
 * S5, credit. An apply enters R only with a write credit reserved, otherwise it waits in
   the response skid and ``mem_rsp_ready`` falls.
-* S6, skid. ``in_ready`` is a flop and falls when the skid could not take two more items.
+* S6, skid. ``in_ready`` is a flop and falls when the input queue could not take two more
+  items.
 
-These two bypasses are the only ones.
+These two bypasses are the only ones. Both selects are registered at R.
 
-* B1. X0 takes the W result when W holds a merge to the same entry and pass. This closes
-  the 4-cycle loop: with S1 as above, hit B reaches X0 in the cycle its predecessor A
-  reaches W.
-* B2. X0 takes the W+1 result when the SRAM read at R coincided with the SRAM write of the
-  same entry and pass. Only a hit delayed by S2 or S3 needs it.
+* B1. X0 takes the W result when, in this operation's R cycle, X3 holds a merge to the
+  same entry and pass, which is at W when this operation reaches X0. With S1 as above,
+  hit B reaches X0 in the cycle in which its predecessor A reaches W, which closes the
+  4-cycle loop.
+* B2. X0 takes the W+1 result when W writes the same entry and pass in the cycle of this
+  operation's SRAM read. A hit delayed by S2 or S3 needs it, and so do two hits to one
+  entry whose M cycles are exactly 5 apart with no stall at all. Hit A at M in cycle m is
+  at W in cycle m+6, and hit B at M in cycle m+5 reads the SRAM at R in that cycle.
 
-S1, B1 and B2 compare the pass index as well as the entry. The macro model returns X for a
-read of a word written in the same cycle, so a missing bypass fails in simulation.
+The macro model returns X for a read of a word written in the same cycle, so a missing
+bypass fails in simulation.
 
 Write-back
 ----------
@@ -182,7 +231,7 @@ wins, chosen by an age matrix.
   4). It closes the oldest OPEN entry that has no predecessor, so a chained entry of a hot
   line keeps merging while its predecessor is out. The rule counts OPEN entries rather
   than FREE ones, so write-back starts as soon as a fifth line is open, also when traffic
-  resumes after a pause, and not only once the buffer is nearly full.
+  resumes after a pause.
 * Age holds when an OPEN entry's age is greater than the AGE_LIMIT register (reset value
   16). The age is an 8-bit saturating count of the ticks of a free-running divider of 16
   cycles, started at allocation.
@@ -193,15 +242,20 @@ the reset value, is derived in the interface specification (section Rates and la
 Issue and chains
 ~~~~~~~~~~~~~~~~
 
-A CLOSED entry is ready when no merge and no new-entry write to it is between M and W,
-and its predecessor's write has been sent. The guard covers all of M to W, because a
-new-entry write held by S3 and a hit held at M are both still on their way. The oldest
-ready entry sends its locked read, so one line that waits for its predecessor never holds
-up the others, and the links keep the order within a line. A response moves its entry
-from READING to APPLYING as it is accepted, and a response for an entry in any other state
-is dropped and counted. The apply reserves a write credit before it enters R, so the write
-always leaves at W. ``WRITE_CREDITS`` (16) covers the 6 cycles from R to the credit's
-return plus the pool's return time.
+A CLOSED entry is ready when its predecessor's write has been sent and nothing for it is
+still on its way: no hit in the hit slot, no new-entry write in the queue and no merge in
+X0, X1, X2, X3 or W. A hit at M can only name an OPEN entry, so the guard needs no term
+for M. The guard covers all of R to W, because a new-entry write held by S3 and a hit held
+by S2 are both still to be written. The oldest ready entry sends its locked read, so one
+line that waits for its predecessor never holds up the others, and the links keep the
+order within a line.
+
+A response moves its entry from READING to APPLYING as it is accepted, and a response for
+an entry in any other state is dropped and counted. The write leaves at W of the apply's
+last pass, and at ``LANES`` = 4 it carries pass 0's result from W+1. The entry is FREE at
+the end of that cycle. Credits held, reserved, in the pool and owed always add up to
+``WRITE_CREDITS`` (16), which covers the 6 cycles from the grant to the write plus the
+pool's return time.
 
 Flush
 ~~~~~
@@ -210,8 +264,9 @@ A flush travels through the ingress queue behind every request accepted before i
 the same cycle, and is classified at M like a request. It closes the address's OPEN tail.
 ``flush_done`` pulses in the cycle after the pool accepts the read of the entry that was
 the tail when the flush passed M, or in the cycle after M when that read was already
-accepted or the address has no entry. ``flush_ready`` stays low while a flush is
-outstanding.
+accepted or the address has no entry. By then every entry of the line allocated up to the
+flush is READING or APPLYING, or already written. ``flush_ready`` stays low while a flush
+is outstanding.
 
 Clocks, resets and crossings
 ----------------------------
@@ -221,20 +276,25 @@ Clocks, resets and crossings
 registers and counters live in the core domain.
 
 Each reset pin passes a three-stage synchronizer in its own domain. Stage 1 drives only
-stage 2. The ready flops (``in_ready``, ``flush_ready``, ``mem_rsp_ready``) and both memory
-valids are cleared from stage 2, and stage 3 is the internal synchronous reset. The ready
-flops are therefore low in every cycle in which the logic behind them is in reset, and a
-request accepted just before still gets its completion. Every flop has a synchronous reset
-or none, and datapath flops have none. What each reset alone does is specified in the
-interface specification (section Resets).
+stage 2, and stage 3 is the internal synchronous reset. ``in_ready`` and ``flush_ready``
+are cleared from stage 2, so they are already low in the first cycle of the internal
+reset. The ready and valid flops of the memory port are cleared from stage 2 and stage 3
+together, so they stay low through the last cycle of the internal reset. A request
+accepted while stage 2 is already high still gets its completion but is not queued.
+Every flop has a synchronous reset or none, and datapath flops have none. What each reset
+alone does is specified in the interface specification (section Resets).
 
 The APB slave reaches the core registers through a four-phase request and acknowledge
 handshake. Request and acknowledge pass two-flop synchronizers, and the address, write
-data and answer are held stable while the other side samples them. A core-domain flag that
-is set while the core is in reset crosses to the APB side the same way, which then answers
-with ``apb_pslverr``. The held words get a bound of one ``core_clk`` period in both
-directions, which leaves the second synchronizer stage to settle before they are sampled.
-The reset pins get the same bound to the first stage of their synchronizers.
+data and answer are held stable while the other side samples them. The core answers every
+request it sees rise, also while it is in reset, where the answer is an error and changes
+nothing. An access already requested therefore always completes. A core-domain flag that
+is set while the core is in reset crosses to the APB side, where it only makes a new
+access fail at once, without a request. An access that the core answered just before its
+reset completes normally, and a write it made is then undone by the reset. The held words
+get a bound of one ``core_clk`` period in both directions, which leaves the second
+synchronizer stage to settle before they are sampled. The reset pins get the same bound to
+the first stage of their synchronizers.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -242,13 +302,13 @@ Scan and clock gating
 Every flop is replaced by a scan flop. The kit's SDFH has only an inverted output, like the
 DFFHQN that synthesis maps to, so a flop keeps its polarity but a chain inverts along its
 length, and the shift simulation checks the parity of each chain. There are 16 chains:
-chains 0 to 14 on ``core_clk`` (about 530 flops each) and chain 15 on ``apb_clk`` (about
-100 flops). They are stitched by location after global placement, and no chain ends on a
+chains 0 to 14 on ``core_clk`` (590 flops each in run r05) and chain 15 on ``apb_clk``
+(61 flops). They are stitched by location after global placement, and no chain ends on a
 synchronizer's first stage.
 
 Clock gates (the kit's ICG behind a wrapper, with its test enable on ``scan_en``) sit on
-each lane stage's data registers, each CAM entry, the skid entries and the counters, about
-100 gates in all.
+each lane stage's data registers, each CAM entry, the capture and skid entries, the
+response skid slots, the R-stage data registers and each counter.
 
 Floorplan
 ---------
@@ -257,58 +317,70 @@ Outline
 ~~~~~~~
 
 The west edge carries 340 ingress pins and the east edge 630 memory pins, against 136 on
-the north edge and 33 on the south edge. We therefore make the outline twice as tall as
-wide. At 54% starting utilization (synthesized cells without scan, plus macros, over the
-core), the estimate above gives 6,350 um2 of cells and 613 um2 of macros (six of
-6.08 x 16.8 um), so a core of 12,900 um2, which we round to 80 x 160 um. The die adds a
-1.08 um margin on each side. Scan adds about 8,000 x 0.073 = 580 um2, and the tree and
-repairs add more later.
+the north edge and 33 on the south edge, so we make the outline twice as tall as wide.
+At 54% starting utilization (synthesized cells without scan, plus macros, over the core),
+the first synthesis gave 5,308.0 um2 of cells by their LEF sizes and 612.9 um2 of macros
+(six of 6.08 x 16.8 um), so a core of 10,965 um2. Snapped to eight sites in width and two
+rows in height, this is a core of 74.304 x 149.040 um and a die of 76.464 x 151.200 um with
+a 1.08 um margin (run r01). The outline is frozen in the flow settings. The RTL at 368971f
+fills it to 55.1% (run r05), and the floorplan check holds the starting utilization within
+2 points of 54%.
 
 Bands
 ~~~~~
 
-Band heights follow the cell counts of their units at 54%, not an even split.
+Band heights follow the unit areas of the size table, with one limit from the macro
+column.
 
-* The control band along the north edge holds 15,000 cells, 1,905 um2, which needs about
-  44 um of height. From west to east it holds ingress control, the CAM and entry states,
-  the registers and APB slave, and the write-back engine next to the memory control pins.
-* Eight lane bands fill the remaining 116 um, lane 0 at the south, each 14.5 um tall. They
-  hold 35,000 cells (4,445 um2) and the macros, 54% of their area.
+* At equal utilization the control band would be 58.1 um tall. The six macros cannot
+  close up below their height and halos (16.8 + 2 x 0.54 = 17.88 um), so the centre of
+  the sixth macro needs 5.5 x 17.88 + 0.27 = 98.6 um of lane bands.
+* The control band along the north edge is therefore 50.22 um (186 rows), at 63.8% by the
+  unit areas. It takes every cell of the match, stage control, write-back, registers, APB
+  slave and reset synchronizers.
+* Eight lane bands fill the remaining 98.82 um, lane 0 at the south, each 12.35 um tall
+  and at 50.1%.
 
-From west to east a lane band holds its ingress data flops against the west edge, the SRAM
-column, the hold-buffer strip, the slice region with the lane's register columns, and its
-memory data flops against the east edge.
+From west to east a lane band holds its ingress data flops against the west edge, the
+macro column, the hold keep-out, the slice region with the lane's register columns, and
+its memory data flops against the east edge. The ingress control capture and skid sit at
+the west end of the control band beside their pins and spill south along the west edge,
+so the upper lane bands are the fullest. After placement (run r05) the control band is at
+64.8%, the lane bands at 52.8% to 70.9% and the core at 63.3%. The floorplan check fails a
+band or the core above 75%.
 
 Macro column
 ~~~~~~~~~~~~
 
-West of the column each band holds about 940 cells (ingress data, skid and the store's
-write side), about 15 um of its width at 54%. We place the column at x = 20 um to leave
-room for the wires that turn from those flops to the macro pins. The macros face east
-(MY), so their pins, which the view has on its west edge, face the lanes. Macro j holds
-parts of lanes about 1.35j apart, so the column is spread on a 19.6 um pitch centered on
-the lane bands. Each macro then lies within 2 um of the middle of its bits, with 2.8 um
-channels between macros. Each macro has its own R-stage address register beside its pins,
-so the tag match drives six short address buses instead of one long one.
+The column stands at x = 20 um, which leaves room for the ingress data flops and the
+wires that turn from them to the macro pins. The macros face east (MY), so their pins,
+which the view has on its west edge, face the lanes. The nominal pitch of 19.6 um does not
+fit in the 98.82 um of lane bands, so the column closes up to 17.88 um and starts at the
+south edge of the core. Macro j is centred (j + 0.5) x 17.88 um above that edge, within one
+lane band of the lanes whose bits it holds, and the top macro reaches 7.9 um into the west
+end of the control band. Each macro has its own R-stage address and enable registers
+beside its pins, so the tag match drives six small registers instead of six long buses.
 
-Every macro input needs about five hold buffers (50 ps of hold, derated by 10%), about 290
-for each macro. At about 0.07 um2 each and 50% density they need a strip about 2.4 um
-wide in front of the 16.8 um pin edge, which we round up to 2.7 um (50 sites). The strip is kept free of placement until hold repair. The other
-sides get a 0.54 um halo.
+Every macro input needs about five hold buffers at the fast corner (50 ps of hold, 55 ps
+with the 10% derate on its typical view). A strip 2.7 um wide in front of each 16.8 um pin
+edge is kept free of placement until hold repair, so those buffers land next to the pins.
+The other sides get a 0.54 um halo.
 
 Slice regions
 ~~~~~~~~~~~~~
 
-Each lane has one region covering its band from the hold-buffer strip to the east data
-flops. Our placement script fixes the lane's pipeline registers there in bit-sliced
-columns, in stage order from west to east, with W nearest the east data flops. Our slice
-check holds every merge-lane pipeline flop inside its region after placement and after
-routing.
+Each lane has one region covering its band from x = 32 um, east of the hold keep-out, to
+4 um short of the east edge of the core. Our placement script fixes every pipeline
+register of the lane there in bit-sliced columns, one group of columns per stage from X0
+in the west to W+1 in the east, bits rising from the south of the band. It stops on a lane
+register that belongs to no known stage. Our slice check holds every merge-lane pipeline
+flop inside its region after placement and after routing.
 
 Pins
 ~~~~
 
-Pins sit on M4 on the west and east edges and on M5 on the north and south edges.
+Pins sit on M4 on the west and east edges and on M5 on the north and south edges. A group
+of pins is spread evenly over its stretch of the edge.
 
 * West, from south to north: ``in_data[0]`` to ``in_data[255]``, each lane's 32 bits beside
   its own band, then ``in_mask``, ``in_addr``, ``in_op``, ``in_fmt``, ``in_tag``,
@@ -316,10 +388,9 @@ Pins sit on M4 on the west and east edges and on M5 on the north and south edges
   order.
 * East, from south to north: for each lane k, ``mem_wr_data[32k+31:32k]``,
   ``mem_wr_mask[4k+3:4k]`` and ``mem_rsp_data[32k+31:32k]`` beside band k (68 pins in
-  14.5 um), then the memory control pins beside the control band.
-* North, from west to east: completion, flush and ``core_rst_n`` above the ingress
-  control and CAM, ``core_clk`` at the middle, then ``apb_clk``, ``apb_rst_n`` and the APB
-  pins above the registers.
+  12.35 um), then the write, response and read control pins beside the control band.
+* North, from west to east: completion, flush and ``core_rst_n``, ``core_clk`` at the
+  middle, then ``apb_clk``, ``apb_rst_n`` and the APB pins.
 * South: ``scan_in`` and ``scan_out`` of each chain in chain order, ``scan_en`` at the
   middle.
 
@@ -329,69 +400,83 @@ Power grid
 Structure
 ~~~~~~~~~
 
-Signals route on M1 to M7, and M8 and M9 carry only the supply. The switch's bump array
-feeds the block. The bumps of each rail lie on a 40 um grid with 16 um pads, VDD and VSS
-half a pitch apart in both directions. We assume VDD pads centered at
-(10 + 40i, 10 + 40j) um and VSS pads at (30 + 40i, 30 + 40j) um from the die origin,
-which gives eight pads of each rail, all over the core. The sources are the M9 strap
-segments under each pad.
+Signals route on M1 to M7, and M8 and M9 carry the mesh. The switch's bump array feeds the
+block. The bumps of each rail lie on a 40 um grid with 16 um pads, VDD and VSS half a pitch
+apart in both directions. We assume VDD pads centred at (10 + 40i, 10 + 40j) um and VSS
+pads at (30 + 40i, 30 + 40j) um from the die origin, which puts eight pads of each rail
+over the die, some of the VSS pads only in part. The sources are points 2 um apart along
+the M9 straps under each pad.
 
 =========  =====  ==========  ==================  =============================================
 Layer      Dir    Width (um)  Pitch per rail      Role
 =========  =====  ==========  ==================  =============================================
 M1, M2     H      0.018       0.54                rails on the cell rows
 M5         V      0.12        5.4                 joins the rails to M6
-M5         V      0.36        two per macro       crosses each macro's M4 supply pins
+M5         V      0.12        two per macro       crosses each macro's M4 supply pins
 M6         H      0.288       5.4                 spreads under M8
-M8         H      1.6         5.4                 laid over the M6 straps of the same rail,
-                                                  joined by via stacks through M7
+M7         V      0.288       10.8                joins M6 to M8, which run the same way
+M8         H      1.6         5.4                 mesh under the pad straps
 M9         V      1.6         four at 4 um        one group under each pad column, so at
                                                   least three straps meet every pad
 =========  =====  ==========  ==================  =============================================
+
+The floorplan check counts at least two M5 straps of each rail across every macro and at
+least three M9 straps under every pad column that lies over the die (run r05).
 
 Static drop budget
 ~~~~~~~~~~~~~~~~~~
 
 The limit is 3% per rail, 21 mV at the typical corner's 0.7 V, at the workload's power with
-2 mW per SRAM. The workload run has not given its activity yet, so we take the upper end of
-the estimate, 40 mW including 12 mW of SRAMs. That is 3.1 W/mm2, 57 mA per rail, and
-7.1 mA for each pad's 1,600 um2. All drop figures below are estimates.
+2 mW per SRAM. No power has been computed from the workload's activity yet, so we take the
+upper end of the estimate, 40 mW including 12 mW of SRAMs, 57 mA per rail. All drop figures
+below are estimates, and the macro figures rest on its typical-only model.
 
 The spread from the pad straps across M9 and M8 is taken from the sign-off command's
-closing notes (section asap7), which read 1.3% at 1.6 W/mm2 with 2,500 um2 a bump and sources under a 16 um
-pad. Scaled by power density and area per bump it gives 1.3% x 3.1/1.6 x 1,600/2,500, so
-about 1.6% (11.2 mV). Our own estimate of the mesh above gives only 0.2%, but we keep the
-measured figure until the first power run. The rest we estimate from the kit's sheet and
-cut resistances (0.38 to 0.46 ohm a square on M5 to M9, 8.2 to 17.2 ohm a cut below V8),
-treating each strap as a uniformly loaded wire fed at the crossings above it.
+closing notes (section asap7), which read 1.3% at 1.6 W/mm2 with 2,500 um2 a bump and
+sources under a 16 um pad. The rest we estimated from the kit's sheet and cut resistances
+(0.38 to 0.46 ohm a square on M5 to M9, 8.2 to 17.2 ohm a cut below V8), treating each
+strap as a uniformly loaded wire fed at the crossings above it. The first estimate was made
+for an 80 x 160 um core (3.1 W/mm2, 1.3% x 3.1/1.6 x 1,600/2,500 = 1.6% of spread) with
+M8 stacked directly on M6 and 0.36 um macro straps.
 
 ==========================================  =====================  ====================
-Part                                        Cells between pads     SRAM macro
+Part, first estimate                        Cells between pads     SRAM macro
 ==========================================  =====================  ====================
 M9 and M8 spread from the pads              11.2 mV                11.2 mV
-M8 to M6 via stacks, M6                     1.2 mV                 2.8 mV
+M8 to M6, M6                                1.2 mV                 2.8 mV
 V5 and M5                                   1.9 mV                 1.8 mV
 M5 to the rails, rails                      1.0 mV
 V4 and the macro's M4 pins                                         1.1 mV
 Total                                       15.3 mV (2.2%)         16.9 mV (2.4%)
 ==========================================  =====================  ====================
 
-A macro draws about six times the average density through few vias, so its M5 straps are
-0.36 um wide to take multi-cut vias at V4 and V5. With 0.12 um straps and single cuts,
-V4, V5 and M5 would add about 6 mV and the macro would reach 3.2%. The first full sign-off run checks the
-budget, and an early estimate on the placed design at 40 mW comes before it.
+The grid as built differs from that estimate in three ways, and each one adds drop.
+
+* The frozen core is 11,074 um2, so 40 mW is 3.6 W/mm2, and the spread alone scales to
+  1.3% x 3.6/1.6 x 1,600/2,500 = 1.9%.
+* M6 and M8 both run east-west and cannot be stacked with vias, so they are joined only
+  through the M7 straps every 10.8 um.
+* The macro straps are 0.12 um wide with single cuts. The first estimate put V4, V5 and M5
+  at about 6 mV more with such straps, which takes the macro to 3.2% even at the first
+  estimate's density.
+
+By these estimates the cells stay under 3% and the macros do not. The static drop has not
+been run on the built grid. An early drop estimate on the placed design at 40 mW, and then
+the power and ir checks of the first full sign-off run, decide whether the macro straps
+must widen.
 
 Clock plan
 ----------
 
-``core_clk`` enters at the middle of the north edge, above the boundary between the CAM
-and the registers. The tree uses wide buffers, and its wire estimate uses M5, which
-carries the long vertical runs down the lane bands. The SRAM
-clock pins are taken off the macro tree and hung on the register tree, so the macros are
-clocked with the flops around them and hold repair at their inputs stays small. Our
-targets are insertion delay under 300 ps and skew under 40 ps, and the port registers must
-sit within 62 ps (5% of the period) of the mean arrival. ``apb_clk`` has a small tree of
-its own in the control band.
+``core_clk`` enters at the middle of the north edge. The tree uses wide buffers on M4 to
+M7, and its wire estimate uses M5, which carries the long vertical runs down the lane
+bands. Register leaves are clustered 16 at a time within 15 um, which keeps the slew at the
+dense control band registers low. The SRAM clock pins are taken off the macro tree that
+the tree builder would make and hung on the register tree, so the macros are clocked with
+the flops around them and hold repair at their inputs stays small. Our targets are
+insertion delay under 300 ps and skew under 40 ps, and the port registers must sit within
+62 ps (5% of the period) of the mean arrival. ``apb_clk`` has a small tree of its own in
+the control band.
 
 Timing budgets
 --------------
@@ -416,15 +501,16 @@ The macro has only a typical view, so its 218 ps clock-to-output and 50 ps setup
 derated by 10% at SS. These are estimates. The loop from W through B1 and X0 to X3 and back
 to W is fixed at 4 cycles, 4 x 1212 = 4848 ps for align, add, normalize and round. The B1
 mux must come first in X0, before any heavy logic, because it is fanned out over 34 bits
-in every lane. Its select is registered at R and duplicated per lane. The lane adder may
-use a fanout-bounded prefix carry network (Zhu, Cheng and Graham, "Constructing
+in every lane. Its select is registered at R and duplicated per lane. The lane adder uses
+a fanout-bounded prefix carry network (Zhu, Cheng and Graham, "Constructing
 Zero-deficiency Parallel Prefix Adder of Minimum Depth", Sections IV and V), whose regular
 columns suit the slices.
 
-The main path risks are the west-edge capture, the tag match driving six address
-registers, and the SRAM read into X0. We fix long paths in the RTL while placed timing at
-SS is more than 5% short. LVT cells are unrestricted, and SLVT cells stay under 32% of
-all cells, counted by our own script.
+We fix long paths in the RTL while placed timing at SS is more than 5% short. After
+placement (run r05, ideal clocks) the worst path is the X2 significand add and zero count
+of a lane, at +58.5 ps, and the least port margin is on the memory inputs, +67.0 ps from
+``mem_rsp_*`` to the lane slot. LVT cells are unrestricted, and SLVT cells stay under 32%
+of all cells, counted by our own script (3.3% after placement in run r05).
 
 Verification plan
 -----------------
@@ -432,7 +518,8 @@ Verification plan
 The reference model (Python) defines the arithmetic and the line semantics bit-exactly and
 writes the vector files that the testbench reads. The testbench is written from the
 interface specification by another author than the RTL's. It runs these tests, each
-selected by name.
+selected by name, at ``LANES`` = 8 in Verilator and in the four-state simulator, and at
+``LANES`` = 4 in Verilator.
 
 ==================  =================================================================
 Run                 What it shows
@@ -441,26 +528,34 @@ workload            distinct-address rate from an empty buffer, with pauses and 
                     line every 16 requests (``FIGURE distinct_per_kcycle`` and
                     ``FIGURE lanes``), and the activity for the power check
 same_address        single-address rate (``FIGURE same_address_per_kcycle``)
-arith               model vectors for both formats and all three ops
-directed            B2 with a hit delayed by an apply, S3, flush behind a stalled
-                    request with ``mem_rd_ready`` low, duplicate and stray responses,
-                    a pool round trip of 2, the stale predecessor link
-chains              chained misses and force-outs, order within a line
-flush_age           flush against each tail state, full and age closes
-random (seed 1, 2)  random traffic with backpressure, random pool latency, late
-                    credits and a hot line
-core_reset          core reset alone in mid-traffic, with a request and a flush offered
-                    in every cycle around it and an access in the first cycle after
-apb_reset           APB reset alone in mid-access, core traffic going on, and an access
-                    in the first cycle after
+arith               model vectors for both formats and all three ops, then the same
+                    cases in every lane and BF16 half
+directed            B2 after an apply (response released at nine offsets), B2 after a
+                    write-port stall with hits 2 to 6 cycles apart, a flush behind a
+                    request stalled with ``mem_rd_ready`` low, duplicate and stray
+                    responses, a credit returned around a response, a pool round trip
+                    of 1 or 2, the stale predecessor link, empty and reserved requests
+chains              chained misses and force-outs on hot lines, order within a line
+flush_age           flush against each tail state, merge latency, age closes, full
+                    closes in the oldest-first order, the full rule off and on
+random (seed 1, 2)  random traffic with backpressure, random pool latency, late and
+                    bunched credits (S5) and hot lines
+core_reset          three core resets in mid-traffic, accesses during one, an access
+                    in the first cycle after, and a request and a flush offered at
+                    every offset around the reset edge
+apb_reset           APB resets idle and in mid-access, core traffic going on, and an
+                    access in the first cycle after
 registers           register map, reset values, access errors, counter clear
 ==================  =================================================================
 
-The same_address and random runs also run once at ``LANES`` = 4 before the size is fixed.
+At ``LANES`` = 8 the pool model checks the write timing of every apply in every run:
+exactly 6 cycles after its response when a credit was free, and at most 6 cycles after
+the credit pulse that ended a wait.
 
 The write-back ordering is a main job of the block, so two Murphi models, one of the
-messages and one of the M-to-W pipeline, are checked before the match and write-back RTL.
-They are described, with what they leave out, in `Model checks <model_check.rst>`_.
+messages and one of the M-to-W pipeline, were checked before the match and write-back RTL.
+They are described, with what they leave out and what they found, in `Flagfish-AMO model
+checks <model_check.rst>`_.
 
 Our own scripts cover what the sign-off command does not measure:
 
@@ -468,9 +563,25 @@ Our own scripts cover what the sign-off command does not measure:
 * a short four-state simulation in which no control output is unknown after reset,
 * the slice check after placement and after routing,
 * the SLVT share,
-* utilization by region, keep-outs, pin sides, macro orientation, chains and routing
-  layers, checked in CI on the placed design.
+* utilization by region, keep-outs, pin sides, macro orientation, chains, grid straps and
+  routing layers, checked in CI on the placed design.
 
-None of these has run yet. No synthesis, placement or simulation of the full design has
-run, so every cell count, area, power and drop figure in this plan is an estimate, and the
-first synthesis and placement will replace them.
+What has run
+~~~~~~~~~~~~
+
+* The testbench at 3b37570 passes all 11 runs at ``LANES`` = 8 in both simulators and at
+  ``LANES`` = 4 in Verilator. The figures are ``distinct_per_kcycle`` 1000 at 8 lanes and
+  500 at 4, and ``same_address_per_kcycle`` 254 at both. In the four-state simulator
+  every run also reports three RTL assertions at the first two clock edges, before the
+  reset has reached the synchronizer outputs. The bench does not count them as failures.
+* The reset check passes at 3b37570 with both resets released and with each one released
+  alone.
+* Both models pass (see the model checks document). The pipeline model describes the R
+  stage as first planned, with one R register. Its extension to the hit slot and the
+  new-entry queue has not run yet.
+* Synthesis, floorplan, scan and placement of the full design are recorded in runs r01 to
+  r05. In run r04 the floorplan check, the equivalence proof of the global placement
+  netlist, the SLVT share and every item of the early sign-off check passed.
+* The clock tree, routing and final stages are in the flow, but no run of them is recorded
+  yet. Hold at the fast corner, the slice check after routing, the static drop and full
+  sign-off have not run.
