@@ -177,11 +177,12 @@ its lock. ``mem_wr_mask`` selects the bytes to write, and the other bytes of
 ``mem_wr_data`` are don't care. A write with a zero mask is still sent, because it releases
 the lock.
 
-The block starts with ``WRITE_CREDITS`` credits. It takes one when an apply enters the
-merge lanes, which is five cycles before the write leaves, and gets one back on each
-``mem_wr_credit`` pulse. A pulse counts from the next cycle on. The pool returns exactly
-one credit per write, in a cycle after the write, and never more than it received. In
-every cycle the number of writes sent minus the credits returned is at most
+The block starts with ``WRITE_CREDITS`` credits. It takes one when it grants a response
+to the merge lanes, which is 6 cycles before the write leaves at ``LANES`` = 8, and gets
+one back on each ``mem_wr_credit`` pulse. A pulse counts in its own cycle, so a response
+granted in the cycle of a pulse can spend the credit that the pulse returns. The pool
+returns exactly one credit per write, in a cycle after the write, and never more than it
+received. In every cycle the number of writes sent minus the credits returned is at most
 ``WRITE_CREDITS``, and the testbench checks this.
 
 Memory response
@@ -189,8 +190,12 @@ Memory response
 
 A response is accepted in a cycle in which ``mem_rsp_valid`` and ``mem_rsp_ready`` are both
 high. The pool holds the response stable until it is accepted. ``mem_rsp_ready`` comes from
-a flop and falls when the response skid fills. This happens when no write credit is
-free, and at ``LANES`` = 4 when responses come faster than one every two cycles.
+a flop. The block takes a response only while no earlier one waits for the merge lanes,
+so ``mem_rsp_ready`` is low in the cycle after a response is left waiting for a write
+credit. At ``LANES`` = 8 it is also low for one cycle after an apply has delayed a hit,
+and at ``LANES`` = 4 it takes at most one response every two cycles. The testbench must
+not assume when it is high.
+
 The block accepts a response whatever its id. What it does with one depends on the state
 of the named entry (see `Where requests meet`_).
 
@@ -217,10 +222,15 @@ The pool, and the testbench's model of it, must behave as follows.
   after cycle t. The response data is the line with every such write applied.
 * The pool holds up to ``WRITE_CREDITS`` writes of this port and returns one credit for
   each when it has taken it out of its buffer.
-* The pool port is reset with ``core_rst_n``. That reset releases every lock of this port
-  and drops its responses in flight. Writes sent before the reset are still applied, but
-  their credits are not returned, and the pool must be able to take ``WRITE_CREDITS`` new
-  writes after the reset.
+* A duplicate or stray response (one that answers no outstanding read) with id k must be
+  accepted before the pool accepts another locked read with id k. It must not wait at the
+  port across that read, because the block cannot tell it from the answer to the new read.
+* The pool port is reset with ``core_rst_n``. That reset releases every lock of this port,
+  drops its responses in flight and cancels the credits it owes. Writes sent before the
+  block's memory valids fall, within 3 cycles of ``core_rst_n`` falling, are still
+  applied, but their credits are never returned. The block restarts with
+  ``WRITE_CREDITS`` credits, and the pool must be able to take that many new writes after
+  the reset.
 
 In return the block guarantees these.
 
@@ -309,8 +319,11 @@ reserved op      ``in_op`` is 3                                 none (DROPPED_OP
 ===============  =============================================  ===========================
 
 A request that waits at M is classified again in every cycle, and it is counted once, in
-the class it has in the cycle it leaves M. Once every accepted request has left M, the sum
-of HITS, MISSES, CHAINED, FORCE_OUTS and DROPPED_OPS equals ACCEPTED.
+the class it has in the cycle it leaves M. A force-out is the exception. It closes the
+tail in its first cycle at M, even while the allocation waits for a FREE entry, and the
+request then counts in FORCE_OUTS although it leaves M as a chained miss. Once every
+accepted request has left M, the sum of HITS, MISSES, CHAINED, FORCE_OUTS and DROPPED_OPS
+equals ACCEPTED.
 
 Closes
 ~~~~~~
@@ -339,9 +352,9 @@ A CLOSED entry is ready when no merge or new-entry write to it is still between 
 SRAM write, and its predecessor's write has been sent. The oldest ready entry sends its
 locked read. The entry becomes READING when the pool accepts the read and APPLYING when its
 response is accepted. The apply combines the response data with the delta, and the write
-leaves 6 cycles after the response was accepted (7 at ``LANES`` = 4). After the last
-write an idle block holds no entry, and WRITE_BACKS equals MISSES + CHAINED + FORCE_OUTS,
-which also equals the sum of FORCE_OUTS and the three CLOSES counters.
+leaves at the times given in `Fixed timing`_. After the last write an idle block holds no
+entry, and WRITE_BACKS equals MISSES + CHAINED + FORCE_OUTS, which also equals the sum of
+FORCE_OUTS and the three CLOSES counters.
 
 Flush completion
 ~~~~~~~~~~~~~~~~
@@ -379,6 +392,9 @@ testbench must accept either order.
    * - Hit while a merge to the same entry is in the lanes (S1)
      - The hit waits at M until the earlier merge has left the first two lane stages.
        Merges to one entry are 4 cycles apart at both sizes and combine in arrival order.
+   * - Two hits to one entry that reach M exactly 5 cycles apart, with no stall
+     - The second reads the entry in the cycle in which the first is written and takes the
+       first's result from the bypass (B2). Both deltas combine in arrival order.
    * - Hit on an entry that closes by full or age in the same cycle
      - The hit merges into the entry and counts in HITS. The entry's read waits until that
        merge is written.
@@ -389,9 +405,10 @@ testbench must accept either order.
        write is sent before the new entry's read. A force-out takes the close slot of its
        cycle, and a full or age close waits.
    * - Force-out or miss with no FREE entry (S4)
-     - The request waits at M and is classified again in every cycle. Whether the old
-       entry of a waiting force-out closes at once or when the request leaves M is free.
-       Either way its write is sent before the new entry's read.
+     - The request waits at M and is classified again in every cycle. The old entry of a
+       force-out closes at once and can be read while the request waits, and the request
+       counts in FORCE_OUTS when it leaves M. The old entry's write is sent before the new
+       entry's read.
    * - Chained miss
      - The new entry merges the following hits at once. Its read is sent in a cycle after
        its predecessor's write.
@@ -414,20 +431,22 @@ testbench must accept either order.
    * - Flush and a full or age close in one cycle
      - The flush takes the close slot and the other close waits a cycle.
    * - Apply and hit for the same lane slot (S2)
-     - The apply goes first and the hit waits one slot (two at ``LANES`` = 4). The values
-       do not change.
+     - The apply goes first and the hit waits one slot (two at ``LANES`` = 4, because the
+       passes of one operation are never split). The hit then takes the next slot, and at
+       ``LANES`` = 8 ``mem_rsp_ready`` is low for that cycle. The values do not change.
    * - New-entry write and merge write for the SRAM write port (S3)
-     - The merge write goes first and the new entry waits one cycle. The values do not
+     - The merge write goes first and the new entry waits in a queue of two. A hit to
+       that new entry waits at M until the entry has been written. The values do not
        change.
    * - Apply without a free credit (S5)
      - The response waits in the response skid and ``mem_rsp_ready`` falls. A credit pulse
-       in the cycle of a reservation counts as well.
+       in the cycle in which the response could be granted is spent at once.
    * - Response for a READING entry
      - Accepted, and the entry becomes APPLYING.
    * - Response for a FREE, OPEN, CLOSED or APPLYING entry
-     - Accepted, dropped and counted in STRAY_RESPONSES, with no write. A duplicate that
-       arrives after the index has become READING again for another read cannot be told
-       apart and is applied, so the pool must never send one.
+     - Accepted, dropped and counted in STRAY_RESPONSES, with no write and no credit
+       spent. This holds only up to the pool's next accepted read with the same id (see
+       `The pool contract`_).
    * - Locked reads of different lines
      - The order is free. The oldest ready entry goes first, but the testbench must not
        assume it.
@@ -472,10 +491,10 @@ write-back. The full rule keeps OPEN_LIMIT entries open, and allocation needs 2 
 entries in hand, so 32 = OPEN_LIMIT + (L + 10) + 2. This gives
 OPEN_LIMIT = 32 - (L + 10) - 2, and with OPEN_LIMIT at 4, L can be up to 16.
 
-The credit bound comes from the same count for credits. A credit is held from the apply's
-entry into the lanes, through the 5 cycles to the write, until the cycle after the credit
-returns, which is 6 cycles plus the pool's return time. At one apply a cycle,
-``WRITE_CREDITS`` must cover that span.
+The credit bound comes from the same count for credits. A credit is taken in the cycle in
+which its response is granted, 6 cycles before the write, and can be taken again in the
+cycle of its return pulse, which is 6 cycles plus the pool's return time after it was
+taken. At one apply a cycle, ``WRITE_CREDITS`` must cover that span.
 
 Fixed timing
 ~~~~~~~~~~~~
@@ -486,9 +505,14 @@ The testbench can rely on these figures.
 Event                                                  Timing
 =====================================================  ===================================
 completion after acceptance                            1 cycle
-write after its response is accepted, ``LANES`` = 8    6 cycles, when S5 does not hold
-write after its response is accepted, ``LANES`` = 4    7 cycles, when neither S5 nor an
-                                                       earlier apply holds it back
+write after its response is accepted, ``LANES`` = 8    exactly 6 cycles, when a credit is
+                                                       free in the response's cycle (a
+                                                       pulse in that cycle counts)
+write after a wait for a credit, ``LANES`` = 8         at most 6 cycles after the pulse
+                                                       that ends the wait
+write after its response is accepted, ``LANES`` = 4    at least 7 cycles, and 7 to 9 when
+                                                       a credit is free in the response's
+                                                       cycle
 ``flush_done`` after the tail's read is accepted       1 cycle
 ``flush_done`` with no read to wait for                1 cycle after M, at the earliest
                                                        2 cycles after acceptance
@@ -563,10 +587,13 @@ At power-up both are asserted, and they can be released in either order. After b
 resets every control output (the valids and readies, ``cpl_valid``, ``flush_done``,
 ``apb_pready`` and ``apb_pslverr``) is 0 and no output is unknown.
 
-The ready outputs and both memory valids are cleared from the second stage, one cycle
-before the logic behind them enters reset. They are low within 3 ``core_clk`` cycles of
-``core_rst_n`` falling and stay low until the internal reset has ended, at the earliest
-in the fourth cycle after ``core_rst_n`` rises.
+The ready outputs and both memory valids are cleared from the second stage, so they are
+already low in the first cycle in which the logic behind them is in reset, within 3
+``core_clk`` cycles of ``core_rst_n`` falling. They stay low until the internal reset has
+ended. ``in_ready`` and ``flush_ready`` can rise in the first cycle after it, at the
+earliest in the fourth cycle after ``core_rst_n`` rises (counting the cycle in which the
+pin rises as the first). ``mem_rsp_ready`` and the memory valids can rise one cycle
+later.
 
 .. list-table::
    :header-rows: 1
@@ -592,9 +619,13 @@ in the fourth cycle after ``core_rst_n`` rises.
      - Back to their reset values.
      - Keep their values.
    * - APB accesses
-     - An access during the reset, or in flight when it starts, completes with
-       ``apb_pslverr`` high and no effect. One that starts within 4 ``apb_clk`` cycles
-       after ``core_rst_n`` rises may still end that way, or may complete normally.
+     - The core side answers every access it receives, and while it is in reset the
+       answer is ``apb_pslverr`` high with no effect. An access that starts during the
+       reset therefore fails. An access in flight when the reset starts fails in the
+       same way if the core had not yet answered it, and completes normally if it had.
+       A write completed that way is then undone by the reset. An access that starts
+       within 4 ``apb_clk`` cycles after ``core_rst_n`` rises may still fail, or may
+       complete normally.
      - An access in flight is aborted. The core side drops a request it has not yet
        taken, and a write it has already taken takes effect. ``apb_pready`` stays low
        while the APB side is in reset, so an access started in the first cycle after
