@@ -4,14 +4,22 @@ Flagfish-AMO design review
 The plan was reviewed before design work by readers who had no part in it and were given
 only the requirements and the plan. Each finding below was worked through the plan as a
 concrete case, cycle by cycle or figure by figure, and only faults that could be shown
-were kept. R1 to R14 come from the first review. R15 to R18 come from a second review of
-the changed plan, and the plan and the interface specification carry every fix.
+were kept. R1 to R14 come from the first review and R15 to R18 from a second review of the
+changed plan. F1 to F3 are the faults that the model checks found in the protocol as first
+written down (Flagfish-AMO model checks, section Findings). R19 is a later change of the R
+stage, made during the RTL work. It has not been through a review of its own, and the
+extension of the pipeline model that is to check it has not run yet. The plan and the
+interface specification carry every fix.
 
-A run marked open has not happened yet.
+A row is passed when every run that covers it has run and passes, and open otherwise.
+Bench runs are those of the testbench at 3b37570, which passes all 11 runs at ``LANES`` = 8
+in Verilator and in the four-state simulator, and at ``LANES`` = 4 in Verilator. A case
+name in quotes is a case inside the named run. Model runs are those of the model checks
+document, and flow runs are the recorded runs r01 to r05.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 9 30 17 6
+   :widths: 5 31 8 28 20 8
 
    * - No.
      - Failing case
@@ -25,10 +33,11 @@ A run marked open has not happened yet.
        cycles apart (200 per 1000 cycles) and B1 never fired.
      - serious
      - S1 holds a hit only while the earlier merge is in R, X0 or X1, so the hit reaches X0
-       as the merge reaches W and takes B1. B2 serves only a hit delayed by S2 or S3.
-     - ``same_address`` (at least 250), ``directed`` (hit delayed by an apply takes B2),
-       the Murphi models
-     - open
+       as the merge reaches W and takes B1. B2 covers a read that meets the write of the
+       same entry and pass, after S2 or S3 or with hits 5 cycles apart at M.
+     - ``same_address`` (254 at both sizes), ``directed`` "apply delays hit" and "write
+       port delays hit", the pipeline model
+     - passed
    * - R2
      - An entry went FREE while its write waited for a write-channel ready. A new request
        to the line became a plain miss, was forced out, and its locked read reached the
@@ -37,8 +46,9 @@ A run marked open has not happened yet.
      - serious
      - The write channel runs on credits. An apply reserves a credit before R, the write
        leaves at W, and the entry stays the tail until then.
-     - ``random`` seeds 1 and 2 (late credits, a hot line), the Murphi models
-     - open
+     - ``random`` seeds 1 and 2 (late and bunched credits, hot lines), ``chains``, the
+       message model
+     - passed
    * - R3
      - With the buffer full (S4), a request to X was accepted and completed but still
        waited at M. A flush of X found no entry, and ``flush_done`` pulsed while the update
@@ -46,15 +56,15 @@ A run marked open has not happened yet.
      - serious
      - Flushes reach M in order behind every request accepted before them, or in the same
        cycle. ``flush_done`` waits for the acceptance of the tail's locked read.
-     - ``directed`` (flush one cycle behind a stalled request, ``mem_rd_ready`` low)
-     - open
+     - ``directed`` "flush behind stalled request" (``mem_rd_ready`` low)
+     - passed
    * - R4
      - At ``LANES`` = 4, a hit's pass 0 read the SRAM in the cycle in which the previous
        merge's pass 1 wrote it. B2 supplied the W+1 register, which held elements 4 to 7.
      - serious
      - S1, B1 and B2 compare the pass index as well as the entry.
-     - the ``LANES`` = 4 run, the Murphi models
-     - open
+     - all 11 runs at ``LANES`` = 4, the pipeline model
+     - passed
    * - R5
      - Distinct traffic at one request a cycle with one hot line. The hot line's chained
        entry reached the head of an in-order close queue and waited about 12 cycles for
@@ -62,8 +72,8 @@ A run marked open has not happened yet.
      - serious
      - The oldest ready entry issues its read, and links keep the order within a line.
        The full rule skips entries that have a predecessor.
-     - ``workload`` (hot line every 16 requests)
-     - open
+     - ``workload`` (hot line every 16 requests, ``distinct_per_kcycle`` 1000)
+     - passed
    * - R6
      - A second response with the same id arrived while the first was being applied. The
        entry was still READING, so the second was applied too, and its write landed on the
@@ -71,8 +81,8 @@ A run marked open has not happened yet.
      - serious
      - The entry becomes APPLYING as its response is accepted. A response for an entry
        that is not READING is dropped and counted.
-     - ``directed`` (duplicate and stray response, counter and memory image)
-     - open
+     - ``directed`` "duplicate responses" (STRAY_RESPONSES and the memory image)
+     - passed
    * - R7
      - A core reset alone came while a locked read of line A was out. The same entry index
        then read line B, and A's late response was merged into B. Line A stayed locked and
@@ -80,8 +90,8 @@ A run marked open has not happened yet.
      - serious
      - The pool port resets with ``core_rst_n``, which releases this port's locks and
        drops its responses in flight. A core reset drops every pending update.
-     - ``core_reset`` (mid-traffic, then the same lines)
-     - open
+     - ``core_reset`` (three resets in mid-traffic, then the same lines)
+     - passed
    * - R8
      - ``in_ready`` and ``flush_ready`` were still high in the first cycle of the internal
        reset. A request and a flush were accepted and then cleared, so no completion
@@ -89,16 +99,17 @@ A run marked open has not happened yet.
      - serious
      - The ready flops are cleared one synchronizer stage ahead of the internal reset, and
        requests accepted before that still get their completions.
-     - ``core_reset`` (request and flush offered in every cycle around the edge)
-     - open
+     - ``core_reset`` "reset edge sweep" (request and flush offered together, the pin
+       falling at seven offsets)
+     - passed
    * - R9
      - A two-entry write queue reserved at R held each slot for 6 to 7 cycles, so only two
        applies fitted in six cycles and the distinct rate fell to about 333.
      - serious
-     - The credit scheme of R2, with ``WRITE_CREDITS`` = 16 covering R to W and the pool's
-       credit return.
-     - ``workload`` (``FIGURE distinct_per_kcycle`` at 1000 at ``LANES`` = 8)
-     - open
+     - The credit scheme of R2, with ``WRITE_CREDITS`` = 16 covering the 6 cycles to the
+       write and the pool's credit return.
+     - ``workload`` (``distinct_per_kcycle`` 1000 at ``LANES`` = 8)
+     - passed
    * - R10
      - 30 to 40 mW over 0.0128 mm2 is about 3 W/mm2. With VDD and VSS pads alternating on
        a 40 um grid, each rail's pad fed 3,200 um2, and scaling the measured case gave 3.1
@@ -106,47 +117,50 @@ A run marked open has not happened yet.
      - serious
      - Each rail's bumps lie on their own 40 um grid (1,600 um2 a pad), the sources are the
        M9 straps under each pad, and the straps are sized from the drop budget.
-     - the power and ir checks of the first full sign-off run
+     - the strap count of the floorplan check (run r05), an early drop estimate at 40 mW,
+       the power and ir checks of the first full sign-off run
      - open
    * - R11
      - A 32 um control band held about 15,000 cells, 74% before scan and over 90% after
        scan and repair, while the lane bands were at 49%.
      - serious
-     - Band heights follow the units' cell counts: a 44 um control band and eight lane
-       bands of 14.5 um, with the macros on a 19.6 um pitch.
-     - the floorplan check in CI, the congestion map of the first placement
+     - Band heights follow the unit areas of the first synthesis: a 50.22 um control band
+       and eight lane bands of 12.35 um, with the macros closed up to a 17.88 um pitch
+       (run r01).
+     - the floorplan check by band (failed in run r02, passes in runs r03 to r05), the
+       congestion of the first routing
      - open
    * - R12
      - The macros need 50 ps of hold (derated by 10%), and the buffers for it were
        neither in the cell count nor given room next to the pins.
      - minor
-     - About 2,000 hold buffers are counted, a strip in front of each pin edge is kept
-       free, and the unused write mask inputs are tied.
-     - hold at FF in the first full run
+     - Hold buffers are added at the clock tree stage into a 2.7 um strip kept free in
+       front of each pin edge, and the write mask inputs are constants.
+     - hold at the fast corner after the clock tree and after routing
      - open
    * - R13
      - The east edge carries 630 pins, not the 629 stated.
      - minor
      - Count corrected.
-     - the pin-side check
-     - open
+     - the pin-side part of the floorplan check (runs r04 and r05)
+     - passed
    * - R14
      - The guard on a closed entry's read missed a new-entry write delayed by S3 and a hit
        held at M. With a short round trip, the line came back before the delta was
        written.
      - minor
-     - The guard covers M to W, and an item waiting at M is classified again in every
-       cycle.
-     - ``directed`` (pool round trip of 2), the Murphi models
-     - open
+     - The guard covers everything from R to W, and an item waiting at M is classified
+       again in every cycle.
+     - ``directed`` "short round trip" (1 or 2 cycles), the pipeline model
+     - passed
    * - R15
      - The tail's write left in the same cycle as the M lookup that chained a new entry to
        it. The link named an index that was freed at once and could be reused by another
        line, which the new entry then waited on.
      - serious
      - An entry allocated in that cycle gets no predecessor and counts as a plain miss.
-     - ``directed`` (stale link), the Murphi models
-     - open
+     - ``directed`` "stale link", both models
+     - passed
    * - R16
      - The full rule closed entries only when FREE entries ran down to a reserve of 2.
        After a pause in the traffic nothing closed until the buffer had refilled. Closing
@@ -155,8 +169,9 @@ A run marked open has not happened yet.
      - serious
      - Full now holds while more entries are OPEN than OPEN_LIMIT (4), so closing starts
        with the fifth open line. The reserve register is gone.
-     - ``workload`` (starts from empty, with pauses)
-     - open
+     - ``workload`` (from empty, with pauses), ``flush_age`` "open limit closes", "oldest
+       closes first" and "full closes in a stream"
+     - passed
    * - R17
      - The ready flops were cleared from the first reset synchronizer stage, which samples
        the asynchronous pin and can go metastable. A ready flop could then settle either
@@ -164,8 +179,8 @@ A run marked open has not happened yet.
      - serious
      - Three synchronizer stages. Stage 1 drives only stage 2, the ready flops and memory
        valids are cleared from stage 2, and stage 3 is the internal reset.
-     - ``core_reset`` (reset in mid-traffic)
-     - open
+     - ``core_reset``, the reset check for each release order
+     - passed
    * - R18
      - At ``LANES`` = 4 lane 4 started at bit 136, inside macro 2 with lanes 2 and 3. A
        pass 1 write and a pass 0 read of the same entry met in that macro word, and the
@@ -173,5 +188,47 @@ A run marked open has not happened yet.
      - serious
      - Lanes 4 to 7 start at bit 138, so pass 0 uses only macros 0 to 2 and pass 1 only
        macros 3 to 5.
-     - the ``LANES`` = 4 run
+     - all 11 runs at ``LANES`` = 4
+     - passed
+   * - F1
+     - A stray or duplicate response with id k waited at the port (``mem_rsp_ready`` low
+       under S5) until the pool accepted a new locked read with id k. It was then accepted
+       while k was READING and applied as that read's data.
+     - serious
+     - The block cannot tell the two apart, so the pool contract forbids such a response.
+       The bench offers strays only while no read of the same id can be accepted.
+     - the message model, ``directed`` "duplicate responses" (strays for every id with
+       ``mem_rd_ready`` low)
+     - passed
+   * - F2
+     - The pool returned credits for writes sent before a core reset, after the block had
+       restarted at ``WRITE_CREDITS``, and the block held ``WRITE_CREDITS`` + 1 credits.
+     - serious
+     - The pool port's reset cancels the credits it owes. The writes are still applied.
+       The bench's pool model does the same.
+     - the message model, ``core_reset`` (the credit bound and the idle STATUS check)
+     - passed
+   * - F3
+     - At ``LANES`` = 4 an apply took the lane slot between the two passes of a hit. The
+       next hit's pass 1 read the SRAM while the earlier pass 1 was still in X1, no bypass
+       applied, and elements 4 to 7 lost an update.
+     - serious
+     - A second pass always takes the slot after its first, so an apply enters only before
+       a hit's first pass. S1 on pass 0 is then enough.
+     - the pipeline model, ``directed`` "apply delays hit" at ``LANES`` = 4 (a response
+       released at nine offsets around back-to-back hits)
+     - passed
+   * - R19
+     - With one R register, a hit held by an apply (S2) or a new entry held by a merge
+       write (S3) stopped M. A hot line in distinct traffic then cost the distinct rate,
+       and an apply could wait behind a hit, so a write left later than 6 cycles after its
+       response.
+     - serious
+     - A hit slot and a two-deep queue of new-entry writes at R. A hit that has lost a
+       slot takes the next, and ``mem_rsp_ready`` is held low for that slot. Applies are
+       granted from the response pins, a stray that wins is cancelled at R with its credit
+       given back, and a credit pulse in the cycle of a grant is spent at once.
+     - ``workload``, ``directed`` "apply delays hit", "write port delays hit" and "credit
+       around response", the pool model's write timing check in every run, the extended
+       pipeline model
      - open
