@@ -23,8 +23,8 @@ Pin             Requirement
 Both resets are synchronized inside by three stages. They can be asserted and released in
 any order, and each one alone has a defined effect on the block. The pool port in front
 of the block must be reset by the same ``core_rst_n``, because that reset releases the
-port's locks and drops its responses in flight. The block has no divided or generated
-clocks.
+port's locks, drops its responses in flight and cancels the write credits it owes. The
+block has no divided or generated clocks.
 
 The pool port
 -------------
@@ -33,14 +33,16 @@ The pool side of the switch port must meet the pool contract of the interface
 specification (section The pool contract). In short, it answers every locked read once
 with the read's id, in any order and at least one cycle after the read, processes each
 write before a later locked read of the same line, buffers ``WRITE_CREDITS`` writes (16)
-and returns one ``mem_wr_credit`` pulse per write. The round trip and credit return that
-the full rate needs are given in the same specification (section Rates and latencies).
+and returns one ``mem_wr_credit`` pulse per write. It must never let a duplicate or stray
+response wait at the port across a new read with the same id. The round trip and credit
+return that the full rate needs are given in the same specification (section Rates and
+latencies).
 
 Pins
 ----
 
-The die is 82.16 x 162.16 um (a core of 80 x 160 um and a 1.08 um margin). This is an
-estimate until RTL freeze, when the outline is fixed from the first synthesis.
+The die is 76.464 x 151.200 um, a core of 74.304 x 149.040 um with a 1.08 um margin. The
+outline was sized from the first synthesis of the full design (run r01) and is frozen.
 
 =====  =====  =====  =========================================================================
 Edge   Pins   Layer  Order
@@ -57,8 +59,8 @@ South  33     M5     ``scan_in`` and ``scan_out`` by chain, ``scan_en`` at the m
 =====  =====  =====  =========================================================================
 
 The west order is the transaction layer's bit order, so the ingress bus can run straight
-in. Each lane band is 14.5 um tall, so the 32 data pins of a lane lie on a pitch of about
-0.45 um, and the 68 memory pins of a lane on about 0.21 um.
+in. Each lane band is 12.35 um tall, so the 32 data pins of a lane lie on a pitch of about
+0.39 um, and the 68 memory pins of a lane on about 0.18 um.
 
 Timing budgets
 --------------
@@ -87,14 +89,16 @@ Power
 
 The block is fed from the switch's bump array through its own M9 straps, and it has no
 ring. Each rail's bumps lie on a 40 um grid with 16 um pads, VDD and VSS half a pitch
-apart. The block assumes VDD pads centered at (10 + 40i, 10 + 40j) um and VSS pads at
+apart. The block assumes VDD pads centred at (10 + 40i, 10 + 40j) um and VSS pads at
 (30 + 40i, 30 + 40j) um from its die origin, which puts eight pads of each rail over the
-block. The chip must place the block on its bump grid so that these positions hold.
+block, some of the VSS pads only in part. The chip must place the block on its bump grid
+so that these positions hold.
 
 The block's static drop is held to 3% per rail, measured from the M9 straps under the
 pads. Any drop in the bumps and the package comes on top of that. The power estimate is 30
 to 40 mW at the typical corner, including 12 mW for the six macros at 2 mW each. This
-rests on the macros' typical-only model and is an estimate.
+rests on the macros' typical-only model and is an estimate. Neither the power nor the
+drop has been computed on the layout yet.
 
 Scan
 ----
@@ -105,14 +109,14 @@ and opens every clock gate. It must be held low in functional mode.
 =======  ==========  ============  =================================================
 Chain    Clock       Flops         Ports
 =======  ==========  ============  =================================================
-0 to 14  core_clk    about 530     ``scan_in[0]`` to ``scan_in[14]``, same for
+0 to 14  core_clk    590 each      ``scan_in[0]`` to ``scan_in[14]``, same for
                                    ``scan_out``
-15       apb_clk     about 100     ``scan_in[15]``, ``scan_out[15]``
+15       apb_clk     61            ``scan_in[15]``, ``scan_out[15]``
 =======  ==========  ============  =================================================
 
-The kit's scan flop has only an inverted output, so a chain may invert from input to
-output. The test program must take each chain's parity from the netlist that comes with
-the hand-off.
+The chain lengths are those of the RTL at 368971f (run r05). The kit's scan flop has only
+an inverted output, so a chain may invert from input to output. The test program must take
+each chain's parity from the netlist that comes with the hand-off.
 
 Hand-off views
 --------------
@@ -130,7 +134,8 @@ The hand-off will carry:
 What is not yet available
 -------------------------
 
-No view exists yet. Synthesis, placement and routing have not run, so the die size, pin
-positions, timing, power and drop above are estimates. The size parameter ``LANES`` (8 as
-planned, 4 accepted) is fixed after trial synthesis, and the die size at RTL freeze. The
+``LANES`` is fixed at 8 and the outline is frozen. Synthesis and placement of the full
+design are recorded (runs r01 to r05), and the flow also holds the clock tree, routing and
+final stages, but no run of those stages is recorded yet. No view has been handed off,
+timing after the clock tree, power and drop have not been measured on the layout, and the
 block has not been signed off.
