@@ -12,7 +12,7 @@ extension of the pipeline model that is to check it has not run yet. The plan an
 interface specification carry every fix.
 
 A row is passed when every run that covers it has run and passes, and open otherwise.
-Bench runs are those of the testbench at 3b37570, which passes all 11 runs at ``LANES`` = 8
+Bench runs are those of the testbench at ead362e, which passes all 11 runs at ``LANES`` = 8
 in Verilator and in the four-state simulator, and at ``LANES`` = 4 in Verilator. A case
 name in quotes is a case inside the named run. Model runs are those of the model checks
 document, and flow runs are the recorded runs r01 to r05.

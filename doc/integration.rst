@@ -89,7 +89,7 @@ Power
 
 The block is fed from the switch's bump array through its own M9 straps, and it has no
 ring. Each rail's bumps lie on a 40 um grid with 16 um pads, VDD and VSS half a pitch
-apart. The block assumes VDD pads centred at (10 + 40i, 10 + 40j) um and VSS pads at
+apart. The block assumes VDD pads centered at (10 + 40i, 10 + 40j) um and VSS pads at
 (30 + 40i, 30 + 40j) um from its die origin, which puts eight pads of each rail over the
 block, some of the VSS pads only in part. The chip must place the block on its bump grid
 so that these positions hold.

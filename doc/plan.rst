@@ -150,7 +150,7 @@ pulse in the same cycle counts, so a returned credit is spent at once. At ``LANE
 every write leaves exactly 6 cycles after its response, unless the response waited for a
 credit. At ``LANES`` = 4 it leaves 7 cycles after the response, or 8 or 9 when a hit's
 passes hold the slot as the response arrives (seen in a trace of the chains run at
-3b37570).
+ead362e).
 
 Entry states
 ~~~~~~~~~~~~
@@ -333,7 +333,7 @@ Band heights follow the unit areas of the size table, with one limit from the ma
 column.
 
 * At equal utilization the control band would be 58.1 um tall. The six macros cannot
-  close up below their height and halos (16.8 + 2 x 0.54 = 17.88 um), so the centre of
+  close up below their height and halos (16.8 + 2 x 0.54 = 17.88 um), so the center of
   the sixth macro needs 5.5 x 17.88 + 0.27 = 98.6 um of lane bands.
 * The control band along the north edge is therefore 50.22 um (186 rows), at 63.8% by the
   unit areas. It takes every cell of the match, stage control, write-back, registers, APB
@@ -356,7 +356,7 @@ The column stands at x = 20 um, which leaves room for the ingress data flops and
 wires that turn from them to the macro pins. The macros face east (MY), so their pins,
 which the view has on its west edge, face the lanes. The nominal pitch of 19.6 um does not
 fit in the 98.82 um of lane bands, so the column closes up to 17.88 um and starts at the
-south edge of the core. Macro j is centred (j + 0.5) x 17.88 um above that edge, within one
+south edge of the core. Macro j is centered (j + 0.5) x 17.88 um above that edge, within one
 lane band of the lanes whose bits it holds, and the top macro reaches 7.9 um into the west
 end of the control band. Each macro has its own R-stage address and enable registers
 beside its pins, so the tag match drives six small registers instead of six long buses.
@@ -402,7 +402,7 @@ Structure
 
 Signals route on M1 to M7, and M8 and M9 carry the mesh. The switch's bump array feeds the
 block. The bumps of each rail lie on a 40 um grid with 16 um pads, VDD and VSS half a pitch
-apart in both directions. We assume VDD pads centred at (10 + 40i, 10 + 40j) um and VSS
+apart in both directions. We assume VDD pads centered at (10 + 40i, 10 + 40j) um and VSS
 pads at (30 + 40i, 30 + 40j) um from the die origin, which puts eight pads of each rail
 over the die, some of the VSS pads only in part. The sources are points 2 um apart along
 the M9 straps under each pad.
@@ -569,7 +569,7 @@ Our own scripts cover what the sign-off command does not measure:
 What has run
 ~~~~~~~~~~~~
 
-* The testbench at 3b37570 passes all 11 runs at ``LANES`` = 8 in both simulators and at
+* The testbench at ead362e passes all 11 runs at ``LANES`` = 8 in both simulators and at
   ``LANES`` = 4 in Verilator. The figures are ``distinct_per_kcycle`` 1000 at 8 lanes and
   500 at 4, and ``same_address_per_kcycle`` 254 at both. In the four-state simulator
   every run also reports three RTL assertions at the first two clock edges, before the
