@@ -413,10 +413,10 @@ module flagfish_match (
   assign event_dropped_elements = advanced ? dropped_held : 5'd0;
 
   // ASSERTIONS
-  one_open_per_line : assert property (@(posedge clk) disable iff (reset)
+  one_open_per_line : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     m_valid |-> $onehot0(address_match & state_open));
-  hit_only_open : assert property (@(posedge clk) disable iff (reset) ~|(hit_vector & ~state_open));
-  allocate_free : assert property (@(posedge clk) disable iff (reset)
+  hit_only_open : assert property (@(posedge clk) disable iff (reset !== 1'b0) ~|(hit_vector & ~state_open));
+  allocate_free : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     allocate |-> ~|(pick & (state_open | state_closed | state_reading | state_applying)));
 
 endmodule

@@ -362,11 +362,11 @@ module flagfish_pipe #(
   end
 
   // ASSERTIONS
-  latency_five : assert property (@(posedge clk) disable iff (reset)
+  latency_five : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     $past(lane_operates, 5) & ~$past(reset, 5) & ~$past(reset, 4) & ~$past(reset, 3) & ~$past(reset, 2) & ~$past(reset, 1)
     |-> stage_valid[4]);
-  credits_bounded : assert property (@(posedge clk) disable iff (reset) credits <= 5'(WRITE_CREDITS));
-  read_write_collision : assert property (@(posedge clk) disable iff (reset)
+  credits_bounded : assert property (@(posedge clk) disable iff (reset !== 1'b0) credits <= 5'(WRITE_CREDITS));
+  read_write_collision : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     lane_operates & ((w_merge & (stage_entry[4] == lane_entry) & (stage_pass[4] == lane_pass))
                   | (new_write & (new_entry[new_head] == lane_entry)))
     |-> (r_entry_select == 2'd2));

@@ -263,7 +263,7 @@ module flagfish_writeback #(
   end
 
   // ASSERTIONS
-  grant_needs_request : assert property (@(posedge clk) disable iff (reset) apply_grant |-> apply_request);
-  skid_bounded : assert property (@(posedge clk) disable iff (reset) waiting <= 2'd1);
+  grant_needs_request : assert property (@(posedge clk) disable iff (reset !== 1'b0) apply_grant |-> apply_request);
+  skid_bounded : assert property (@(posedge clk) disable iff (reset !== 1'b0) waiting <= 2'd1);
 
 endmodule
