@@ -165,8 +165,9 @@ foreach blockage [$block getBlockages] {
 # Port delays are given against the mean clock arrival at the registers, which is
 # known only once the tree stands.
 set ::clock_tree_built 1
+read_modes
 estimate_parasitics -placement
-read_constraints $::env(FLOW_SDC)
+read_modes
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $cts_setup_margin

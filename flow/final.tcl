@@ -22,9 +22,9 @@ write_verilog -remove_cells $fill_cells $build/final.v
 # The router's own extraction, read after the outputs are written, since it
 # drops the router's patches.
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
+read_modes
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-read_constraints $::env(FLOW_SDC)
+read_modes
 set report $build/final_timing.rpt
 report_worst_slack -max > $report
 report_tns >> $report

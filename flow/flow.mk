@@ -4,7 +4,8 @@ FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FLOW_SDC := flow/constraints/func.sdc
 FLOW_SDC_FILES := $(wildcard flow/constraints/*.sdc)
 FLOW_LIBERTY := $(shell echo 'source flow/config.tcl; puts $$slow_libraries' | tclsh)
-FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
+FLOW_SHIFT_SDC := flow/constraints/shift.sdc
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
 .PHONY: synth floorplan place place-ci cts route final signoff-inputs equivalence check-floorplan unit-counts picture FORCE
 

@@ -9,10 +9,10 @@ source [file join [file dirname [info script]] control_band.tcl]
 # The port delays follow the mean clock arrival, which is read from the wires'
 # estimate, so the constraints are read once more after it.
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
+read_modes
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-read_constraints $::env(FLOW_SDC)
+read_modes
 
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers

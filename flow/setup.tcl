@@ -28,7 +28,7 @@ set_dont_use $dont_use_cells
 # CONSTRAINTS
 # A query in the constraints that finds nothing stops the stage, since a
 # constraint that matches nothing leaves its paths as they were.
-proc read_constraints {file} {
+proc read_constraints {file {mode ""}} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename ::$query ::unchecked_$query
@@ -40,7 +40,7 @@ proc read_constraints {file} {
       return $found
     }]
   }
-  set failed [catch {read_sdc $file} message]
+  set failed [catch {read_sdc {*}[expr {$mode eq "" ? "" : [list -mode $mode]}] $file} message]
   foreach query $queries {
     rename ::$query {}
     rename ::unchecked_$query ::$query
@@ -48,4 +48,19 @@ proc read_constraints {file} {
   if {$failed} {
     error $message
   }
+}
+
+# MODES
+# Stages after the clock tree time scan shift beside the functional mode, so
+# that hold repair also covers the scan inputs, whose case analysis takes them
+# out of the functional mode. Commands go back to the functional mode.
+proc read_modes {} {
+  global slow_libraries fast_libraries
+  read_constraints $::env(FLOW_SDC) func
+  read_constraints $::env(FLOW_SHIFT_SDC) shift
+  if {"shift_slow" ni [lmap scene [sta::scenes] {$scene name}]} {
+    define_scene shift_slow -mode shift -liberty $slow_libraries
+    define_scene shift_fast -mode shift -liberty $fast_libraries
+  }
+  set_mode func
 }
