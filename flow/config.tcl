@@ -80,6 +80,7 @@ set clock_layers M4-M7
 
 # PLACEMENT
 set place_density 0.64
+set port_buffer BUFx2_ASAP7_75t_L
 set placed_utilization_limit 0.75
 set scan_chains_core 15
 

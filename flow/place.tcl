@@ -6,6 +6,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] control_band.tcl]
 
+# PORT BUFFERS
+# Sign-off asks for a buffer of its own between each switching port and the
+# logic, and synthesis left the APB and flush ports on logic gates.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
