@@ -109,9 +109,11 @@ set cts_hold_margin 10
 set hold_delay_cells {HB*xp67_ASAP7_75t_L}
 
 # GLOBAL ROUTE
-# M1 holds the cells' pins, so the global router leaves it nearly free and the
-# detailed router uses it for pin access.
-set route_layer_adjustments {M1 0.9 M2-M7 0.25}
+# M1 holds the cells' pins and is reached only for pin access. Signal wires on M1
+# left corner spacing markers among the packed hold cells in front of the macro
+# pins, so the routers start at M2.
+set route_layer_adjustments {M1 1.0 M2-M7 0.25}
+set route_bottom_layer M2
 set route_setup_margin 10
 set route_hold_margin 5
 

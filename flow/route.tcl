@@ -51,7 +51,7 @@ report_tns
 report_worst_slack -min
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
 
 set markers [open $build/route_drc.rpt]
