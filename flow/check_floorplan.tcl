@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 set database [expr {[info exists ::env(FLOW_CHECK_DB)] ? $::env(FLOW_CHECK_DB) : "$build/place.odb"}]
+set routed [expr {[info exists ::env(FLOW_CHECK_ROUTED)] && $::env(FLOW_CHECK_ROUTED)}]
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,8 +35,8 @@ if {abs($start - $core_utilization) > 0.02} {
 }
 
 # UTILIZATION
-# Cells count where their centre lies. Taps and macros count towards the core, and
-# a band's area excludes the macros and keep-outs inside it.
+# Cells count where their centre lies. Taps and macros count towards the core,
+# fillers do not, and a band's area excludes the macros and keep-outs inside it.
 set control_y0 [expr {$core_y1 - $control_band_height}]
 set lane_height [expr {($control_y0 - $core_y0) / $lane_count}]
 set bands [list control $control_y0 $core_y1]
@@ -55,6 +56,7 @@ set used 0.0
 set band_used {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set used [expr {$used + $area}]
   if {[$master isBlock] || ![$inst isPlaced]} continue
@@ -137,7 +139,9 @@ dict for {index inst} $macros {
     }
   }
 
-  # Hold keep-out in front of the pin edge, clear of every movable cell.
+  # Hold keep-out in front of the pin edge, clear of every movable cell. The clock
+  # tree stage opens it for the hold buffers, so a routed database has none.
+  if {$routed} continue
   set strip {}
   foreach blockage [$block getBlockages] {
     set area [$blockage getBBox]

@@ -7,7 +7,7 @@ FLOW_LIBERTY := $(shell echo 'source flow/config.tcl; puts $$slow_libraries' | t
 FLOW_SHIFT_SDC := flow/constraints/shift.sdc
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place place-ci cts route final signoff-inputs equivalence check-floorplan unit-counts picture FORCE
+.PHONY: synth floorplan place place-ci cts route final signoff-inputs equivalence check-floorplan check-routed unit-counts picture FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -111,6 +111,11 @@ $(FLOW_BUILD)/equivalence.pass: $(FLOW_BUILD)/place_global.odb $(FLOW_RTL) $(EQU
 check-floorplan: $(FLOW_BUILD)/place.odb
 	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/check_floorplan.log flow/check_floorplan.tcl > /dev/null || (grep FAIL $(FLOW_BUILD)/check_floorplan.log; tail -3 $(FLOW_BUILD)/check_floorplan.log; false)
 	grep -E "utilization|check:" $(FLOW_BUILD)/check_floorplan.log
+
+# The same check on the final database, where the slice regions must still hold.
+check-routed: $(FLOW_BUILD)/final.def
+	FLOW_CHECK_DB=$(FLOW_BUILD)/final.odb FLOW_CHECK_ROUTED=1 $(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/check_routed.log flow/check_floorplan.tcl > /dev/null || (grep FAIL $(FLOW_BUILD)/check_routed.log; tail -3 $(FLOW_BUILD)/check_routed.log; false)
+	grep -E "utilization|check:|slices:" $(FLOW_BUILD)/check_routed.log
 
 # PICTURE
 picture: doc/layout_placed.png
