@@ -183,6 +183,14 @@ module flagfish_pool_model #(
     pending.push_back(response);
   endfunction
 
+  function automatic bit extra_waiting(logic [4:0] id);
+    if (offering && offered.extra && offered.id == id) return 1;
+    foreach (pending[i]) begin
+      if (pending[i].extra && pending[i].id == id) return 1;
+    end
+    return 0;
+  endfunction
+
   // Port reset
   function automatic void port_reset();
     locked.delete();
@@ -276,8 +284,8 @@ module flagfish_pool_model #(
       return;
     end
 
-    // Without S5 the write leaves a fixed time after the response. A credit pulsed in the
-    // cycle of the reservation is left out, so the check holds either way.
+    // With a credit free, a pulse in the response's own cycle included, the write leaves a
+    // fixed time after the response.
     apply_cycle[offered.addr] = cycle - 1;
     apply_exact[offered.addr] = (free_for_applies >= 1);
     apply_free[offered.addr] = free_for_applies;
@@ -319,8 +327,12 @@ module flagfish_pool_model #(
     if (cycle - 1 < expected) begin
       error($sformatf("write to line %h %0d cycles after its response", addr, cycle - 1 - apply_cycle[addr]));
     end
-    // An apply that waited for a credit enters R at the latest in the cycle after the pulse
-    // that freed it, the waiting applies taking the pulses in response order.
+    if (lanes == 4 && apply_exact[addr] && cycle - 1 > expected + 2) begin
+      error($sformatf("write to line %h %0d cycles after its response, with %0d credits free",
+                      addr, cycle - 1 - apply_cycle[addr], apply_free[addr]));
+    end
+    // An apply that waited for a credit leaves at the latest 6 cycles after the pulse that
+    // ended its wait, the waiting applies taking the pulses in response order.
     if (lanes == 8 && apply_credit.exists(addr) && cycle - 1 > apply_credit[addr] + 6) begin
       error($sformatf("write to line %h %0d cycles after the credit that ended its wait", addr,
                       cycle - 1 - apply_credit[addr]));
@@ -372,7 +384,10 @@ module flagfish_pool_model #(
       return;
     end
 
-    mem_rd_ready = !ready_hold_low && (random_range(1, 100) <= ready_percent);
+    // A duplicate or stray with the id of the offered read goes first, because the block
+    // could not tell it from the answer to that read.
+    mem_rd_ready = !ready_hold_low && (random_range(1, 100) <= ready_percent) &&
+                   !(mem_rd_valid === 1'b1 && extra_waiting(mem_rd_id));
 
     // Credit returns
     mem_wr_credit = 0;
