@@ -22,7 +22,7 @@ all: place
 ci: check-function lane-test model-test check-reset-x place-ci equivalence check-early check-floorplan check-scan-shift
 
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,goals -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 
 check-early: build/flow/place_global.def
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place_global.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
