@@ -7,7 +7,7 @@ FLOW_LIBERTY := $(shell echo 'source flow/config.tcl; puts $$slow_libraries' | t
 FLOW_SHIFT_SDC := flow/constraints/shift.sdc
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place place-ci cts route final signoff-inputs equivalence check-floorplan check-routed unit-counts picture FORCE
+.PHONY: synth floorplan place place-ci cts route final signoff-inputs power-sources equivalence check-floorplan check-routed unit-counts picture FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -118,9 +118,20 @@ check-routed: $(FLOW_BUILD)/final.def
 	grep -E "utilization|check:|slices:" $(FLOW_BUILD)/check_routed.log
 
 # PICTURE
-picture: doc/layout_placed.png
+picture: doc/layout_placed.png doc/layout.png
 
 # The picture is cut to 16 colours to stay small in the repository.
 doc/layout_placed.png: $(FLOW_BUILD)/place.odb flow/picture.tcl
 	FLOW_PICTURE_DEF=$(FLOW_BUILD)/place.def FLOW_PICTURE=$(FLOW_BUILD)/layout_placed.png $(LAYOUT_PICTURE) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || (tail -5 $(FLOW_BUILD)/picture.log; false)
 	convert $(FLOW_BUILD)/layout_placed.png -colors 16 PNG8:$@
+
+doc/layout.png: $(FLOW_BUILD)/final.def flow/picture.tcl
+	FLOW_PICTURE_DEF=$(FLOW_BUILD)/final.def FLOW_PICTURE=$(FLOW_BUILD)/layout.png $(LAYOUT_PICTURE) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || (tail -5 $(FLOW_BUILD)/picture.log; false)
+	convert $(FLOW_BUILD)/layout.png -colors 16 PNG8:$@
+
+# POWER SOURCES
+# Writes the feed points of each rail under its bump pads, for the [power] table
+# of the sign-off configuration.
+power-sources: $(FLOW_BUILD)/final.def
+	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/power_sources.log flow/power_sources.tcl > /dev/null || (tail -10 $(FLOW_BUILD)/power_sources.log; false)
+	grep "^Power sources" $(FLOW_BUILD)/power_sources.log
