@@ -4,6 +4,7 @@ const
   ADDRESS_COUNT: 2;
   PASS_COUNT: 2;            -- LANES=4
   QUEUE_DEPTH: 2;
+  NEW_DEPTH: 2;
   WRITE_CREDITS: 1;
   OPEN_LIMIT: 1;
   VALUE_MOD: 2;
@@ -11,6 +12,7 @@ const
 type
   Entry: scalarset(ENTRY_COUNT);
   Address: scalarset(ADDRESS_COUNT);
+  Slot: 0..1;
   Pass: 0..PASS_COUNT-1;
   Value: 0..VALUE_MOD-1;
   EntryState: enum {FREE, OPEN, CLOSED, READING, APPLYING};
@@ -18,21 +20,33 @@ type
   Select: enum {FROM_SRAM, FROM_W, FROM_W1};
   QueueSlot: 0..QUEUE_DEPTH-1;
   QueueFill: 0..QUEUE_DEPTH;
+  NewSlot: 0..NEW_DEPTH-1;
+  NewFill: 0..NEW_DEPTH;
   CreditCount: 0..WRITE_CREDITS;
+  EntryRank: 0..ENTRY_COUNT-1;
 
   EntryRecord: record
     state: EntryState;
     addr: Address;
     tail: boolean;
     pred: Entry;            -- undefined when there is no link
+    rank: EntryRank;        -- allocation order among live entries, 0 oldest
+    deltas: Value;          -- requests taken into the entry, kept for the checks
   end;
 
-  -- R register: a hit waiting for its lane slot, or a new entry waiting for its SRAM write
-  RStage: record
+  HitSlot: record
     valid: boolean;
-    new_entry: boolean;
     entry: Entry;
     pass: Pass;
+  end;
+
+  -- Lane slot register: the operation at R, which reads the SRAM in this cycle
+  LaneSlot: record
+    valid: boolean;
+    kind: LaneKind;
+    entry: Entry;
+    pass: Pass;
+    cancel: boolean;        -- second pass of an apply whose first pass was cancelled
   end;
 
   LaneStage: record
@@ -46,37 +60,43 @@ type
     result: Value;          -- X1 to W+1
   end;
 
-  Skid: record
-    valid: boolean;
-    entry: Entry;
+  SkidSlot: record
+    entry: Entry;           -- undefined for a stray response
     memory: array [Pass] of Value;
   end;
 
 -- BLOCK STATE
 var
   entries: array [Entry] of EntryRecord;
-  older: array [Entry] of array [Entry] of boolean;
   sram: array [Entry] of array [Pass] of Value;
   queue: array [QueueSlot] of Address;
   queue_fill: QueueFill;
   in_ready: boolean;
-  r: RStage;
-  apply_next: Entry;        -- apply whose pass 1 takes the next lane slot
+  pick_valid: boolean;
+  hit: HitSlot;
+  new_queue: array [NewSlot] of Entry;
+  new_fill: NewFill;
+  lane: LaneSlot;
+  apply_cancel: boolean;
+  apply_slot: Slot;         -- undefined while the lane slot holds no apply
   x0: LaneStage;
   x1: LaneStage;
   x2: LaneStage;
   x3: LaneStage;
   w: LaneStage;
   w1: LaneStage;
-  read_port: Entry;
-  skid: Skid;
+  read_port: Entry;         -- undefined while mem_rd_valid is low
+  rsp_ready: boolean;
+  skid: array [Slot] of SkidSlot;
+  waiting: boolean;
+  write_pointer: Slot;
+  grant_pointer: Slot;
   credits: CreditCount;
 
 -- POOL STATE
 var
   line: array [Address] of array [Pass] of Value;
   locked: array [Address] of boolean;
-  reading: array [Entry] of boolean;
   credits_owed: CreditCount;
 
 -- CHECKER STATE
@@ -122,6 +142,23 @@ begin
   return n;
 end;
 
+function free_count(): 0..ENTRY_COUNT;
+var n: 0..ENTRY_COUNT;
+begin
+  n := 0;
+  for e: Entry do
+    if !live(e) then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function older(j: Entry; e: Entry): boolean;
+begin
+  return live(j) & live(e) & entries[j].rank < entries[e].rank;
+end;
+
 function oldest_open(e: Entry; need_no_link: boolean): boolean;
 begin
   return entries[e].state = OPEN
@@ -129,8 +166,13 @@ begin
        & forall j: Entry do
            j = e | entries[j].state != OPEN
            | (need_no_link & !isundefined(entries[j].pred))
-           | !older[j][e]
+           | !older(j, e)
          endforall;
+end;
+
+function other_slot(s: Slot): Slot;
+begin
+  return 1 - s;
 end;
 
 -- PIPELINE HELPERS
@@ -150,61 +192,81 @@ begin
   return s.kind = MERGE & s.entry = e;
 end;
 
-function r_holds(e: Entry): boolean;
+function hit_holds(e: Entry): boolean;
 begin
-  if !r.valid then
+  if !hit.valid then
     return false;
   endif;
-  return r.entry = e;
+  return hit.entry = e;
 end;
 
-function r_holds_merge(e: Entry; p: Pass): boolean;
+function hit_holds_first_pass(e: Entry): boolean;
 begin
-  if !r.valid then
+  if !hit.valid then
     return false;
   endif;
-  return !r.new_entry & r.entry = e & r.pass = p;
+  return hit.entry = e & hit.pass = 0;
 end;
 
-function r_holds_second_pass(): boolean;
+function queued(e: Entry; from: NewFill): boolean;
 begin
-  if !r.valid then
-    return false;
-  endif;
-  return !r.new_entry & r.pass = PASS_COUNT - 1;
+  return exists i: NewSlot do i >= from & i < new_fill & new_queue[i] = e endexists;
 end;
 
--- Request at M classified as a hit to e in this cycle.
-function m_hits(e: Entry): boolean;
+function on_port(e: Entry): boolean;
 begin
-  if queue_fill = 0 then
+  if isundefined(read_port) then
     return false;
   endif;
-  return entries[e].state = OPEN & entries[e].addr = queue[0];
+  return read_port = e;
+end;
+
+function lane_holds_apply(): boolean;
+begin
+  if !lane.valid then
+    return false;
+  endif;
+  return lane.kind = APPLY;
+end;
+
+-- A hit at M waits while a merge to its entry with pass 0 is in the hit slot, X0 or X1,
+-- and while the entry's new-entry write waits at R.
+function loop_busy(e: Entry; head_written: boolean): boolean;
+begin
+  return hit_holds_first_pass(e) | merge_at(x0, e, 0) | merge_at(x1, e, 0)
+       | queued(e, head_written ? 1 : 0);
 end;
 
 -- R14 guard
 function in_flight(e: Entry): boolean;
 begin
-  return m_hits(e) | r_holds(e)
+  return hit_holds(e) | queued(e, 0)
        | merge_to(x0, e) | merge_to(x1, e) | merge_to(x2, e) | merge_to(x3, e) | merge_to(w, e);
 end;
 
 function read_ready(e: Entry): boolean;
 begin
-  return entries[e].state = CLOSED & isundefined(entries[e].pred) & !in_flight(e);
+  return entries[e].state = CLOSED & isundefined(entries[e].pred) & !in_flight(e) & !on_port(e);
 end;
 
-function oldest_ready(e: Entry): boolean;
+function full_close_due(): boolean;
 begin
-  return read_ready(e)
-       & forall j: Entry do j = e | !read_ready(j) | !older[j][e] endforall;
+  return open_count() > OPEN_LIMIT & exists e: Entry do oldest_open(e, true) endexists;
 end;
 
 function address_idle(a: Address): boolean;
 begin
   return forall e: Entry do !live(e) | entries[e].addr != a endforall
        & forall i: QueueSlot do i >= queue_fill | queue[i] != a endforall;
+end;
+
+procedure read_sram(var target: Value; e: Entry; p: Pass);
+begin
+  if isundefined(sram[e][p]) then
+    undefine target;
+  else
+    target := sram[e][p];
+  endif;
 end;
 
 -- START
@@ -214,17 +276,19 @@ begin
     undefine entries[e];
     entries[e].state := FREE;
     undefine sram[e];
-    reading[e] := false;
-    for j: Entry do
-      older[e][j] := false;
-    endfor;
   endfor;
   undefine queue;
   queue_fill := 0;
   in_ready := true;
-  undefine r;
-  r.valid := false;
-  undefine apply_next;
+  pick_valid := true;
+  undefine hit;
+  hit.valid := false;
+  undefine new_queue;
+  new_fill := 0;
+  undefine lane;
+  lane.valid := false;
+  apply_cancel := false;
+  undefine apply_slot;
   undefine x0;
   x0.valid := false;
   undefine x1;
@@ -238,8 +302,11 @@ begin
   undefine w1;
   w1.valid := false;
   undefine read_port;
+  rsp_ready := true;
   undefine skid;
-  skid.valid := false;
+  waiting := false;
+  write_pointer := 0;
+  grant_pointer := 0;
   credits := WRITE_CREDITS;
   credits_owed := 0;
   for a: Address do
@@ -257,68 +324,89 @@ begin
   return !draining
        & (rd_ready -> !isundefined(read_port))
        & (credit_pulse -> credits_owed > 0)
-       & (age_tick -> exists e: Entry do entries[e].state = OPEN endexists);
+       & (age_tick -> exists e: Entry do entries[e].state = OPEN endexists & !full_close_due());
 end;
 
 -- CYCLE
 -- One call is one core_clk cycle. The arguments are the inputs of the cycle: an offered
--- request, mem_rd_ready, the read answered by the pool, a credit pulse and the age tick
--- of the oldest OPEN entry.
+-- request, mem_rd_ready, a response on the pins and its id, a credit pulse and the age
+-- tick of the oldest OPEN entry. A stray response has no id here, because its id only
+-- addresses an operation that is cancelled at R.
 procedure cycle(offer: boolean; var offer_addr: Address; rd_ready: boolean;
-                answer: boolean; var answer_entry: Entry; credit_pulse: boolean; age_tick: boolean);
+                respond: boolean; var response_id: Entry; credit_pulse: boolean; age_tick: boolean);
 var next_entries: array [Entry] of EntryRecord;
 var next_sram: array [Entry] of array [Pass] of Value;
-var next_r: RStage;
+var next_hit: HitSlot;
+var next_lane: LaneSlot;
 var next_x0: LaneStage;
-var next_apply: Entry;
-var w_writes_sram: boolean;
+var slot_granted: Slot;
+var port_load: boolean;
+var w_merge: boolean;
+var x3_merge: boolean;
 var freed: Entry;
 var freed_valid: boolean;
-var slot_taken: boolean;
-var m_take: boolean;
+var hit_done: boolean;
+var hit_leaves: boolean;
+var hit_waits: boolean;
+var new_write: boolean;
+var head: Entry;
+var r_accept_hit: boolean;
+var r_accept_new: boolean;
+var stray: boolean;
+var accepted: boolean;
+var direct: boolean;
+var apply_request: boolean;
+var apply_entry: Entry;
+var lane_continues: boolean;
+var apply_grant: boolean;
+var stray_granted: boolean;
+var granted: boolean;
+var lane_operates: boolean;
+var refund: boolean;
+var m_hit: boolean;
+var m_advance: boolean;
+var allocate: boolean;
+var free_now: 0..ENTRY_COUNT;
 var closed_this_cycle: boolean;
+var slot_live: boolean;
+var swap: SkidSlot;
+var ready: array [Entry] of boolean;
 var t: Entry;
 var a: Address;
-var found: boolean;
 var new_entry: Entry;
-var skid_was_valid: boolean;
+var found: boolean;
 begin
   next_entries := entries;
   next_sram := sram;
-  undefine next_r;
-  next_r.valid := false;
   undefine next_x0;
   next_x0.valid := false;
-  undefine next_apply;
-  freed_valid := false;
   undefine freed;
+  freed_valid := false;
   closed_this_cycle := false;
-  skid_was_valid := skid.valid;
+  free_now := free_count();
+
+  w_merge := w.valid & w.kind = MERGE;
+  x3_merge := x3.valid & x3.kind = MERGE;
 
   -- W STAGE
-  w_writes_sram := false;
-  if w.valid then
-    if w.kind = MERGE then
-      assert entries[w.entry].state = OPEN | entries[w.entry].state = CLOSED
-        "merge written to an entry that is being read";
-      assert isundefined(read_port) | read_port != w.entry
-        "merge written to an entry whose read is on the port";
-      next_sram[w.entry][w.pass] := w.result;
-      w_writes_sram := true;
-    elsif w.pass = PASS_COUNT - 1 then
-      assert w1.valid & w1.kind = APPLY & w1.entry = w.entry & w1.pass = 0
-        "apply passes not consecutive";
-      a := entries[w.entry].addr;
-      assert forall j: Entry do j = w.entry | !live(j) | entries[j].addr != a | !older[j][w.entry] endforall
-        "write overtakes an older entry of its line";
-      assert locked[a] "write to a line that is not locked";
-      line[a][0] := w1.result;
-      line[a][1] := w.result;
-      locked[a] := false;
-      credits_owed := credits_owed + 1;
-      freed := w.entry;
-      freed_valid := true;
-    endif;
+  if w_merge then
+    assert entries[w.entry].state = OPEN | entries[w.entry].state = CLOSED
+      "merge written to an entry that is being read";
+    assert !on_port(w.entry) "merge written to an entry whose read is on the port";
+    next_sram[w.entry][w.pass] := w.result;
+  elsif w.valid & w.pass = PASS_COUNT - 1 then
+    assert w1.valid & w1.kind = APPLY & w1.entry = w.entry & w1.pass = 0
+      "apply passes not consecutive";
+    a := entries[w.entry].addr;
+    assert forall j: Entry do !older(j, w.entry) | entries[j].addr != a endforall
+      "write overtakes an older entry of its line";
+    assert locked[a] "write to a line that is not locked";
+    line[a][0] := w1.result;
+    line[a][1] := w.result;
+    locked[a] := false;
+    credits_owed := credits_owed + 1;
+    freed := w.entry;
+    freed_valid := true;
   endif;
 
   -- X0 STAGE
@@ -334,6 +422,8 @@ begin
     if x0.kind = MERGE then
       x0.result := (x0.sram + 1) % VALUE_MOD;
     else
+      assert !isundefined(x0.memory) "apply takes data that is not its entry's response";
+      assert x0.sram = entries[x0.entry].deltas "entry does not hold every delta at its apply";
       x0.result := (x0.sram + x0.memory) % VALUE_MOD;
     endif;
     undefine x0.sram;
@@ -341,73 +431,80 @@ begin
     undefine x0.select;
   endif;
 
-  -- LANE SLOT AT R
-  -- An apply in progress holds the slot, then a new apply wins over a waiting hit. An
-  -- apply never starts between the two passes of a hit, because S1 compares pass 0 only.
-  slot_taken := false;
-  if !isundefined(apply_next) then
-    slot_taken := true;
-    next_x0.valid := true;
-    next_x0.kind := APPLY;
-    next_x0.entry := apply_next;
-    next_x0.pass := 1;
-  elsif skid.valid & credits > 0 & !r_holds_second_pass() then
-    slot_taken := true;
-    credits := credits - 1;
-    next_x0.valid := true;
-    next_x0.kind := APPLY;
-    next_x0.entry := skid.entry;
-    next_x0.pass := 0;
-    next_apply := skid.entry;
+  -- R SLOTS
+  -- The hit slot and the new-entry queue advance on their own. A new-entry write takes
+  -- the SRAM write port unless W writes a merge (S3).
+  hit_done := hit.valid & lane.valid & lane.kind = MERGE;
+  hit_leaves := hit_done & hit.pass = PASS_COUNT - 1;
+  hit_waits := hit.valid & !hit_done;
+  new_write := new_fill > 0 & !w_merge;
+  undefine head;
+  if new_write then
+    head := new_queue[0];
+    assert entries[head].state = OPEN | entries[head].state = CLOSED
+      "new-entry write to an entry that is being read";
+    assert !on_port(head) "new-entry write to an entry whose read is on the port";
+    for p: Pass do
+      next_sram[head][p] := 1 % VALUE_MOD;
+    endfor;
   endif;
-  if slot_taken then
-    if next_x0.pass = 0 then
-      next_x0.memory := skid.memory[0];
-    else
-      next_x0.memory := skid.memory[1];
-      undefine skid;
-      skid.valid := false;
-    endif;
+  r_accept_hit := !hit.valid | hit_leaves;
+  r_accept_new := new_fill < NEW_DEPTH | new_write;
+
+  -- RESPONSE PINS
+  stray := respond & isundefined(response_id);
+  accepted := respond & !stray;
+  if accepted then
+    assert entries[response_id].state = READING "response to an entry that is not READING";
+  endif;
+  direct := !waiting;
+  apply_request := waiting | respond;
+  undefine apply_entry;
+  if waiting then
+    apply_entry := skid[grant_pointer].entry;
+  elsif accepted then
+    apply_entry := response_id;
   endif;
 
-  next_r := r;
-  if r.valid then
-    if r.new_entry then
-      -- S3
-      if !w_writes_sram then
-        for p: Pass do
-          next_sram[r.entry][p] := 1 % VALUE_MOD;
-        endfor;
-        undefine next_r;
-        next_r.valid := false;
-      endif;
-    elsif !slot_taken then
-      slot_taken := true;
-      next_x0.valid := true;
-      next_x0.kind := MERGE;
-      next_x0.entry := r.entry;
-      next_x0.pass := r.pass;
-      if r.pass < PASS_COUNT - 1 then
-        next_r.pass := r.pass + 1;
-      else
-        undefine next_r;
-        next_r.valid := false;
-      endif;
-    endif;
-  endif;
+  -- LANE SLOT GRANT
+  -- The apply is granted from the pins, before the entry state is known, and a credit
+  -- pulse of this cycle counts. Nothing enters between two passes, and a hit that has
+  -- waited for one apply takes the next slot.
+  lane_continues := lane.valid & lane.pass = 0;
+  apply_grant := apply_request & (credits > 0 | credit_pulse) & !lane_continues & !hit_waits;
+  stray_granted := apply_grant & direct & stray;
+  granted := apply_grant & !stray_granted;
 
-  -- SRAM read and bypass select for the op entering X0
-  if next_x0.valid then
+  -- R STAGE
+  -- A stray response that won the slot is cancelled here, and its credit is given back.
+  lane_operates := lane.valid & !(lane.cancel | (apply_cancel & lane.kind = APPLY & lane.pass = 0));
+  refund := lane_holds_apply() & lane.pass = 0 & apply_cancel;
+  if lane_operates then
+    assert !isundefined(lane.entry) "stray response applied";
+    next_x0.valid := true;
+    next_x0.kind := lane.kind;
+    next_x0.entry := lane.entry;
+    next_x0.pass := lane.pass;
     next_x0.select := FROM_SRAM;
-    if merge_at(x3, next_x0.entry, next_x0.pass) then
-      next_x0.select := FROM_W;
-    elsif w_writes_sram & w.entry = next_x0.entry & w.pass = next_x0.pass then
-      next_x0.select := FROM_W1;
+    if lane.kind = MERGE then
+      if merge_at(x3, lane.entry, lane.pass) then
+        next_x0.select := FROM_W;
+      elsif merge_at(w, lane.entry, lane.pass) then
+        next_x0.select := FROM_W1;
+      endif;
     endif;
-    if w_writes_sram & w.entry = next_x0.entry & w.pass = next_x0.pass then
+    if merge_at(w, lane.entry, lane.pass) | (new_write & head = lane.entry) then
       undefine next_x0.sram;
     else
-      next_x0.sram := sram[next_x0.entry][next_x0.pass];
+      read_sram(next_x0.sram, lane.entry, lane.pass);
+    endif;
+    if lane.kind = APPLY then
+      if isundefined(skid[apply_slot].entry) then
+        undefine next_x0.memory;
+      else
+        assert skid[apply_slot].entry = lane.entry "apply takes the data of another response";
+        next_x0.memory := skid[apply_slot].memory[lane.pass];
+      endif;
     endif;
   endif;
 
@@ -418,8 +515,9 @@ begin
     next_entries[freed].state := FREE;
     undefine next_sram[freed];
     for j: Entry do
-      older[freed][j] := false;
-      older[j][freed] := false;
+      if older(freed, j) then
+        next_entries[j].rank := entries[j].rank - 1;
+      endif;
       if !isundefined(next_entries[j].pred) then
         if next_entries[j].pred = freed then
           undefine next_entries[j].pred;
@@ -429,21 +527,19 @@ begin
   endif;
 
   -- M STAGE
-  m_take := false;
+  m_hit := false;
+  m_advance := false;
+  allocate := false;
   if queue_fill > 0 then
     a := queue[0];
     if has_tail(a) & entries[tail_of(a)].state = OPEN then
-      -- hit, S1
+      m_hit := true;
       t := tail_of(a);
-      if !next_r.valid
-         & !r_holds_merge(t, 0) & !merge_at(x0, t, 0) & !merge_at(x1, t, 0) then
-        next_r.valid := true;
-        next_r.new_entry := false;
-        next_r.entry := t;
-        next_r.pass := 0;
-        m_take := true;
+      m_advance := r_accept_hit & !loop_busy(t, new_write);
+      if m_advance then
+        next_entries[t].deltas := (entries[t].deltas + 1) % VALUE_MOD;
       endif;
-    else
+    elsif r_accept_new & pick_valid then
       -- S4
       found := false;
       for e: Entry do
@@ -452,30 +548,24 @@ begin
           new_entry := e;
         endif;
       endfor;
-      if found & !next_r.valid then
-        m_take := true;
-        next_entries[new_entry].state := OPEN;
-        next_entries[new_entry].addr := a;
-        next_entries[new_entry].tail := true;
-        if has_tail(a) then
-          t := tail_of(a);
-          -- Stale link: the tail sends its write in this cycle.
-          if !(freed_valid & freed = t) then
-            next_entries[t].tail := false;
-            next_entries[new_entry].pred := t;
-          endif;
+      assert found "free entry pick names a live entry";
+      m_advance := true;
+      allocate := true;
+      next_entries[new_entry].state := OPEN;
+      next_entries[new_entry].addr := a;
+      next_entries[new_entry].tail := true;
+      next_entries[new_entry].deltas := 1 % VALUE_MOD;
+      if has_tail(a) then
+        t := tail_of(a);
+        -- Stale link: the tail sends its write in this cycle.
+        if !(freed_valid & freed = t) then
+          next_entries[t].tail := false;
+          next_entries[new_entry].pred := t;
         endif;
-        for j: Entry do
-          older[j][new_entry] := j != new_entry & live(j);
-          older[new_entry][j] := false;
-        endfor;
-        next_r.valid := true;
-        next_r.new_entry := true;
-        next_r.entry := new_entry;
-        undefine next_r.pass;
       endif;
+      next_entries[new_entry].rank := ENTRY_COUNT - free_now - (freed_valid ? 1 : 0);
     endif;
-    if m_take then
+    if m_advance then
       expected[a] := (expected[a] + 1) % VALUE_MOD;
       for i: QueueSlot do
         if i + 1 < queue_fill then
@@ -488,8 +578,139 @@ begin
     endif;
   endif;
 
+  -- The next free entry is picked one cycle ahead, from the entries FREE in this cycle.
+  if allocate then
+    pick_valid := free_now >= 2;
+  elsif !pick_valid then
+    pick_valid := free_now >= 1;
+  endif;
+
+  -- HIT SLOT
+  next_hit := hit;
+  if m_advance & m_hit then
+    next_hit.valid := true;
+    next_hit.entry := t;
+    next_hit.pass := 0;
+  elsif hit_leaves then
+    undefine next_hit;
+    next_hit.valid := false;
+  elsif hit_done then
+    next_hit.pass := 1;
+  endif;
+
+  -- NEW ENTRY QUEUE
+  if new_write then
+    for i: NewSlot do
+      if i + 1 < new_fill then
+        new_queue[i] := new_queue[i + 1];
+      else
+        undefine new_queue[i];
+      endif;
+    endfor;
+    new_fill := new_fill - 1;
+  endif;
+  if allocate then
+    new_queue[new_fill] := new_entry;
+    new_fill := new_fill + 1;
+  endif;
+
+  -- LANE SLOT
+  undefine next_lane;
+  next_lane.valid := false;
+  undefine slot_granted;
+  if lane_continues then
+    next_lane := lane;
+    next_lane.pass := 1;
+    next_lane.cancel := !lane_operates;
+  elsif apply_grant then
+    next_lane.valid := true;
+    next_lane.kind := APPLY;
+    if isundefined(apply_entry) then
+      undefine next_lane.entry;
+    else
+      next_lane.entry := apply_entry;
+    endif;
+    next_lane.pass := 0;
+    next_lane.cancel := false;
+    slot_granted := grant_pointer;
+  elsif next_hit.valid then
+    next_lane.valid := true;
+    next_lane.kind := MERGE;
+    next_lane.entry := next_hit.entry;
+    next_lane.pass := next_hit.pass;
+    next_lane.cancel := false;
+  endif;
+
+  -- WRITE CREDITS
+  assert credits + (credit_pulse ? 1 : 0) + (refund ? 1 : 0) <= WRITE_CREDITS + (apply_grant ? 1 : 0)
+    "credit above WRITE_CREDITS";
+  credits := credits + (credit_pulse ? 1 : 0) + (refund ? 1 : 0) - (apply_grant ? 1 : 0);
+  if credit_pulse then
+    credits_owed := credits_owed - 1;
+  endif;
+
+  -- RESPONSE SKID
+  -- Every response on the pins is written at the write pointer, a stray too, and only an
+  -- accepted one moves the pointer.
+  if respond then
+    assert rsp_ready "response while mem_rsp_ready is low";
+    if stray then
+      undefine skid[write_pointer];
+    else
+      skid[write_pointer].entry := response_id;
+      for p: Pass do
+        skid[write_pointer].memory[p] := line[entries[response_id].addr][p];
+      endfor;
+      next_entries[response_id].state := APPLYING;
+    endif;
+  endif;
+  assert !(waiting & accepted) "second response in the skid";
+  if accepted & !granted then
+    waiting := true;
+  elsif granted & !accepted then
+    waiting := false;
+  endif;
+  if accepted then
+    write_pointer := other_slot(write_pointer);
+  endif;
+  if granted then
+    grant_pointer := other_slot(grant_pointer);
+  endif;
+  -- At LANES=4 a slot granted in this cycle is read again by pass 1.
+  rsp_ready := !waiting & !granted;
+  apply_cancel := stray_granted;
+
+  -- A skid slot that neither waits nor feeds the lane slot holds nothing that is read.
+  if apply_grant then
+    apply_slot := slot_granted;
+  elsif !(next_lane.valid & next_lane.kind = APPLY) then
+    undefine apply_slot;
+  endif;
+  for s: Slot do
+    slot_live := waiting & grant_pointer = s;
+    if !isundefined(apply_slot) then
+      slot_live := slot_live | apply_slot = s;
+    endif;
+    if !slot_live then
+      undefine skid[s];
+    endif;
+  endfor;
+
+  -- The two skid slots differ only in name. They are renamed to keep the grant pointer
+  -- at slot 0, so that the checker has fewer permutations to try.
+  if grant_pointer = 1 then
+    swap := skid[0];
+    skid[0] := skid[1];
+    skid[1] := swap;
+    write_pointer := other_slot(write_pointer);
+    grant_pointer := 0;
+    if !isundefined(apply_slot) then
+      apply_slot := other_slot(apply_slot);
+    endif;
+  endif;
+
   -- FULL AND AGE CLOSES
-  if !closed_this_cycle & open_count() > OPEN_LIMIT then
+  if open_count() > OPEN_LIMIT then
     for e: Entry do
       if !closed_this_cycle & oldest_open(e, true) then
         next_entries[e].state := CLOSED;
@@ -507,58 +728,53 @@ begin
   endif;
 
   -- LOCKED READ
+  -- The port register reloads in the cycle of an acceptance, so one read can leave a cycle.
+  port_load := rd_ready | isundefined(read_port);
   if rd_ready then
     t := read_port;
     a := entries[t].addr;
     assert entries[t].state = CLOSED "read port holds an entry that is not CLOSED";
     assert !locked[a] "second locked read of a line";
     locked[a] := true;
-    reading[t] := true;
     next_entries[t].state := READING;
-    undefine read_port;
-  elsif isundefined(read_port) then
+  endif;
+  if port_load then
     for e: Entry do
-      if oldest_ready(e) then
-        read_port := e;
+      ready[e] := read_ready(e);
+    endfor;
+    found := false;
+    for e: Entry do
+      if ready[e] & forall j: Entry do !ready[j] | !older(j, e) endforall then
+        found := true;
+        t := e;
       endif;
     endfor;
   endif;
 
-  -- RESPONSE
-  if answer then
-    assert !skid_was_valid;
-    a := entries[answer_entry].addr;
-    skid.valid := true;
-    skid.entry := answer_entry;
-    for p: Pass do
-      skid.memory[p] := line[a][p];
-    endfor;
-    reading[answer_entry] := false;
-    next_entries[answer_entry].state := APPLYING;
-  endif;
-
   -- LANE SHIFT
-  w1 := w;
+  -- W+1 is kept only for the write of an apply's second pass and for B2.
+  if w.valid & ((w.kind = APPLY & w.pass = 0) | (next_x0.valid & next_x0.select = FROM_W1)) then
+    w1 := w;
+  else
+    undefine w1;
+    w1.valid := false;
+  endif;
   w := x3;
   x3 := x2;
   x2 := x1;
   x1 := x0;
   x0 := next_x0;
-  r := next_r;
-  if isundefined(next_apply) then
-    undefine apply_next;
-  else
-    apply_next := next_apply;
+  hit := next_hit;
+  lane := next_lane;
+  if port_load then
+    if found then
+      read_port := t;
+    else
+      undefine read_port;
+    endif;
   endif;
   entries := next_entries;
   sram := next_sram;
-
-  -- CREDIT
-  if credit_pulse then
-    assert credits < WRITE_CREDITS "credit above WRITE_CREDITS";
-    credits := credits + 1;
-    credits_owed := credits_owed - 1;
-  endif;
 
   -- INGRESS, S6
   if offer then
@@ -583,6 +799,16 @@ begin
 end;
 
 -- INPUTS
+-- The pool may send a stray response, one whose id is not being read, in any cycle. One
+-- that does not win the lane slot is dropped at the pins and changes no state, so the
+-- model offers a stray only in a cycle in which it wins the slot.
+function stray_wins(credit_pulse: boolean): boolean;
+begin
+  return rsp_ready & !waiting & (credits > 0 | credit_pulse)
+       & !(lane.valid & lane.pass = 0)
+       & !(hit.valid & !(lane.valid & lane.kind = MERGE));
+end;
+
 ruleset rd_ready: boolean; credit_pulse: boolean; age_tick: boolean do
   rule "idle cycle"
     inputs_allowed(rd_ready, credit_pulse, age_tick)
@@ -593,6 +819,17 @@ ruleset rd_ready: boolean; credit_pulse: boolean; age_tick: boolean do
     undefine a;
     undefine e;
     cycle(false, a, rd_ready, false, e, credit_pulse, age_tick);
+  end;
+
+  rule "stray cycle"
+    stray_wins(credit_pulse) & inputs_allowed(rd_ready, credit_pulse, age_tick)
+  ==>
+  var a: Address;
+  var e: Entry;
+  begin
+    undefine a;
+    undefine e;
+    cycle(false, a, rd_ready, true, e, credit_pulse, age_tick);
   end;
 
   ruleset offer_addr: Address do
@@ -607,49 +844,60 @@ ruleset rd_ready: boolean; credit_pulse: boolean; age_tick: boolean do
       cycle(true, a, rd_ready, false, e, credit_pulse, age_tick);
     end;
 
-    ruleset answer_entry: Entry do
+    rule "request and stray cycle"
+      in_ready & stray_wins(credit_pulse) & inputs_allowed(rd_ready, credit_pulse, age_tick)
+    ==>
+    var a: Address;
+    var e: Entry;
+    begin
+      a := offer_addr;
+      undefine e;
+      cycle(true, a, rd_ready, true, e, credit_pulse, age_tick);
+    end;
+
+    ruleset response_id: Entry do
       rule "request and response cycle"
-        in_ready & reading[answer_entry] & !skid.valid
-        & inputs_allowed(rd_ready, credit_pulse, age_tick)
+        in_ready & rsp_ready & entries[response_id].state = READING & inputs_allowed(rd_ready, credit_pulse, age_tick)
       ==>
       var a: Address;
       var e: Entry;
       begin
         a := offer_addr;
-        e := answer_entry;
+        e := response_id;
         cycle(true, a, rd_ready, true, e, credit_pulse, age_tick);
       end;
     end;
   end;
 
-  ruleset answer_entry: Entry do
+  ruleset response_id: Entry do
     rule "response cycle"
-      reading[answer_entry] & !skid.valid & inputs_allowed(rd_ready, credit_pulse, age_tick)
+      rsp_ready & entries[response_id].state = READING & inputs_allowed(rd_ready, credit_pulse, age_tick)
     ==>
     var a: Address;
     var e: Entry;
     begin
       undefine a;
-      e := answer_entry;
+      e := response_id;
       cycle(false, a, rd_ready, true, e, credit_pulse, age_tick);
     end;
   end;
 end;
 
 -- DRAIN
--- From any state the inputs may turn fair for good: no new request, every read accepted,
--- every credit returned and the age limit reached. No entry is allocated then, so every
--- entry only moves towards FREE, and a state that cannot move is reported as a deadlock.
+-- From any state the inputs may turn fair for good: no new request and no stray, every read
+-- accepted, every credit returned, every read answered and the age limit reached. Only the
+-- requests already queued can allocate then, so the entries soon only move towards FREE,
+-- and a state that cannot move is reported as a deadlock.
 function quiescent(): boolean;
 begin
-  return queue_fill = 0 & !r.valid & !skid.valid & isundefined(apply_next)
+  return queue_fill = 0 & !hit.valid & new_fill = 0 & !lane.valid & !waiting
        & !x0.valid & !x1.valid & !x2.valid & !x3.valid & !w.valid
        & forall e: Entry do !live(e) endforall;
 end;
 
 function any_answer(): boolean;
 begin
-  return !skid.valid & exists e: Entry do reading[e] endexists;
+  return rsp_ready & exists e: Entry do entries[e].state = READING endexists;
 end;
 
 rule "start drain"
@@ -678,52 +926,136 @@ begin
         exists j: Entry do entries[j].state = OPEN endexists);
 end;
 
-ruleset answer_entry: Entry do
+ruleset response_id: Entry do
   rule "drain cycle with response"
-    draining & reading[answer_entry] & !skid.valid
+    draining & entries[response_id].state = READING & rsp_ready
   ==>
   var a: Address;
   var e: Entry;
   begin
     undefine a;
-    e := answer_entry;
+    e := response_id;
     cycle(false, a, !isundefined(read_port), true, e, credits_owed > 0,
           exists j: Entry do entries[j].state = OPEN endexists);
   end;
 end;
 
 -- OWNERSHIP
-invariant "one OPEN entry per line"
-  forall e: Entry do forall j: Entry do
-    e = j | entries[e].state != OPEN | entries[j].state != OPEN | entries[e].addr != entries[j].addr
-  endforall endforall;
+function one_tail(a: Address): boolean;
+var tails: 0..ENTRY_COUNT;
+var entries_of_line: 0..ENTRY_COUNT;
+begin
+  tails := 0;
+  entries_of_line := 0;
+  for e: Entry do
+    if live(e) & entries[e].addr = a then
+      entries_of_line := entries_of_line + 1;
+      if entries[e].tail then
+        tails := tails + 1;
+      endif;
+    endif;
+  endfor;
+  return tails = (entries_of_line > 0 ? 1 : 0);
+end;
 
+-- With one tail per line, this also leaves at most one OPEN entry per line.
 invariant "OPEN entry is the tail"
   forall e: Entry do entries[e].state != OPEN | entries[e].tail endforall;
 
-invariant "one tail per line"
-  forall e: Entry do forall j: Entry do
-    e = j | !live(e) | !live(j) | entries[e].addr != entries[j].addr
-    | !(entries[e].tail & entries[j].tail)
-  endforall endforall;
-
-invariant "every live line has a tail"
-  forall e: Entry do !live(e) | has_tail(entries[e].addr) endforall;
+invariant "one tail on every live line"
+  forall a: Address do one_tail(a) endforall;
 
 invariant "link to an older closed entry of the line"
   forall e: Entry do
     !live(e) | isundefined(entries[e].pred)
     | (live(entries[e].pred) & entries[entries[e].pred].addr = entries[e].addr
-       & entries[entries[e].pred].state != OPEN & older[entries[e].pred][e])
+       & entries[entries[e].pred].state != OPEN & older(entries[e].pred, e))
   endforall;
 
+-- R SLOTS
+invariant "hit slot holds a live entry"
+  !hit.valid | live(hit.entry);
+
+invariant "new-entry queue holds distinct live entries"
+  forall i: NewSlot do
+    i >= new_fill
+    | (live(new_queue[i])
+       & forall j: NewSlot do j >= new_fill | j = i | new_queue[j] != new_queue[i] endforall)
+  endforall;
+
+invariant "a waiting response belongs to an APPLYING entry"
+  !waiting | entries[skid[grant_pointer].entry].state = APPLYING;
+
+invariant "skid pointers differ exactly while a response waits"
+  waiting = (write_pointer != grant_pointer);
+
 -- CREDITS
+function reserved(s: LaneStage): 0..1;
+begin
+  if !s.valid then
+    return 0;
+  endif;
+  return (s.kind = APPLY & s.pass = PASS_COUNT - 1) ? 1 : 0;
+end;
+
+function lane_reserved(): 0..1;
+begin
+  if !lane_holds_apply() then
+    return 0;
+  endif;
+  return (lane.pass = 0 | !lane.cancel) ? 1 : 0;
+end;
+
 invariant "credits conserved"
-  credits + credits_owed
-  + (isundefined(apply_next) ? 0 : 1)
-  + (x0.valid ? (x0.kind = APPLY & x0.pass = PASS_COUNT - 1 ? 1 : 0) : 0)
-  + (x1.valid ? (x1.kind = APPLY & x1.pass = PASS_COUNT - 1 ? 1 : 0) : 0)
-  + (x2.valid ? (x2.kind = APPLY & x2.pass = PASS_COUNT - 1 ? 1 : 0) : 0)
-  + (x3.valid ? (x3.kind = APPLY & x3.pass = PASS_COUNT - 1 ? 1 : 0) : 0)
-  + (w.valid ? (w.kind = APPLY & w.pass = PASS_COUNT - 1 ? 1 : 0) : 0)
+  credits + credits_owed + lane_reserved()
+  + reserved(x0) + reserved(x1) + reserved(x2) + reserved(x3) + reserved(w)
   = WRITE_CREDITS;
+
+-- REACHED CASES
+-- Each of these must occur in a run, so that the checks above are not passed for want of
+-- the cases that the R stage was built for.
+function closed_while_queued(): boolean;
+begin
+  return exists e: Entry do entries[e].state = CLOSED & queued(e, 0) endexists;
+end;
+
+function hit_held_for_first_write(): boolean;
+begin
+  if queue_fill = 0 then
+    return false;
+  endif;
+  if !has_tail(queue[0]) then
+    return false;
+  endif;
+  return entries[tail_of(queue[0])].state = OPEN & queued(tail_of(queue[0]), 0);
+end;
+
+cover "hit waits for an apply (S2)"
+  hit.valid & lane_holds_apply();
+
+cover "new-entry write waits for a merge (S3)"
+  new_fill > 0 & w.valid & w.kind = MERGE;
+
+cover "two new-entry writes wait"
+  new_fill = NEW_DEPTH;
+
+cover "new-entry writes wait behind a hit that waits"
+  new_fill > 0 & hit.valid & lane_holds_apply();
+
+cover "hit held at M for its entry's first write"
+  hit_held_for_first_write();
+
+cover "closed entry with its new-entry write queued"
+  closed_while_queued();
+
+cover "response waits in the skid"
+  waiting;
+
+cover "stray response cancelled at R"
+  lane_holds_apply() & lane.pass = 0 & apply_cancel;
+
+cover "B1 selected"
+  x0.valid & x0.select = FROM_W;
+
+cover "B2 selected"
+  x0.valid & x0.select = FROM_W1;

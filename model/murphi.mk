@@ -8,9 +8,13 @@ MURPHI_CHECKERS := $(addprefix $(MURPHI_BUILD)/,$(MURPHI_MODELS))
 
 model: $(addprefix model-,$(MURPHI_MODELS))
 
-$(addsuffix .c,$(MURPHI_CHECKERS)): $(MURPHI_BUILD)/%.c: model/%.m
+# The pipeline model canonicalizes each state over every permutation of its entries and
+# lines. That costs time per state but leaves a third fewer states than the default sort.
+MURPHI_OPTIONS_flagfish_pipeline := --symmetry-reduction exhaustive --pack-state off
+
+$(addsuffix .c,$(MURPHI_CHECKERS)): $(MURPHI_BUILD)/%.c: model/%.m model/murphi.mk
 	mkdir -p $(MURPHI_BUILD)
-	rumur --threads $(MURPHI_THREADS) --output $@ $<
+	rumur --threads $(MURPHI_THREADS) $(MURPHI_OPTIONS_$*) --output $@ $<
 
 $(MURPHI_CHECKERS): %: %.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
@@ -23,7 +27,7 @@ $(addprefix model-,$(MURPHI_MODELS)): model-%: $(MURPHI_BUILD)/%
 	timeout $(MURPHI_TIME_LIMIT) ./$< > $(MURPHI_BUILD)/$*.log 2>&1; \
 	status=$$?; \
 	end=$$(date +%s); \
-	grep -v -e '^[[:space:]]*thread [0-9]*:' -e 'further liveness' $(MURPHI_BUILD)/$*.log | tail -n 12; \
+	grep -v -e '^[[:space:]]*thread [0-9]*:' -e 'further liveness' -e '^[[:space:]]*$$' $(MURPHI_BUILD)/$*.log | tail -n 16; \
 	echo "model $*: exit $$status after $$((end - start)) s"; \
 	if [ $$status -eq 124 ]; then echo "model $*: FAIL, time-out"; exit 1; fi; \
 	if [ $$status -ne 0 ]; then echo "model $*: FAIL, see $(MURPHI_BUILD)/$*.log"; exit 1; fi; \
