@@ -20,11 +20,12 @@ write_verilog -remove_cells $fill_cells $build/final.v
 
 # TIMING ON EXTRACTED WIRES
 # The router's own extraction, read after the outputs are written, since it
-# drops the router's patches.
+# drops the router's patches. It is handed to the timer at once (-for_timing):
+# without that the timer saw no wires at all, and r09 read a hold miss there
+# that sign-off, on extracted wires, did not see.
 set ::clock_tree_built 1
 read_modes
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-read_modes
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set report $build/final_timing.rpt
 report_worst_slack -max > $report
 report_tns >> $report

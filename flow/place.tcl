@@ -8,7 +8,10 @@ source [file join [file dirname [info script]] control_band.tcl]
 
 # PORT BUFFERS
 # Sign-off asks for a buffer of its own between each switching port and the
-# logic, and synthesis left the APB and flush ports on logic gates.
+# logic, and synthesis left the APB and flush ports on logic gates. The setting
+# is kept in the database, so that later repairs keep the buffers too. Without
+# it, setup repair took the buffer of mem_rsp_data[52] out again.
+set_opt_config -keep_port_buffers 1
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # ELECTRICAL REPAIR

@@ -1,13 +1,16 @@
 Runs
 ====
 
-Each row is a flow run that decided something. Timing is at the slow corner
-(SS, 0.63 V, 100 C) with the 5% derates and the locked uncertainty of
-``flow/constraints/func.sdc``, on ideal clocks, since no run has reached the
-clock tree yet. Hold is read on the same ideal clocks and has not been
-repaired. Overflow is the global placer's final density overflow. No run has
-been routed, so there is no DRC count. Area is the placed design area with the
-macros and taps.
+Each row is a flow run that decided something. Up to r05, timing is at the
+slow corner (SS, 0.63 V, 100 C) with the 5% derates and the locked uncertainty
+of ``flow/constraints/func.sdc``, on ideal clocks, and hold is not repaired.
+From r06 on the clocks are propagated and hold is read at both corners. A
+routed run gives the sign-off figures where the sign-off command ran (setup at
+SS, hold over both modes and all corners), and otherwise the global route
+estimate. Overflow is the global placer's final density overflow up to r05, and
+from r06 the gcell edges over the capacity left by the layer adjustments (no
+run overflowed the real capacity). DRC is the router's marker count. Area is the
+design area with the macros and taps, without fillers.
 
 =====  ============================  ========  ========  =========  ========  =====  ==========
 Run    Stage reached                 WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
@@ -17,6 +20,10 @@ r02    placement, check fails        +69.9     0         --         --        --
 r03    placement                     +78.5     0         --         --        --     6,774
 r04    placement                     +58.3     0         -7.9       0.097     --     6,874
 r05    placement                     +58.5     0         -7.9       0.099     --     7,007
+r06    clock tree                    +67.3     0         +10.0      --        --     7,516
+r07    detailed route, stopped       +12.0     0         -5.4       7,331     7,009  --
+r08    detailed route                +31.5     0         +8.4       159       7      --
+r09    routed, sign-off              +77.0     0         -53.9      69        0      7,533
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -34,6 +41,14 @@ Records
   the checks.
 - ``r05_grid_straps.rst``: the M9 straps sat off their pads, and the grid
   checks that followed.
+- ``r06_clock_tree.rst``: leaf slew, macro clocks, early gated leaves and the
+  hold buffer count of the first clock trees.
+- ``r07_control_band_edge.rst``: clock buffers piled along the control band's
+  south edge and stopped the first route.
+- ``r08_compare_knot.rst``: a knot of address compare logic that the router
+  could not clear.
+- ``r09_first_layout_signoff.rst``: the first sign-off run on the routed design,
+  its port buffer and shift hold failures.
 
 Commands
 --------
@@ -41,6 +56,9 @@ Commands
 All run from the repository root::
 
     make synth floorplan place       # the flow through detailed placement
+    make cts route final             # clock tree, routing, fill, DEF and GDS
+    make signoff-inputs check-routed power-sources doc/layout.png
+    signoff run signoff/flagfish_amo.toml --only slack,electrical,clocks,placement,routing,macros,grid,power,ir --out build/signoff/layout -j 8
     make unit-counts                 # unit areas and the band heights
     make equivalence check-floorplan picture
     signoff run signoff/flagfish_amo.toml --early build/flow/place_global.def --out build/signoff_early
