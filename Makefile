@@ -12,7 +12,7 @@ include model/cases.mk
 include model/murphi.mk
 include tests/checks.mk
 
-.PHONY: all ci check-function check-early signoff clean
+.PHONY: all ci check-function check-early signoff check-vt-final check-scan-final clean
 
 all: place
 
@@ -28,8 +28,20 @@ check-early: build/flow/place_global.def
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place_global.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
 
 # SIGN-OFF
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# The whole flow to GDS, our own checks of the targets that the sign-off command
+# does not measure (floorplan and slices after placement and after routing, band
+# utilization, SLVT share of the final netlist, reset X, scan shift through the
+# final netlist), then the whole sign-off run, whose figures go to runs/signoff.csv.
+SIGNOFF_OWN_CHECKS := check-floorplan check-routed check-vt-final check-reset-x check-scan-final
+
+signoff: signoff-inputs $(SIGNOFF_OWN_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+
+check-vt-final: build/flow/final.def
+	python3 flow/vt_share.py build/flow/final.v
+
+check-scan-final: build/flow/final.def
+	$(MAKE) check-scan-shift SCAN_NETLIST=build/flow/final.v SCAN_BUILD=build/checks/scan_shift_final
 
 clean:
 	rm -rf build/*

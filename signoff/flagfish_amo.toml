@@ -1,10 +1,14 @@
 include = "signoff/flagfish_amo.limits.toml"
 design = "design.json"
 
+# The flow's build folder; -D flow=FOLDER judges another build of the same sources.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 # POWER
 # The bump pads feed the grid through the M9 strap segments under them, as points
