@@ -491,3 +491,55 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words on byte offsets, and the interface specification ignores address bits 1:0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the widest writable field is AGE_LIMIT[7:0]; unused register bits ignore writes (interface specification, Registers)"
+
+# CLOCK DOMAIN CROSSINGS
+# The APB side and the core registers meet through a four-phase handshake: the
+# request and the acknowledge are levels, each synchronized by two flops, and the
+# address and data beside them are held stable while they are high (interface
+# specification, Registers; the bench's register run checks the handshake).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apb_request", "u_regs.core_acknowledge"]
+reason = "handshake levels, two flops each in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func"]
+reason = "asynchronous reset pin into its three-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset.stage1"]
+modes = ["func"]
+reason = "asynchronous reset pin into its three-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.core_in_reset"]
+reason = "core reset status, a level set by the core reset, synchronized by two flops on the APB side, where it answers PSLVERR while high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.apb_write_data", "u_apb.apb_address", "u_apb.apb_write"]
+to = ["u_regs.age_limit", "u_regs.clear", "u_regs.open_limit", "u_regs.core_error", "u_regs.core_read_data"]
+reason = "held while the synchronized request is high; the core side takes them only on its rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_error", "u_regs.core_read_data"]
+to = ["u_apb.apb_pslverr", "u_apb.apb_prdata"]
+reason = "held while the synchronized acknowledge is high; the APB side takes them only on its rising edge"
