@@ -24,6 +24,7 @@ r06    clock tree                    +67.3     0         +10.0      --        --
 r07    detailed route, stopped       +12.0     0         -5.4       7,331     7,009  --
 r08    detailed route                +31.5     0         +8.4       159       7      --
 r09    routed, sign-off              +77.0     0         -53.9      69        0      7,533
+r10    routed, flow report           +67.0     0         +5.0       --        0      --
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -48,7 +49,12 @@ Records
 - ``r08_compare_knot.rst``: a knot of address compare logic that the router
   could not clear.
 - ``r09_first_layout_signoff.rst``: the first sign-off run on the routed design,
-  its port buffer and shift hold failures.
+  its port buffer and shift hold failures; ``r09_whole_signoff_excerpt.txt``,
+  the whole sign-off run on the same layout.
+- r10: the flow rebuilt at 988d1b1 with the port buffers kept and the final
+  report timed on its extraction; setup and hold are the flow's own final
+  figures, with the floorplan, slice, SLVT (2.5%) and scan shift checks passing
+  on the final layout. Its whole sign-off run had not finished when recorded.
 
 Commands
 --------
