@@ -16,27 +16,30 @@ in `runs/`.
 
 ## Targets and measured results
 
-Runs r09 and r10 are recorded in `runs/`. r10 is the flow rebuilt at commit 988d1b1
-(scripts unchanged since); its layout sign-off run is in progress at the time of
-writing, and the figures below from the whole sign-off run are those of r09's layout
-at commit 988d1b1 (`build/signoff/whole_r09`), where they differ from r10 the r10
-flow's own figure is given beside it.
+Figures come from run r10: the flow rebuilt at commit 988d1b1 and the whole sign-off
+run on its layout in both modes, with the configuration of commit 35d814e and
+`--record` (`runs/signoff.csv`, excerpt in `runs/r10_whole_signoff_excerpt.txt`). Its
+verdict is SIGNOFF FAIL on one item, `electrical:port_buffers` (`scan_in[15]`), listed
+in `signoff/pending`; every other check passed. Bench, mutant and coverage figures are
+from the same run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup slack, func, SS with OCV | >= 0 | +104.5 ps (r10 flow: +67.0 ps) | r09 whole sign-off, 988d1b1; r10 flow, 988d1b1 |
-| Hold slack, both modes, all corners | >= 0 | +2.4 ps (r10 flow: +5.0 ps) | same |
-| Clock insertion delay, SS | < 300 ps | 219 ps | r09 whole sign-off |
-| Clock skew | < 40 ps | 34.5 ps | r09 whole sign-off |
-| Static IR drop per rail | <= 3% | VDD 2.77%, VSS 2.50% (estimate: SRAM power 2 mW each, typical-only model) | r09 whole sign-off, 988d1b1 |
-| Router violations | 0 | 0 | r09, r10 |
-| Distinct update rate | 1000 / kcycle | 1000 | bench, 988d1b1 |
-| Same-address update rate | 250 / kcycle | 254 | bench, 988d1b1 |
-| Cells (planned 50,000; corrected in the plan to about 37,000) | <= 100,000 | 37,102 synthesized, 43,720 placed | r10 synthesis |
-| SLVT share | <= 32% | 2.5% of 44,496 cells | r10 final netlist |
-| Utilization, core (start 54%) | | 68.1% routed | r10 check |
-| Power at TT, workload | | 46.6 mW (38.6 mW of it the macros' estimate) | r09 whole sign-off, 988d1b1 |
-| Scan chains | 15 on core_clk + 1 on apb_clk | 16 chains shift clean through the final netlist | r10 |
+| Setup slack, func, SS with OCV | >= 0 | +78.3 ps | r10, 988d1b1 |
+| Hold slack, both modes, all corners | >= 0 | +5.6 ps (shift SS +14.1 ps) | r10, 988d1b1 |
+| Clock insertion delay, SS | < 300 ps | 225 ps | r10, 988d1b1 |
+| Clock skew | < 40 ps | 36.6 ps | r10, 988d1b1 |
+| Port registers around the mean, SS | <= 62.5 ps | 16.8 ps | r10, 988d1b1 |
+| Clock slew, TT | < 60 ps | 26.0 ps | r10, 988d1b1 |
+| Static IR drop per rail | <= 3% | VDD 2.78%, VSS 2.50% (estimate: SRAM 2 mW each, typical-only model) | r10, 988d1b1 |
+| Router violations, DRC, LVS | 0 | 0, pass, pass | r10, 988d1b1 |
+| Distinct update rate | 1000 / kcycle | 1000 | r10 bench, 35d814e |
+| Same-address update rate | 250 / kcycle | 254 | r10 bench, 35d814e |
+| Cells (planned 50,000; corrected in the plan to about 37,000) | <= 100,000 | 37,102 synthesized, 44,496 placed | r10, 988d1b1 |
+| SLVT share | <= 32% | 2.5% of 44,496 cells | r10 final netlist, 988d1b1 |
+| Utilization, core (start 54%) | | 68.1% routed | r10, 988d1b1 |
+| Power at TT, workload | | 46.7 mW (38.6 mW of it the macros' estimate) | r10, 988d1b1 |
+| Scan chains | 15 on core_clk + 1 on apb_clk | 16 chains shift clean through the final netlist | r10, 988d1b1 |
 | Mutants | 85% of 30, 70% of 20 in control | 27/30 (90%), 18/20 (90%) | r09 whole sign-off, 988d1b1 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | r09 whole sign-off, 988d1b1 |
 
@@ -53,21 +56,18 @@ The design is flat, so the sign-off command's timing is the flat timing.
   routing on M1 to M7, fill, DEF, merged GDS (about 5 minutes from the netlist).
 - Our own checks on the final layout (`make signoff`): floorplan and slice regions
   after placement and after routing, band utilization, SLVT share, reset X, scan shift.
-- In the whole sign-off run on r09's layout, every check passed except
-  `electrical:port_buffers` (one port, mended in the flow since), `structure` and
-  `crossings` (listed in the configuration since; both pass on r10) and `record`.
+- A whole sign-off run in both modes (r10): 27 checks pass, one item fails.
 
 ## Open
 
-- The whole sign-off run on r10's layout with `--record` has not finished at this
-  commit; until it does, no run is SIGNOFF PASS, and `runs/signoff.csv` is not
-  committed.
-- RTL freeze is not declared yet: it follows the first whole sign-off run that passes.
-  Coverage joins CI then.
+- `electrical:port_buffers`: `scan_in[15]` has no port buffer in r10 (see
+  `signoff/pending`), so the design is not signed off.
+- RTL freeze is not declared yet: it follows the first whole sign-off run without a
+  miss. Coverage joins CI then.
 - The SRAM has a typical-only timing model, so macro path slacks and the IR figures
   are estimates.
-- The power straps over the macros are 0.12 um wide against 0.36 um in the plan;
-  the drop still holds under 3%, with 0.2 points of margin.
+- The power straps over the macros are 0.12 um wide against 0.36 um in the plan; the
+  drop still holds under 3%, with 0.2 points of margin.
 
 ## Tools
 
