@@ -14,6 +14,28 @@ source [file join [file dirname [info script]] control_band.tcl]
 set_opt_config -keep_port_buffers 1
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# The port buffering above skips an input held by case analysis, which left
+# scan_in[15] on logic in r10. Each input port whose net still reaches anything
+# but one buffer gets a buffer of its own here. Clock ports keep their tree, and
+# unread inputs (the listed APB address and data bits) stay unloaded.
+set buffered {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in {core_clk apb_clk}} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] == 1} {
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[string match "BUF*" [$master getName]]} continue
+  }
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+    -buffer_name port_buffer -net_name port_net]
+  lappend buffered [$bterm getName]
+}
+puts "Port buffers added after buffer_ports: [llength $buffered] ($buffered)"
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
