@@ -41,8 +41,8 @@ latencies).
 Pins
 ----
 
-The die is 76.464 x 151.200 um, a core of 74.304 x 149.040 um with a 1.08 um margin. The
-outline was sized from the first synthesis of the full design (run r01) and is frozen.
+The die is 77.328 x 152.820 um, a core of 75.168 x 150.660 um with a 1.08 um margin. The
+outline was sized from the frozen RTL at 54% starting utilization (run r11) and is fixed.
 
 =====  =====  =====  =========================================================================
 Edge   Pins   Layer  Order

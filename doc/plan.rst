@@ -320,11 +320,16 @@ The west edge carries 340 ingress pins and the east edge 630 memory pins, agains
 the north edge and 33 on the south edge, so we make the outline twice as tall as wide.
 At 54% starting utilization (synthesized cells without scan, plus macros, over the core),
 the first synthesis gave 5,308.0 um2 of cells by their LEF sizes and 612.9 um2 of macros
-(six of 6.08 x 16.8 um), so a core of 10,965 um2. Snapped to eight sites in width and two
-rows in height, this is a core of 74.304 x 149.040 um and a die of 76.464 x 151.200 um with
-a 1.08 um margin (run r01). The outline is frozen in the flow settings. The RTL at 368971f
-fills it to 55.1% (run r05), and the floorplan check holds the starting utilization within
-2 points of 54%.
+(six of 6.08 x 16.8 um), so a core of 10,965 um2 and an outline of 74.304 x 149.040 um
+(run r01). That outline served the trial netlist and the first routed runs; the RTL grew
+into it to 55.0%.
+
+At RTL freeze (commit e78eace) the outline was sized again from the frozen netlist and
+fixed: 5,482.5 um2 of cells by their LEF sizes and the same macros give a core of
+11,288 um2 at 54%. Snapped to eight sites in width and two rows in height, this is a core
+of 75.168 x 150.660 um and a die of 77.328 x 152.820 um with a 1.08 um margin, at 53.8%
+starting utilization (run r11). The outline is fixed in the flow settings, and the
+floorplan check holds the starting utilization within 2 points of 54%.
 
 Bands
 ~~~~~
@@ -335,11 +340,12 @@ column.
 * At equal utilization the control band would be 58.1 um tall. The six macros cannot
   close up below their height and halos (16.8 + 2 x 0.54 = 17.88 um), so the center of
   the sixth macro needs 5.5 x 17.88 + 0.27 = 98.6 um of lane bands.
-* The control band along the north edge is therefore 50.22 um (186 rows), at 63.8% by the
-  unit areas. It takes every cell of the match, stage control, write-back, registers, APB
-  slave and reset synchronizers.
+* The control band along the north edge is therefore 51.84 um (192 rows) in the frozen
+  outline, at 60.6% by the unit areas of the frozen RTL (50.22 um in the first outline).
+  It takes every cell of the match, stage control, write-back, registers, APB slave and
+  reset synchronizers.
 * Eight lane bands fill the remaining 98.82 um, lane 0 at the south, each 12.35 um tall
-  and at 50.1%.
+  and at 49.3% (``make unit-counts``, run r11).
 
 From west to east a lane band holds its ingress data flops against the west edge, the
 macro column, the hold keep-out, the slice region with the lane's register columns, and

@@ -36,10 +36,10 @@ set macro_master fakeregfile_32x46
 # again. The control band height follows the unit areas (make unit-counts).
 set core_utilization 0.54
 set core_aspect 2.0
-set core_width 74.304
-set core_height 149.04
+set core_width 75.168
+set core_height 150.66
 set core_margin 1.08
-set control_band_height 50.22
+set control_band_height 51.84
 set lane_count 8
 
 # MACROS
@@ -116,6 +116,12 @@ set route_layer_adjustments {M1 1.0 M2-M7 0.25}
 set route_bottom_layer M2
 set route_setup_margin 10
 set route_hold_margin 5
+
+# HOLD ECO
+# The routed design is repaired for hold on the router's extraction, with a
+# margin for the difference between that and sign-off's extraction.
+set eco_hold_margin 6
+set eco_setup_margin 10
 
 # FILL
 # Each threshold flavour has its own fillers, which must match their neighbours.

@@ -1,6 +1,6 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/route.odb
+read_db $build/eco.odb
 source [file join [file dirname [info script]] parasitics.tcl]
 set block [ord::get_db_block]
 

@@ -7,7 +7,7 @@ FLOW_LIBERTY := $(shell echo 'source flow/config.tcl; puts $$slow_libraries' | t
 FLOW_SHIFT_SDC := flow/constraints/shift.sdc
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place place-ci cts route final signoff-inputs power-sources equivalence check-floorplan check-routed unit-counts picture FORCE
+.PHONY: synth floorplan place place-ci cts route eco final signoff-inputs power-sources equivalence check-floorplan check-routed unit-counts picture FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -15,6 +15,7 @@ place-ci: $(FLOW_BUILD)/place_global.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD):
@@ -34,6 +35,7 @@ $(eval $(call content_stamp,place_global,flow/place_global.tcl flow/clock_root.t
 $(eval $(call content_stamp,place,flow/place.tcl flow/control_band.tcl))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_root.tcl flow/control_band.tcl))
 $(eval $(call content_stamp,route,flow/route.tcl flow/control_band.tcl))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/control_band.tcl))
 $(eval $(call content_stamp,final,flow/final.tcl))
 $(eval $(call content_stamp,layout_merge,flow/gds_merge.py))
 
@@ -80,9 +82,15 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/route.sum
 	$(FLOW_ENV) $(ROUTE) $(FLOW_BUILD)/route.log flow/route.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/route.log; false)
 	grep -E "^worst slack|^tns|^Router violations|^Antenna" $(FLOW_BUILD)/route.log
 
+# HOLD ECO
+# The last hold misses, repaired on the router's extraction of the routed design.
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.sum
+	$(FLOW_ENV) $(ROUTE) $(FLOW_BUILD)/eco.log flow/eco.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/eco.log; false)
+	grep -E "^ECO|^worst slack|^Router violations|^Antenna" $(FLOW_BUILD)/eco.log
+
 # FINAL
 # Fill, the final database, DEF and netlist, then the merged layout.
-$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.sum
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/final.sum
 	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/final.log flow/final.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/final.log; false)
 	grep -E "^worst slack|^tns" $(FLOW_BUILD)/final.log
 

@@ -375,18 +375,22 @@ sources.VSS = [
   ["M9", 36.000, 145.000],
   ["M9", 36.000, 147.000],
   ["M9", 36.000, 149.000],
+  ["M9", 36.000, 151.000],
   ["M9", 32.000, 143.000],
   ["M9", 32.000, 145.000],
   ["M9", 32.000, 147.000],
   ["M9", 32.000, 149.000],
+  ["M9", 32.000, 151.000],
   ["M9", 28.000, 143.000],
   ["M9", 28.000, 145.000],
   ["M9", 28.000, 147.000],
   ["M9", 28.000, 149.000],
+  ["M9", 28.000, 151.000],
   ["M9", 24.000, 143.000],
   ["M9", 24.000, 145.000],
   ["M9", 24.000, 147.000],
   ["M9", 24.000, 149.000],
+  ["M9", 24.000, 151.000],
   ["M9", 72.000, 23.000],
   ["M9", 72.000, 25.000],
   ["M9", 72.000, 27.000],
@@ -463,14 +467,17 @@ sources.VSS = [
   ["M9", 72.000, 145.000],
   ["M9", 72.000, 147.000],
   ["M9", 72.000, 149.000],
+  ["M9", 72.000, 151.000],
   ["M9", 68.000, 143.000],
   ["M9", 68.000, 145.000],
   ["M9", 68.000, 147.000],
   ["M9", 68.000, 149.000],
+  ["M9", 68.000, 151.000],
   ["M9", 64.000, 143.000],
   ["M9", 64.000, 145.000],
   ["M9", 64.000, 147.000],
   ["M9", 64.000, 149.000],
+  ["M9", 64.000, 151.000],
 ]
 
 [[mode]]

@@ -1,0 +1,82 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build/route.odb
+source [file join [file dirname [info script]] parasitics.tcl]
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] control_band.tcl]
+
+# HOLD ECO ON THE ROUTED DESIGN
+# Hold at global route is repaired on estimated wires. On the router's own
+# extraction a few port input paths into the response skid read several ps
+# worse (r11: -10.3 ps at mem_rsp_data[29], where global route read +6.0), so
+# the last misses are repaired here on extracted wires, as an ECO: only new and
+# resized cells move, and only their nets are routed again.
+set ::clock_tree_built 1
+read_modes
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+puts "ECO before:"
+report_worst_slack -min
+report_worst_slack -max
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
+
+# Cells that are new or were resized stay movable; every other cell is locked
+# while the new ones are legalized, and the wires of every net on a changed
+# cell are taken up for the router.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+join_control_band
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "ECO cells: [llength $changed] new or resized, [dict size $nets] nets routed again"
+
+detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+set markers [open $build/eco_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $markers]]
+close $markers
+puts "Router violations: $violations"
+set antennas [check_antennas -report_file $build/eco_antennas.rpt]
+puts "Antenna violations: $antennas"
+
+write_db $build/eco.odb
+write_def $build/eco.def
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+puts "ECO after:"
+report_worst_slack -min
+report_worst_slack -max
