@@ -98,6 +98,8 @@ set clock_cluster_size 16
 set clock_cluster_diameter 15
 set clock_early_limit 15
 set clock_level_buffer BUFx4_ASAP7_75t_L
+set clock_level_late_buffer BUFx12_ASAP7_75t_L   ;# a levelled leaf that routes late
+set clock_late_limit 10
 set macro_clock_pin_names {rclk wclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 

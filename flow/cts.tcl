@@ -196,42 +196,8 @@ foreach corner $corners {
   report_clock_latency -scenes $corner >> $report
 }
 
-# The spread of core_clk arrivals at the register and macro clock pins at each
-# corner, midway between early and late as the port budgets count them. The
-# timer's skew report also counts the clock gates' own pins.
-set spread [open $report a]
-foreach corner $corners {
-  set arrivals {}
-  set macro_arrivals {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-      set pins [list "[$inst getName]/CLK"]
-    } elseif {$master eq $macro_master} {
-      set pins [lmap pin $macro_clock_pin_names {format "%s/%s" [$inst getName] $pin}]
-    } else {
-      continue
-    }
-    foreach pin $pins {
-      sta::with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
-      if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} continue
-      set arrival [expr {($early + $late) / 2}]
-      if {$master eq $macro_master} {
-        lappend macro_arrivals $arrival
-      } else {
-        lappend arrivals $arrival
-      }
-    }
-  }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set line [format "core_clk %s: %d registers, arrival %.1f to %.1f ps, mean %.1f, spread %.1f; macros %.1f to %.1f ps" \
-    $corner [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean \
-    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
-    [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
-  puts $spread $line
-  puts $line
-}
-close $spread
+source [file join [file dirname [info script]] clock_spread.tcl]
+report_clock_spread $report
 report_checks -path_delay max -group_path_count 20 -format end >> $report
 report_checks -path_delay min -group_path_count 20 -format end >> $report
 foreach group {core_clk apb_clk} {

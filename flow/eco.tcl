@@ -23,6 +23,48 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# LATE LEVELLED LEAVES
+# The tree's leaf levelling delays early leaves by one buffer on estimated wires.
+# On the router's extraction most of those leaves land late instead (r11: up to
+# 23 ps after the mean, so the register spread read 44.6 ps), so a levelling
+# buffer whose leaf is late by more than the limit is sized up.
+proc register_arrival {pin} {
+  sta::with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin]}
+  if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+set sum 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set arrival [register_arrival "[$inst getName]/CLK"]
+  if {$arrival eq ""} continue
+  set sum [expr {$sum + $arrival}]
+  incr count
+}
+set mean [expr {$sum / $count}]
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match clock_level* [$inst getName]]} continue
+  set leaf_sum 0.0
+  set leaf_count 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal] || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+    set arrival [register_arrival "[[$iterm getInst] getName]/CLK"]
+    if {$arrival eq ""} continue
+    set leaf_sum [expr {$leaf_sum + $arrival}]
+    incr leaf_count
+  }
+  if {!$leaf_count || $leaf_sum / $leaf_count < $mean + $clock_late_limit} continue
+  unset_dont_touch [get_cells [$inst getName]]
+  replace_cell [get_cells [$inst getName]] [get_lib_cells $clock_level_late_buffer]
+  set_dont_touch [get_cells [$inst getName]]
+  incr resized
+}
+puts [format "ECO clock: mean arrival %.1f ps, %d levelling buffers sized up" $mean $resized]
+
 global_route -start_incremental
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin

@@ -35,6 +35,8 @@ report_design_area >> $report
 foreach corner $corners {
   report_clock_latency -scenes $corner >> $report
 }
+source [file join [file dirname [info script]] clock_spread.tcl]
+report_clock_spread $report
 report_checks -path_delay max -path_group core_clk -group_path_count 20 -format end >> $report
 report_checks -path_delay min -group_path_count 20 -format end >> $report
 report_checks -path_delay max -path_group core_clk -group_path_count 3 -fields {slew cap fanout} >> $report

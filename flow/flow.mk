@@ -33,10 +33,10 @@ $(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SDC_FILES) flow/config.tcl 
 $(eval $(call content_stamp,floorplan,flow/config.tcl flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/slices.tcl))
 $(eval $(call content_stamp,place_global,flow/place_global.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/checks.tcl flow/supplies.tcl))
 $(eval $(call content_stamp,place,flow/place.tcl flow/control_band.tcl))
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_root.tcl flow/control_band.tcl))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_root.tcl flow/clock_spread.tcl flow/control_band.tcl))
 $(eval $(call content_stamp,route,flow/route.tcl flow/control_band.tcl))
 $(eval $(call content_stamp,eco,flow/eco.tcl flow/control_band.tcl))
-$(eval $(call content_stamp,final,flow/final.tcl))
+$(eval $(call content_stamp,final,flow/final.tcl flow/clock_spread.tcl))
 $(eval $(call content_stamp,layout_merge,flow/gds_merge.py))
 
 # A netlist stamp changes only when the netlist does, so a synthesis run that
@@ -92,7 +92,7 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.sum
 # Fill, the final database, DEF and netlist, then the merged layout.
 $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/final.sum
 	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/final.log flow/final.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/final.log; false)
-	grep -E "^worst slack|^tns" $(FLOW_BUILD)/final.log
+	grep -E "^core_clk (slow|fast)|^worst slack|^tns" $(FLOW_BUILD)/final.log
 
 FLOW_LAYOUT_INPUTS := $(shell echo 'source flow/config.tcl; puts "-rd tech=$$layout_tech -rd \x27lef_files=$$tech_lef $$cell_lefs\x27 -rd \x27cell_layouts=$$cell_layouts\x27 -rd \x27allow_empty=$$layout_allow_empty\x27"' | tclsh)
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/layout_merge.sum
