@@ -17,12 +17,13 @@ include tests/checks.mk
 all: place
 
 # CI
-# Function checks on the sources, the flow through global placement, the equivalence
-# proof of its netlist, the early constraint check and our own floorplan check.
+# Function checks on the sources (coverage from RTL freeze on), the flow through
+# global placement, the equivalence proof of its netlist, the early constraint check
+# and our own floorplan check.
 ci: check-function lane-test model-test check-reset-x place-ci equivalence check-early check-floorplan check-scan-shift
 
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,goals -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 
 check-early: build/flow/place_global.def
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place_global.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
