@@ -15,7 +15,7 @@ A row is passed when every run that covers it has run and passes, and open other
 Bench runs are those of the testbench at ead362e, which passes all 11 runs at ``LANES`` = 8
 in Verilator and in the four-state simulator, and at ``LANES`` = 4 in Verilator. A case
 name in quotes is a case inside the named run. Model runs are those of the model checks
-document, and flow runs are the recorded runs r01 to r05.
+document, and flow runs are the recorded runs r01 to r11.
 
 .. list-table::
    :header-rows: 1
@@ -118,26 +118,29 @@ document, and flow runs are the recorded runs r01 to r05.
      - Each rail's bumps lie on their own 40 um grid (1,600 um2 a pad), the sources are the
        M9 straps under each pad, and the straps are sized from the drop budget.
      - the strap count of the floorplan check (run r05), an early drop estimate at 40 mW,
-       the power and ir checks of the first full sign-off run
-     - open
+       the power and ir checks of the whole sign-off run r11 (46.8 mW, VDD 2.77% and VSS
+       2.50%, an estimate on the register file's typical-only model)
+     - passed
    * - R11
      - A 32 um control band held about 15,000 cells, 74% before scan and over 90% after
        scan and repair, while the lane bands were at 49%.
      - serious
-     - Band heights follow the unit areas of the first synthesis: a 50.22 um control band
-       and eight lane bands of 12.35 um, with the macros closed up to a 17.88 um pitch
-       (run r01).
-     - the floorplan check by band (failed in run r02, passes in runs r03 to r05), the
-       congestion of the first routing
-     - open
+     - Band heights follow the unit areas: a 50.22 um control band in the first outline
+       (run r01), and 51.84 um with eight lane bands of 12.35 um in the outline fixed at
+       RTL freeze (run r11), with the macros closed up to a 17.88 um pitch.
+     - the floorplan check by band (failed in run r02, passes from run r03 on), the routed
+       band utilization of run r11 (control band 70.1%, lane bands 54.9% to 72.6%) and
+       its routing with no violation
+     - passed
    * - R12
      - The macros need 50 ps of hold (derated by 10%), and the buffers for it were
        neither in the cell count nor given room next to the pins.
      - minor
      - Hold buffers are added at the clock tree stage into a 2.7 um strip kept free in
        front of each pin edge, and the write mask inputs are constants.
-     - hold at the fast corner after the clock tree and after routing
-     - open
+     - hold at the fast corner after the clock tree and after routing, and the slack check
+       of the whole sign-off run r11 in both modes at every corner
+     - passed
    * - R13
      - The east edge carries 630 pins, not the 629 stated.
      - minor

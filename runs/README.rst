@@ -25,6 +25,7 @@ r07    detailed route, stopped       +12.0     0         -5.4       7,331     7,
 r08    detailed route                +31.5     0         +8.4       159       7      --
 r09    routed, sign-off              +77.0     0         -53.9      69        0      7,533
 r10    routed, flow report           +67.0     0         +5.0       --        0      --
+r11    routed, sign-off              +79.5     0         +9.5       1,108     0      7,628
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -54,7 +55,11 @@ Records
 - r10: the flow rebuilt at 988d1b1 with the port buffers kept and the final
   report timed on its extraction; setup and hold are the flow's own final
   figures, with the floorplan, slice, SLVT (2.5%) and scan shift checks passing
-  on the final layout. Its whole sign-off run had not finished when recorded.
+  on the final layout. Its whole sign-off run (``r10_whole_signoff_excerpt.txt``)
+  failed one item, the port buffer of ``scan_in[15]``.
+- ``r11_freeze_outline_signoff.rst``: RTL freeze, the outline fixed from the
+  frozen netlist at 54%, the port buffer fix, the hold ECO stage, and the first
+  whole sign-off run that passed.
 
 Commands
 --------
@@ -62,7 +67,7 @@ Commands
 All run from the repository root::
 
     make synth floorplan place       # the flow through detailed placement
-    make cts route final             # clock tree, routing, fill, DEF and GDS
+    make cts route eco final         # clock tree, routing, hold ECO, fill, DEF and GDS
     make signoff-inputs check-routed power-sources doc/layout.png
     signoff run signoff/flagfish_amo.toml --only slack,electrical,clocks,placement,routing,macros,grid,power,ir --out build/signoff/layout -j 8
     make unit-counts                 # unit areas and the band heights
