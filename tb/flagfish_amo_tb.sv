@@ -2014,6 +2014,113 @@ module flagfish_amo_tb;
     reg_write(AGE_LIMIT, 255);
     reg_write(OPEN_LIMIT, 4);
     align();
+
+    // Each ordered pair of entry indices meets as the two oldest open entries once.
+    begin_case("oldest of every pair");
+    oldest_of_every_pair();
+  endtask
+
+  // With OPEN_LIMIT at 1 each allocation must close the entry allocated just before it and
+  // leave the new one open. Every other entry is kept READING by holding its response, so
+  // releasing one response makes that entry the only FREE one, and a request to its line
+  // allocates it again. The entries are released along a walk over every ordered pair.
+  task automatic oldest_of_every_pair();
+    logic [34:0] fill [32];
+    logic [34:0] holder [32];      // line kept in each entry
+    bit   known [32];
+    int   unread;
+    int   next_offset [32];
+    int   stack [$];
+    int   walk [$];
+    int   open_entry;
+    int   target;
+    int   writes;
+    int   waited;
+    int   older_reads;
+    int   newer_reads;
+    settle();
+    reg_write(OPEN_LIMIT, 1);
+    align();
+    for (int i = 0; i < 32; i++) begin
+      pool.hold_id[i] = 1;
+      known[i] = 0;
+    end
+
+    // Fill every entry
+    for (int i = 0; i < 32; i++) begin
+      fill[i] = new_line(FP32);
+      send(fill[i], OP_ADD, FP32);
+      idle(2);
+    end
+    idle(20);
+    unread = -1;
+    for (int i = 0; i < 32; i++) begin
+      if (reads_of(fill[i]) == 0) begin
+        if (unread >= 0) fail("with OPEN_LIMIT at 1 two entries stayed open");
+        unread = i;
+      end else if (known[read_id[fill[i]]]) begin
+        fail($sformatf("two lines were read with id %0d", read_id[fill[i]]));
+      end else begin
+        known[read_id[fill[i]]] = 1;
+        holder[read_id[fill[i]]] = fill[i];
+      end
+    end
+    open_entry = -1;
+    for (int e = 0; e < 32; e++) begin
+      if (!known[e]) open_entry = e;
+    end
+    if (unread < 0 || open_entry < 0) begin
+      fail("the fill with OPEN_LIMIT at 1 did not leave one open entry");
+      finish_run();
+    end
+    holder[open_entry] = fill[unread];
+
+    // Walk over every ordered pair
+    for (int e = 0; e < 32; e++) next_offset[e] = 1;
+    stack.push_back(open_entry);
+    while (stack.size() > 0) begin
+      if (next_offset[stack[$]] < 32) begin
+        target = (stack[$] + next_offset[stack[$]]) % 32;
+        next_offset[stack[$]]++;
+        stack.push_back(target);
+      end else begin
+        walk.push_front(stack.pop_back());
+      end
+    end
+    if (walk.size() != 32 * 31 + 1) fail($sformatf("the walk over every pair has %0d steps", walk.size() - 1));
+
+    for (int k = 1; k < walk.size(); k++) begin
+      target = walk[k];
+      writes = pool.writes;
+      pool.hold_id[target] = 0;
+      waited = 0;
+      while (pool.writes == writes && waited < 40) begin
+        step();
+        waited++;
+      end
+      pool.hold_id[target] = 1;
+      if (pool.writes == writes) begin
+        fail($sformatf("no write of entry %0d after its response was released", target));
+        finish_run();
+      end
+      step();
+      older_reads = reads_of(holder[open_entry]);
+      newer_reads = reads_of(holder[target]);
+      send(holder[target], OP_ADD, FP32);
+      idle(16);
+      if (reads_of(holder[open_entry]) != older_reads + 1 || read_id[holder[open_entry]] != 5'(open_entry)) begin
+        fail($sformatf("entry %0d, the older of two open entries, did not close", open_entry));
+      end
+      if (reads_of(holder[target]) != newer_reads) begin
+        fail($sformatf("entry %0d closed together with the older entry %0d", target, open_entry));
+      end
+      open_entry = target;
+    end
+
+    for (int i = 0; i < 32; i++) pool.hold_id[i] = 0;
+    reg_write(OPEN_LIMIT, 4);
+    align();
+    settle();
   endtask
 
   task automatic full_close_stream(int limit);
@@ -2200,6 +2307,71 @@ module flagfish_amo_tb;
       send(x, stream_op[x], stream_fmt[x]);
       flush_line(x);
     end
+
+    // A reset of 4 cycles starts in each core cycle of the first three APB cycles of a
+    // CONFIG read.
+    begin_case("read across a short reset");
+    for (int offset = 0; offset <= 24; offset++) read_across_short_reset(offset);
+
+    // An access that fails at once takes 3 APB cycles, and the three offsets move the end
+    // of the reset across each cycle of one.
+    begin_case("accesses across the release");
+    for (int offset = 0; offset <= 2; offset++) accesses_across_release(offset);
+  endtask
+
+  // The read may fail, but one that completes without pslverr returns CONFIG.
+  task automatic read_across_short_reset(int offset);
+    logic [31:0] value;
+    bit slave_error;
+    bit aborted;
+    longint start;
+    apb.step();
+    fork
+      apb_access(0, CONFIG, 0, value, slave_error, aborted);
+      begin
+        align();
+        start = cycle;
+        while (cycle < start + offset) step();
+        core_reset(4, 0);
+      end
+    join
+    if (aborted || (slave_error === 1'b0 && value !== (32'h0010_2000 | 32'(lanes)))) begin
+      fail($sformatf("CONFIG read across a short core reset returns %h with pslverr %b", value, slave_error));
+    end
+    repeat (6) apb.step();
+    align();
+  endtask
+
+  // Writes and reads of OPEN_LIMIT follow each other from inside a core reset to after its
+  // end. A failed write has no effect, and a read that completes normally returns the value
+  // of the last write that did.
+  task automatic accesses_across_release(int offset);
+    logic [31:0] expected;
+    logic [31:0] value;
+    bit slave_error;
+    bit aborted;
+    align();
+    fork
+      core_reset(80, 0);
+      begin
+        repeat (4 + offset) apb.step();
+        expected = 4;
+        for (int i = 0; i < 12; i++) begin
+          if (i % 2 == 0) begin
+            apb_access(1, OPEN_LIMIT, 32'(5 + i), value, slave_error, aborted);
+            if (slave_error === 1'b0) expected = 32'(5 + i);
+          end else begin
+            apb_access(0, OPEN_LIMIT, 0, value, slave_error, aborted);
+            if (slave_error === 1'b0 && value !== expected) begin
+              fail($sformatf("OPEN_LIMIT reads %0d after a core reset, expected %0d", value, expected));
+            end
+          end
+          if (aborted) fail("an APB access was aborted without an APB reset");
+        end
+      end
+    join
+    reg_write(OPEN_LIMIT, 4);
+    align();
   endtask
 
   // APB RESET ALONE
