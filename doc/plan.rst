@@ -458,18 +458,19 @@ Total                                       15.3 mV (2.2%)         16.9 mV (2.4%
 
 The grid as built differs from that estimate in three ways, and each one adds drop.
 
-* The frozen core is 11,074 um2, so 40 mW is 3.6 W/mm2, and the spread alone scales to
-  1.3% x 3.6/1.6 x 1,600/2,500 = 1.9%.
+* The first core was 11,074 um2 (11,325 um2 in the outline fixed at freeze), so 40 mW is
+  3.6 W/mm2, and the spread alone scales to 1.3% x 3.6/1.6 x 1,600/2,500 = 1.9%.
 * M6 and M8 both run east-west and cannot be stacked with vias, so they are joined only
   through the M7 straps every 10.8 um.
 * The macro straps are 0.12 um wide with single cuts. The first estimate put V4, V5 and M5
   at about 6 mV more with such straps, which takes the macro to 3.2% even at the first
   estimate's density.
 
-By these estimates the cells stay under 3% and the macros do not. The static drop has not
-been run on the built grid. An early drop estimate on the placed design at 40 mW, and then
-the power and ir checks of the first full sign-off run, decide whether the macro straps
-must widen.
+By these estimates the cells stay under 3% and the macros do not. The static drop of the
+sign-off run on the built grid (run r12, 46.8 mW at the workload) is lower than this
+estimate, at 2.77% on VDD and 2.50% on VSS with the worst point at macros 1 and 0, so the
+macro straps stayed at 0.12 um. Those figures rest on the register file's estimated 2 mW
+and typical-only model.
 
 Clock plan
 ----------

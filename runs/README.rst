@@ -26,6 +26,7 @@ r08    detailed route                +31.5     0         +8.4       159       7 
 r09    routed, sign-off              +77.0     0         -53.9      69        0      7,533
 r10    routed, flow report           +67.0     0         +5.0       --        0      --
 r11    routed, sign-off              +79.5     0         +9.5       1,108     0      7,628
+r12    routed, sign-off              +79.7     0         +6.0       1,108     0      7,634
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -60,6 +61,11 @@ Records
 - ``r11_freeze_outline_signoff.rst``: RTL freeze, the outline fixed from the
   frozen netlist at 54%, the port buffer fix, the hold ECO stage, and the first
   whole sign-off run that passed.
+- r12: the layout of commit 5f1eb6b, with the late levelling buffers sized up
+  in the ECO (register spread 39.5 ps at SS on the flow's extraction), and the
+  bench cases that catch three more mutants. ``make signoff SIGNOFF_JOBS=12``
+  gave SIGNOFF PASS in 13 minutes (``r12_whole_signoff_excerpt.txt``), and its
+  figures are the record in ``signoff.csv``.
 
 Commands
 --------
