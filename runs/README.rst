@@ -65,7 +65,9 @@ Records
   in the ECO (register spread 39.5 ps at SS on the flow's extraction), and the
   bench cases that catch three more mutants. ``make signoff SIGNOFF_JOBS=12``
   gave SIGNOFF PASS in 13 minutes (``r12_whole_signoff_excerpt.txt``), and its
-  figures are the record in ``signoff.csv``.
+  figures are the record in ``signoff.csv``. ``make final`` into an empty
+  build folder at commit 78635b0 gave the same final DEF and netlist, byte for
+  byte, in about 5 minutes from the RTL.
 
 Commands
 --------
