@@ -18,12 +18,14 @@ all: place
 
 # CI
 # Function checks on the sources (coverage from RTL freeze on), the flow through
-# global placement, the equivalence proof of its netlist, the early constraint check
-# and our own floorplan check.
-ci: check-function lane-test model-test check-reset-x place-ci equivalence check-early check-floorplan check-scan-shift
+# legal placement, the equivalence proof of the globally placed netlist, the early
+# constraint check and our own floorplan check. The function run also judges the
+# legal placement, which gives the die area of the outline goal.
+ci: lane-test model-test check-reset-x place-ci equivalence check-early check-floorplan check-function check-scan-shift
 
-check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
+check-function: $(FLOW_BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,placement,goals -D layout_def=$(FLOW_BUILD)/place.def \
+	  -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 
 check-early: build/flow/place_global.def
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place_global.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_early

@@ -30,7 +30,7 @@ $(FLOW_BUILD)/$(1).sum: FORCE | $(FLOW_BUILD)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 $(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SDC_FILES) flow/config.tcl tools/synthesis.tcl flow/vt_share.py))
-$(eval $(call content_stamp,floorplan,flow/config.tcl flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/slices.tcl))
+$(eval $(call content_stamp,floorplan,$(FLOW_SDC_FILES) flow/config.tcl flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/slices.tcl))
 $(eval $(call content_stamp,place_global,flow/place_global.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/checks.tcl flow/supplies.tcl))
 $(eval $(call content_stamp,place,flow/place.tcl flow/control_band.tcl))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_root.tcl flow/clock_spread.tcl flow/control_band.tcl))
@@ -62,7 +62,7 @@ unit-counts: $(FLOW_BUILD)/floorplan.odb
 	python3 flow/band_heights.py $(FLOW_BUILD)/units/synth_units.rpt $(FLOW_BUILD)/outline.txt | tee $(FLOW_BUILD)/units/band_heights.txt
 
 # FLOORPLAN
-$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v.sum $(FLOW_BUILD)/floorplan.sum $(FLOW_SDC_FILES)
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v.sum $(FLOW_BUILD)/floorplan.sum
 	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/floorplan.log flow/floorplan.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/floorplan.log; false)
 
 # PLACEMENT

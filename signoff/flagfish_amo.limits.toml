@@ -80,3 +80,10 @@ min = 1000
 figure = "same_address_update_rate"    # per 1000 cycles: one request every 4 cycles
 value = "bench_same_address_per_kcycle"
 min = 250
+
+# OUTLINE
+# Fixed at RTL freeze: the frozen netlist at 54% starting utilization, twice as tall
+# as wide, gives a core of 75.168 x 150.660 um in a die of 77.328 x 152.820 um.
+[[goal]]
+figure = "die_area_um2"
+max = 11818

@@ -2,12 +2,15 @@ include = "signoff/flagfish_amo.limits.toml"
 design = "design.json"
 
 # The flow's build folder; -D flow=FOLDER judges another build of the same sources.
+# The layout DEF is the final one; CI's function run judges the legal placement
+# (-D layout_def=build/flow/place.def) for the placement check and the outline goal.
 [vars]
 flow = "build/flow"
+layout_def = "build/flow/final.def"
 
 [files]
 synth = "$flow/synth.v"
-def = "$flow/final.def"
+def = "$layout_def"
 gds = "$flow/final.gds"
 
 # POWER
