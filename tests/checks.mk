@@ -51,3 +51,16 @@ check-scan-shift: $(SCAN_NETLIST) $(SCAN_MODELS)
 	  > $(SCAN_BUILD)/shift.log 2>&1 || (tail -20 $(SCAN_BUILD)/shift.log; false)
 	grep '^chain ' $(SCAN_BUILD)/shift.log | sort -n -k2
 	grep -x 'SCAN SHIFT PASS' $(SCAN_BUILD)/shift.log
+
+# PLANTED FAULTS
+# A fault of the sign-off configuration damages a built database with one script
+# of tests/faults/ (make fault-NAME, FAULT_DB to pick the database). The scripts
+# write the database in place, so they are run only in the copy of the project
+# that the sign-off run plants the fault in.
+FAULT_DB ?= $(FLOW_BUILD)/place.odb
+FAULTS_BUILD := $(CHECKS_BUILD)/faults
+
+fault-%: tests/faults/%.tcl
+	mkdir -p $(FAULTS_BUILD)
+	FAULT_DB=$(FAULT_DB) $(FLOW_ENV) $(PLACE_AND_ROUTE) $(FAULTS_BUILD)/$*.log $< > /dev/null || (tail -5 $(FAULTS_BUILD)/$*.log; false)
+	grep "^fault:" $(FAULTS_BUILD)/$*.log
