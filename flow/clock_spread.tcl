@@ -5,6 +5,7 @@ proc report_clock_spread {report} {
   global corners block macro_master macro_clock_pin_names
   set spread [open $report a]
   foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -scene $corner] : {}}]
     set arrivals {}
     set macro_arrivals {}
     foreach inst [$block getInsts] {
@@ -17,7 +18,7 @@ proc report_clock_spread {report} {
         continue
       }
       foreach pin $pins {
-        sta::with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
+        sta::with_output_to_variable text {report_arrival {*}$scene -digits 3 [get_pins $pin]}
         if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} continue
         set arrival [expr {($early + $late) / 2}]
         if {$master eq $macro_master} {

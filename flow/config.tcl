@@ -96,12 +96,22 @@ set clock_max_slew 50
 set clock_max_sink_slew 60
 set clock_cluster_size 16
 set clock_cluster_diameter 15
-set clock_early_limit 15
+set clock_early_limit 10
+set clock_level_rounds 5
 set clock_level_buffer BUFx4_ASAP7_75t_L
 set clock_level_late_buffer BUFx12_ASAP7_75t_L   ;# a levelled leaf that routes late
 set clock_late_limit 10
 set macro_clock_pin_names {rclk wclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+
+# SCAN ORDER
+# After the tree the next flop of a chain is chosen among the next few in
+# placement order by distance plus a price on the shift path's hold risk. A risk
+# up to the free amount fits in the fast corner's clock-to-output less the hold
+# time, the uncertainty and the repair margin.
+set scan_order_window 24
+set scan_order_free_risk 4     ;# ps at the fast corner
+set scan_order_price 3.0       ;# um of extra wire worth one ps of hold risk
 
 # TIMING REPAIR
 # The register file inputs need 50 ps of hold, 55 ps with the 10% derate on its
@@ -120,10 +130,17 @@ set route_setup_margin 10
 set route_hold_margin 5
 
 # HOLD ECO
-# The routed design is repaired for hold on the router's extraction, with a
-# margin for the difference between that and sign-off's extraction.
-set eco_hold_margin 6
+# The routed design is repaired for hold on the extraction that sign-off runs,
+# with a margin of 12 ps so that the block keeps 10 ps after the ECO's own routing
+# and has room for the 4 to 6 ps that flat timing at the top takes.
+set eco_hold_margin 12
 set eco_setup_margin 10
+
+# EXTRACTION
+# The technology LEF gives the cuts no resistance. They take the platform's
+# estimate values in ohms per cut (V9 as V8), as sign-off's extraction does.
+set extraction_rules $platform/rcx_patterns.rules
+set cut_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # FILL
 # Each threshold flavour has its own fillers, which must match their neighbours.

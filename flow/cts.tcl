@@ -120,39 +120,209 @@ detailed_placement
 
 # LEAF LEVELLING
 # The tree builder balances gated branches coarsely, and a few leaves behind clock
-# gates arrive 20 to 30 ps before the rest (lane 7's W registers). Each leaf that
-# is more than the set limit early gets one buffer behind its driver, and the
-# buffer is kept out of later repair.
-estimate_parasitics -placement
-for {set round 0} {$round < 2} {incr round} {
-  set leaf_means {}
-  set sum 0.0
-  set count 0
+# gates arrive 20 to 30 ps before the rest (lane 7's W registers, lanes 0 and 1's
+# X0 registers, which have one buffer fewer). Each leaf that is more than the set
+# limit before the tree's mean gets one buffer behind its driver, and the buffer
+# is kept out of later repair. The mean is taken once, before any leaf is
+# delayed: measured again every round it rose with each delayed leaf, and r12
+# stopped after two rounds with the X0 leaves 21 ps early, while more rounds
+# against a 10 ps limit delayed more leaves each round. A levelled leaf that
+# lands more than the late limit after the mean gets the stronger buffer.
+proc leaf_means {} {
+  set means {}
   foreach {net x y registers} [register_leaves] {
-    set leaf_sum 0.0
+    set sum 0.0
     foreach inst $registers {
-      set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-      set leaf_sum [expr {$leaf_sum + $arrival}]
+      set sum [expr {$sum + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
     }
-    lappend leaf_means $net [expr {$leaf_sum / [llength $registers]}]
-    set sum [expr {$sum + $leaf_sum}]
-    incr count [llength $registers]
+    lappend means $net [expr {$sum / [llength $registers]}] [llength $registers]
   }
-  set mean [expr {$sum / $count}]
+  return $means
+}
+
+estimate_parasitics -placement
+set sum 0.0
+set count 0
+foreach {net leaf_mean registers} [leaf_means] {
+  set sum [expr {$sum + $leaf_mean * $registers}]
+  incr count $registers
+}
+set reference [expr {$sum / $count}]
+for {set round 0} {$round < $clock_level_rounds} {incr round} {
   set delayed 0
-  foreach {net leaf_mean} $leaf_means {
-    if {$leaf_mean > $mean - $clock_early_limit} continue
+  foreach {net leaf_mean registers} [leaf_means] {
+    if {$leaf_mean > $reference - $clock_early_limit} continue
     set buffer [insert_buffer -net [$net getName] -buffer_cell $clock_level_buffer \
       -buffer_name clock_level -net_name clock_level]
     set_dont_touch $buffer
     incr delayed
   }
-  puts [format "Leaf levelling: mean arrival %.1f ps, %d leaves delayed" $mean $delayed]
+  puts [format "Leaf levelling: mean arrival %.1f ps, %d leaves delayed" $reference $delayed]
   if {!$delayed} break
   join_control_band
   detailed_placement
   estimate_parasitics -placement
 }
+set resized 0
+foreach {net leaf_mean registers} [leaf_means] {
+  set driver [[clock_driver $net] getInst]
+  if {![string match clock_level* [$driver getName]] || $leaf_mean < $reference + $clock_late_limit} continue
+  unset_dont_touch [get_cells [$driver getName]]
+  replace_cell [get_cells [$driver getName]] [get_lib_cells $clock_level_late_buffer]
+  set_dont_touch [get_cells [$driver getName]]
+  incr resized
+}
+puts "Leaf levelling: $resized levelling buffers sized up"
+estimate_parasitics -placement
+
+# SCAN ORDER
+# A shift path between flops on different clock branches pays the derates on
+# both branches below the point where they part, which is 20 to 25 ps at the fast
+# corner between two entries of the match unit, so stitching by place alone left
+# about 2,400 hold buffers on shift paths (r12). Each chain keeps its flops and
+# both ends, and is walked again from its first flop. The next flop is the
+# cheapest of the next few unvisited ones in the stitched order, by distance plus
+# a price on its hold risk: the capture's late arrival less the launch's early
+# one, less the pessimism that the common clock path takes back. A flop left
+# behind by more than the window is taken at once, so no long wire runs back to
+# it at the end.
+proc fast_arrival {pin} {
+  global fast_arrivals
+  if {![dict exists $fast_arrivals $pin]} {
+    sta::with_output_to_variable text {report_arrival -scene fast -digits 3 [get_pins $pin]}
+    if {![regexp {\((core|apb)_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> clock early late]} {
+      error "scan order: no clock arrival at $pin"
+    }
+    dict set fast_arrivals $pin [list $early $late]
+  }
+  return [dict get $fast_arrivals $pin]
+}
+set fast_arrivals [dict create]
+
+proc clock_path {inst} {
+  global clock_paths
+  if {![dict exists $clock_paths $inst]} {
+    set path {}
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      lappend path "[$buffer getName]/[[$driver getMTerm] getName]"
+      set input [$buffer findITerm A]
+      if {$input eq "NULL"} {
+        set input [$buffer findITerm CLK]
+      }
+      set net [$input getNet]
+    }
+    dict set clock_paths $inst $path
+  }
+  return [dict get $clock_paths $inst]
+}
+set clock_paths [dict create]
+
+proc hold_risk {from to} {
+  set common ""
+  set capture_path [clock_path $to]
+  foreach pin [clock_path $from] {
+    if {$pin in $capture_path} {
+      set common $pin
+      break
+    }
+  }
+  set credit 0.0
+  if {$common ne ""} {
+    lassign [fast_arrival $common] early late
+    set credit [expr {$late - $early}]
+  }
+  set launch [lindex [fast_arrival "[$from getName]/CLK"] 0]
+  set capture [lindex [fast_arrival "[$to getName]/CLK"] 1]
+  return [expr {$capture - $launch - $credit}]
+}
+
+proc scan_cost {from to} {
+  global scan_order_free_risk scan_order_price dbu
+  lassign [$from getLocation] from_x from_y
+  lassign [$to getLocation] to_x to_y
+  set distance [expr {double(abs($to_x - $from_x) + abs($to_y - $from_y)) / $dbu}]
+  return [expr {$distance + $scan_order_price * max(0.0, [hold_risk $from $to] - $scan_order_free_risk)}]
+}
+
+proc risky_links {chain} {
+  global scan_order_free_risk
+  set count 0
+  for {set index 1} {$index < [llength $chain]} {incr index} {
+    if {[hold_risk [lindex $chain $index-1] [lindex $chain $index]] > $scan_order_free_risk} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set record [open $build/scan_chains.txt]
+set chains {}
+while {[gets $record line] >= 0} {
+  lappend chains [lmap name [lrange $line 4 end] {$block findInst $name}]
+}
+close $record
+
+set late_before 0
+set late_after 0
+set reordered {}
+foreach chain $chains {
+  incr late_before [risky_links $chain]
+  set last [lindex $chain end]
+  set waiting [lrange $chain 1 end-1]
+  set order [list [lindex $chain 0]]
+  set reached 0
+  while {[llength $waiting]} {
+    set current [lindex $order end]
+    set pick 0
+    if {$reached - [lsearch -exact $chain [lindex $waiting 0]] < $scan_order_window} {
+      set best ""
+      set window [lrange $waiting 0 [expr {$scan_order_window - 1}]]
+      for {set index 0} {$index < [llength $window]} {incr index} {
+        set cost [scan_cost $current [lindex $window $index]]
+        if {$best eq "" || $cost < $best} {
+          set best $cost
+          set pick $index
+        }
+      }
+    }
+    set next [lindex $waiting $pick]
+    set reached [expr {max($reached, [lsearch -exact $chain $next])}]
+    lappend order $next
+    set waiting [lreplace $waiting $pick $pick]
+  }
+  lappend order $last
+  incr late_after [risky_links $order]
+  lappend reordered $order
+}
+
+foreach order $reordered {
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set from [lindex $order $index-1]
+    set net [[$from findITerm QN] getNet]
+    set input [[lindex $order $index] findITerm SI]
+    if {[$input getNet] ne $net} {
+      $input disconnect
+      $input connect $net
+    }
+  }
+}
+set record [open $build/scan_chains_cts.txt w]
+set index 0
+foreach order $reordered {
+  puts $record "chain $index [llength $order] [lmap inst $order {$inst getName}]"
+  incr index
+}
+close $record
+puts "Scan order: $late_before shift links with a hold risk over $scan_order_free_risk ps at the fast corner before, $late_after after"
 
 # HOLD KEEP-OUTS
 # The strips in front of the macro pin edges were kept free for hold buffers and

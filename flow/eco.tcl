@@ -6,14 +6,14 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] control_band.tcl]
 
 # HOLD ECO ON THE ROUTED DESIGN
-# Hold at global route is repaired on estimated wires. On the router's own
-# extraction a few port input paths into the response skid read several ps
-# worse (r11: -10.3 ps at mem_rsp_data[29], where global route read +6.0), so
-# the last misses are repaired here on extracted wires, as an ECO: only new and
+# Hold at global route is repaired on estimated wires. On extracted wires a few
+# port input paths into the response skid read several ps worse (r11: -10.3 ps at
+# mem_rsp_data[29], where global route read +6.0), so the last misses are
+# repaired here on the routed design's extraction, as an ECO: only new and
 # resized cells move, and only their nets are routed again.
 set ::clock_tree_built 1
 read_modes
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_spef $build/route.spef
 puts "ECO before:"
 report_worst_slack -min
 report_worst_slack -max
@@ -24,10 +24,11 @@ foreach inst [$block getInsts] {
 }
 
 # LATE LEVELLED LEAVES
-# The tree's leaf levelling delays early leaves by one buffer on estimated wires.
-# On the router's extraction most of those leaves land late instead (r11: up to
-# 23 ps after the mean, so the register spread read 44.6 ps), so a levelling
-# buffer whose leaf is late by more than the limit is sized up.
+# The tree's leaf levelling delays early leaves by one buffer on estimated wires,
+# and sizes up those that land late there. On the routed extraction more of them
+# can land late (r11: up to 23 ps after the mean, so the register spread read
+# 44.6 ps), so a levelling buffer still at the small size whose leaf is late by
+# more than the limit is sized up here.
 proc register_arrival {pin} {
   sta::with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin]}
   if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
@@ -58,6 +59,7 @@ foreach inst [$block getInsts] {
     incr leaf_count
   }
   if {!$leaf_count || $leaf_sum / $leaf_count < $mean + $clock_late_limit} continue
+  if {[[$inst getMaster] getName] eq $clock_level_late_buffer} continue
   unset_dont_touch [get_cells [$inst getName]]
   replace_cell [get_cells [$inst getName]] [get_lib_cells $clock_level_late_buffer]
   set_dont_touch [get_cells [$inst getName]]
@@ -118,7 +120,3 @@ puts "Antenna violations: $antennas"
 write_db $build/eco.odb
 write_def $build/eco.def
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-puts "ECO after:"
-report_worst_slack -min
-report_worst_slack -max

@@ -7,7 +7,7 @@ FLOW_LIBERTY := $(shell echo 'source flow/config.tcl; puts $$slow_libraries' | t
 FLOW_SHIFT_SDC := flow/constraints/shift.sdc
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place place-ci cts route eco final signoff-inputs power-sources equivalence check-floorplan check-routed unit-counts picture FORCE
+.PHONY: synth floorplan place place-ci cts route eco final final-timing signoff-inputs power-sources equivalence check-floorplan check-routed unit-counts picture FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -16,7 +16,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
-final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds final-timing
 
 $(FLOW_BUILD):
 	mkdir -p $@
@@ -36,7 +36,9 @@ $(eval $(call content_stamp,place,flow/place.tcl flow/control_band.tcl))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_root.tcl flow/clock_spread.tcl flow/control_band.tcl))
 $(eval $(call content_stamp,route,flow/route.tcl flow/control_band.tcl))
 $(eval $(call content_stamp,eco,flow/eco.tcl flow/control_band.tcl))
-$(eval $(call content_stamp,final,flow/final.tcl flow/clock_spread.tcl))
+$(eval $(call content_stamp,final,flow/final.tcl))
+$(eval $(call content_stamp,extract,flow/extract.tcl))
+$(eval $(call content_stamp,final_timing,flow/final_timing.tcl flow/clock_spread.tcl))
 $(eval $(call content_stamp,layout_merge,flow/gds_merge.py))
 
 # A netlist stamp changes only when the netlist does, so a synthesis run that
@@ -82,17 +84,36 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/route.sum
 	$(FLOW_ENV) $(ROUTE) $(FLOW_BUILD)/route.log flow/route.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/route.log; false)
 	grep -E "^worst slack|^tns|^Router violations|^Antenna" $(FLOW_BUILD)/route.log
 
+# EXTRACTION
+# The routed and the final DEF, extracted as sign-off extracts its layout.
+$(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.def $(FLOW_BUILD)/extract.sum
+	FLOW_EXTRACT_DEF=$< FLOW_EXTRACT_SPEF=$@ $(EXTRACT) flow/extract.tcl > $(FLOW_BUILD)/$*_extract.log 2>&1 || (tail -10 $(FLOW_BUILD)/$*_extract.log; false)
+
+$(FLOW_BUILD)/route.def: $(FLOW_BUILD)/route.odb
+
 # HOLD ECO
-# The last hold misses, repaired on the router's extraction of the routed design.
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.sum
+# The last hold misses, repaired on the extraction of the routed design.
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef $(FLOW_BUILD)/eco.sum
 	$(FLOW_ENV) $(ROUTE) $(FLOW_BUILD)/eco.log flow/eco.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/eco.log; false)
 	grep -E "^ECO|^worst slack|^Router violations|^Antenna" $(FLOW_BUILD)/eco.log
+
+$(FLOW_BUILD)/eco.def: $(FLOW_BUILD)/eco.odb
 
 # FINAL
 # Fill, the final database, DEF and netlist, then the merged layout.
 $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/final.sum
 	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/final.log flow/final.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/final.log; false)
-	grep -E "^core_clk (slow|fast)|^worst slack|^tns" $(FLOW_BUILD)/final.log
+
+# FINAL TIMING
+# Each mode at each corner in a session of its own, on the final extraction.
+FLOW_TIMING_VIEWS := func_slow func_fast shift_slow shift_fast
+FLOW_TIMING_REPORTS := $(FLOW_TIMING_VIEWS:%=$(FLOW_BUILD)/final_timing_%.rpt)
+final-timing: $(FLOW_TIMING_REPORTS)
+
+$(FLOW_TIMING_REPORTS): $(FLOW_BUILD)/final_timing_%.rpt: $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final_timing.sum
+	FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) $(FLOW_ENV) \
+	  $(PLACE_AND_ROUTE) $(FLOW_BUILD)/final_timing_$*.log flow/final_timing.tcl > /dev/null || (tail -10 $(FLOW_BUILD)/final_timing_$*.log; false)
+	grep -E "^final timing|^core_clk" $@
 
 FLOW_LAYOUT_INPUTS := $(shell echo 'source flow/config.tcl; puts "-rd tech=$$layout_tech -rd \x27lef_files=$$tech_lef $$cell_lefs\x27 -rd \x27cell_layouts=$$cell_layouts\x27 -rd \x27allow_empty=$$layout_allow_empty\x27"' | tclsh)
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/layout_merge.sum
@@ -101,7 +122,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/layout_merge.sum
 
 # SIGN-OFF INPUTS
 # Everything that the sign-off configuration reads from the build.
-signoff-inputs: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+signoff-inputs: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds final-timing
 
 # EQUIVALENCE
 # The last netlist through global placement against the RTL, with scan held off.
@@ -126,7 +147,7 @@ check-routed: $(FLOW_BUILD)/final.def
 	grep -E "utilization|check:|slices:" $(FLOW_BUILD)/check_routed.log
 
 # PICTURE
-picture: doc/layout_placed.png doc/layout.png
+picture: doc/layout_placed.png doc/layout.png doc/layout_units.png
 
 # The picture is cut to 16 colours to stay small in the repository.
 doc/layout_placed.png: $(FLOW_BUILD)/place.odb flow/picture.tcl
@@ -136,6 +157,14 @@ doc/layout_placed.png: $(FLOW_BUILD)/place.odb flow/picture.tcl
 doc/layout.png: $(FLOW_BUILD)/final.def flow/picture.tcl
 	FLOW_PICTURE_DEF=$(FLOW_BUILD)/final.def FLOW_PICTURE=$(FLOW_BUILD)/layout.png $(LAYOUT_PICTURE) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || (tail -5 $(FLOW_BUILD)/picture.log; false)
 	convert $(FLOW_BUILD)/layout.png -colors 16 PNG8:$@
+
+# The README picture: cells coloured by unit, with the bands, macros and pins and
+# no wiring. It is drawn in 16 colours, so the cut loses none of them.
+FLOW_PICTURE_INPUTS := $(shell echo 'source flow/config.tcl; puts "-rd \x27lef_files=$$tech_lef $$cell_lefs\x27 -rd lane_count=$$lane_count -rd core_margin=$$core_margin"' | tclsh)
+doc/layout_units.png: $(FLOW_BUILD)/final.def flow/picture_units.py
+	$(LAYOUT_MERGE) -rd def_file=$< $(FLOW_PICTURE_INPUTS) -rd output=$(FLOW_BUILD)/layout_units.png -r flow/picture_units.py > $(FLOW_BUILD)/picture_units.log 2>&1 || (tail -5 $(FLOW_BUILD)/picture_units.log; false)
+	grep "^Picture" $(FLOW_BUILD)/picture_units.log
+	convert $(FLOW_BUILD)/layout_units.png -colors 16 PNG8:$@
 
 # POWER SOURCES
 # Writes the feed points of each rail under its bump pads, for the [power] table

@@ -43,11 +43,13 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
-# The register file's supply pins run east-west on M4. Four M5 straps cross each
-# macro, two of each rail, and join the core grid's M6.
+# The register file's supply pins run east-west on M4. Four M5 straps of 0.408 um
+# cross each macro, two of each rail, and join the core grid's M6. M5 widths come
+# in steps of 0.096 um, so the planned 0.36 um is not drawable. The V4 and V5
+# arrays on straps that wide take the same cut pitch as V6.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_master -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 1.32 -pitch 2.88 -offset 0.5
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_stripe -grid sram -layer M5 -width 0.408 -spacing 1.032 -pitch 2.88 -offset 0.5
+add_pdn_connect -grid sram -layers {M4 M5} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M6} -cut_pitch {0.078 0.078}
 
 pdngen

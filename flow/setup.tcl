@@ -19,7 +19,7 @@ if {[llength $corners] > 1} {
     }
   }
 } else {
-  foreach library $slow_libraries {
+  foreach library [set ${corners}_libraries] {
     read_liberty $library
   }
 }

@@ -1,0 +1,36 @@
+set corners $::env(FLOW_CORNER)
+set mode $::env(FLOW_MODE)
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build/final.odb
+read_spef $build/final.spef
+set block [ord::get_db_block]
+
+# TIMING ON EXTRACTED WIRES
+# One corner and one mode to a session, on sign-off's extraction, since with both
+# corners loaded the port budgets, which follow the mean clock arrival, took the
+# slow corner's arrival and read setup 3 ps kinder at the slow corner.
+set ::clock_tree_built 1
+read_constraints [expr {$mode eq "func" ? $::env(FLOW_SDC) : $::env(FLOW_SHIFT_SDC)}]
+set slack {}
+foreach side {max min} {
+  sta::with_output_to_variable text {report_worst_slack -$side -digits 2}
+  if {![regexp {worst slack (max|min) (-?[0-9.]+)} $text -> found value]} {
+    error "final timing: no worst slack in '$text'"
+  }
+  lappend slack $value
+}
+set report $build/final_timing_${mode}_${corners}.rpt
+set summary [open $report w]
+puts $summary "final timing $mode $corners: setup [lindex $slack 0] ps, hold [lindex $slack 1] ps"
+close $summary
+puts "final timing $mode $corners: setup [lindex $slack 0] ps, hold [lindex $slack 1] ps"
+report_tns >> $report
+report_tns -min >> $report
+report_clock_latency >> $report
+source [file join [file dirname [info script]] clock_spread.tcl]
+report_clock_spread $report
+report_checks -path_delay max -group_path_count 20 -format end >> $report
+report_checks -path_delay min -group_path_count 20 -format end >> $report
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $report
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
