@@ -11,3 +11,4 @@ ROUTE = laypnr -threads $(ROUTE_THREADS) -no_splash -exit -log
 LAYOUT_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 LAYOUT_MERGE = klayout -zz
 EXTRACT = openroad -threads $(FLOW_THREADS) -no_splash -exit
+TIMING = openroad -threads $(FLOW_THREADS) -no_splash -exit -log
