@@ -11,8 +11,9 @@ include tb/lane.mk
 include model/cases.mk
 include model/murphi.mk
 include tests/checks.mk
+include flow/handoff.mk
 
-.PHONY: all ci check-function check-early signoff check-vt-final check-scan-final clean
+.PHONY: all ci check-function check-early signoff release check-vt-final check-scan-final clean
 
 all: place
 
@@ -34,11 +35,21 @@ check-early: build/flow/place_global.def
 # The whole flow to GDS, our own checks of the targets that the sign-off command
 # does not measure (floorplan and slices after placement and after routing, band
 # utilization, SLVT share of the final netlist, reset X, scan shift through the
-# final netlist), then the whole sign-off run, whose figures go to runs/signoff.csv.
+# final netlist), the abstract and timing models that the run compares with the
+# committed ones, then the whole sign-off run, whose figures go to runs/signoff.csv,
+# and last the hand-off views with their check against that run.
 SIGNOFF_OWN_CHECKS := check-floorplan check-routed check-vt-final check-reset-x check-scan-final
 
-signoff: signoff-inputs $(SIGNOFF_OWN_CHECKS)
+signoff: signoff-inputs $(SIGNOFF_OWN_CHECKS) handoff-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+	$(MAKE) handoff
+
+# RELEASE
+# The same run with the release bars, where nothing may be open and every planted
+# fault must be caught, then the hand-off views and their check against it.
+release: signoff-inputs $(SIGNOFF_OWN_CHECKS) handoff-views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --record
+	$(MAKE) handoff
 
 check-vt-final: build/flow/final.def
 	python3 flow/vt_share.py build/flow/final.v

@@ -18,8 +18,15 @@ proc report_clock_spread {report} {
         continue
       }
       foreach pin $pins {
-        sta::with_output_to_variable text {report_arrival {*}$scene -digits 3 [get_pins $pin]}
-        if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} continue
+        if {[llength $corners] > 1} {
+          sta::with_output_to_variable text {report_arrival {*}$scene -digits 3 [get_pins $pin]}
+          if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} continue
+        } else {
+          if {"core_clk" ni [lmap clock [get_property [get_pins $pin] clocks] {get_name $clock}]} continue
+          set early [get_property [get_pins $pin] arrival_min_rise]
+          set late [get_property [get_pins $pin] arrival_max_rise]
+          if {![string is double -strict $early] || ![string is double -strict $late]} continue
+        }
         set arrival [expr {($early + $late) / 2}]
         if {$master eq $macro_master} {
           lappend macro_arrivals $arrival

@@ -1,23 +1,21 @@
 set corners $::env(FLOW_CORNER)
 set mode $::env(FLOW_MODE)
+set report_only 1
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/final.odb
+read_def $build/final.def
 read_spef $build/final.spef
 set block [ord::get_db_block]
 
 # TIMING ON EXTRACTED WIRES
 # One corner and one mode to a session, on sign-off's extraction, since with both
 # corners loaded the port budgets, which follow the mean clock arrival, took the
-# slow corner's arrival and read setup 3 ps kinder at the slow corner.
+# slow corner's arrival and read setup 3 ps kinder at the slow corner. The timer
+# reads the DEF, as its database format differs from the flow's.
 set ::clock_tree_built 1
 read_constraints [expr {$mode eq "func" ? $::env(FLOW_SDC) : $::env(FLOW_SHIFT_SDC)}]
 set slack {}
 foreach side {max min} {
-  sta::with_output_to_variable text {report_worst_slack -$side -digits 2}
-  if {![regexp {worst slack (max|min) (-?[0-9.]+)} $text -> found value]} {
-    error "final timing: no worst slack in '$text'"
-  }
-  lappend slack $value
+  lappend slack [format %.2f [expr {[sta::worst_slack_cmd $side] * 1e12}]]
 }
 set report $build/final_timing_${mode}_${corners}.rpt
 set summary [open $report w]

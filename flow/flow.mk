@@ -105,14 +105,27 @@ $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/final.sum
 	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/final.log flow/final.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/final.log; false)
 
 # FINAL TIMING
-# Each mode at each corner in a session of its own, on the final extraction.
+# Each mode at each corner in a session of its own, on the final extraction, in
+# the timer that sign-off runs. The timer reads the clock gate's arcs with their
+# when condition as blocked wherever ENA or SE is held at 1, which leaves the
+# registers behind every gate untimed in scan shift, so it reads run-time copies
+# of the sequential libraries without it, as sign-off does.
+FLOW_SEQ_SOURCES := $(filter %_SEQ_LVT_SS_nldm_220123.lib %_SEQ_SLVT_SS_nldm_220123.lib,$(FLOW_LIBERTY))
+FLOW_SEQ_SOURCES += $(subst _SS_,_FF_,$(FLOW_SEQ_SOURCES))
+FLOW_SEQ_COPIES := $(addprefix $(FLOW_BUILD)/liberty/,$(notdir $(FLOW_SEQ_SOURCES)))
+
+$(FLOW_BUILD)/liberty/%.lib: $(dir $(firstword $(FLOW_SEQ_SOURCES)))%.lib
+	@mkdir -p $(@D)
+	awk '/timing \(\) \{/ {arc = 1} /internal_power \(\) \{/ {arc = 0} arc && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ {next} {print}' $< > $@
+	@test $$(grep -c 'ENA) + (!ENA' $@) -lt $$(grep -c 'ENA) + (!ENA' $<)
+
 FLOW_TIMING_VIEWS := func_slow func_fast shift_slow shift_fast
 FLOW_TIMING_REPORTS := $(FLOW_TIMING_VIEWS:%=$(FLOW_BUILD)/final_timing_%.rpt)
 final-timing: $(FLOW_TIMING_REPORTS)
 
-$(FLOW_TIMING_REPORTS): $(FLOW_BUILD)/final_timing_%.rpt: $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final_timing.sum
-	FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) $(FLOW_ENV) \
-	  $(PLACE_AND_ROUTE) $(FLOW_BUILD)/final_timing_$*.log flow/final_timing.tcl > /dev/null || (tail -10 $(FLOW_BUILD)/final_timing_$*.log; false)
+$(FLOW_TIMING_REPORTS): $(FLOW_BUILD)/final_timing_%.rpt: $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final_timing.sum $(FLOW_SEQ_COPIES)
+	FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) FLOW_LIBERTY_COPIES=$(FLOW_BUILD)/liberty $(FLOW_ENV) \
+	  $(TIMING) $(FLOW_BUILD)/final_timing_$*.log flow/final_timing.tcl > /dev/null || (tail -10 $(FLOW_BUILD)/final_timing_$*.log; false)
 	grep -E "^final timing|^core_clk" $@
 
 FLOW_LAYOUT_INPUTS := $(shell echo 'source flow/config.tcl; puts "-rd tech=$$layout_tech -rd \x27lef_files=$$tech_lef $$cell_lefs\x27 -rd \x27cell_layouts=$$cell_layouts\x27 -rd \x27allow_empty=$$layout_allow_empty\x27"' | tclsh)

@@ -20,10 +20,17 @@ if {[llength $corners] > 1} {
   }
 } else {
   foreach library [set ${corners}_libraries] {
+    if {[info exists ::env(FLOW_LIBERTY_COPIES)] && [string match *_SEQ_* $library]} {
+      set library $::env(FLOW_LIBERTY_COPIES)/[file tail $library]
+    }
     read_liberty $library
   }
 }
-set_dont_use $dont_use_cells
+# A session that only reports changes no cell, and its timer takes the barred
+# cells only once a design is linked.
+if {![info exists report_only]} {
+  set_dont_use $dont_use_cells
+}
 
 # CONSTRAINTS
 # A query in the constraints that finds nothing stops the stage, since a

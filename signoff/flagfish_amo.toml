@@ -668,3 +668,13 @@ command = "make --assume-old=build/flow/final.def check-scan-final"
 says = "SCAN SHIFT FAIL"
 needs = ["build/flow/final.v"]
 release = true
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models equal those built from this layout.
+[[rebuilt]]
+committed = "views/flagfish_amo.lef"
+built = "build/handoff/flagfish_amo.lef"
+
+[[rebuilt]]
+committed = "views/flagfish_amo_*.lib"
+built = "build/handoff/flagfish_amo_*.lib"

@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] .. .. flow config.tcl]
+source [file join [file dirname [info script]] .. .. flow handoff libraries.tcl]
+set build $::env(HANDOFF_BUILD)
+set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
+
+# DESIGN
+# The hand-off netlist, one corner's extraction and the mode's hand-off
+# constraints, timed as sign-off times the layout: on-chip variation, with
+# recovery, removal and clock gating checks.
+# The kit's simple-gate libraries carry timing groups on output ports, which the
+# timer skips with a warning on every read.
+suppress_message STA 1212
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach library [corner_libraries $corner $build] {
+  read_liberty $library
+}
+read_verilog $build/flagfish_amo.v
+link_design flagfish_amo
+read_spef $build/flagfish_amo_$corner.spef
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+read_sdc $build/flagfish_amo_$mode.sdc
+
+# SLACK
+set result [open $::env(VIEWS_RESULT) w]
+foreach {side check} {max setup min hold} {
+  puts $result [format "%s_slack_%s_%s_ns %.6f" $check $mode $corner [expr {[sta::worst_slack_cmd $side] * 1e9}]]
+}
+close $result
