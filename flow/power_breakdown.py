@@ -1,0 +1,179 @@
+import json
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+SIGNOFF_CONFIG = Path(__file__).resolve().parent.parent / "signoff" / "flagfish_amo.toml"
+VOLTS = 0.7   # TT supply, on which sign-off measures power
+TOLERANCE_MW = 1e-6
+
+GROUPS = (
+    "clock tree, buffers",
+    "clock tree, gates",
+    "registers",
+    "hold buffers",
+    "other combinational",
+    "SRAM macros, Liberty",
+    "SRAM macros, estimate",
+    "fill and taps",
+)
+
+CLOCK_BUFFER = re.compile(r"(clkbuf_|clknet_|cts_|clock_level\d+$|macro_clock\d+$)")
+HOLD_NAME = re.compile(r"hold\d+$")
+
+
+def is_macro(cell):
+    return "_ASAP7_" not in cell
+
+
+def group_of(name, cell):
+    if is_macro(cell):
+        return "SRAM macros, Liberty"
+    if cell.startswith(("FILLER", "TAPCELL")):
+        return "fill and taps"
+    if cell.startswith("ICG"):
+        return "clock tree, gates"
+    if CLOCK_BUFFER.match(name):
+        return "clock tree, buffers"
+    if cell.startswith(("SDF", "DFF", "ASYNC_DFF", "DHL", "DLL")):
+        return "registers"
+    if HOLD_NAME.match(name) or cell.startswith("HB"):
+        return "hold buffers"
+    return "other combinational"
+
+
+# INPUTS
+def read_instances(path):
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+        sys.exit(f"power_breakdown: {path} lacks the header of sign-off's instance table")
+    instances = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 6:
+            sys.exit(f"power_breakdown: {path} line {number} has {len(fields)} fields")
+        instances.append((fields[0], fields[1], *(float(value) * 1e3 for value in fields[2:])))
+    if not instances:
+        sys.exit(f"power_breakdown: no instances in {path}")
+    return instances
+
+
+# Sign-off names a register group and then a clock group in the log of its clock
+# session, and the later line wins. Macros are taken out of both afterwards.
+def signoff_groups(path, instances):
+    named = {}
+    for kind, name in re.findall(r"^GROUP (\w+) (\S+)$", path.read_text(), re.M):
+        named[name] = kind
+    if not named:
+        sys.exit(f"power_breakdown: no GROUP lines in {path}")
+    return {name: "macro" if is_macro(cell) else named.get(name, "combinational") for name, cell, *_ in instances}
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: power_breakdown.py SIGNOFF_POWER_FOLDER")
+    folder = Path(sys.argv[1])
+    inputs = [folder / "instances.tsv", folder / "clocks.log", folder.parent / "report.json", SIGNOFF_CONFIG]
+    absent = [str(path) for path in inputs if not path.is_file()]
+    if absent:
+        sys.exit(f"power_breakdown: cannot read {', '.join(absent)}")
+
+    instances = read_instances(folder / "instances.tsv")
+    figures = json.loads((folder.parent / "report.json").read_text()).get("figures", {})
+    keys = ("power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw",
+            "leakage_power_mw", "internal_power_mw", "switching_power_mw")
+    if any(not isinstance(figures.get(key), (int, float)) for key in keys):
+        sys.exit(f"power_breakdown: {folder.parent / 'report.json'} holds no power figures")
+    estimates = tomllib.loads(SIGNOFF_CONFIG.read_text()).get("power", {}).get("macro_mw", {})
+
+    # GROUPS
+    # The sign-off configuration adds a fixed power to every copy of a macro, on
+    # top of what its Liberty gives. That estimate appears in no column.
+    sums = {group: [0, 0.0, 0.0, 0.0, 0.0] for group in GROUPS}   # cells, internal, switching, leakage, total
+    added = {}
+    for name, cell, internal, switching, leakage, total in instances:
+        row = sums[group_of(name, cell)]
+        row[0] += 1
+        row[1] += internal
+        row[2] += switching
+        row[3] += leakage
+        row[4] += total
+        if is_macro(cell):
+            added[name] = estimates.get(cell, 0.0)
+    sums["SRAM macros, estimate"][4] = sum(added.values())
+    total = sum(row[4] for row in sums.values())
+    leakage = sum(row[3] for row in sums.values())
+    each = sorted(set(added.values()))
+
+    # TABLE
+    print(f"Power by group from {folder / 'instances.tsv'}")
+    print(f"Power is in mW. Rail currents are at {VOLTS} V, the same on VDD and VSS.")
+    print()
+    header = (f"{'Group':24s} {'Cells':>7s} {'Internal':>9s} {'Switching':>9s} {'Leakage':>8s} "
+              f"{'Total':>9s} {'Share':>6s} {'Rail mA':>9s}")
+    print(header)
+    print("-" * len(header))
+    for group in GROUPS:
+        cells, internal, switching, leak, power = sums[group]
+        if group == "SRAM macros, estimate":
+            label = f"SRAM, {', '.join(f'{value:g}' for value in each)} mW added each"
+            print(f"{label:24s} {len(added):7d} {'':9s} {'':9s} {'':8s} {power:9.3f} "
+                  f"{100 * power / total:5.1f}% {power / VOLTS:9.2f}")
+            continue
+        print(f"{group:24s} {cells:7d} {internal:9.3f} {switching:9.3f} {leak:8.3f} {power:9.3f} "
+              f"{100 * power / total:5.1f}% {power / VOLTS:9.2f}")
+    print("-" * len(header))
+    internal = sum(row[1] for row in sums.values())
+    switching = sum(row[2] for row in sums.values())
+    print(f"{'total':24s} {len(instances):7d} {internal:9.3f} {switching:9.3f} {leakage:8.3f} {total:9.3f} "
+          f"{100.0:5.1f}% {total / VOLTS:9.2f}")
+    print()
+    macro_leakage = sums["SRAM macros, Liberty"][3]
+    print(f"Leakage is {leakage:.3f} mW ({100 * leakage / total:.1f}% of the total, {leakage / VOLTS:.2f} mA on each rail), "
+          f"{macro_leakage:.3f} mW of it in the SRAM macros.")
+    clock = sums["clock tree, buffers"][4] + sums["clock tree, gates"][4]
+    macros = sums["SRAM macros, Liberty"][4] + sums["SRAM macros, estimate"][4]
+    print(f"The clock tree takes {clock:.3f} mW and the SRAM macros {macros:.3f} mW.")
+    if added:
+        print(f"Each SRAM macro counts {macros / len(added):.3f} mW, of which "
+              f"{sums['SRAM macros, estimate'][4] / len(added):.3f} mW is the estimate added by sign-off.")
+    print()
+
+    # SIGN-OFF GROUPS
+    signoff = signoff_groups(folder / "clocks.log", instances)
+    theirs = {kind: 0.0 for kind in ("clock", "sequential", "combinational", "macro")}
+    crossing = {}
+    for name, cell, _, _, _, power in instances:
+        kind = signoff[name]
+        theirs[kind] += power + added.get(name, 0.0)
+        key = (group_of(name, cell), kind)
+        count, watts = crossing.get(key, (0, 0.0))
+        crossing[key] = (count + 1, watts + power)
+    print(f"{'Sign-off figure':24s} {'report':>9s} {'regrouped':>9s}")
+    checks = [
+        ("power_mw", total),
+        ("clock_power_mw", theirs["clock"]),
+        ("sequential_power_mw", theirs["sequential"]),
+        ("combinational_power_mw", theirs["combinational"]),
+        ("macro_power_mw", theirs["macro"]),
+        ("internal_power_mw", internal),
+        ("switching_power_mw", switching),
+        ("leakage_power_mw", leakage),
+    ]
+    failed = False
+    for key, ours in checks:
+        match = abs(figures[key] - ours) <= TOLERANCE_MW
+        failed |= not match
+        print(f"{key:24s} {figures[key]:9.3f} {ours:9.3f}{'' if match else '  FAIL'}")
+    print()
+    print(f"{'Group':24s} {'sign-off group':15s} {'Cells':>7s} {'mW':>9s}")
+    for (group, kind), (count, watts) in sorted(crossing.items(), key=lambda item: (GROUPS.index(item[0][0]), item[0][1])):
+        print(f"{group:24s} {kind:15s} {count:7d} {watts:9.3f}")
+    print()
+    print(f"check: {total:.3f} mW by group against power_mw {figures['power_mw']:.3f} mW: {'FAIL' if failed else 'PASS'}")
+    if failed:
+        sys.exit(1)
+
+
+main()
