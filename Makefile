@@ -46,9 +46,11 @@ signoff: signoff-inputs $(SIGNOFF_OWN_CHECKS) handoff-views
 
 # RELEASE
 # The same run with the release bars, where nothing may be open and every planted
-# fault must be caught, then the hand-off views and their check against it.
+# fault must be caught, then the hand-off views and their check against it. A
+# release compares its figures with the committed record and cannot write it, so
+# the record comes from a make signoff run before it.
 release: signoff-inputs $(SIGNOFF_OWN_CHECKS) handoff-views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --record
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
 	$(MAKE) handoff
 
 check-vt-final: build/flow/final.def

@@ -15,7 +15,7 @@ A row is passed when every run that covers it has run and passes, and open other
 Bench runs are those of the testbench at 5f1eb6b, which passes all 11 runs at ``LANES`` = 8
 in Verilator and in the four-state simulator, and at ``LANES`` = 4 in Verilator. A case
 name in quotes is a case inside the named run. Model runs are those of the model checks
-document, and flow runs are the recorded runs r01 to r11.
+document, and flow runs are the recorded runs r01 to r13.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,18 @@
 Flagfish-AMO integration notes
 ==============================
 
-Flagfish-AMO is one flat hard block, ``flagfish_amo``, with six register-file macros
+Flagfish-AMO is one flat hard block, ``flagfish_amo``, with six 32x46 register-file macros
 inside. The switch places one in front of each of its 16 memory-facing ports. These notes
-give what the chip needs to place, clock, power and time it. The behaviour at its ports is
-specified in Flagfish-AMO ports and registers, and the floorplan in the plan.
+give what the chip needs to place, clock, power, time and test it. The behaviour at its
+ports is specified in Flagfish-AMO ports and registers, and the floorplan, grid and clock
+tree in the plan.
+
+The block is signed off. Unless a flow report is named, the figures below come from run
+r13, a ``make signoff`` from a clean checkout at commit 2c1af2a, whose sign-off run gave
+SIGNOFF PASS in both modes at SS, TT and FF, with extracted parasitics and 5% OCV. The
+register file has a typical-only timing model and no power model of its array, so the
+figures that rest on it (macro path timing, power and drop) are estimates and are marked
+as such.
 
 Clocks and resets
 -----------------
@@ -20,23 +28,32 @@ Pin             Requirement
                 cycles with the clock running
 ==============  ==========================================================================
 
-Both resets are synchronized inside by three stages. They can be asserted and released in
-any order, and each one alone has a defined effect on the block. The pool port in front
-of the block must be reset by the same ``core_rst_n``, because that reset releases the
-port's locks, drops its responses in flight and cancels the write credits it owes. The
-block has no divided or generated clocks.
+Both resets are synchronized inside by three stages. At power-up both are asserted, and
+they can then be released in either order. Each one alone has a defined effect on the
+block (interface specification, section Resets), and no port accepts a transfer while the
+logic behind it is in reset. The pool port in front of the block must be reset by the same
+``core_rst_n``. The reset pins need no timing from the chip beyond their minimum width.
+
+The block has no divided or generated clocks. The crossings between ``apb_clk`` and
+``core_clk`` are inside the block and need nothing at the chip level.
 
 The pool port
 -------------
 
 The pool side of the switch port must meet the pool contract of the interface
 specification (section The pool contract). In short, it answers every locked read once
-with the read's id, in any order and at least one cycle after the read, processes each
-write before a later locked read of the same line, buffers ``WRITE_CREDITS`` writes (16)
-and returns one ``mem_wr_credit`` pulse per write. It must never let a duplicate or stray
-response wait at the port across a new read with the same id. The round trip and credit
-return that the full rate needs are given in the same specification (section Rates and
-latencies).
+with the read's id, in any order and at the earliest in the cycle after the read. It
+processes each write before a later locked read of the same line, buffers
+``WRITE_CREDITS`` writes (16) and returns one ``mem_wr_credit`` pulse per write. It must
+not let a duplicate or stray response wait at the port across a new read with the same
+id.
+
+A core reset also resets the pool port. It releases the port's locks, drops its responses
+in flight and cancels the credits that the pool owes. Writes sent before the block's
+memory valids fall (within 3 cycles of ``core_rst_n`` falling) are still applied, but
+their credits are not returned. After the reset the pool must be able to take
+``WRITE_CREDITS`` new writes. The round trip and credit return that the full rate needs
+are given in the same specification (section Rates and latencies).
 
 Pins
 ----
@@ -60,14 +77,17 @@ South  33     M5     ``scan_in`` and ``scan_out`` by chain, ``scan_en`` at the m
 
 The west order is the transaction layer's bit order, so the ingress bus can run straight
 in. Each lane band is 12.35 um tall, so the 32 data pins of a lane lie on a pitch of about
-0.39 um, and the 68 memory pins of a lane on about 0.18 um.
+0.39 um, and the 68 memory pins of a lane on about 0.18 um. VDD and VSS are pins on M8 and
+M9 (see Hand-off views).
 
 Timing budgets
 --------------
 
-Every budget counts from the mean clock arrival at the block's registers. The setup
-uncertainty is 38 ps and the hold uncertainty 8 ps. Inputs are timed with a BUFx4 driver
-and outputs with a 10 fF load.
+Each budget counts from the clock at one reference register whose arrival is the nearest
+to the mean of its domain at every corner (``gen_lane[5].u_lane.half.x3_sum[5]$_DFF_P_``
+for ``core_clk`` and ``u_apb.apb_write_data[6]$_DFFE_PP_`` for ``apb_clk``), so the
+insertion delay does not eat into the budgets. The setup uncertainty is 38 ps and the hold
+uncertainty 8 ps. Inputs are timed with a BUFx4 driver and outputs with a 10 fF load.
 
 =========================  ===========================================  ========  =======
 Interface                  Ports                                        Outside   Inside
@@ -76,66 +96,261 @@ Ingress                    ``in_*``                                     812 ps  
 Memory side                ``mem_*``                                    560 ps    652 ps
 Flush and completion       ``flush_*``, ``cpl_*``                       500 ps    712 ps
 APB                        ``apb_*``                                    5 ns      4962 ps
-Scan shift                 every port, both clocks at 10 ns             5 ns
+Scan shift                 every port, both clocks at 10 ns             5 ns      4962 ps
 =========================  ===========================================  ========  =======
 
-No output depends combinationally on an input, so the block adds no feedthrough path. The
-crossings between ``apb_clk`` and ``core_clk`` are inside the block and need nothing at
-the chip level. The reset pins are asynchronous and need no timing from the chip beyond
-their minimum width.
+No output depends combinationally on an input, so the block adds no feedthrough path.
+
+Clock insertion delay
+---------------------
+
+The top balances ``core_clk`` at the block's pin as one sink whose insertion delay is the
+mean arrival at the block's 8,851 ``core_clk`` registers, 239.5 ps at SS. The register
+range and the register-file clock pins come from the flow's final timing reports of r13
+(``build/flow/final_timing_func_slow.rpt`` and ``final_timing_func_fast.rpt``), which
+agree with sign-off's timing. The other rows are from the sign-off report of r13.
+
+==========================================  ====================  ====================
+Arrival from the clock pin                  SS                    FF
+==========================================  ====================  ====================
+``core_clk``, mean at the registers         239.5 ps              140.2 ps
+``core_clk``, registers                     224.1 to 255.1 ps     126.9 to 151.0 ps
+``core_clk``, register spread               31.0 ps               24.1 ps
+``core_clk``, register-file clock pins      261.7 to 271.0 ps     148.8 to 160.6 ps
+Port registers, furthest from the mean      15.4 ps               8.9 ps
+``apb_clk``, mean at the registers          59.9 ps               35.7 ps
+==========================================  ====================  ====================
+
+At TT the ``core_clk`` mean is 175.9 ps, the port registers lie within 10.8 ps of it, and
+the clock slew at the registers is at most 16.1 ps (limit 60 ps). Sign-off allows the
+port registers 62.5 ps around the mean.
+
+Timing results
+--------------
+
+The sign-off run of r13 gives these worst slacks.
+
+=====  ======  ==========  =========
+Mode   Corner  Setup       Hold
+=====  ======  ==========  =========
+func   SS      +74.8 ps    +26.0 ps
+func   TT      +186.4 ps   +17.6 ps
+func   FF      +234.0 ps   +11.4 ps
+shift  SS      +608.4 ps   +26.0 ps
+shift  TT      +806.3 ps   +17.6 ps
+shift  FF      +915.0 ps   +11.4 ps
+=====  ======  ==========  =========
+
+The worst setup path runs from ``mem_rsp_id[0]`` to the ``mem_rsp_ready`` register, and
+the worst hold path is a scan path inside the match unit. The worst path out of a register
+file is +79.3 ps at SS (macro 5 read data to lane 7's X1 register), and the worst hold
+into a register-file input is +17.1 ps at FF (the read address of macro 2). Both are
+estimates, because the macro's delays come from its typical view with a 10% derate. The
+first is sign-off's figure, and the second was read on the hand-off netlist as described
+below.
+
+Hold at the ports
+~~~~~~~~~~~~~~~~~
+
+We timed the hand-off netlist of r13 with its FF extraction and the functional
+constraints (the shift constraints for the scan row) in the timer that sign-off runs. The
+table gives the worst hold slack on the paths from each interface's inputs and to its
+outputs, with a minimum input and output delay of 0 at the reference register's clock, the
+8 ps hold uncertainty and the derates. An input may change that much before the reference
+register's clock edge, and an output holds its value at least that long after the edge,
+before the top's own skew and hold are counted.
+
+=====================  ================================  ==================================
+Interface              Inputs                            Outputs
+=====================  ================================  ==================================
+Ingress                +24.7 ps (``in_addr[23]``)        +72.1 ps (``in_ready``)
+Memory side            +18.2 ps (``mem_rsp_data[56]``)   +67.2 ps (``mem_wr_addr[7]``)
+Flush and completion   +28.1 ps (``flush_addr[34]``)     +64.3 ps (``cpl_tag[0]``)
+APB                    +12.3 ps (``apb_paddr[6]``)       +93.4 ps (``apb_pready``)
+Scan, shift mode       +25.7 ps (``scan_in[14]``)        +46.7 ps (``scan_out[2]``)
+=====================  ================================  ==================================
 
 Power
 -----
 
+Sign-off computes power at TT with the activity of the sustained distinct-address run of
+the testbench, with ``core_clk`` at 1.25 ns. The total is 46.7 mW, and it is an estimate,
+because 38.6 mW of it is the register files. Each macro counts 4.43 mW from its Liberty
+model, almost all of it internal power on its two clock pins, which is the same whatever
+the access. The sign-off configuration adds 2 mW per macro for the array, so each macro
+counts 6.43 mW in all.
+
+The table regroups sign-off's instance power of r13 (``flow/power_breakdown.py``). The
+rail currents are at 0.7 V and are the same on VDD and VSS. Leakage is 0.850 mW, 0.773 mW
+of it in the macros. Fill and tap cells draw nothing.
+
+=========================  =======  ==========  ======  ============
+Group                      Cells    Power (mW)  Share   Rail (mA)
+=========================  =======  ==========  ======  ============
+Clock tree buffers         1,069    2.817       6.0%    4.02
+Clock gates                125      0.111       0.2%    0.16
+Registers                  8,912    3.629       7.8%    5.18
+Hold buffers               4,455    0.136       0.3%    0.19
+Other combinational        30,261   1.450       3.1%    2.07
+Register files, Liberty    6        26.604      56.9%   38.01
+Register files, array      6        12.000      25.7%   17.14
+Total                               46.747      100%    66.78
+=========================  =======  ==========  ======  ============
+
+Bumps and static drop
+---------------------
+
 The block is fed from the switch's bump array through its own M9 straps, and it has no
 ring. Each rail's bumps lie on a 40 um grid with 16 um pads, VDD and VSS half a pitch
 apart. The block assumes VDD pads centered at (10 + 40i, 10 + 40j) um and VSS pads at
-(30 + 40i, 30 + 40j) um from its die origin, which puts eight pads of each rail over the
-block, some of the VSS pads only in part. The chip must place the block on its bump grid
-so that these positions hold.
+(30 + 40i, 30 + 40j) um from its die origin. This puts eight pads of each rail over the
+block (some of the VSS pads only in part), each over a group of four M9 straps. Each
+instance must be placed unrotated and unmirrored with its origin at these offsets from
+the bump grid, because the drop was computed for these pad positions only.
 
-The block's static drop is held to 3% per rail, measured from the M9 straps under the
-pads. Any drop in the bumps and the package comes on top of that. The power estimate is 30
-to 40 mW at the typical corner, including 12 mW for the six macros at 2 mW each. This
-rests on the macros' typical-only model and is an estimate. Neither the power nor the
-drop has been computed on the layout yet.
+Static drop is limited to 3% per rail, 21 mV at 0.7 V. The block's part is measured from
+points 2 um apart along the M9 straps under each pad (256 points on VDD and 203 on VSS),
+at the power above, so it is an estimate. The drop in the top's grid, the bumps and the
+package adds to it and must stay within what is left.
+
+=====  =======  ==========  ====================================  =================
+Rail   Drop     Of the 3%   Worst point (run r13)                 Left for the top
+=====  =======  ==========  ====================================  =================
+VDD    15.4 mV  2.20%       macro 1 (``u_store.gen_macro[1]``)    5.6 mV (0.80%)
+VSS    13.3 mV  1.89%       macro 0 (``u_store.gen_macro[0]``)    7.7 mV (1.11%)
+=====  =======  ==========  ====================================  =================
 
 Scan
 ----
 
 The block is fully scanned with 16 chains. ``scan_en`` high selects shift for every chain
-and opens every clock gate. It must be held low in functional mode.
+and opens every clock gate. In functional mode ``scan_en`` and all of ``scan_in`` must be
+held low, because the functional constraints assume it.
 
-=======  ==========  ============  =================================================
-Chain    Clock       Flops         Ports
-=======  ==========  ============  =================================================
-0 to 14  core_clk    590 each      ``scan_in[0]`` to ``scan_in[14]``, same for
-                                   ``scan_out``
-15       apb_clk     61            ``scan_in[15]``, ``scan_out[15]``
-=======  ==========  ============  =================================================
+=======  ==========  =========  ==============  ==============================================
+Chain    Clock       Flops      In to out       Ports
+=======  ==========  =========  ==============  ==============================================
+0 to 13  core_clk    590 each   not inverted    ``scan_in[0]`` to ``scan_in[13]``, same for
+                                                ``scan_out``
+14       core_clk    591        inverted        ``scan_in[14]``, ``scan_out[14]``
+15       apb_clk     61         inverted        ``scan_in[15]``, ``scan_out[15]``
+=======  ==========  =========  ==============  ==============================================
 
-The chain lengths are those of the RTL at 368971f (run r05). The kit's scan flop has only
-an inverted output, so a chain may invert from input to output. The test program must take
-each chain's parity from the netlist that comes with the hand-off.
+The chains hold all 8,912 flops of the final netlist of r13. The kit's scan flop has only
+an inverted output and the stitching adds no inverter, so a chain of odd length inverts.
+Our scan shift check on that netlist shifted 96 bits through each chain with none wrong.
+The test program must take each chain's order and parity from the hand-off netlist.
 
 Hand-off views
 --------------
 
-The hand-off will carry:
+``make handoff`` builds the views into ``build/handoff/`` from the final database in
+``build/flow/`` as it stands, so ``make final`` must run first after a layout change. It
+then runs our views check. ``make views`` copies the abstract and the three timing models
+into ``views/``, where they are committed, and the sign-off run compares the committed
+views with the ones it builds. The views in ``views/`` are those of the r13 layout. The
+GDS, netlists and SPEF are not committed.
 
-* GDS of the routed block,
-* LEF abstract with pins and obstructions,
-* Liberty timing model for each corner (SS, TT and FF), each written in its own run,
-* the routed netlist (Verilog),
-* SPEF for each corner,
-* the SDC of each mode (functional and scan shift),
-* the slice placement script and the record of the runs.
+=================================  ========  ===============================================
+File                               In views  Contents
+=================================  ========  ===============================================
+``flagfish_amo.gds``               no        merged layout, register-file cell empty
+``flagfish_amo.lef``               yes       abstract, 1,141 pins
+``flagfish_amo_SS.lib``, TT, FF    yes       timing models of the functional mode
+``flagfish_amo.v``                 no        netlist without supply pins
+``flagfish_amo_pg.v``              no        netlist with VDD and VSS
+``flagfish_amo_SS.spef``, TT, FF   no        parasitics per corner
+``flagfish_amo_func.sdc``, shift   no        stand-alone constraints per mode
+``flagfish_amo_slices.tcl``        no        slice placement script
+=================================  ========  ===============================================
 
-What is not yet available
--------------------------
+Reading the views
+~~~~~~~~~~~~~~~~~
 
-``LANES`` is fixed at 8 and the outline is frozen. Synthesis and placement of the full
-design are recorded (runs r01 to r05), and the flow also holds the clock tree, routing and
-final stages, but no run of those stages is recorded yet. No view has been handed off,
-timing after the clock tree, power and drop have not been measured on the layout, and the
-block has not been signed off.
+* GDS. The kit has no layout of the register file, so its cell stays empty, and sign-off
+  ran DRC and LVS with it as a black box at its pins. The chip's merge must fill it in or
+  treat it the same way.
+* LEF. A block of 77.328 x 152.82 um at origin 0 0 on site ``asap7sc7p5t``. The 1,139
+  signal pins lie on the edges. VDD and VSS carry the M9 straps and the M8 straps as pin
+  shapes, so the top can join the grid on M9 or drop to M8. M1 to M7 are obstructed over
+  the whole die except for a window one spacing wide around each pin, so signals reach the
+  pins from outside the block and the top routes no signal over it.
+* Liberty. One model per corner, each written in its own session, because with several
+  corners loaded the fast model took the slow corner's clock-to-output and hid hold misses
+  at the top. The models cover the functional mode only and were written from its
+  constraints without port drivers, so the top's own drivers set the input transitions.
+  Clock-to-output arcs carry no derate, and the top derates them as it derates a cell. The
+  input setup and hold checks already hold the block's derates. Scan shift is timed at the
+  top on the netlist, the SPEF and the shift constraints.
+* Netlists. Fill cells are left out of both.
+* SPEF. Each corner is extracted in its own session, as sign-off extracts the layout. The
+  kit's rules have one corner, so the three files differ only in their date line.
+* SDC. Each file stands alone, with its objects resolved to names and the comment block
+  of the flow's constraints above each command. The register file's delays are derated by
+  10% either way in place of the 5% of the cells, because it has a typical view only. The
+  clock ports get the BUFx4 driver that the block was signed off with, and a top that
+  drives them from its own tree leaves that line out. The exceptions are listed below.
+* Slice script. The flow's lane placement script with the floorplan figures written in as
+  numbers. It first releases lane registers that are already fixed, so a rerun puts them
+  back where they were. It runs on a database of the block from the floorplan on, in the
+  place-and-route program as ``tools/tools.mk`` calls it, or it is sourced in a session
+  that holds the block. The tools notes in ``tools/`` name the program and its version::
+
+      SLICES_DB=in.odb SLICES_OUT=out.odb $(PLACE_AND_ROUTE) slices.log build/handoff/flagfish_amo_slices.tcl
+
+Both constraint files hold these exceptions, each with its reason in the comment above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Exception
+     - Mode
+     - Reason
+   * - 1250 ps bound between ``apb_clk`` and ``core_clk``, hold cut
+     - both
+     - The APB handshake holds its request and words stable until the other side has
+       synchronized the request.
+   * - 1250 ps bound from ``core_rst_n`` and ``apb_rst_n``, hold cut
+     - both
+     - The resets are asynchronous at the pins and reach only the first synchronizer stage.
+   * - false path to ``scan_out``
+     - func
+     - Only the tester reads it, and only in shift.
+   * - ``scan_en`` and ``scan_in`` held at 0
+     - func
+     - Both are held low outside shift.
+   * - ``scan_en`` held at 1
+     - shift
+     - Each flop takes its scan input and each clock gate is open.
+
+The views check
+~~~~~~~~~~~~~~~
+
+The views check compares the views with the final layout and with the sign-off figures of
+the same layout. Its slack sessions run in the timer that sign-off runs. On r13 it passed.
+
+=============  =========================================================  ============
+Check          Result on r13                                              Bound
+=============  =========================================================  ============
+Pins           1,141 in the abstract and in the final DEF, none differ,   equal
+               none off an edge, supplies on M8 and M9
+Obstructions   M1 to M7 covered from 99.87% (M4) to 100%, no pin under    98% a layer
+               them
+Slack          hand-off netlist, SPEF and SDC against sign-off in both    2 ps
+               modes at three corners, setup within 0.37 ps (func, FF),
+               hold equal
+Model          model against netlist, port slack within 0.57 ps (memory   5 ps
+               side, SS)
+Slices         slice script on the final database, 3,344 of 3,344 lane    none moved
+               registers fixed, none moved
+=============  =========================================================  ============
+
+Not covered
+-----------
+
+* The macro path timing, the power and the drop rest on the register file's typical-only
+  model and on 2 mW per macro for its array. They are estimates.
+* The kit has no antenna rules, so antennas were not checked.
+* Hold at the ports was read at FF only, the corner with the least hold slack.
+* The drop holds only for the bump positions and the orientation above.

@@ -304,7 +304,12 @@ DFFHQN that synthesis maps to, so a flop keeps its polarity but a chain inverts 
 length, and the shift simulation checks the parity of each chain. There are 16 chains:
 chains 0 to 14 on ``core_clk`` (590 flops each in run r05) and chain 15 on ``apb_clk``
 (61 flops). They are stitched by location after global placement, and no chain ends on a
-synchronizer's first stage.
+synchronizer's first stage. Once the clock tree stands, each chain is walked again with its
+flops and ends kept: the next flop is chosen among the next 24 by distance plus 3 um for
+every ps of hold risk over 4 ps at FF, the risk being the capture's late clock less the
+launch's early clock less the common path's pessimism. Shift paths between flops on
+different clock branches pay the derates of both branches, and in run r12 they took
+2,414 hold cells; in run r13 they take 994.
 
 Clock gates (the kit's ICG behind a wrapper, with its test enable on ``scan_en``) sit on
 each lane stage's data registers, each CAM entry, the capture and skid entries, the
@@ -418,7 +423,7 @@ Layer      Dir    Width (um)  Pitch per rail      Role
 =========  =====  ==========  ==================  =============================================
 M1, M2     H      0.018       0.54                rails on the cell rows
 M5         V      0.12        5.4                 joins the rails to M6
-M5         V      0.12        two per macro       crosses each macro's M4 supply pins
+M5         V      0.408       two per macro       crosses each macro's M4 supply pins
 M6         H      0.288       5.4                 spreads under M8
 M7         V      0.288       10.8                joins M6 to M8, which run the same way
 M8         H      1.6         5.4                 mesh under the pad straps
@@ -432,10 +437,11 @@ least three M9 straps under every pad column that lies over the die (run r05).
 Static drop budget
 ~~~~~~~~~~~~~~~~~~
 
-The limit is 3% per rail, 21 mV at the typical corner's 0.7 V, at the workload's power with
-2 mW per SRAM. No power has been computed from the workload's activity yet, so we take the
-upper end of the estimate, 40 mW including 12 mW of SRAMs, 57 mA per rail. All drop figures
-below are estimates, and the macro figures rest on its typical-only model.
+The limit is 3% per rail, 21 mV at the typical corner's 0.7 V, at the workload's power.
+Before any power was computed from the workload's activity, we took the upper end of the
+first estimate, 40 mW including 12 mW of SRAMs, 57 mA per rail. All drop figures below are
+estimates, and the macro figures rest on its typical-only model. The measured power is in
+section Power.
 
 The spread from the pad straps across M9 and M8 is taken from the sign-off command's
 closing notes (section asap7), which read 1.3% at 1.6 W/mm2 with 2,500 um2 a bump and
@@ -467,10 +473,69 @@ The grid as built differs from that estimate in three ways, and each one adds dr
   estimate's density.
 
 By these estimates the cells stay under 3% and the macros do not. The static drop of the
-sign-off run on the built grid (run r12, 46.8 mW at the workload) is lower than this
-estimate, at 2.77% on VDD and 2.50% on VSS with the worst point at macros 1 and 0, so the
-macro straps stayed at 0.12 um. Those figures rest on the register file's estimated 2 mW
-and typical-only model.
+sign-off run on the built grid (run r12, 46.8 mW at the workload) was lower than this
+estimate, at 2.77% on VDD and 2.50% on VSS with the worst point at macros 1 and 0, with
+macro straps of 0.12 um. M5 widths come in steps of 0.096 um, so the planned 0.36 um is
+not drawable, and the straps are now 0.408 um with their V4 and V5 arrays on a 0.078 um
+cut pitch. DRC and routing stay clean, and the drop fell to 2.20% on VDD (15.4 mV at
+macro 1) and 1.89% on VSS (13.3 mV at macro 0) in run r13.
+
+Every drop figure here is an estimate. The macros' power is what their typical-only
+Liberty model gives (4.43 mW each, all of it in the clock pins) plus the 2 mW per macro
+that we add for the array in the sign-off configuration, and the drop follows from it.
+
+Power
+~~~~~
+
+The first estimate was 30 to 40 mW at TT with 2 mW per SRAM. The sign-off run's power at
+the workload (run r13, 8.8 us of the bench's workload at 1.25 ns, TT, final netlist with
+its parasitics) is 46.7 mW, 66.8 mA per rail at 0.7 V.
+
+=========================  ========  ==========  =======  ========  ======
+Group                      Internal  Switching   Leakage  Total mW  Share
+=========================  ========  ==========  =======  ========  ======
+Clock buffers and gates    1.621     1.301       0.006    2.928     6.3%
+Registers                  3.451     0.152       0.025    3.629     7.8%
+Hold buffers               0.062     0.073       0.002    0.136     0.3%
+Other logic                0.546     0.860       0.043    1.450     3.1%
+SRAM macros, Liberty       25.823    0.008       0.773    26.604    56.9%
+SRAM macros, added         .         .           .        12.000    25.7%
+Total                      31.503    2.394       0.850    46.747
+=========================  ========  ==========  =======  ========  ======
+
+(``flow/power_breakdown.py`` on sign-off's instance table.) The estimate was wrong in
+both parts. The logic takes 8.1 mW, well under the 18 to 28 mW that we had allowed,
+because most registers sit behind clock gates and the lanes switch only on merges. The
+macros take 38.6 mW, not 12 mW: the register file's Liberty model charges 1.345 pJ on
+every edge of both clock pins whether or not the macro is read or written (4.30 mW each
+at 800 MHz, plus 0.13 mW of leakage), and the 2 mW per macro for the array comes on top
+of that. The macro figures are therefore an upper estimate that integration should
+replace with the real memory's figure. Leakage is 0.85 mW at TT, 0.77 mW of it in the
+macros.
+
+Growth from synthesis to routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the synthesized netlist (37,102 cells, 53.8% of the core with the macros) to the
+routed design (47,176 cells with taps, 67.0%), by cause in run r13
+(``flow/cell_growth.py``, fillers not counted):
+
+==========================  ======  =========  ======
+Cause                       Cells   Area um2   Points
+==========================  ======  =========  ======
+Scan flop swap              0       649.7      5.74
+Taps and end caps           2,354   68.6       0.61
+Port buffers                1,076   78.6       0.69
+Clock tree and levelling    1,069   255.1      2.25
+Timing repair               1,396   163.4      1.44
+Tie cells                   271     11.9       0.10
+Hold buffers, clock tree    2,043   152.4      1.35
+Hold buffers, global route  865     51.6       0.46
+Hold ECO                    1,000   58.7       0.52
+==========================  ======  =========  ======
+
+A derivative can size its outline from this: scan adds 5.7 points, the tree and its
+levelling 2.3, hold repair 2.3 and the rest 2.8, about 13 points from start to routed.
 
 Clock plan
 ----------
@@ -484,6 +549,15 @@ the flops around them and hold repair at their inputs stays small. Our targets a
 insertion delay under 300 ps and skew under 40 ps, and the port registers must sit within
 62 ps (5% of the period) of the mean arrival. ``apb_clk`` has a small tree of its own in
 the control band.
+
+The tree builder balances gated branches coarsely. A leaf whose registers arrive more
+than 10 ps before the tree's mean, taken once before levelling, gets a BUFx4 behind its
+driver, and a levelled leaf that then lands more than 10 ps after the mean gets a BUFx12
+in its place, at the clock tree stage on estimated wires and again in the hold ECO on the
+routed extraction. In run r12 the mean was taken again in each of two rounds, so it rose
+with every delayed leaf and lanes 0 and 1's X0 leaves stayed 21 ps early. In run r13 the
+registers arrive within 31.0 ps at SS (224.1 to 255.1 ps, mean 239.5) and 24.1 ps at FF
+on sign-off's extraction.
 
 Timing budgets
 --------------

@@ -27,6 +27,7 @@ r09    routed, sign-off              +77.0     0         -53.9      69        0 
 r10    routed, flow report           +67.0     0         +5.0       --        0      --
 r11    routed, sign-off              +79.5     0         +9.5       1,108     0      7,628
 r12    routed, sign-off              +79.7     0         +6.0       1,108     0      7,634
+r13    routed, sign-off, clean       +74.8     0         +11.4      2,095     0      7,585
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -69,6 +70,12 @@ Records
   build folder at commit 78635b0 gave the same final DEF and netlist, byte for
   byte, in about 5 minutes from the RTL.
 
+- r13: ``make signoff SIGNOFF_JOBS=12`` in a clean checkout of commit 2c1af2a
+  into an empty build folder, 23 minutes, SIGNOFF PASS with the outline goal and
+  VIEWS CHECK PASS (``r13_closure_signoff.rst``, ``r13_whole_signoff_excerpt.txt``).
+  The flow's final timing equals sign-off's, hold at FF is +11.4 ps and the
+  register clock spread 31.0 ps. Its figures are the record in ``signoff.csv``.
+
 Commands
 --------
 
@@ -78,6 +85,11 @@ All run from the repository root::
     make cts route eco final         # clock tree, routing, hold ECO, fill, DEF and GDS
     make signoff-inputs check-routed power-sources doc/layout.png
     signoff run signoff/flagfish_amo.toml --only slack,electrical,clocks,placement,routing,macros,grid,power,ir --out build/signoff/layout -j 8
+    make final-timing                # each mode at each corner on the final extraction
+    python3 flow/timing_agreement.py build/flow build/signoff/flagfish_amo/report.json
+    python3 flow/cell_growth.py build/flow
+    python3 flow/power_breakdown.py build/signoff/flagfish_amo/power
+    make handoff                     # hand-off views and the views check
     make unit-counts                 # unit areas and the band heights
     make equivalence check-floorplan picture
     signoff run signoff/flagfish_amo.toml --early build/flow/place_global.def --out build/signoff_early
