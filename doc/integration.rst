@@ -7,8 +7,9 @@ give what the chip needs to place, clock, power, time and test it. The behaviour
 ports is specified in Flagfish-AMO ports and registers, and the floorplan, grid and clock
 tree in the plan.
 
-The block is signed off. Unless a flow report is named, the figures below come from run
-r13, a ``make signoff`` from a clean checkout at commit 2c1af2a, whose sign-off run gave
+The block is signed off and released as 1.0 (tag ``v1.0``, release run r14, the same
+layout and figures). Unless a flow report is named, the figures below come from run r13,
+a ``make signoff`` from a clean checkout at commit 2c1af2a, whose sign-off run gave
 SIGNOFF PASS in both modes at SS, TT and FF, with extracted parasitics and 5% OCV. The
 register file has a typical-only timing model and no power model of its array, so the
 figures that rest on it (macro path timing, power and drop) are estimates and are marked

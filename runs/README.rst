@@ -28,6 +28,7 @@ r10    routed, flow report           +67.0     0         +5.0       --        0 
 r11    routed, sign-off              +79.5     0         +9.5       1,108     0      7,628
 r12    routed, sign-off              +79.7     0         +6.0       1,108     0      7,634
 r13    routed, sign-off, clean       +74.8     0         +11.4      2,095     0      7,585
+r14    release                       +74.8     0         +11.4      2,095     0      7,585
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -75,6 +76,10 @@ Records
   VIEWS CHECK PASS (``r13_closure_signoff.rst``, ``r13_whole_signoff_excerpt.txt``).
   The flow's final timing equals sign-off's, hold at FF is +11.4 ps and the
   register clock spread 31.0 ps. Its figures are the record in ``signoff.csv``.
+- r14: ``make release SIGNOFF_JOBS=12`` in a clean checkout of commit bc76457
+  (tag ``v1.0``), 26 minutes, SIGNOFF PASS with the release bars, 13 of 13
+  planted faults caught, the record matched, VIEWS CHECK PASS
+  (``r14_release.rst``, ``r14_release_excerpt.txt``).
 
 Commands
 --------

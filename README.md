@@ -21,9 +21,13 @@ integration receives is in `doc/integration.rst`, and the flow runs are in `runs
 
 ## Release 1.0
 
-The release run (`make release` from a clean checkout, `signoff run --release`) is made
-from the commit that records r13 and is recorded in `runs/` once it has run. Until then
-the block is signed off by r13 and not yet released.
+Release 1.0 is the tag `v1.0` on commit bc76457. Run r14 (`make release` in a clean
+checkout of that commit with an empty build folder, 26 minutes) built the flow from the
+RTL, ran our own checks and `signoff run --release`, which gave SIGNOFF PASS with 31
+checks passed, nothing pending, all 13 planted faults caught and the committed views
+equal to the built ones, and then VIEWS CHECK PASS (`runs/r14_release.rst`). Its figures
+equal those of r13 below, and its final DEF is r13's byte for byte. The block is signed
+off and released; the weaknesses below stay open.
 
 ## Targets and measured results
 
@@ -31,7 +35,7 @@ Figures come from run r13, `make signoff SIGNOFF_JOBS=12` in a clean checkout of
 2c1af2a with an empty build folder, which built the flow from the RTL, ran our own
 checks and then the whole sign-off run in both modes with `--record` (`runs/signoff.csv`,
 `runs/r13_closure_signoff.rst`, excerpt in `runs/r13_whole_signoff_excerpt.txt`). Its
-verdict is SIGNOFF PASS. The register clock spread comes
+verdict is SIGNOFF PASS, and the release run r14 gave the same figures. The register clock spread comes
 from the flow's final timing report, which times sign-off's extraction in sign-off's
 timer and equals its slack figures to 0.01 ps.
 
@@ -110,6 +114,10 @@ Coverage runs in CI from freeze on. No RTL change was made since.
 - The scan shift check found a clock gate without its test enable only where the gate
   shuts while the shift pattern passes its flops; a gate whose enable happened to be
   high during the pattern went unnoticed once.
+- The timing models' input arcs take the capture register with the latest data
+  arrival, not the least slack. On r12's layout that made the SS model 5.2 ps kinder
+  than the netlist at `mem_rsp_valid`, and the views check failed there (limit 5 ps).
+  On the r13 layout every arc is within 0.6 ps, but a changed layout can miss again.
 - A release cannot write the record (`signoff run --release --record` is refused), so
   the record comes from r13 and the release run compares with it.
 
