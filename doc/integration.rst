@@ -347,6 +347,16 @@ Slices         slice script on the final database, 3,344 of 3,344 lane    none m
                registers fixed, none moved
 =============  =========================================================  ============
 
+The check was seen to fail on four bad inputs planted in a copy of r12's build: a LEF pin
+moved by 0.5 um, a net dropped from the SS extraction (caught by the timer's warning that
+a net has no parasitics, since the slack moved only 0.6 ps), a TT model arc made 20 ps
+tighter, and a sign-off figure missing from the report. On r12's own layout it failed
+once for real. The SS model read 5.2 ps more setup slack than the netlist at
+``mem_rsp_valid``, because the model writer takes the register with the latest data
+arrival (``u_pipe.credits[4]``), not the one with the least slack (``credits[3]``, whose
+clock arrives 6.7 ps earlier). On r13 every arc is within 0.6 ps, but a top that times
+against the models should keep a few ps at the memory-side inputs.
+
 Not covered
 -----------
 

@@ -1,5 +1,3 @@
-"""Judge the views check from its result files and the sign-off report."""
-
 import json
 import math
 import re
