@@ -34,7 +34,9 @@ Cells, final netlist                            44,822
 ==============================================  ==================
 
 The tag ``v1.0`` is on commit bc76457, the checkout of this run. The commits
-after it add this record and change no source.
+after it add this record and change the documents, the tools notes' log excerpts
+and one comment line of the views check's judge script, and nothing that the
+flow, the checks or the sign-off run read.
 
 The command asked for was ``signoff run --release --record``. The sign-off
 command refuses it ("CI and releases compare figures with the record; write it
