@@ -4,7 +4,7 @@ import sys
 from decimal import Decimal
 from pathlib import Path
 
-STAGES = ("floorplan", "place_global", "place", "cts", "route", "eco", "final")
+STAGES = ("floorplan", "place_global", "spares", "place", "cts", "route", "eco", "final")
 CONFIG = Path(__file__).resolve().parent / "config.tcl"
 NM2_PER_UM2 = 1000 * 1000
 
@@ -20,9 +20,11 @@ CAUSES = (
     "macro clock buffers",
     "timing repair",
     "tie cells",
+    "spare cells",
     "hold buffers, cts",
     "hold buffers, route",
     "ECO hold buffers",
+    "ECO leaf levelling",
     "ECO levelling sized up",
     "ECO other",
     "other",
@@ -38,7 +40,7 @@ REPAIR_NAME = re.compile(r"(rebuffer|split|remap|load_slew|clone|max_cap|max_len
 
 
 def is_filler(master):
-    return master.startswith("FILLER")
+    return master.startswith(("FILLER", "DECAP"))
 
 
 def is_hold(name, master):
@@ -56,6 +58,8 @@ def clock_cause(name):
 
 
 def kind_of(name, master):
+    if name.startswith("spare_"):
+        return "spare cells"
     if master.startswith("TAPCELL") or name.startswith(("TAP_", "PHY_EDGE_")):
         return "taps and end caps"
     if PORT_BUFFER.match(name):
@@ -70,6 +74,8 @@ def kind_of(name, master):
 
 def added_cause(stage, name, master):
     if stage == "eco":
+        if LEVEL_BUFFER.match(name):
+            return "ECO leaf levelling"
         return "ECO hold buffers" if is_hold(name, master) else "ECO other"
     kind = kind_of(name, master)
     if kind:
@@ -283,7 +289,7 @@ def main():
         from_die = (die[0] - 2 * trim) * (die[1] - 2 * trim)
         if from_die != core:
             print(f"Note that the die less the {margin} um margin gives {um2(from_die):,.2f} um2.")
-    print(f"Filler cells (FILLER*) are left out: {fillers:,} of them in final.def.")
+    print(f"Filler and decap cells (FILLER*, DECAP*) are left out: {fillers:,} of them in final.def.")
     print(f"The {macro_count} SRAM macros ({um2(macro_area):,.1f} um2) count in the utilization at every step.")
     print()
     header = f"{'Cause':26s} {'Added':>7s} {'Removed':>8s} {'Resized':>8s} {'Area um2':>10s} {'Points':>7s}"

@@ -8,9 +8,10 @@ proc report_clock_spread {report} {
     set scene [expr {[llength $corners] > 1 ? [list -scene $corner] : {}}]
     set arrivals {}
     set macro_arrivals {}
+    set spare_arrivals {}
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
+      if {[string match SDFH* $master] || [string match spare_*_dff_* [$inst getName]]} {
         set pins [list "[$inst getName]/CLK"]
       } elseif {$master eq $macro_master} {
         set pins [lmap pin $macro_clock_pin_names {format "%s/%s" [$inst getName] $pin}]
@@ -30,6 +31,8 @@ proc report_clock_spread {report} {
         set arrival [expr {($early + $late) / 2}]
         if {$master eq $macro_master} {
           lappend macro_arrivals $arrival
+        } elseif {![string match SDFH* $master]} {
+          lappend spare_arrivals $arrival
         } else {
           lappend arrivals $arrival
         }
@@ -42,6 +45,12 @@ proc report_clock_spread {report} {
       [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
     puts $spread $line
     puts $line
+    if {[llength $spare_arrivals]} {
+      set line [format "core_clk %s spare flops: %d, arrival %.1f to %.1f ps" $corner [llength $spare_arrivals] \
+        [tcl::mathfunc::min {*}$spare_arrivals] [tcl::mathfunc::max {*}$spare_arrivals]]
+      puts $spread $line
+      puts $line
+    }
   }
   close $spread
 }

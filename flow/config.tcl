@@ -104,6 +104,29 @@ set clock_late_limit 10
 set macro_clock_pin_names {rclk wclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 
+# SPARE CELLS
+# Each group holds the gates for a counter bit, an equality compare bit, an AND-OR
+# select and a register with a synchronous reset, with a tie cell of each value.
+# Columns: master, kind, count and the tie that holds its inputs. The control band
+# gets a grid of 5 x 4 groups, and each lane band one group west of the macro
+# column and three across the slices. Reach is the largest distance in um from any
+# register to the nearest spare of each kind.
+set spare_mix {
+  DFFHQNx1_ASAP7_75t_L dff   2 lo
+  XOR2x1_ASAP7_75t_L   xor   1 lo
+  XNOR2x1_ASAP7_75t_L  xnor  1 lo
+  NAND2x1_ASAP7_75t_L  nand2 2 hi
+  NOR2x1_ASAP7_75t_L   nor2  2 lo
+  AND2x2_ASAP7_75t_L   and2  1 lo
+  AO22x1_ASAP7_75t_L   ao22  1 hi
+  INVx2_ASAP7_75t_L    inv   1 hi
+  BUFx2_ASAP7_75t_L    buf   1 hi
+}
+set spare_tie_cells {lo TIELOx1_ASAP7_75t_L hi TIEHIx1_ASAP7_75t_L}
+set spare_control_grid {5 4}
+set spare_lane_columns 3
+set spare_reach 20.0
+
 # SCAN ORDER
 # After the tree the next flop of a chain is chosen among the next few in
 # placement order by distance plus a price on the shift path's hold risk. A risk
@@ -142,8 +165,15 @@ set eco_setup_margin 10
 set extraction_rules $platform/rcx_patterns.rules
 set cut_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
-# FILL
-# Each threshold flavour has its own fillers, which must match their neighbours.
+# DECAP AND FILL
+# Each threshold flavour has its own decap and filler cells, which must match
+# their neighbours.
+set decap_cells {}
+foreach flavour {L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$flavour
+  }
+}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # LAYOUT MERGE

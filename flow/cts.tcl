@@ -118,6 +118,18 @@ dict for {inst iterms} $macro_pins {
 join_control_band
 detailed_placement
 
+# SPARE FLOPS
+# The spare flops have their clock leaves now and are kept from here on, as the
+# other spares are since their insertion.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_.*_dff_\d+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "Spare flops kept: $kept"
+
 # LEAF LEVELLING
 # The tree builder balances gated branches coarsely, and a few leaves behind clock
 # gates arrive 20 to 30 ps before the rest (lane 7's W registers, lanes 0 and 1's

@@ -4,6 +4,7 @@ read_db $build/route.odb
 source [file join [file dirname [info script]] parasitics.tcl]
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] control_band.tcl]
+source [file join [file dirname [info script]] decap.tcl]
 
 # HOLD ECO ON THE ROUTED DESIGN
 # Hold at global route is repaired on estimated wires. On extracted wires a few
@@ -67,6 +68,48 @@ foreach inst [$block getInsts] {
 }
 puts [format "ECO clock: mean arrival %.1f ps, %d levelling buffers sized up" $mean $resized]
 
+# EARLY LEAVES
+# Leaves that the tree stage found within its limit on estimated wires can land
+# early on the routed extraction. With the spares among the sinks the tree changed,
+# and the west-edge ingress leaves behind their clock gates read 15 ps before the
+# mean, which took the spread to 37.6 ps. Such a leaf gets the stronger levelling
+# buffer behind its driver, whose delay is near that gap, and its nets are routed
+# again with the repairs.
+set levelled {}
+foreach net [$block getNets] {
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![llength $sinks] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  if {[string match clock_level* [[$driver getInst] getName]]} continue
+  set leaf_sum 0.0
+  set leaf_count 0
+  foreach inst $sinks {
+    set arrival [register_arrival "[$inst getName]/CLK"]
+    if {$arrival eq ""} continue
+    set leaf_sum [expr {$leaf_sum + $arrival}]
+    incr leaf_count
+  }
+  if {$leaf_count && $leaf_sum / $leaf_count < $mean - $clock_early_limit} {
+    lappend levelled $net
+  }
+}
+foreach net $levelled {
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $clock_level_late_buffer \
+    -buffer_name clock_level -net_name clock_level]
+  set_dont_touch $buffer
+}
+puts [format "ECO clock: %d early leaves levelled" [llength $levelled]]
+
+# Decap and fill leave the rows while the new cells are legalized, and fill the
+# gaps again after, before the router runs.
+remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
@@ -91,6 +134,9 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+filler_placement [concat $decap_cells $fill_cells]
+global_connect
+report_decap $build/eco_decap.rpt
 set nets [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {

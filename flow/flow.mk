@@ -7,11 +7,12 @@ FLOW_LIBERTY := $(shell echo 'source flow/config.tcl; puts $$slow_libraries' | t
 FLOW_SHIFT_SDC := flow/constraints/shift.sdc
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
-.PHONY: synth floorplan place place-ci cts route eco final final-timing signoff-inputs power-sources equivalence check-floorplan check-routed unit-counts picture FORCE
+.PHONY: synth floorplan spares place place-ci cts route eco final final-timing signoff-inputs power-sources equivalence check-floorplan check-routed unit-counts picture FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
-place-ci: $(FLOW_BUILD)/place_global.odb
+spares: $(FLOW_BUILD)/spares.odb
+place-ci: $(FLOW_BUILD)/spares.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
@@ -32,11 +33,12 @@ endef
 $(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SDC_FILES) flow/config.tcl tools/synthesis.tcl flow/vt_share.py))
 $(eval $(call content_stamp,floorplan,$(FLOW_SDC_FILES) flow/config.tcl flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/slices.tcl))
 $(eval $(call content_stamp,place_global,flow/place_global.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/checks.tcl flow/supplies.tcl))
+$(eval $(call content_stamp,spares,flow/spares.tcl))
 $(eval $(call content_stamp,place,flow/place.tcl flow/control_band.tcl))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_root.tcl flow/clock_spread.tcl flow/control_band.tcl))
-$(eval $(call content_stamp,route,flow/route.tcl flow/control_band.tcl))
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/control_band.tcl))
-$(eval $(call content_stamp,final,flow/final.tcl))
+$(eval $(call content_stamp,route,flow/route.tcl flow/control_band.tcl flow/decap.tcl))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/control_band.tcl flow/decap.tcl))
+$(eval $(call content_stamp,final,flow/final.tcl flow/decap.tcl flow/decap_capacitance.tcl))
 $(eval $(call content_stamp,extract,flow/extract.tcl))
 $(eval $(call content_stamp,final_timing,flow/final_timing.tcl flow/clock_spread.tcl))
 $(eval $(call content_stamp,layout_merge,flow/gds_merge.py))
@@ -71,7 +73,16 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v.sum $(FLOW_BUILD)/floorplan.s
 $(FLOW_BUILD)/place_global.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/place_global.sum
 	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/place_global.log flow/place_global.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/place_global.log; false)
 
-$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place_global.odb $(FLOW_BUILD)/place.sum
+# SPARE CELLS
+# Spare gates and flops for metal-only fixes, placed legally and fixed among the
+# globally placed cells, with their places recorded in spares.txt.
+$(FLOW_BUILD)/spares.odb: $(FLOW_BUILD)/place_global.odb $(FLOW_BUILD)/spares.sum
+	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/spares.log flow/spares.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/spares.log; false)
+	grep "^Spares:" $(FLOW_BUILD)/spares.log
+
+$(FLOW_BUILD)/spares.txt $(FLOW_BUILD)/spares.v $(FLOW_BUILD)/spares.def: $(FLOW_BUILD)/spares.odb
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/spares.odb $(FLOW_BUILD)/place.sum
 	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/place.log flow/place.tcl > /dev/null || (tail -30 $(FLOW_BUILD)/place.log; false)
 
 # CLOCK TREE
@@ -138,12 +149,13 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/layout_merge.sum
 signoff-inputs: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds final-timing
 
 # EQUIVALENCE
-# The last netlist through global placement against the RTL, with scan held off.
+# The last netlist through global placement, spares included, against the RTL,
+# with scan held off.
 equivalence: $(FLOW_BUILD)/equivalence.pass
 
-$(FLOW_BUILD)/equivalence.pass: $(FLOW_BUILD)/place_global.odb $(FLOW_RTL) $(EQUIVALENCE_JOB)
+$(FLOW_BUILD)/equivalence.pass: $(FLOW_BUILD)/spares.odb $(FLOW_RTL) $(EQUIVALENCE_JOB)
 	rm -f $@
-	$(EQUIVALENCE) $(FLOW_BUILD)/place_global.v $(FLOW_BUILD)/synth_stages $(FLOW_BUILD)/equivalence \
+	$(EQUIVALENCE) $(FLOW_BUILD)/spares.v $(FLOW_BUILD)/synth_stages $(FLOW_BUILD)/equivalence \
 	  $(FLOW_LIBERTY) -- $(FLOW_RTL) > $(FLOW_BUILD)/equivalence.log 2>&1 || (tail -20 $(FLOW_BUILD)/equivalence.log; false)
 	tail -1 $(FLOW_BUILD)/equivalence.log
 	touch $@

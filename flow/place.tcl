@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/place_global.odb
+read_db $build/spares.odb
 read_constraints $::env(FLOW_SDC)
 source [file join [file dirname [info script]] parasitics.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -13,6 +13,7 @@ GROUPS = (
     "clock tree, gates",
     "registers",
     "hold buffers",
+    "spare cells",
     "other combinational",
     "SRAM macros, Liberty",
     "SRAM macros, estimate",
@@ -30,8 +31,10 @@ def is_macro(cell):
 def group_of(name, cell):
     if is_macro(cell):
         return "SRAM macros, Liberty"
-    if cell.startswith(("FILLER", "TAPCELL")):
+    if cell.startswith(("FILLER", "TAPCELL", "DECAP")):
         return "fill and taps"
+    if name.startswith("spare_"):
+        return "spare cells"
     if cell.startswith("ICG"):
         return "clock tree, gates"
     if CLOCK_BUFFER.match(name):

@@ -4,6 +4,7 @@ read_db $build/cts.odb
 source [file join [file dirname [info script]] parasitics.tcl]
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] control_band.tcl]
+source [file join [file dirname [info script]] decap.tcl]
 
 # CONSTRAINTS
 # The port delays follow the mean clock arrival, which is read from the wires'
@@ -49,6 +50,15 @@ report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} >> $
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+
+# DECAP AND FILL
+# The gaps take decap cells now, so that the router sees their first-metal
+# shapes, since cells added after routing can break spacing to the wires. The
+# filler puts the widest cell that fits first, so plain fillers take only what is
+# narrower than the smallest decap.
+filler_placement [concat $decap_cells $fill_cells]
+global_connect
+report_decap $build/route_decap.rpt
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
