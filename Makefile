@@ -13,7 +13,7 @@ include model/murphi.mk
 include tests/checks.mk
 include flow/handoff.mk
 
-.PHONY: all ci check-function check-early signoff release check-vt-final check-scan-final clean
+.PHONY: all ci check-function check-early signoff release check-vt-final check-scan-final check-spares-placed clean
 
 all: place
 
@@ -22,14 +22,14 @@ all: place
 # legal placement, the equivalence proof of the globally placed netlist, the early
 # constraint check and our own floorplan check. The function run also judges the
 # legal placement, which gives the die area of the outline goal.
-ci: lane-test model-test check-reset-x place-ci equivalence check-early check-floorplan check-function check-scan-shift
+ci: lane-test model-test check-reset-x place-ci equivalence check-early check-floorplan check-function check-scan-shift check-spares-placed
 
 check-function: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,placement,goals -D layout_def=$(FLOW_BUILD)/place.def \
 	  -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 
-check-early: build/flow/place_global.def
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/place_global.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
+check-early: build/flow/spares.def
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/spares.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
 
 # SIGN-OFF
 # The whole flow to GDS, our own checks of the targets that the sign-off command
@@ -38,7 +38,7 @@ check-early: build/flow/place_global.def
 # final netlist), the abstract and timing models that the run compares with the
 # committed ones, then the whole sign-off run, whose figures go to runs/signoff.csv,
 # and last the hand-off views with their check against that run.
-SIGNOFF_OWN_CHECKS := check-floorplan check-routed check-vt-final check-reset-x check-scan-final
+SIGNOFF_OWN_CHECKS := check-floorplan check-routed check-vt-final check-reset-x check-scan-final check-spares
 
 signoff: signoff-inputs $(SIGNOFF_OWN_CHECKS) handoff-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
@@ -55,6 +55,9 @@ release: signoff-inputs $(SIGNOFF_OWN_CHECKS) handoff-views
 
 check-vt-final: build/flow/final.def
 	python3 flow/vt_share.py build/flow/final.v
+
+check-spares-placed: build/flow/place.odb
+	$(MAKE) check-spares SPARES_STAGE=place
 
 check-scan-final: build/flow/final.def
 	$(MAKE) check-scan-shift SCAN_NETLIST=build/flow/final.v SCAN_BUILD=build/checks/scan_shift_final

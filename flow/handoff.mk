@@ -13,6 +13,7 @@ HANDOFF_INPUTS := $(addprefix $(HANDOFF_FLOW)/,final.odb final.def final.v final
 HANDOFF_LOGS := $(HANDOFF_BUILD)/logs
 
 HANDOFF_LAYOUT_VIEWS := $(addprefix $(HANDOFF_BUILD)/flagfish_amo,.gds .lef .v _pg.v _slices.tcl)
+HANDOFF_SPARES := $(HANDOFF_BUILD)/flagfish_amo_spares.csv
 HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF_BUILD)/flagfish_amo_%.spef)
 HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF_BUILD)/flagfish_amo_%.sdc)
 HANDOFF_MODELS := $(HANDOFF_CORNERS:%=$(HANDOFF_BUILD)/flagfish_amo_%.lib)
@@ -20,7 +21,7 @@ HANDOFF_SCRIPTS := flow/config.tcl flow/handoff/libraries.tcl
 
 .PHONY: handoff handoff-views views check-views
 
-handoff: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_MODELS) check-views
+handoff: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_SPARES) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_MODELS) check-views
 
 $(HANDOFF_BUILD)/inputs.sum: FORCE
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_BUILD)/work
@@ -47,6 +48,12 @@ $(HANDOFF_BUILD)/flagfish_amo.gds: $(HANDOFF_BUILD)/inputs.sum
 $(filter-out %.gds,$(HANDOFF_LAYOUT_VIEWS)) &: $(HANDOFF_BUILD)/inputs.sum flow/handoff/abstract.tcl flow/slices.tcl $(HANDOFF_SCRIPTS)
 	$(HANDOFF_ENV) HANDOFF_RUN="$(PLACE_AND_ROUTE)" $(PLACE_AND_ROUTE) $(HANDOFF_LOGS)/abstract.log flow/handoff/abstract.tcl > /dev/null || (tail -20 $(HANDOFF_LOGS)/abstract.log; false)
 	grep "^Abstract" $(HANDOFF_LOGS)/abstract.log
+
+# SPARE LIST
+# The spare cells for metal-only fixes, with their places and bands.
+$(HANDOFF_SPARES): $(HANDOFF_BUILD)/inputs.sum flow/handoff/spares.tcl flow/config.tcl
+	$(HANDOFF_ENV) $(PLACE_AND_ROUTE) $(HANDOFF_LOGS)/spares.log flow/handoff/spares.tcl > /dev/null || (tail -20 $(HANDOFF_LOGS)/spares.log; false)
+	grep "^Spare list" $(HANDOFF_LOGS)/spares.log
 
 # PARASITICS
 # Each corner is extracted in its own session as sign-off extracts the layout.

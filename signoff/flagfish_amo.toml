@@ -669,6 +669,15 @@ says = "SCAN SHIFT FAIL"
 needs = ["build/flow/final.v"]
 release = true
 
+# Spares in the final layout
+[[fault]]
+name = "spare_moved"
+build = "python3 tests/faults/spare_moved.py build/flow/final.def"
+command = "make --assume-old=build/flow/final.def --assume-old=build/flow/spares.txt check-spares"
+says = "spare_lane3_g1_xor_0 moved from"
+needs = ["build/flow/final.def", "build/flow/final.v", "build/flow/spares.txt"]
+release = true
+
 # HAND-OFF VIEWS
 # The committed abstract and timing models equal those built from this layout.
 [[rebuilt]]

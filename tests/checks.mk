@@ -3,7 +3,7 @@ include tools/checks_simulator.mk
 CHECKS_BUILD := build/checks
 CHECKS_TIMEOUT := timeout 600
 
-.PHONY: check-reset-x check-scan-shift
+.PHONY: check-reset-x check-scan-shift check-spares
 
 # RESET CHECK
 # The RTL starts unknown, both reset pins fall at once, and the run is repeated with
@@ -27,21 +27,22 @@ $(RESET_X_RUNS): reset-x-%: $(RESET_X_SOURCES)
 # SCAN SHIFT
 # The chains are traced in the netlist first, which gives each chain's length and
 # inversions to the bench. Cell models come from the Liberty files of the flow.
-SCAN_NETLIST ?= build/flow/place_global.v
+SCAN_NETLIST ?= build/flow/spares.v
+SCAN_SPARES ?= build/flow/spares.txt
 SCAN_CHAINS ?= core_clk:15 apb_clk:1
 SCAN_BUILD ?= $(CHECKS_BUILD)/scan_shift
 SCAN_LIBERTY = $(filter-out %/fakeregfile_32x46.lib,$(shell echo 'source flow/config.tcl; puts $$slow_libraries' | tclsh))
 SCAN_MODELS := tb/fakeregfile_32x46.v
 
-# Global placement writes the stitched netlist beside its database.
-build/flow/place_global.v: build/flow/place_global.odb
+# The spare stage writes the stitched netlist, spares included, beside its database.
+build/flow/spares.v: build/flow/spares.odb
 
-check-scan-shift: $(SCAN_NETLIST) $(SCAN_MODELS)
+check-scan-shift: $(SCAN_NETLIST) $(SCAN_MODELS) $(SCAN_SPARES)
 	rm -rf $(SCAN_BUILD)
 	mkdir -p $(SCAN_BUILD)
 	@printf '%s\n' $(SCAN_LIBERTY) > $(SCAN_BUILD)/liberty.txt
 	python3 tests/scan_shift/scan_chains.py $(SCAN_NETLIST) --liberty @$(SCAN_BUILD)/liberty.txt \
-	  $(SCAN_CHAINS:%=--clock %) --out $(SCAN_BUILD) > $(SCAN_BUILD)/chains.log 2>&1 || (cat $(SCAN_BUILD)/chains.log; false)
+	  $(SCAN_CHAINS:%=--clock %) --spares $(SCAN_SPARES) --out $(SCAN_BUILD) > $(SCAN_BUILD)/chains.log 2>&1 || (cat $(SCAN_BUILD)/chains.log; false)
 	cat $(SCAN_BUILD)/chains.log
 	python3 tests/scan_shift/cell_models.py $(SCAN_BUILD)/cells.txt --liberty @$(SCAN_BUILD)/liberty.txt \
 	  --model $(SCAN_MODELS) --out $(SCAN_BUILD)/cell_models.v
@@ -51,6 +52,22 @@ check-scan-shift: $(SCAN_NETLIST) $(SCAN_MODELS)
 	  > $(SCAN_BUILD)/shift.log 2>&1 || (tail -20 $(SCAN_BUILD)/shift.log; false)
 	grep '^chain ' $(SCAN_BUILD)/shift.log | sort -n -k2
 	grep -x 'SCAN SHIFT PASS' $(SCAN_BUILD)/shift.log
+
+# SPARE CELLS
+# The spares in the netlist and the layout: the plan's kinds in every band, every
+# input tied within its group and every flop on core_clk, no output read, each at
+# its place of insertion, and every register within the plan's reach of a spare of
+# each kind. CI runs it on the legal placement, make signoff on the final layout.
+SPARES_STAGE ?= final
+SPARES_BUILD := $(CHECKS_BUILD)/spares_$(SPARES_STAGE)
+
+check-spares: build/flow/$(SPARES_STAGE).def build/flow/spares.txt
+	mkdir -p $(SPARES_BUILD)
+	python3 tests/spares/check_spares.py build/flow/$(SPARES_STAGE).v build/flow/$(SPARES_STAGE).def build/flow/spares.txt \
+	  --report $(SPARES_BUILD)/spares.json > $(SPARES_BUILD)/spares.log 2>&1 || (cat $(SPARES_BUILD)/spares.log; false)
+	cat $(SPARES_BUILD)/spares.log
+
+build/flow/place.def: build/flow/place.odb
 
 # PLANTED FAULTS
 # A fault of the sign-off configuration damages a built database with one script

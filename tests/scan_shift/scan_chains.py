@@ -131,7 +131,7 @@ def clock_pin(cell):
     return text.lstrip("!").strip(), int(inverted)
 
 
-def trace(design, roles, clocks, scan_enable):
+def trace(design, roles, clocks, scan_enable, spares=()):
     faults = []
     chains = []
     on_chain = {}
@@ -180,6 +180,8 @@ def trace(design, roles, clocks, scan_enable):
     flops_by_clock = {}
     for index, instance in enumerate(design.netlist.instances):
         kind, detail = roles.get(instance.cell, (None, None))
+        if kind == "flop" and instance.name.lstrip("\\") in spares:
+            continue
         if kind == "flop":
             faults.append(f"flop {instance.name} ({instance.cell}) has no scan input")
         if kind != "scan":
@@ -270,7 +272,13 @@ def main():
     parser.add_argument("--clock", action="append", required=True, help="NAME:CHAINS, in chain order")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spares", help="the spare list of the layout, whose flops stay off the chains")
     arguments = parser.parse_args()
+
+    spares = set()
+    if arguments.spares:
+        with open(arguments.spares) as listing:
+            spares = {line.split()[0] for line in listing if line.strip()}
 
     clocks = [(text.split(":")[0], int(text.split(":")[1])) for text in arguments.clock]
     design_netlist = verilog.read(arguments.netlist)
@@ -278,7 +286,9 @@ def main():
     cells = liberty.read_cells(arguments.liberty, used)
     design = Design(design_netlist, cells)
     roles = cell_roles(cells)
-    chains, faults = trace(design, roles, clocks, arguments.scan_enable)
+    chains, faults = trace(design, roles, clocks, arguments.scan_enable, spares)
+    spare_flops = [instance.name for instance in design_netlist.instances
+                   if instance.name.lstrip("\\") in spares and roles.get(instance.cell, (None,))[0] == "flop"]
 
     os.makedirs(arguments.out, exist_ok=True)
     write_table(os.path.join(arguments.out, "chains.txt"), design, chains)
@@ -300,7 +310,8 @@ def main():
         print(f"scan chains: {len(faults)} faults, all in {os.path.join(arguments.out, 'faults.txt')}")
         return 1
     write_bench_files(arguments.out, design, chains, clocks, arguments.scan_enable)
-    print(f"scan chains: {len(chains)} chains, {sum(len(chain['flops']) for chain in chains)} flops")
+    print(f"scan chains: {len(chains)} chains, {sum(len(chain['flops']) for chain in chains)} flops, "
+          f"{len(spare_flops)} spare flops off the chains")
     return 0
 
 

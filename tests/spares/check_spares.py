@@ -1,0 +1,310 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scan_shift"))
+import netlist as verilog  # noqa: E402
+
+NAME = re.compile(r"^spare_(control|lane\d+)_g(\d+)_(\w+)_(\d+)$")
+ORIENT = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
+
+
+# PLAN
+# The mix, the grid and the reach come from the flow's settings, which the
+# plan's spare table gives.
+def read_plan():
+    script = """
+source flow/config.tcl
+puts [list $spare_mix $spare_tie_cells $spare_control_grid $spare_lane_columns $spare_reach \
+  $control_band_height $lane_count $core_margin $core_width $core_height $tech_lef $cell_lefs]
+"""
+    text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
+    fields = tcl_list(text.strip())
+    mix = tcl_list(fields[0])
+    ties = tcl_list(fields[1])
+    kinds = {}
+    for index in range(0, len(mix), 4):
+        master, kind, count, tie = mix[index:index + 4]
+        for number in range(int(count)):
+            kinds[f"{kind}_{number}"] = (master, tie)
+    for index in range(0, len(ties), 2):
+        kinds[f"tie_{ties[index]}_0"] = (ties[index + 1], None)
+    columns, rows = (int(value) for value in tcl_list(fields[2]))
+    return {
+        "kinds": kinds,
+        "control_groups": columns * rows,
+        "lane_groups": 1 + int(fields[3]),
+        "reach": float(fields[4]),
+        "control_height": float(fields[5]),
+        "lanes": int(fields[6]),
+        "core": (float(fields[7]), float(fields[7]), float(fields[7]) + float(fields[8]), float(fields[7]) + float(fields[9])),
+        "lefs": [fields[10]] + tcl_list(fields[11]),
+    }
+
+
+def tcl_list(text):
+    items = []
+    depth = 0
+    current = ""
+    for character in text:
+        if character == "{":
+            if depth:
+                current += character
+            depth += 1
+        elif character == "}":
+            depth -= 1
+            if depth:
+                current += character
+        elif character.isspace() and not depth:
+            if current:
+                items.append(current)
+            current = ""
+        else:
+            current += character
+    if current:
+        items.append(current)
+    return items
+
+
+# LEF
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        master = None
+        pin = None
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master = {"pins": {}}
+                    masters[words[1]] = master
+                elif master is None:
+                    continue
+                elif words[0] == "SIZE":
+                    master["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin is not None:
+                    master["pins"][pin] = words[1]
+                elif words[0] == "USE" and pin is not None and words[1] in ("POWER", "GROUND"):
+                    master["pins"].pop(pin, None)
+                    pin = None
+    return masters
+
+
+# DEF
+def read_def(path):
+    components = {}
+    units = None
+    with open(path) as text:
+        body = text.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", body).group(1))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", body, re.S | re.M)
+    if section is None:
+        raise ValueError(f"{path}: no COMPONENTS section")
+    for entry in section.group(1).split(";"):
+        words = entry.split()
+        if not words or words[0] != "-":
+            continue
+        name = words[1].replace("\\", "")
+        status = next((word for word in words if word in ("PLACED", "FIXED", "COVER", "UNPLACED")), None)
+        if status in (None, "UNPLACED"):
+            components[name] = (words[2], None, None, None, status)
+            continue
+        at = words.index(status)
+        x = int(words[at + 2]) / units
+        y = int(words[at + 3]) / units
+        components[name] = (words[2], x, y, words[at + 5], status)
+    return components
+
+
+def band_of(plan, y):
+    core_x0, core_y0, core_x1, core_y1 = plan["core"]
+    control_y0 = core_y1 - plan["control_height"]
+    if y >= control_y0 - 1e-6:
+        return "control"
+    lane_height = (control_y0 - core_y0) / plan["lanes"]
+    return f"lane{int((y - core_y0 + 1e-6) // lane_height)}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("def_file")
+    parser.add_argument("inserted")
+    parser.add_argument("--report")
+    arguments = parser.parse_args()
+
+    plan = read_plan()
+    masters = read_lef(plan["lefs"])
+    design = verilog.read(arguments.netlist)
+    components = read_def(arguments.def_file)
+    faults = []
+
+    # NAMES AND CELLS
+    spares = {}
+    for instance in design.instances:
+        name = instance.name.lstrip("\\").replace("\\", "")
+        match = NAME.match(name)
+        if not match:
+            continue
+        band, group, kind, number = match.groups()
+        spares[name] = instance
+        expected = plan["kinds"].get(f"{kind}_{number}")
+        if expected is None:
+            faults.append(f"{name}: no spare of kind {kind}_{number} in the plan")
+        elif instance.cell != expected[0]:
+            faults.append(f"{name} is {instance.cell}, not {expected[0]}")
+    expected_names = set()
+    for band in ["control"] + [f"lane{lane}" for lane in range(plan["lanes"])]:
+        groups = plan["control_groups"] if band == "control" else plan["lane_groups"]
+        for group in range(groups):
+            for kind in plan["kinds"]:
+                expected_names.add(f"spare_{band}_g{group:02d}_{kind}" if band == "control" else f"spare_{band}_g{group}_{kind}")
+    for name in sorted(expected_names - set(spares)):
+        faults.append(f"{name} is missing from the netlist")
+    for name in sorted(set(spares) - expected_names):
+        faults.append(f"{name} is not in the plan")
+
+    # CONNECTIONS
+    # Every spare input reads a tie cell of its own group, the flops' clocks reach
+    # core_clk through clock buffers alone, and no spare output is read.
+    aliases = {}
+    for left, right in design.assigns:
+        aliases[left] = right
+    drivers = {}
+    loads = {}
+    for index, instance in enumerate(design.instances):
+        pins = masters.get(instance.cell, {}).get("pins", {})
+        for pin, bits in instance.pins.items():
+            for bit in bits:
+                bit = aliases.get(bit, bit)
+                if pins.get(pin) == "OUTPUT":
+                    drivers[bit] = (index, pin)
+                else:
+                    loads.setdefault(bit, []).append((index, pin))
+    for port in design.ports:
+        if design.directions[port] == "output":
+            for bit in design.port_bits(port):
+                loads.setdefault(aliases.get(bit, bit), []).append((None, port))
+
+    def clock_source(bit):
+        for _ in range(64):
+            if bit == "core_clk":
+                return "core_clk"
+            if bit not in drivers:
+                return f"undriven net {bit}"
+            index, pin = drivers[bit]
+            instance = design.instances[index]
+            if not instance.cell.startswith(("BUF", "INV", "CKINV")):
+                return f"{instance.name.lstrip(chr(92))} ({instance.cell})"
+            bit = aliases.get(instance.pins["A"][0], instance.pins["A"][0])
+        return "a loop"
+
+    for name, instance in sorted(spares.items()):
+        band, number = NAME.match(name).group(1, 2)
+        group = f"spare_{band}_g{number}"
+        pins = masters[instance.cell]["pins"]
+        for pin, direction in sorted(pins.items()):
+            bits = instance.pins.get(pin, [])
+            bit = aliases.get(bits[0], bits[0]) if bits else None
+            if direction == "INPUT" and pin == "CLK":
+                source = clock_source(bit) if bit else "no net"
+                if source != "core_clk":
+                    faults.append(f"{name}/CLK is not clocked by core_clk ({source})")
+            elif direction == "INPUT":
+                if bit is None or bit not in drivers:
+                    faults.append(f"{name}/{pin} is not tied")
+                    continue
+                driver = design.instances[drivers[bit][0]].name.lstrip("\\").replace("\\", "")
+                if not driver.startswith(group + "_tie_"):
+                    faults.append(f"{name}/{pin} is driven by {driver}, not a tie cell of its group")
+            elif direction == "OUTPUT" and bit is not None:
+                for index, reader_pin in loads.get(bit, []):
+                    reader = reader_pin if index is None else design.instances[index].name.lstrip("\\").replace("\\", "")
+                    if "_tie_" in name and index is not None and reader.startswith(group + "_"):
+                        continue
+                    where = reader if index is None else f"{reader}/{reader_pin}"
+                    faults.append(f"{name}/{pin} is read by {where}")
+
+    # PLACES
+    # Names, cells, places and orientations as at insertion, fixed, in the band
+    # that the name gives.
+    inserted = {}
+    with open(arguments.inserted) as text:
+        for line in text:
+            words = line.split()
+            if words:
+                inserted[words[0]] = (words[1], float(words[2]), float(words[3]), ORIENT[words[4]], words[5])
+    placed_spares = {name for name in components if NAME.match(name)}
+    for name in sorted(set(inserted) - placed_spares):
+        faults.append(f"{name} was inserted but is not in the layout")
+    for name in sorted(placed_spares - set(inserted)):
+        faults.append(f"{name} is in the layout but was not inserted")
+    for name in sorted(set(inserted) & placed_spares):
+        cell, x, y, orient, band = inserted[name]
+        placed = components[name]
+        if placed[0] != cell:
+            faults.append(f"{name} is {placed[0]} in the layout, inserted as {cell}")
+        if placed[1] is None or abs(placed[1] - x) > 1e-4 or abs(placed[2] - y) > 1e-4 or placed[3] != orient:
+            faults.append(f"{name} moved from ({x:.3f}, {y:.3f}) {orient} to ({placed[1]}, {placed[2]}) {placed[3]}")
+        elif placed[4] != "FIXED":
+            faults.append(f"{name} is {placed[4]}, not fixed")
+        elif band_of(plan, y) != band or not name.startswith(f"spare_{band}_"):
+            faults.append(f"{name} lies in band {band_of(plan, y)}, not {band}")
+
+    # REACH
+    def centre(name):
+        cell, x, y, orient, status = components[name]
+        width, height = masters[cell]["size"]
+        return x + width / 2, y + height / 2
+
+    by_kind = {}
+    for name in placed_spares:
+        kind = NAME.match(name).group(3)
+        by_kind.setdefault(kind, []).append(centre(name))
+    registers = [name for name, entry in components.items() if entry[0].startswith("SDFH") and entry[1] is not None]
+    if not registers:
+        faults.append("no registers found in the layout")
+    reach = {}
+    for kind, places in sorted(by_kind.items()):
+        worst = (0.0, None)
+        for register in registers:
+            x, y = centre(register)
+            nearest = min(abs(x - spare_x) + abs(y - spare_y) for spare_x, spare_y in places)
+            if nearest > worst[0]:
+                worst = (nearest, register)
+        reach[kind] = worst
+        if worst[0] > plan["reach"]:
+            faults.append(f"reach of {kind} is {worst[0]:.1f} um at {worst[1]}, over {plan['reach']:.1f} um")
+
+    # REPORT
+    counts = {}
+    for name in spares:
+        band = NAME.match(name).group(1)
+        counts[band] = counts.get(band, 0) + 1
+    lines = [f"spares: {len(spares)} cells, " + ", ".join(f"{band} {count}" for band, count in sorted(counts.items()))]
+    lines += [f"reach {kind}: {distance:.1f} um (limit {plan['reach']:.1f}) at {register}"
+              for kind, (distance, register) in sorted(reach.items())]
+    if arguments.report:
+        with open(arguments.report, "w") as report:
+            json.dump({"cells": len(spares), "bands": counts,
+                       "reach_um": {kind: round(distance, 2) for kind, (distance, register) in reach.items()},
+                       "faults": faults}, report, indent=2)
+    print("\n".join(lines))
+    for fault in faults[:20]:
+        print(f"FAIL {fault}")
+    if len(faults) > 20:
+        print(f"FAIL and {len(faults) - 20} more")
+    print("SPARES FAIL" if faults else "SPARES PASS")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
