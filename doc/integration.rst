@@ -7,10 +7,11 @@ give what the chip needs to place, clock, power, time and test it. The behaviour
 ports is specified in Flagfish-AMO ports and registers, and the floorplan, grid and clock
 tree in the plan.
 
-The block is signed off and released as 1.0 (tag ``v1.0``, release run r14, the same
-layout and figures). Unless a flow report is named, the figures below come from run r13,
-a ``make signoff`` from a clean checkout at commit 2c1af2a, whose sign-off run gave
-SIGNOFF PASS in both modes at SS, TT and FF, with extracted parasitics and 5% OCV. The
+These notes are those of release 1.1, which adds spare cells and decap to the base
+layers of release 1.0 (the README's release table names each release by its commit).
+Unless a flow report is named, the figures below come from run r15, a ``make signoff``
+at commit ffa5b53, whose sign-off run gave SIGNOFF PASS in both modes at SS, TT and FF,
+with extracted parasitics and 5% OCV. The
 register file has a typical-only timing model and no power model of its array, so the
 figures that rest on it (macro path timing, power and drop) are estimates and are marked
 as such.
@@ -106,54 +107,55 @@ Clock insertion delay
 ---------------------
 
 The top balances ``core_clk`` at the block's pin as one sink whose insertion delay is the
-mean arrival at the block's 8,851 ``core_clk`` registers, 239.5 ps at SS. The register
-range and the register-file clock pins come from the flow's final timing reports of r13
+mean arrival at the block's 8,851 ``core_clk`` registers, 234.1 ps at SS. The register
+range and the register-file clock pins come from the flow's final timing reports of r15
 (``build/flow/final_timing_func_slow.rpt`` and ``final_timing_func_fast.rpt``), which
-agree with sign-off's timing. The other rows are from the sign-off report of r13.
+agree with sign-off's timing. The other rows are from the sign-off report of r15.
 
 ==========================================  ====================  ====================
 Arrival from the clock pin                  SS                    FF
 ==========================================  ====================  ====================
-``core_clk``, mean at the registers         239.5 ps              140.2 ps
-``core_clk``, registers                     224.1 to 255.1 ps     126.9 to 151.0 ps
-``core_clk``, register spread               31.0 ps               24.1 ps
-``core_clk``, register-file clock pins      261.7 to 271.0 ps     148.8 to 160.6 ps
-Port registers, furthest from the mean      15.4 ps               8.9 ps
-``apb_clk``, mean at the registers          59.9 ps               35.7 ps
+``core_clk``, mean at the registers         234.1 ps              138.0 ps
+``core_clk``, registers                     221.9 to 254.3 ps     127.6 to 152.4 ps
+``core_clk``, register spread               32.5 ps               24.8 ps
+``core_clk``, register-file clock pins      245.5 to 252.8 ps     142.9 to 146.8 ps
+``core_clk``, the 104 spare flops           219.5 to 245.5 ps     127.9 to 147.8 ps
+Port registers, furthest from the mean      13.1 ps               10.5 ps
+``apb_clk``, mean at the registers          59.7 ps               35.6 ps
 ==========================================  ====================  ====================
 
-At TT the ``core_clk`` mean is 175.9 ps, the port registers lie within 10.8 ps of it, and
-the clock slew at the registers is at most 16.1 ps (limit 60 ps). Sign-off allows the
+At TT the ``core_clk`` mean is 172.6 ps, the port registers lie within 11.0 ps of it, and
+the clock slew at the registers is at most 24.5 ps (limit 60 ps). Sign-off allows the
 port registers 62.5 ps around the mean.
 
 Timing results
 --------------
 
-The sign-off run of r13 gives these worst slacks.
+The sign-off run of r15 gives these worst slacks.
 
 =====  ======  ==========  =========
 Mode   Corner  Setup       Hold
 =====  ======  ==========  =========
-func   SS      +74.8 ps    +26.0 ps
-func   TT      +186.4 ps   +17.6 ps
-func   FF      +234.0 ps   +11.4 ps
-shift  SS      +608.4 ps   +26.0 ps
-shift  TT      +806.3 ps   +17.6 ps
-shift  FF      +915.0 ps   +11.4 ps
+func   SS      +57.0 ps    +29.6 ps
+func   TT      +187.6 ps   +17.7 ps
+func   FF      +234.5 ps   +11.8 ps
+shift  SS      +604.5 ps   +29.6 ps
+shift  TT      +804.6 ps   +17.7 ps
+shift  FF      +913.7 ps   +11.8 ps
 =====  ======  ==========  =========
 
-The worst setup path runs from ``mem_rsp_id[0]`` to the ``mem_rsp_ready`` register, and
-the worst hold path is a scan path inside the match unit. The worst path out of a register
-file is +79.3 ps at SS (macro 5 read data to lane 7's X1 register), and the worst hold
-into a register-file input is +17.1 ps at FF (the read address of macro 2). Both are
-estimates, because the macro's delays come from its typical view with a 10% derate. The
-first is sign-off's figure, and the second was read on the hand-off netlist as described
-below.
+The worst setup path runs from ``mem_rsp_id[0]`` to the ``u_pipe.lane_op[1]`` register,
+whose leaf lies at the early end of the tree. The worst path out of a register file is
++137.3 ps at SS (macro 5 read data to lane 7's X1 register), and the worst hold into a
+register-file input is +19.1 ps at FF (the read enable of macro 1). Both were read in the
+timer that sign-off runs, on the final layout's extraction with the functional
+constraints, and both are estimates, because the macro's delays come from its typical
+view with a 10% derate.
 
 Hold at the ports
 ~~~~~~~~~~~~~~~~~
 
-We timed the hand-off netlist of r13 with its FF extraction and the functional
+We timed the final layout of r15 with its FF extraction and the functional
 constraints (the shift constraints for the scan row) in the timer that sign-off runs. The
 table gives the worst hold slack on the paths from each interface's inputs and to its
 outputs, with a minimum input and output delay of 0 at the reference register's clock, the
@@ -164,38 +166,40 @@ before the top's own skew and hold are counted.
 =====================  ================================  ==================================
 Interface              Inputs                            Outputs
 =====================  ================================  ==================================
-Ingress                +24.7 ps (``in_addr[23]``)        +72.1 ps (``in_ready``)
-Memory side            +18.2 ps (``mem_rsp_data[56]``)   +67.2 ps (``mem_wr_addr[7]``)
-Flush and completion   +28.1 ps (``flush_addr[34]``)     +64.3 ps (``cpl_tag[0]``)
-APB                    +12.3 ps (``apb_paddr[6]``)       +93.4 ps (``apb_pready``)
-Scan, shift mode       +25.7 ps (``scan_in[14]``)        +46.7 ps (``scan_out[2]``)
+Ingress                +27.3 ps (``in_data[30]``)        +83.9 ps (``in_ready``)
+Memory side            +21.7 ps (``mem_rsp_data[53]``)   +65.0 ps (``mem_wr_addr[9]``)
+Flush and completion   +24.0 ps (``flush_addr[31]``)     +66.8 ps (``flush_ready``)
+APB                    +12.2 ps (``apb_paddr[6]``)       +92.4 ps (``apb_pslverr``)
+Scan, shift mode       +33.8 ps (``scan_in[15]``)        +118.4 ps (``scan_out[15]``)
 =====================  ================================  ==================================
 
 Power
 -----
 
 Sign-off computes power at TT with the activity of the sustained distinct-address run of
-the testbench, with ``core_clk`` at 1.25 ns. The total is 46.7 mW, and it is an estimate,
+the testbench, with ``core_clk`` at 1.25 ns. The total is 47.6 mW, and it is an estimate,
 because 38.6 mW of it is the register files. Each macro counts 4.43 mW from its Liberty
 model, almost all of it internal power on its two clock pins, which is the same whatever
 the access. The sign-off configuration adds 2 mW per macro for the array, so each macro
 counts 6.43 mW in all.
 
-The table regroups sign-off's instance power of r13 (``flow/power_breakdown.py``). The
-rail currents are at 0.7 V and are the same on VDD and VSS. Leakage is 0.850 mW, 0.773 mW
-of it in the macros. Fill and tap cells draw nothing.
+The table regroups sign-off's instance power of r15 (``flow/power_breakdown.py``). The
+rail currents are at 0.7 V and are the same on VDD and VSS. Leakage is 0.851 mW, 0.773 mW
+of it in the macros. Fill, decap and tap cells have no Liberty model and count nothing.
+The decap's own leakage is gate tunnelling alone in the kit's models, 0.27 uA at TT.
 
 =========================  =======  ==========  ======  ============
 Group                      Cells    Power (mW)  Share   Rail (mA)
 =========================  =======  ==========  ======  ============
-Clock tree buffers         1,069    2.817       6.0%    4.02
+Clock tree buffers         1,240    3.394       7.1%    4.85
 Clock gates                125      0.111       0.2%    0.16
-Registers                  8,912    3.629       7.8%    5.18
-Hold buffers               4,455    0.136       0.3%    0.19
-Other combinational        30,261   1.450       3.1%    2.07
-Register files, Liberty    6        26.604      56.9%   38.01
-Register files, array      6        12.000      25.7%   17.14
-Total                               46.747      100%    66.78
+Registers                  8,912    3.630       7.6%    5.19
+Hold buffers               4,643    0.179       0.4%    0.26
+Spare cells                728      0.102       0.2%    0.15
+Other combinational        30,223   1.556       3.3%    2.22
+Register files, Liberty    6        26.605      55.9%   38.01
+Register files, array      6        12.000      25.2%   17.14
+Total                               47.577      100%    67.97
 =========================  =======  ==========  ======  ============
 
 Bumps and static drop
@@ -215,10 +219,10 @@ at the power above, so it is an estimate. The drop in the top's grid, the bumps 
 package adds to it and must stay within what is left.
 
 =====  =======  ==========  ====================================  =================
-Rail   Drop     Of the 3%   Worst point (run r13)                 Left for the top
+Rail   Drop     Of the 3%   Worst point (run r15)                 Left for the top
 =====  =======  ==========  ====================================  =================
-VDD    15.4 mV  2.20%       macro 1 (``u_store.gen_macro[1]``)    5.6 mV (0.80%)
-VSS    13.3 mV  1.89%       macro 0 (``u_store.gen_macro[0]``)    7.7 mV (1.11%)
+VDD    15.5 mV  2.21%       macro 1 (``u_store.gen_macro[1]``)    5.5 mV (0.79%)
+VSS    13.3 mV  1.90%       macro 0 (``u_store.gen_macro[0]``)    7.7 mV (1.10%)
 =====  =======  ==========  ====================================  =================
 
 Scan
@@ -237,10 +241,43 @@ Chain    Clock       Flops      In to out       Ports
 15       apb_clk     61         inverted        ``scan_in[15]``, ``scan_out[15]``
 =======  ==========  =========  ==============  ==============================================
 
-The chains hold all 8,912 flops of the final netlist of r13. The kit's scan flop has only
+The chains hold all 8,912 functional flops of the final netlist of r15. The 104 spare
+flops are on no chain. The kit's scan flop has only
 an inverted output and the stitching adds no inverter, so a chain of odd length inverts.
 Our scan shift check on that netlist shifted 96 bits through each chain with none wrong.
 The test program must take each chain's order and parity from the hand-off netlist.
+
+Spare cells
+-----------
+
+The base layers hold 728 spare cells for fixes in metal and vias alone, in 52 groups of
+14: two DFFHQNx1 flops, XOR2x1, XNOR2x1, two NAND2x1, two NOR2x1, AND2x2, AO22x1,
+INVx2, BUFx2, and a TIELOx1 and a TIEHIx1 that hold the group's inputs. All are LVT.
+The control band at the north has 20 groups on a 5 x 4 grid. Each lane band has four:
+one in the ingress strip west of the macro column and three across the lane slices.
+Every functional register lies within 20 um (along rows and columns) of a spare of each
+kind. ``make handoff`` writes the list from the final database as
+``flagfish_amo_spares.csv``: instance, cell, place of the lower-left corner in um,
+orientation, band, and the nets that its inputs read.
+
+Spare names are ``spare_BAND_gN_KIND_I``, such as ``spare_lane3_g1_xor_0``. Each spare is
+fixed, marked dont_touch, and its outputs are open. The spare flops are clocked from a
+``core_clk`` leaf of the tree, with D tied low. They are not scan flops and are on no
+chain, and our scan check counts them apart.
+
+A metal-only fix uses them as follows.
+
+1. Pick a group near the logic to change from the spare list.
+2. Take each input that the fix needs off its tie net and onto the functional net, and
+   connect the spare's output to the loads, taking those pins off their old driver. A
+   new constant takes the group's tie cell of that value, which can drive more pins.
+3. A spare flop gives only an inverted output (QN), and it has no reset pin: a
+   synchronous reset goes in front of D through the group's AND2 or NOR2.
+4. On the routed database, take up the wires of every touched net, route them again
+   incrementally and run the detailed router, then run the sign-off command with a
+   ``[frozen]`` table that holds the base layers (cells and places, fill too).
+5. A register made from a spare flop is not scanned. Its clock leaf is balanced with the
+   registers around it, and its arrival is in the tree's spread.
 
 Hand-off views
 --------------
@@ -249,7 +286,7 @@ Hand-off views
 ``build/flow/`` as it stands, so ``make final`` must run first after a layout change. It
 then runs our views check. ``make views`` copies the abstract and the three timing models
 into ``views/``, where they are committed, and the sign-off run compares the committed
-views with the ones it builds. The views in ``views/`` are those of the r13 layout. The
+views with the ones it builds. The views in ``views/`` are those of the r15 layout. The
 GDS, netlists and SPEF are not committed.
 
 =================================  ========  ===============================================
@@ -263,6 +300,7 @@ File                               In views  Contents
 ``flagfish_amo_SS.spef``, TT, FF   no        parasitics per corner
 ``flagfish_amo_func.sdc``, shift   no        stand-alone constraints per mode
 ``flagfish_amo_slices.tcl``        no        slice placement script
+``flagfish_amo_spares.csv``        no        spare cells with places and bands
 =================================  ========  ===============================================
 
 Reading the views
@@ -283,7 +321,7 @@ Reading the views
   Clock-to-output arcs carry no derate, and the top derates them as it derates a cell. The
   input setup and hold checks already hold the block's derates. Scan shift is timed at the
   top on the netlist, the SPEF and the shift constraints.
-* Netlists. Fill cells are left out of both.
+* Netlists. Fill and decap cells are left out of both. The spares are in both.
 * SPEF. Each corner is extracted in its own session, as sign-off extracts the layout. The
   kit's rules have one corner, so the three files differ only in their date line.
 * SDC. Each file stands alone, with its objects resolved to names and the comment block
@@ -329,19 +367,19 @@ The views check
 ~~~~~~~~~~~~~~~
 
 The views check compares the views with the final layout and with the sign-off figures of
-the same layout. Its slack sessions run in the timer that sign-off runs. On r13 it passed.
+the same layout. Its slack sessions run in the timer that sign-off runs. On r15 it passed.
 
 =============  =========================================================  ============
-Check          Result on r13                                              Bound
+Check          Result on r15                                              Bound
 =============  =========================================================  ============
 Pins           1,141 in the abstract and in the final DEF, none differ,   equal
                none off an edge, supplies on M8 and M9
 Obstructions   M1 to M7 covered from 99.87% (M4) to 100%, no pin under    98% a layer
                them
 Slack          hand-off netlist, SPEF and SDC against sign-off in both    2 ps
-               modes at three corners, setup within 0.37 ps (func, FF),
+               modes at three corners, setup within 0.79 ps (func, TT),
                hold equal
-Model          model against netlist, port slack within 0.57 ps (memory   5 ps
+Model          model against netlist, port slack within 0.48 ps (memory   5 ps
                side, SS)
 Slices         slice script on the final database, 3,344 of 3,344 lane    none moved
                registers fixed, none moved
@@ -354,7 +392,7 @@ tighter, and a sign-off figure missing from the report. On r12's own layout it f
 once for real. The SS model read 5.2 ps more setup slack than the netlist at
 ``mem_rsp_valid``, because the model writer takes the register with the latest data
 arrival (``u_pipe.credits[4]``), not the one with the least slack (``credits[3]``, whose
-clock arrives 6.7 ps earlier). On r13 every arc is within 0.6 ps, but a top that times
+clock arrives 6.7 ps earlier). On r15 every arc is within 0.5 ps, but a top that times
 against the models should keep a few ps at the memory-side inputs.
 
 Not covered
@@ -365,3 +403,6 @@ Not covered
 * The kit has no antenna rules, so antennas were not checked.
 * Hold at the ports was read at FF only, the corner with the least hold slack.
 * The drop holds only for the bump positions and the orientation above.
+* There is no dynamic drop check. The decap (18,599 cells, 46.4 pF at TT between VDD and
+  VSS) is sized by the free space in the rows, and its effect on droop is not measured.
+* No metal-only fix has been made on the spares yet.

@@ -387,6 +387,76 @@ in the west to W+1 in the east, bits rising from the south of the band. It stops
 register that belongs to no known stage. Our slice check holds every merge-lane pipeline
 flop inside its region after placement and after routing.
 
+Spare cells
+~~~~~~~~~~~
+
+Once the top's base layers are out, a fix in this block can change only metal and vias,
+so the base layers carry spare gates and flops for the late fixes that a block like this
+gets: a counter bit, an equality compare, a register field, a reset value or a mux
+select. Spares come in groups of 14 cells, all LVT, the flavour of the flops, the clock
+tree and 98% of the logic, since a metal-only fix cannot change a cell's threshold.
+
+======================  =====  ===============  ==============================================
+Cell                    Count  Inputs tied to   Serves
+======================  =====  ===============  ==============================================
+DFFHQNx1                2      low (D)          a register or counter bit, clock on core_clk
+XOR2x1                  1      low              a counter bit's sum
+XNOR2x1                 1      low              a compare bit
+NAND2x1                 2      high             carry, compare reduction, gating
+NOR2x1                  2      low              synchronous reset, compare reduction
+AND2x2                  1      low              carry, synchronous reset
+AO22x1                  1      high             a two-way select
+INVx2                   1      high             select or reset polarity
+BUFx2                   1      high             a buffered tap or a longer wire
+TIELOx1, TIEHIx1        1 + 1  (drive inputs)   a new constant, such as a reset value
+======================  =====  ===============  ==============================================
+
+One group makes a counter bit with its synchronous reset (flop, XOR, AND and NOR), or two
+register bits with reset, or two bits of a compare with their reduction. Each group's
+tie cells hold its inputs (the low tie 12 pins, the high tie 10), its outputs stay open,
+and its flops take ``core_clk`` at their clock pins, so the tree builder gives them a leaf
+and a fix does not have to route a clock. The spare flops are not scan flops and stay off
+the chains.
+
+The count is 52 groups, 728 cells, 1.6% of the 45,900 final cells and 89.5 um2 of the
+core (0.8 points of utilization), within the usual 1 to 2%. A late fix of the kinds above
+takes one to four registers and up to a dozen gates, so there is a group for such a fix
+within reach of every register, and a wider fix can draw on the neighbouring groups of
+the control band's grid.
+
+* The control band, which holds the registers, counters, entry states and write-back
+  control, gets 20 groups on a grid of 5 x 4 (15.0 x 13.0 um a cell of the grid).
+* Each lane band gets 4: one midway in the ingress and store strip west of the macro
+  column, and three spread evenly over the slice region east of the hold keep-outs.
+
+Each group sits on two neighbouring rows, from its grid point outwards, clear of the
+macros, their halos, the hold keep-outs, the taps and the fixed lane registers. The spare
+stage places them legally right after global placement and fixes them, so legalization,
+repair, the tree and the ECO work around them. The gates, tie cells and tie nets are kept
+from repair, resizing and removal from insertion on. The flops are kept once the tree
+stands, since the tree builder cannot connect a kept flop.
+
+The plan promises a reach of 20 um: from any functional register to the nearest spare of
+each kind, centre to centre along rows and columns. With the grid above the worst case is
+half a grid cell each way, 7.5 + 6.5 um in the control band and 9.5 + 6.2 um in the west
+strip of a lane band, plus the group's own width. Our spare check measures it (section
+Verification plan). In run r15 the reach was 17.4 um at insertion, on the globally placed
+registers, and 18.0 um in the final layout, the tie cells being the farthest kind (15.4 um
+for the flops). The spare flops' clocks arrive at 219.5 to 245.5 ps at SS, against 221.9 to
+254.3 ps for the registers.
+
+The checks see the spares as follows, and none of them needed an entry in the sign-off
+configuration.
+
+* The equivalence proof of CI reads the 104 spare flops as registers that pair with
+  nothing (9,141 stores against 9,037 without spares), and the gates as logic that reaches
+  no output. The sign-off command's ``equiv`` and ``rtl`` checks pass with them.
+* ``structure`` passes: the spare outputs have no net, so no constant reaches a port or a
+  register, and every tie net is read.
+* ``crossings`` passes: the spare flops are ``core_clk`` registers with a constant input.
+* Our scan check leaves off the chains only the flops named in the spare list, and counts
+  them.
+
 Pins
 ~~~~
 
@@ -478,33 +548,62 @@ estimate, at 2.77% on VDD and 2.50% on VSS with the worst point at macros 1 and 
 macro straps of 0.12 um. M5 widths come in steps of 0.096 um, so the planned 0.36 um is
 not drawable, and the straps are now 0.408 um with their V4 and V5 arrays on a 0.078 um
 cut pitch. DRC and routing stay clean, and the drop fell to 2.20% on VDD (15.4 mV at
-macro 1) and 1.89% on VSS (13.3 mV at macro 0) in run r13.
+macro 1) and 1.89% on VSS (13.3 mV at macro 0) in run r13. With the spares and decap
+(run r15) it reads 2.21% and 1.90% at the same points.
 
 Every drop figure here is an estimate. The macros' power is what their typical-only
 Liberty model gives (4.43 mW each, all of it in the clock pins) plus the 2 mW per macro
 that we add for the array in the sign-off configuration, and the drop follows from it.
 
+Decap
+~~~~~
+
+The gaps in the rows take the kit's decap cells (DECAPx10 down to DECAPx1, each next to
+cells of its own flavour) before detailed routing, so that the router sees their
+first-metal shapes. Plain fillers take only the gaps narrower than DECAPx1 (0.216 um).
+The hold ECO takes both out, legalizes its new cells and fills again before its own
+routing. The kit's Liberty has no decap cells, so ``flow/decap_capacitance.py`` measures
+each one in ngspice on the kit's cell netlists and device models: 5.42 fF for DECAPx10
+at TT (16.9 fF/um2), 4.71 fF at SS.
+
+=============================  ==========  =========  ==========================
+Decap in the final layout      Cells       Area um2   Between VDD and VSS at TT
+=============================  ==========  =========  ==========================
+LVT (next to LVT cells)        18,228      2,941.6    45.3 pF
+SLVT (next to SLVT cells)      371         61.4       0.9 pF
+Total                          18,599      3,003.0    46.4 pF
+=============================  ==========  =========  ==========================
+
+With one supply pair, the same 46.4 pF decouples VDD and VSS. Neither this flow nor the
+sign-off command has a dynamic drop check, so we claim no droop figure. The decap is
+sized by the space left in the rows, not against a droop limit. At the workload the
+logic takes 8.97 mW (run r15), the equivalent of 22.9 pF switched each cycle at 0.7 V and
+800 MHz, and the decap is 2.0 times that. The macros' decoupling lies in their array,
+which the typical-only model does not describe. The models give the decap only gate
+tunnelling as leakage, 0.27 uA at TT in all, which is negligible.
+
 Power
 ~~~~~
 
 The first estimate was 30 to 40 mW at TT with 2 mW per SRAM. The sign-off run's power at
-the workload (run r13, 8.8 us of the bench's workload at 1.25 ns, TT, final netlist with
-its parasitics) is 46.7 mW, 66.8 mA per rail at 0.7 V.
+the workload (run r15, 8.8 us of the bench's workload at 1.25 ns, TT, final netlist with
+its parasitics) is 47.6 mW, 68.0 mA per rail at 0.7 V (r13, without spares: 46.7 mW).
 
 =========================  ========  ==========  =======  ========  ======
 Group                      Internal  Switching   Leakage  Total mW  Share
 =========================  ========  ==========  =======  ========  ======
-Clock buffers and gates    1.621     1.301       0.006    2.928     6.3%
-Registers                  3.451     0.152       0.025    3.629     7.8%
-Hold buffers               0.062     0.073       0.002    0.136     0.3%
-Other logic                0.546     0.860       0.043    1.450     3.1%
-SRAM macros, Liberty       25.823    0.008       0.773    26.604    56.9%
-SRAM macros, added         .         .           .        12.000    25.7%
-Total                      31.503    2.394       0.850    46.747
+Clock buffers and gates    2.089     1.409       0.007    3.505     7.4%
+Registers                  3.449     0.156       0.025    3.630     7.6%
+Hold buffers               0.085     0.092       0.002    0.179     0.4%
+Spare cells                0.101     0.000       0.001    0.102     0.2%
+Other logic                0.571     0.942       0.043    1.556     3.3%
+SRAM macros, Liberty       25.823    0.008       0.773    26.605    55.9%
+SRAM macros, added         .         .           .        12.000    25.2%
+Total                      32.119    2.607       0.851    47.577
 =========================  ========  ==========  =======  ========  ======
 
 (``flow/power_breakdown.py`` on sign-off's instance table.) The estimate was wrong in
-both parts. The logic takes 8.1 mW, well under the 18 to 28 mW that we had allowed,
+both parts. The logic takes 9.0 mW (8.1 mW in r13), well under the 18 to 28 mW that we had allowed,
 because most registers sit behind clock gates and the lanes switch only on merges. The
 macros take 38.6 mW, not 12 mW: the register file's Liberty model charges 1.345 pJ on
 every edge of both clock pins whether or not the macro is read or written (4.30 mW each
@@ -517,25 +616,30 @@ Growth from synthesis to routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From the synthesized netlist (37,102 cells, 53.8% of the core with the macros) to the
-routed design (47,176 cells with taps, 67.0%), by cause in run r13
-(``flow/cell_growth.py``, fillers not counted):
+routed design (48,225 cells with taps, 68.3%), by cause in run r15
+(``flow/cell_growth.py``, filler and decap cells not counted). Run r13, without spares,
+ended at 47,176 cells and 67.0%.
 
 ==========================  ======  =========  ======
 Cause                       Cells   Area um2   Points
 ==========================  ======  =========  ======
 Scan flop swap              0       649.7      5.74
 Taps and end caps           2,354   68.6       0.61
-Port buffers                1,076   78.6       0.69
-Clock tree and levelling    1,069   255.1      2.25
-Timing repair               1,396   163.4      1.44
+Port buffers                1,076   78.5       0.69
+Clock tree and levelling    1,165   277.5      2.45
+Timing repair               1,335   165.9      1.46
 Tie cells                   271     11.9       0.10
-Hold buffers, clock tree    2,043   152.4      1.35
-Hold buffers, global route  865     51.6       0.46
-Hold ECO                    1,000   58.7       0.52
+Spare cells                 728     89.5       0.79
+Hold buffers, clock tree    1,905   146.9      1.30
+Hold buffers, global route  1,046   63.5       0.56
+Hold ECO                    1,168   71.0       0.63
+ECO leaf levelling          75      17.5       0.15
 ==========================  ======  =========  ======
 
 A derivative can size its outline from this: scan adds 5.7 points, the tree and its
-levelling 2.3, hold repair 2.3 and the rest 2.8, about 13 points from start to routed.
+levelling 2.6, hold repair 2.5, the spares 0.8 and the rest 2.9, about 14.5 points from
+start to routed. The decap (3,003 um2, 26.5% of the core) fills what is left and counts
+in no utilization figure.
 
 Clock plan
 ----------
@@ -645,7 +749,13 @@ Our own scripts cover what the sign-off command does not measure:
 * the slice check after placement and after routing,
 * the SLVT share,
 * utilization by region, keep-outs, pin sides, macro orientation, chains, grid straps and
-  routing layers, checked in CI on the placed design.
+  routing layers, checked in CI on the placed design,
+* the spare check (``make check-spares``), in CI on the legal placement and in
+  ``make signoff`` on the final netlist and DEF: every spare of the table in section
+  Spare cells in each band, every input on a tie cell of its own group, every spare
+  flop's clock traced through clock buffers to ``core_clk``, no spare output read, each
+  spare with the name, cell, place and orientation that the spare stage recorded at
+  insertion and still fixed, and the reach within 20 um for every kind.
 
 What has run
 ~~~~~~~~~~~~

@@ -184,12 +184,12 @@ doc/layout.png: $(FLOW_BUILD)/final.def flow/picture.tcl
 	convert $(FLOW_BUILD)/layout.png -colors 16 PNG8:$@
 
 # The README picture: cells coloured by unit, with the bands, macros and pins and
-# no wiring. It is drawn in 16 colours, so the cut loses none of them.
+# no wiring. It is drawn in 17 colours, so the cut to 32 loses none of them.
 FLOW_PICTURE_INPUTS := $(shell echo 'source flow/config.tcl; puts "-rd \x27lef_files=$$tech_lef $$cell_lefs\x27 -rd lane_count=$$lane_count -rd core_margin=$$core_margin"' | tclsh)
 doc/layout_units.png: $(FLOW_BUILD)/final.def flow/picture_units.py
 	$(LAYOUT_MERGE) -rd def_file=$< $(FLOW_PICTURE_INPUTS) -rd output=$(FLOW_BUILD)/layout_units.png -r flow/picture_units.py > $(FLOW_BUILD)/picture_units.log 2>&1 || (tail -5 $(FLOW_BUILD)/picture_units.log; false)
 	grep "^Picture" $(FLOW_BUILD)/picture_units.log
-	convert $(FLOW_BUILD)/layout_units.png -colors 16 PNG8:$@
+	convert $(FLOW_BUILD)/layout_units.png -colors 32 PNG8:$@
 
 # POWER SOURCES
 # Writes the feed points of each rail under its bump pads, for the [power] table

@@ -53,7 +53,8 @@ groups = [
     ("clock", "clock tree", 0x333333),
     ("hold", "hold buffers", 0x8C8C8C),
     ("other", "other logic", 0xD2C3A5),
-    ("fill", "fill and taps", 0xE8E8E8),
+    ("spare", "spare cells", 0xE7298A),
+    ("fill", "fill, decap, taps", 0xE8E8E8),
 ]
 black = 0x000000
 white = 0xFFFFFF
@@ -63,8 +64,10 @@ counts = {key: 0 for key in cells}
 
 
 def unit_of(name, master):
-    if master.startswith(("FILLER", "TAPCELL")) or name.startswith(("PHY_EDGE", "TAP_")):
+    if master.startswith(("FILLER", "DECAP", "TAPCELL")) or name.startswith(("PHY_EDGE", "TAP_")):
         return "fill"
+    if name.startswith("spare_"):
+        return "spare"
     if name.startswith(("clkbuf_", "clock_level", "macro_clock")):
         return "clock"
     if name.startswith("hold"):

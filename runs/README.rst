@@ -29,6 +29,7 @@ r11    routed, sign-off              +79.5     0         +9.5       1,108     0 
 r12    routed, sign-off              +79.7     0         +6.0       1,108     0      7,634
 r13    routed, sign-off, clean       +74.8     0         +11.4      2,095     0      7,585
 r14    release                       +74.8     0         +11.4      2,095     0      7,585
+r15    routed, sign-off, spares      +57.0     0         +11.8      1,834     0      7,736
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -76,17 +77,35 @@ Records
   VIEWS CHECK PASS (``r13_closure_signoff.rst``, ``r13_whole_signoff_excerpt.txt``).
   The flow's final timing equals sign-off's, hold at FF is +11.4 ps and the
   register clock spread 31.0 ps. Its figures are the record in ``signoff.csv``.
-- r14: ``make release SIGNOFF_JOBS=12`` in a clean checkout of commit bc76457
-  (tag ``v1.0``), 26 minutes, SIGNOFF PASS with the release bars, 13 of 13
-  planted faults caught, the record matched, VIEWS CHECK PASS
-  (``r14_release.rst``, ``r14_release_excerpt.txt``).
+- r14: ``make release SIGNOFF_JOBS=12`` in a clean checkout of commit bc76457,
+  26 minutes, SIGNOFF PASS with the release bars, 13 of 13 planted faults
+  caught, the record matched, VIEWS CHECK PASS (``r14_release.rst``,
+  ``r14_release_excerpt.txt``).
+- ``r15_spares_decap.rst``: spare cells and decap in the base layers, the spare
+  check and its bad inputs, the early leaves levelled in the ECO, and the cost
+  of it all. ``make signoff SIGNOFF_JOBS=12`` in the working copy at ffa5b53,
+  16 minutes after the flow, SIGNOFF PASS and VIEWS CHECK PASS; its figures are
+  the record in ``signoff.csv``.
+
+Releases
+--------
+
+A release is a commit of the branch, named here by its commit. A tag is set on
+a checkout with ``git tag -a v1.0 bc76457 -m "Flagfish-AMO release 1.0"``.
+
+=======  ========  =================================================  ==============
+Release  Commit    Runs                                               Verdict
+=======  ========  =================================================  ==============
+1.0      bc76457   r13 (record, at 2c1af2a), r14 (release)            SIGNOFF PASS
+1.1      pending   r15 (record); the clean-checkout runs follow       SIGNOFF PASS
+=======  ========  =================================================  ==============
 
 Commands
 --------
 
 All run from the repository root::
 
-    make synth floorplan place       # the flow through detailed placement
+    make synth floorplan spares place  # the flow through detailed placement
     make cts route eco final         # clock tree, routing, hold ECO, fill, DEF and GDS
     make signoff-inputs check-routed power-sources doc/layout.png
     signoff run signoff/flagfish_amo.toml --only slack,electrical,clocks,placement,routing,macros,grid,power,ir --out build/signoff/layout -j 8
@@ -97,4 +116,4 @@ All run from the repository root::
     make handoff                     # hand-off views and the views check
     make unit-counts                 # unit areas and the band heights
     make equivalence check-floorplan picture
-    signoff run signoff/flagfish_amo.toml --early build/flow/place_global.def --out build/signoff_early
+    signoff run signoff/flagfish_amo.toml --early build/flow/spares.def --out build/signoff_early

@@ -33,7 +33,9 @@ Die area                                        11,817 um2
 Cells, final netlist                            44,822
 ==============================================  ==================
 
-The tag ``v1.0`` is on commit bc76457, the checkout of this run. The commits
+Release 1.0 is commit bc76457, the checkout of this run. A tag set on it in
+the working copy did not reach the repository that integration receives, so the
+release is named by its commit (``runs/README.rst``, Releases). The commits
 after it add this record and change the documents, the tools notes' log excerpts
 and one comment line of the views check's judge script, and nothing that the
 flow, the checks or the sign-off run read.

@@ -3,18 +3,18 @@ flagfish_amo,bench_cycles,7040
 flagfish_amo,bench_distinct_per_kcycle,1000
 flagfish_amo,bench_lanes,8
 flagfish_amo,bench_same_address_per_kcycle,254
-flagfish_amo,cell_area_um2,6903.8
+flagfish_amo,cell_area_um2,7054.3
 flagfish_amo,core_area_um2,11324.8
 flagfish_amo,die_area_um2,11817.3
 flagfish_amo,distinct_update_rate,1000
 flagfish_amo,excepted_endpoints,360
 flagfish_amo,exceptions,10
-flagfish_amo,hold_slack_ns,0.011364
+flagfish_amo,hold_slack_ns,0.011786
 flagfish_amo,max_delays_ns,1.25
 flagfish_amo,period_ns,1.25
-flagfish_amo,power_mw,46.7471
+flagfish_amo,power_mw,47.5769
 flagfish_amo,same_address_update_rate,254
-flagfish_amo,setup_slack_ns,0.074804
+flagfish_amo,setup_slack_ns,0.056969
 flagfish_amo,synth_cells,37102
 flagfish_amo,timed_endpoints,37416
-flagfish_amo,wire_length_um,377957
+flagfish_amo,wire_length_um,383836

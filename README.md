@@ -9,57 +9,61 @@ its registers, with six 32x46 register-file macros in one column.
 
 ![Cells by unit: the control band at the north, eight lane bands, the SRAM column and the pins](doc/layout_units.png)
 
-The picture shows the routed layout of run r13 without its wiring, each cell coloured by
+The picture shows the routed layout of run r15 without its wiring, each cell coloured by
 its unit: the control band along the north edge, the eight lane bands below it, the
-register-file column at the west with the ingress logic in front of it, and the pins on
-all four edges. The routed layout with its wiring is `doc/layout.png`.
+register-file column at the west with the ingress logic in front of it, the 52 groups of
+spare cells in pink, and the pins on all four edges. The routed layout with its wiring is
+`doc/layout.png`.
 
-The specification is `doc/plan.rst` (floorplan, clocking, pipeline, power) and
-`doc/interface.rst` (ports, registers, ordering). The review table is
+The specification is `doc/plan.rst` (floorplan, spare cells, clocking, pipeline, power)
+and `doc/interface.rst` (ports, registers, ordering). The review table is
 `doc/design_review.rst`, the model checks are in `doc/model_check.rst`, what chip
 integration receives is in `doc/integration.rst`, and the flow runs are in `runs/`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the tag `v1.0` on commit bc76457. Run r14 (`make release` in a clean
-checkout of that commit with an empty build folder, 26 minutes) built the flow from the
-RTL, ran our own checks and `signoff run --release`, which gave SIGNOFF PASS with 31
-checks passed, nothing pending, all 13 planted faults caught and the committed views
-equal to the built ones, and then VIEWS CHECK PASS (`runs/r14_release.rst`). Its figures
-equal those of r13 below, and its final DEF is r13's byte for byte. The block is signed
-off and released; the weaknesses below stay open.
+A release is a commit of this branch. Tags are not part of what integration receives,
+so each release is named by its commit, and `git tag -a v1.1 COMMIT -m "Flagfish-AMO
+release 1.1"` (likewise for 1.0) sets the tag on a checkout.
+
+| Release | Commit | What changed | Runs | Verdict |
+|---|---|---|---|---|
+| 1.0 | bc76457 | first release | r13 (`make signoff`, record), r14 (`make release`), clean checkouts | SIGNOFF PASS, 13 of 13 faults caught, views check pass |
+| 1.1 | this commit, candidate | spare cells and decap in the base layers, spare check, spare list in the hand-off | r15 (`make signoff` in the working copy, record); the clean-checkout runs follow | SIGNOFF PASS in r15 |
+
+Release 1.0 stays buildable from its commit: `git checkout bc76457 && make release`.
 
 ## Targets and measured results
 
-Figures come from run r13, `make signoff SIGNOFF_JOBS=12` in a clean checkout of commit
-2c1af2a with an empty build folder, which built the flow from the RTL, ran our own
-checks and then the whole sign-off run in both modes with `--record` (`runs/signoff.csv`,
-`runs/r13_closure_signoff.rst`, excerpt in `runs/r13_whole_signoff_excerpt.txt`). Its
-verdict is SIGNOFF PASS, and the release run r14 gave the same figures. The register clock spread comes
-from the flow's final timing report, which times sign-off's extraction in sign-off's
-timer and equals its slack figures to 0.01 ps.
+Figures come from run r15, `make signoff SIGNOFF_JOBS=12` at commit ffa5b53, which built
+the flow from the RTL, ran our own checks and then the whole sign-off run in both modes
+with `--record` (`runs/signoff.csv`, `runs/r15_spares_decap.rst`). Its verdict is SIGNOFF
+PASS. The register clock spread comes from the flow's final timing report, which times
+sign-off's extraction in sign-off's timer and equals its slack figures to 0.00 ps.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup slack, func, SS with OCV | >= 0 | +74.8 ps | r13, 2c1af2a |
-| Hold slack, both modes, all corners | >= 0 (+10 ps kept for flat timing at the top) | +11.4 ps (FF) | r13, 2c1af2a |
-| Clock insertion delay, SS | < 300 ps | 239 ps mean, 255 ps latest register | r13, 2c1af2a |
-| Register clock spread, SS | < 40 ps (35 ps kept) | 31.0 ps (24.1 ps at FF) | r13, 2c1af2a |
-| Port registers around the mean, SS | <= 62.5 ps | 15.4 ps | r13, 2c1af2a |
-| Clock slew, TT | < 60 ps | 16.1 ps | r13, 2c1af2a |
-| Static IR drop per rail | <= 3% | VDD 2.20%, VSS 1.89% (estimate: macro power from a typical-only model plus 2 mW each) | r13, 2c1af2a |
-| Die area (goal) | <= 11,818 um2 | 11,817 um2 (77.328 x 152.820 um) | r13, 2c1af2a |
-| Router violations, DRC, LVS | 0 | 0, pass, pass | r13, 2c1af2a |
-| Distinct update rate | 1000 / kcycle | 1000 | r13 bench, 2c1af2a |
-| Same-address update rate | 250 / kcycle | 254 | r13 bench, 2c1af2a |
-| Cells (planned 50,000; corrected in the plan to about 37,000) | <= 100,000 | 37,102 synthesized, 44,822 in the final netlist | r13, 2c1af2a |
-| SLVT share | <= 32% | 2.4% of 44,822 cells | r13 final netlist, 2c1af2a |
-| Utilization, core | start 54% | 53.8% at start, 67.0% routed | r13, 2c1af2a |
-| Power at TT, workload | | 46.7 mW, of it 38.6 mW in the macros (estimate) and 8.1 mW of logic | r13, 2c1af2a |
-| Scan chains | 15 on core_clk + 1 on apb_clk | 16 chains shift clean through the final netlist | r13, 2c1af2a |
-| Mutants | 85% of 30, 70% of 20 in control | 29/30 (97%), 19/20 (95%) | r13, 2c1af2a |
-| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | r13, 2c1af2a |
-| Hand-off views against the layout | our own check | slack within 0.4 ps of sign-off, model arcs within 0.6 ps, LEF pins equal the DEF | r13, 2c1af2a |
+| Setup slack, func, SS with OCV | >= 0 | +57.0 ps | r15, ffa5b53 |
+| Hold slack, both modes, all corners | >= 0 (+10 ps kept for flat timing at the top) | +11.8 ps (FF) | r15, ffa5b53 |
+| Clock insertion delay, SS | < 300 ps | 234 ps mean, 254 ps latest register | r15, ffa5b53 |
+| Register clock spread, SS | < 40 ps (35 ps kept) | 32.5 ps (24.8 ps at FF) | r15, ffa5b53 |
+| Port registers around the mean, SS | <= 62.5 ps | 13.1 ps | r15, ffa5b53 |
+| Clock slew, TT | < 60 ps | 24.5 ps | r15, ffa5b53 |
+| Static IR drop per rail | <= 3% | VDD 2.21%, VSS 1.90% (estimate: macro power from a typical-only model plus 2 mW each) | r15, ffa5b53 |
+| Die area (goal) | <= 11,818 um2 | 11,817 um2 (77.328 x 152.820 um) | r15, ffa5b53 |
+| Router violations, DRC, LVS | 0 | 0, pass, pass | r15, ffa5b53 |
+| Distinct update rate | 1000 / kcycle | 1000 | r15 bench, ffa5b53 |
+| Same-address update rate | 250 / kcycle | 254 | r15 bench, ffa5b53 |
+| Cells (planned 50,000; corrected in the plan to about 37,000) | <= 100,000 | 37,102 synthesized, 45,871 in the final netlist, 728 of them spares | r15, ffa5b53 |
+| SLVT share | <= 32% | 2.1% of 45,871 cells | r15 final netlist, ffa5b53 |
+| Utilization, core | start 54% | 53.8% at start, 68.3% routed (spares 0.8 points) | r15, ffa5b53 |
+| Spare cells | plan: 1 to 2% of the final cells, reach 20 um | 728 cells (1.6%), reach 18.0 um | r15, ffa5b53 |
+| Decap | gaps before routing | 18,599 cells, 3,003 um2, 46.4 pF at TT | r15, ffa5b53 |
+| Power at TT, workload | | 47.6 mW, of it 38.6 mW in the macros (estimate) and 9.0 mW of logic | r15, ffa5b53 |
+| Scan chains | 15 on core_clk + 1 on apb_clk | 16 chains shift clean through the final netlist, 104 spare flops off them | r15, ffa5b53 |
+| Mutants | 85% of 30, 70% of 20 in control | 29/30 (97%), 19/20 (95%) | r15, ffa5b53 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | r15, ffa5b53 |
+| Hand-off views against the layout | our own check | slack within 0.8 ps of sign-off, model arcs within 0.5 ps, LEF pins equal the DEF | r15, ffa5b53 |
 
 The design is flat, so the sign-off command's timing is the flat timing.
 
@@ -78,18 +82,22 @@ Coverage runs in CI from freeze on. No RTL change was made since.
   vectors.
 - RTL at `LANES` = 8, frozen; bench with 11 runs passing in Verilator and in the
   four-state simulator, and at `LANES` = 4.
-- Flow to GDS: synthesis, floorplan, scan swap and stitching, placement, clock tree with
-  leaf levelling, scan chains reordered by hold risk, routing on M1 to M7, a hold ECO on
-  the routed extraction, fill, DEF, merged GDS (about 8 minutes from the RTL in r13), and a
-  final timing report that equals sign-off's.
+- Flow to GDS: synthesis, floorplan, scan swap and stitching, placement, spare cells,
+  clock tree with leaf levelling, scan chains reordered by hold risk, decap and fill,
+  routing on M1 to M7, a hold ECO on the routed extraction that also levels early
+  leaves, DEF, merged GDS (about 7 minutes from the RTL in r15), and a final timing
+  report that equals sign-off's.
+- Spare cells for metal-only fixes: 52 groups of 14 over the whole core, tied, open,
+  fixed and kept from repair, with a spare list in the hand-off (`doc/plan.rst`,
+  section Spare cells; `doc/integration.rst`, section Spare cells).
 - Our own checks on the final layout (`make signoff`): floorplan and slice regions
-  after placement and after routing, band utilization, SLVT share, reset X, scan shift.
-  Each has a planted fault that turns it from passing to failing at a release.
-- The whole sign-off run in both modes passes from a clean checkout with the outline
-  goal (r13).
+  after placement and after routing, band utilization, SLVT share, reset X, scan shift,
+  spares. Each has a planted fault that turns it from passing to failing at a release.
+- The whole sign-off run in both modes passes with the outline goal (r15).
 - Hand-off views (`make handoff`): GDS, LEF abstract, Liberty models at SS, TT and FF,
-  netlists, SPEF, stand-alone SDC per mode and the slice script, with our own views
-  check. The LEF and the models are committed in `views/` and compared by sign-off.
+  netlists, SPEF, stand-alone SDC per mode, the slice script and the spare list, with
+  our own views check. The LEF and the models are committed in `views/` and compared by
+  sign-off.
 
 ## Open and known weaknesses
 
@@ -101,25 +109,37 @@ Coverage runs in CI from freeze on. No RTL change was made since.
 - The register file has a typical-only timing model and its power is its clock pins'
   Liberty figure (4.43 mW a macro) plus 2 mW a macro that we add, so macro path slacks,
   power and drop are estimates. The macros make up 83% of the power figure.
-- Hold at FF is +11.4 ps, on shift paths in the match unit and between the counters of
-  the register block. It keeps 10 ps for the 4 to 6 ps that flat timing at the top has
-  read worse than a block alone, with 1.4 ps over.
+- Hold at FF is +11.8 ps. It keeps 10 ps for the 4 to 6 ps that flat timing at the top
+  has read worse than a block alone, with 1.8 ps over.
 - The hold ECO's repair runs in the place-and-route program's timer, which read one
   setup path 29 ps apart from sign-off's timer. Its hold agreed with sign-off's within
   0.1 ps, and every reported figure comes from sign-off's timer.
-- Setup at SS is +74.8 ps (r12: +79.7 ps), on the port path from `mem_rsp_id[0]` to
-  `u_writeback.mem_rsp_ready`.
-- Global route ends with 2,095 gcell edges over the adjusted capacity (r12: 1,108), all
+- Setup at SS is +57.0 ps (r13, without spares: +74.8 ps), on the port path from
+  `mem_rsp_id[0]` to `u_pipe.lane_op[1]`, whose capture register sits on a leaf at the
+  early end of the tree while the port budget follows the mean arrival.
+- Global route ends with 1,834 gcell edges over the adjusted capacity (r13: 2,095), all
   with free tracks, and detailed routing closes with no violation.
+- The spares have not yet served a metal-only fix. Our spare check shows them tied,
+  open, clocked and in place, not that a given fix routes. Their reach is measured
+  centre to centre, not along routes.
+- The spare flops arrive from 219.5 to 245.5 ps at SS, against 221.9 to 254.3 ps for the
+  registers, and the flow does not level their leaves. A register made from one is
+  timed as it stands.
+- There is no dynamic drop check, so the decap (46.4 pF) is sized by the free space and
+  its effect on droop is not measured. Its per-cell capacitance comes from ngspice on the
+  kit's extracted cell netlists, and its leakage is gate tunnelling alone in those
+  models.
 - The scan shift check found a clock gate without its test enable only where the gate
   shuts while the shift pattern passes its flops; a gate whose enable happened to be
   high during the pattern went unnoticed once.
 - The timing models' input arcs take the capture register with the latest data
   arrival, not the least slack. On r12's layout that made the SS model 5.2 ps kinder
   than the netlist at `mem_rsp_valid`, and the views check failed there (limit 5 ps).
-  On the r13 layout every arc is within 0.6 ps, but a changed layout can miss again.
-- A release cannot write the record (`signoff run --release --record` is refused), so
-  the record comes from r13 and the release run compares with it.
+  On the r15 layout every arc is within 0.5 ps, but a changed layout can miss again.
+- A release cannot write the record (`signoff run --release --record` is refused, tried
+  again at 1.6d: "CI and releases compare figures with the record; write it in a run of
+  your own"), so the record comes from a `make signoff` run and the release run compares
+  with it.
 
 ## Tools
 
@@ -133,7 +153,7 @@ given there.
 
     bash .ci/run          # the test command: make ci (function, coverage, mutants, flow to
                           # legal placement with the outline goal, equivalence, early,
-                          # floorplan and scan shift checks)
+                          # floorplan, scan shift and spare checks)
     make final            # the flow to DEF and GDS, with the hold ECO and the final timing
     make signoff          # the whole flow, our own checks, the whole sign-off run with
                           # --record, then the hand-off views and their check
