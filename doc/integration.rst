@@ -7,8 +7,8 @@ give what the chip needs to place, clock, power, time and test it. The behaviour
 ports is specified in Flagfish-AMO ports and registers, and the floorplan, grid and clock
 tree in the plan.
 
-These notes are those of release 1.1, which adds spare cells and decap to the base
-layers of release 1.0 (the README's release table names each release by its commit).
+These notes are those of release 1.1 (commit 3324656, release run r17), which adds spare
+cells and decap to the base layers of release 1.0 (commit bc76457).
 Unless a flow report is named, the figures below come from run r15, a ``make signoff``
 at commit ffa5b53, whose sign-off run gave SIGNOFF PASS in both modes at SS, TT and FF,
 with extracted parasitics and 5% OCV. The

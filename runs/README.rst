@@ -30,6 +30,8 @@ r12    routed, sign-off              +79.7     0         +6.0       1,108     0 
 r13    routed, sign-off, clean       +74.8     0         +11.4      2,095     0      7,585
 r14    release                       +74.8     0         +11.4      2,095     0      7,585
 r15    routed, sign-off, spares      +57.0     0         +11.8      1,834     0      7,736
+r16    routed, sign-off, clean       +57.0     0         +11.8      1,834     0      7,736
+r17    release                       +57.0     0         +11.8      1,834     0      7,736
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -87,6 +89,13 @@ Records
   16 minutes after the flow, SIGNOFF PASS and VIEWS CHECK PASS; its figures are
   the record in ``signoff.csv``.
 
+- ``r16_release_1_1.rst``: release 1.1 at commit 3324656. r16, ``make signoff
+  SIGNOFF_JOBS=12`` in a clean checkout with an empty build folder, 21 minutes,
+  SIGNOFF PASS, the record unchanged and the final DEF equal to r15's; r17,
+  ``make release`` after it, 14 minutes, SIGNOFF PASS with the release bars, 14
+  of 14 planted faults caught, the record matched, VIEWS CHECK PASS
+  (``r17_release_excerpt.txt``).
+
 Releases
 --------
 
@@ -97,7 +106,7 @@ a checkout with ``git tag -a v1.0 bc76457 -m "Flagfish-AMO release 1.0"``.
 Release  Commit    Runs                                               Verdict
 =======  ========  =================================================  ==============
 1.0      bc76457   r13 (record, at 2c1af2a), r14 (release)            SIGNOFF PASS
-1.1      pending   r15 (record); the clean-checkout runs follow       SIGNOFF PASS
+1.1      3324656   r16 (record), r17 (release), one clean checkout    SIGNOFF PASS
 =======  ========  =================================================  ==============
 
 Commands

@@ -29,16 +29,23 @@ release 1.1"` (likewise for 1.0) sets the tag on a checkout.
 | Release | Commit | What changed | Runs | Verdict |
 |---|---|---|---|---|
 | 1.0 | bc76457 | first release | r13 (`make signoff`, record), r14 (`make release`), clean checkouts | SIGNOFF PASS, 13 of 13 faults caught, views check pass |
-| 1.1 | this commit, candidate | spare cells and decap in the base layers, spare check, spare list in the hand-off | r15 (`make signoff` in the working copy, record); the clean-checkout runs follow | SIGNOFF PASS in r15 |
+| 1.1 | 3324656 | spare cells and decap in the base layers, spare check, spare list in the hand-off | r16 (`make signoff`, record), r17 (`make release`), one clean checkout | SIGNOFF PASS, 14 of 14 faults caught, record matched, views check pass |
 
-Release 1.0 stays buildable from its commit: `git checkout bc76457 && make release`.
+Release 1.1 was built in a clean checkout of 3324656 into an empty build folder: `make
+signoff` (r16, 21 minutes) wrote a record equal to the committed one and gave SIGNOFF
+PASS, and `make release` after it (r17, 14 minutes) gave SIGNOFF PASS with 31 checks
+passed, nothing pending, all 14 planted faults caught and the committed views equal to
+the built ones, then VIEWS CHECK PASS (`runs/r16_release_1_1.rst`). The commits after
+3324656 change only documents, records and the tools notes. Release 1.0 stays buildable
+from its commit: `git checkout bc76457 && make release`.
 
 ## Targets and measured results
 
 Figures come from run r15, `make signoff SIGNOFF_JOBS=12` at commit ffa5b53, which built
 the flow from the RTL, ran our own checks and then the whole sign-off run in both modes
 with `--record` (`runs/signoff.csv`, `runs/r15_spares_decap.rst`). Its verdict is SIGNOFF
-PASS. The register clock spread comes from the flow's final timing report, which times
+PASS. The release runs r16 and r17 at 3324656 built the same final DEF, byte for byte,
+and gave the same figures. The register clock spread comes from the flow's final timing report, which times
 sign-off's extraction in sign-off's timer and equals its slack figures to 0.00 ps.
 
 | Target | Limit | Measured | Run, commit |
@@ -93,7 +100,8 @@ Coverage runs in CI from freeze on. No RTL change was made since.
 - Our own checks on the final layout (`make signoff`): floorplan and slice regions
   after placement and after routing, band utilization, SLVT share, reset X, scan shift,
   spares. Each has a planted fault that turns it from passing to failing at a release.
-- The whole sign-off run in both modes passes with the outline goal (r15).
+- The whole sign-off run in both modes passes with the outline goal (r15, r16), and
+  release 1.1 passes the release bars (r17).
 - Hand-off views (`make handoff`): GDS, LEF abstract, Liberty models at SS, TT and FF,
   netlists, SPEF, stand-alone SDC per mode, the slice script and the spare list, with
   our own views check. The LEF and the models are committed in `views/` and compared by
