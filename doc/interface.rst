@@ -552,7 +552,7 @@ Offset      Name              Access     Reset        Fields
 0x008       OPEN_LIMIT        RW         4            [5:0] open entries before a full close
 0x00C       AGE_LIMIT         RW         16           [7:0] age limit in units of 16 cycles
 0x010       STATUS            RO         0x00100020   [5:0] FREE entries, [13:8] OPEN entries,
-                                                      [20:16] write credits held
+                                                      [20:16] write credits held, [31] ERRORS
 0x040       ACCEPTED          RO         0            requests accepted
 0x044       HITS              RO         0            hits
 0x048       MISSES            RO         0            plain misses
@@ -572,6 +572,20 @@ Offset      Name              Access     Reset        Fields
 The reset values of CONFIG and STATUS are those of the default parameters with an idle
 buffer. CONFIG reads 0x00102004 at ``LANES`` = 4. Unused bits read 0 and ignore writes.
 Counters are 32 bits and wrap.
+
+STATUS bit 31 (ERRORS, from release 1.2) tells a driver in one read that the block has
+dropped or refused traffic:
+
+* It is set at the clock edge at which DROPPED_ELEMENTS, DROPPED_OPS or STRAY_RESPONSES
+  counts, so a read that sees one of them changed also sees ERRORS at 1. It stays 1
+  when such a counter wraps to 0.
+* A counter clear (CONTROL bit 0) and a core reset clear it, as they clear the counters.
+  A clear in the same cycle as one of those events wins, so the bit stays 0, as the
+  counter does.
+* An APB reset alone keeps it.
+
+Unless a counter has wrapped, ERRORS is therefore 1 exactly when one of the three counters
+is not 0. STATUS still resets to 0x00100020.
 
 A write to a read-only register, and any access to an offset not in the table, completes
 with ``apb_pslverr`` high, read data 0 and no effect. A read of CONTROL returns 0 without
