@@ -167,9 +167,12 @@ check-floorplan: $(FLOW_BUILD)/place.odb
 	grep -E "utilization|check:" $(FLOW_BUILD)/check_floorplan.log
 
 # The same check on the final database, where the slice regions must still hold.
-check-routed: $(FLOW_BUILD)/final.def
-	FLOW_CHECK_DB=$(FLOW_BUILD)/final.odb FLOW_CHECK_ROUTED=1 $(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/check_routed.log flow/check_floorplan.tcl > /dev/null || (grep FAIL $(FLOW_BUILD)/check_routed.log; tail -3 $(FLOW_BUILD)/check_routed.log; false)
-	grep -E "utilization|check:|slices:" $(FLOW_BUILD)/check_routed.log
+# The routed check reads the final layout in FINAL_BUILD, which a metal ECO may
+# have written from this flow's final database.
+FINAL_BUILD ?= $(FLOW_BUILD)
+check-routed: $(FINAL_BUILD)/final.def
+	FLOW_CHECK_DB=$(FINAL_BUILD)/final.odb FLOW_CHECK_ROUTED=1 $(FLOW_ENV) $(PLACE_AND_ROUTE) $(FINAL_BUILD)/check_routed.log flow/check_floorplan.tcl > /dev/null || (grep FAIL $(FINAL_BUILD)/check_routed.log; tail -3 $(FINAL_BUILD)/check_routed.log; false)
+	grep -E "utilization|check:|slices:" $(FINAL_BUILD)/check_routed.log
 
 # PICTURE
 picture: doc/layout_placed.png doc/layout.png doc/layout_units.png
