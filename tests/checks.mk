@@ -27,22 +27,24 @@ $(RESET_X_RUNS): reset-x-%: $(RESET_X_SOURCES)
 # SCAN SHIFT
 # The chains are traced in the netlist first, which gives each chain's length and
 # inversions to the bench. Cell models come from the Liberty files of the flow.
-SCAN_NETLIST ?= build/flow/spares.v
-SCAN_SPARES ?= build/flow/spares.txt
+SCAN_NETLIST ?= $(FLOW_BUILD)/spares.v
+SCAN_SPARES ?= $(FLOW_BUILD)/spares.txt
+SCAN_PATCH ?=
 SCAN_CHAINS ?= core_clk:15 apb_clk:1
 SCAN_BUILD ?= $(CHECKS_BUILD)/scan_shift
 SCAN_LIBERTY = $(filter-out %/fakeregfile_32x46.lib,$(shell echo 'source flow/config.tcl; puts $$slow_libraries' | tclsh))
 SCAN_MODELS := tb/fakeregfile_32x46.v
 
 # The spare stage writes the stitched netlist, spares included, beside its database.
-build/flow/spares.v: build/flow/spares.odb
+$(FLOW_BUILD)/spares.v: $(FLOW_BUILD)/spares.odb
 
 check-scan-shift: $(SCAN_NETLIST) $(SCAN_MODELS) $(SCAN_SPARES)
 	rm -rf $(SCAN_BUILD)
 	mkdir -p $(SCAN_BUILD)
 	@printf '%s\n' $(SCAN_LIBERTY) > $(SCAN_BUILD)/liberty.txt
 	python3 tests/scan_shift/scan_chains.py $(SCAN_NETLIST) --liberty @$(SCAN_BUILD)/liberty.txt \
-	  $(SCAN_CHAINS:%=--clock %) --spares $(SCAN_SPARES) --out $(SCAN_BUILD) > $(SCAN_BUILD)/chains.log 2>&1 || (cat $(SCAN_BUILD)/chains.log; false)
+	  $(SCAN_CHAINS:%=--clock %) --spares $(SCAN_SPARES) $(if $(SCAN_PATCH),--patch $(SCAN_PATCH)) --out $(SCAN_BUILD) \
+	  > $(SCAN_BUILD)/chains.log 2>&1 || (cat $(SCAN_BUILD)/chains.log; false)
 	cat $(SCAN_BUILD)/chains.log
 	python3 tests/scan_shift/cell_models.py $(SCAN_BUILD)/cells.txt --liberty @$(SCAN_BUILD)/liberty.txt \
 	  --model $(SCAN_MODELS) --out $(SCAN_BUILD)/cell_models.v
@@ -58,16 +60,22 @@ check-scan-shift: $(SCAN_NETLIST) $(SCAN_MODELS) $(SCAN_SPARES)
 # input tied within its group and every flop on core_clk, no output read, each at
 # its place of insertion, and every register within the plan's reach of a spare of
 # each kind. CI runs it on the legal placement, make signoff on the final layout.
+# After a metal-only ECO, SPARES_LAYOUT names the patched netlist and DEF and
+# SPARES_PATCH the spare patch: the used spares are held to the patch, the free
+# ones to the rules above, and the reach over the free ones is given as well.
 SPARES_STAGE ?= final
-SPARES_BUILD := $(CHECKS_BUILD)/spares_$(SPARES_STAGE)
+SPARES_LAYOUT ?= $(FLOW_BUILD)/$(SPARES_STAGE)
+SPARES_PATCH ?=
+SPARES_BUILD ?= $(CHECKS_BUILD)/spares_$(SPARES_STAGE)
 
-check-spares: build/flow/$(SPARES_STAGE).def build/flow/spares.txt
+check-spares: $(SPARES_LAYOUT).def $(FLOW_BUILD)/spares.txt $(SPARES_PATCH)
 	mkdir -p $(SPARES_BUILD)
-	python3 tests/spares/check_spares.py build/flow/$(SPARES_STAGE).v build/flow/$(SPARES_STAGE).def build/flow/spares.txt \
-	  --report $(SPARES_BUILD)/spares.json > $(SPARES_BUILD)/spares.log 2>&1 || (cat $(SPARES_BUILD)/spares.log; false)
+	python3 tests/spares/check_spares.py $(SPARES_LAYOUT).v $(SPARES_LAYOUT).def $(FLOW_BUILD)/spares.txt \
+	  $(if $(SPARES_PATCH),--patch $(SPARES_PATCH)) --report $(SPARES_BUILD)/spares.json \
+	  > $(SPARES_BUILD)/spares.log 2>&1 || (cat $(SPARES_BUILD)/spares.log; false)
 	cat $(SPARES_BUILD)/spares.log
 
-build/flow/place.def: build/flow/place.odb
+$(FLOW_BUILD)/place.def: $(FLOW_BUILD)/place.odb
 
 # PLANTED FAULTS
 # A fault of the sign-off configuration damages a built database with one script

@@ -273,12 +273,20 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--out", required=True)
     parser.add_argument("--spares", help="the spare list of the layout, whose flops stay off the chains")
+    parser.add_argument("--patch", help="the spare patch of an ECO, whose flops are functional registers off the chains")
     arguments = parser.parse_args()
 
     spares = set()
     if arguments.spares:
         with open(arguments.spares) as listing:
             spares = {line.split()[0] for line in listing if line.strip()}
+    used_spares = set()
+    if arguments.patch:
+        with open(arguments.patch) as listing:
+            for line in listing:
+                words = line.split("#", 1)[0].split()
+                if len(words) > 1 and words[0] == "spare":
+                    used_spares.add(words[1].lstrip("\\"))
 
     clocks = [(text.split(":")[0], int(text.split(":")[1])) for text in arguments.clock]
     design_netlist = verilog.read(arguments.netlist)
@@ -286,9 +294,32 @@ def main():
     cells = liberty.read_cells(arguments.liberty, used)
     design = Design(design_netlist, cells)
     roles = cell_roles(cells)
-    chains, faults = trace(design, roles, clocks, arguments.scan_enable, spares)
-    spare_flops = [instance.name for instance in design_netlist.instances
-                   if instance.name.lstrip("\\") in spares and roles.get(instance.cell, (None,))[0] == "flop"]
+    chains, faults = trace(design, roles, clocks, arguments.scan_enable, spares | used_spares)
+    flops = {instance.name.lstrip("\\"): instance.cell for instance in design_netlist.instances
+             if roles.get(instance.cell, (None,))[0] == "flop"}
+    spare_flops = sorted(name for name in flops if name in spares and name not in used_spares)
+    used_flops = sorted(name for name in flops if name in used_spares)
+
+    # USED SPARES
+    # A used spare keeps its name, so it must still be a spare of the layout.
+    names = {instance.name.lstrip("\\") for instance in design_netlist.instances}
+    for name in sorted(used_spares - names):
+        faults.append(f"patch names {name}, which is not in the netlist")
+    if arguments.spares:
+        for name in sorted((used_spares & names) - spares):
+            faults.append(f"patch names {name}, which is not a spare of the layout")
+
+    # A spare flop that drives logic without a patch line is an unlisted register.
+    if arguments.patch:
+        free_spare_flops = set(spare_flops)
+        for index, instance in enumerate(design_netlist.instances):
+            name = instance.name.lstrip("\\")
+            if name not in free_spare_flops:
+                continue
+            for pin in sorted(design.cells[instance.cell].outputs):
+                net = design.pin_net(index, pin)
+                if net is not None and (design.loads.get(net) or net in design.output_ports):
+                    faults.append(f"flop {name} ({instance.cell}) is read but is neither on a chain nor used by the patch")
 
     os.makedirs(arguments.out, exist_ok=True)
     write_table(os.path.join(arguments.out, "chains.txt"), design, chains)
@@ -302,6 +333,11 @@ def main():
             listing.write(f"{name} {kind}\n")
     with open(os.path.join(arguments.out, "chains.txt")) as table:
         sys.stdout.write(table.read())
+    with open(os.path.join(arguments.out, "off_chains.txt"), "w") as listing:
+        listing.writelines(f"{name} {flops[name]} functional\n" for name in used_flops)
+        listing.writelines(f"{name} {flops[name]} spare\n" for name in spare_flops)
+    for name in used_flops:
+        print(f"off the chains: {name} ({flops[name]}), used as a functional register")
     with open(os.path.join(arguments.out, "faults.txt"), "w") as listing:
         listing.writelines(f"FAIL {fault}\n" for fault in faults)
     for fault in faults[:30]:
@@ -310,8 +346,11 @@ def main():
         print(f"scan chains: {len(faults)} faults, all in {os.path.join(arguments.out, 'faults.txt')}")
         return 1
     write_bench_files(arguments.out, design, chains, clocks, arguments.scan_enable)
-    print(f"scan chains: {len(chains)} chains, {sum(len(chain['flops']) for chain in chains)} flops, "
-          f"{len(spare_flops)} spare flops off the chains")
+    closing = (f"scan chains: {len(chains)} chains, {sum(len(chain['flops']) for chain in chains)} flops, "
+               f"{len(spare_flops)} spare flops off the chains")
+    if arguments.patch:
+        closing += f", {len(used_flops)} used as " + ("a functional register" if len(used_flops) == 1 else "functional registers")
+    print(closing)
     return 0
 
 

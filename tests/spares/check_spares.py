@@ -124,6 +124,32 @@ def read_def(path):
     return components
 
 
+# PATCH
+def read_patch(path):
+    lines = []
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            where = f"{path}:{number}"
+            if words[0] not in ("spare", "rewire") or len(words) < 4:
+                lines.append((where, None, None, None, {}, [f"{where}: cannot read '{line.strip()}'"]))
+                continue
+            pins = {}
+            errors = []
+            for word in words[3:]:
+                pin, equals, net = word.partition("=")
+                if not equals or not pin or not net:
+                    errors.append(f"{where}: cannot read '{word}'")
+                elif pin in pins:
+                    errors.append(f"{where}: pin {pin} is given twice")
+                else:
+                    pins[pin] = net
+            lines.append((where, words[0], words[1].replace("\\", ""), words[2], pins, errors))
+    return lines
+
+
 def band_of(plan, y):
     core_x0, core_y0, core_x1, core_y1 = plan["core"]
     control_y0 = core_y1 - plan["control_height"]
@@ -139,6 +165,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("inserted")
     parser.add_argument("--report")
+    parser.add_argument("--patch", help="the spare patch of a metal-only ECO")
     arguments = parser.parse_args()
 
     plan = read_plan()
@@ -172,13 +199,47 @@ def main():
     for name in sorted(set(spares) - expected_names):
         faults.append(f"{name} is not in the plan")
 
+    # PATCH
+    # Used spares and rewired cells as the patch gives them. A used spare keeps
+    # its insertion on every pin that the patch does not name.
+    used = {}
+    rewired = {}
+    instances = {instance.name.lstrip("\\").replace("\\", ""): index for index, instance in enumerate(design.instances)}
+    if arguments.patch:
+        for where, action, name, cell, pins, errors in read_patch(arguments.patch):
+            faults += errors
+            if action is None:
+                continue
+            if action == "spare" and not NAME.match(name):
+                faults.append(f"{where}: {name} is not a spare")
+                continue
+            if action == "spare" and name not in spares:
+                faults.append(f"{where}: spare {name} is not in the netlist")
+                continue
+            if action == "rewire" and NAME.match(name):
+                faults.append(f"{where}: {name} is a spare, so it takes a spare line")
+                continue
+            if action == "rewire" and name not in instances:
+                faults.append(f"{where}: {name} is not in the netlist")
+                continue
+            if name in used or name in rewired:
+                faults.append(f"{where}: {name} is patched twice")
+                continue
+            actual = design.instances[instances[name]].cell
+            if cell != actual:
+                faults.append(f"{where}: {name} is {actual} in the netlist, not {cell}")
+            for pin in sorted(set(pins) - set(masters.get(actual, {}).get("pins", {}))):
+                faults.append(f"{where}: {actual} has no pin {pin}")
+            (used if action == "spare" else rewired)[name] = (where, pins)
+
     # CONNECTIONS
-    # Every spare input reads a tie cell of its own group, the flops' clocks reach
-    # core_clk through clock buffers alone, and no spare output is read.
+    # Every free spare input reads a tie cell of its own group, the flops' clocks
+    # reach core_clk through clock buffers alone, and no free spare output is read.
     aliases = {}
     for left, right in design.assigns:
         aliases[left] = right
     drivers = {}
+    driven_twice = set()
     loads = {}
     for index, instance in enumerate(design.instances):
         pins = masters.get(instance.cell, {}).get("pins", {})
@@ -186,13 +247,18 @@ def main():
             for bit in bits:
                 bit = aliases.get(bit, bit)
                 if pins.get(pin) == "OUTPUT":
+                    if bit in drivers:
+                        driven_twice.add(bit)
                     drivers[bit] = (index, pin)
                 else:
                     loads.setdefault(bit, []).append((index, pin))
+    input_bits = set()
     for port in design.ports:
         if design.directions[port] == "output":
             for bit in design.port_bits(port):
                 loads.setdefault(aliases.get(bit, bit), []).append((None, port))
+        elif design.directions[port] == "input":
+            input_bits.update(aliases.get(bit, bit) for bit in design.port_bits(port))
 
     def clock_source(bit):
         for _ in range(64):
@@ -207,11 +273,46 @@ def main():
             bit = aliases.get(instance.pins["A"][0], instance.pins["A"][0])
         return "a loop"
 
+    def plain(bit):
+        return bit.lstrip("\\").replace("\\", "") if bit else bit
+
+    def cell_name(index):
+        return design.instances[index].name.lstrip("\\").replace("\\", "")
+
+    # Patched pins
+    # The named net on every listed pin, a single driver on each net that a patch
+    # output drives, and a reader on every net that a used spare drives.
+    for name, (where, listed) in sorted(used.items()) + sorted(rewired.items()):
+        instance = design.instances[instances[name]]
+        directions = masters.get(instance.cell, {}).get("pins", {})
+        for pin, net in sorted(listed.items()):
+            if pin not in directions:
+                continue
+            bits = instance.pins.get(pin, [])
+            bit = aliases.get(bits[0], bits[0]) if bits else None
+            if bit is None:
+                faults.append(f"{name}/{pin} is open, the patch connects it to {net}")
+                continue
+            if plain(bit) != plain(aliases.get("\\" + net, aliases.get(net, net))):
+                faults.append(f"{name}/{pin} is on {plain(bit)}, the patch connects it to {net}")
+                continue
+            if directions[pin] == "OUTPUT":
+                if bit in driven_twice:
+                    faults.append(f"{name}/{pin} drives {net}, which has another driver")
+                if name in used and not loads.get(bit):
+                    faults.append(f"{name}/{pin} drives {net}, which nothing reads")
+            elif bit not in drivers and bit not in input_bits:
+                faults.append(f"{name}/{pin} reads {net}, which nothing drives")
+
+    # Spare pins
     for name, instance in sorted(spares.items()):
-        band, number = NAME.match(name).group(1, 2)
+        band, number, kind, copy = NAME.match(name).groups()
         group = f"spare_{band}_g{number}"
         pins = masters[instance.cell]["pins"]
+        listed = used.get(name, (None, {}))[1]
         for pin, direction in sorted(pins.items()):
+            if pin in listed:
+                continue
             bits = instance.pins.get(pin, [])
             bit = aliases.get(bits[0], bits[0]) if bits else None
             if direction == "INPUT" and pin == "CLK":
@@ -222,12 +323,16 @@ def main():
                 if bit is None or bit not in drivers:
                     faults.append(f"{name}/{pin} is not tied")
                     continue
-                driver = design.instances[drivers[bit][0]].name.lstrip("\\").replace("\\", "")
+                driver = cell_name(drivers[bit][0])
                 if not driver.startswith(group + "_tie_"):
                     faults.append(f"{name}/{pin} is driven by {driver}, not a tie cell of its group")
+                    continue
+                tie = plan["kinds"].get(f"{kind}_{copy}", (None, None))[1]
+                if name in used and tie and driver != f"{group}_tie_{tie}_0":
+                    faults.append(f"{name}/{pin} is on {driver}, inserted on {group}_tie_{tie}_0")
             elif direction == "OUTPUT" and bit is not None:
                 for index, reader_pin in loads.get(bit, []):
-                    reader = reader_pin if index is None else design.instances[index].name.lstrip("\\").replace("\\", "")
+                    reader = reader_pin if index is None else cell_name(index)
                     if "_tie_" in name and index is not None and reader.startswith(group + "_"):
                         continue
                     where = reader if index is None else f"{reader}/{reader_pin}"
@@ -235,7 +340,7 @@ def main():
 
     # PLACES
     # Names, cells, places and orientations as at insertion, fixed, in the band
-    # that the name gives.
+    # that the name gives. Used spares keep their places too.
     inserted = {}
     with open(arguments.inserted) as text:
         for line in text:
@@ -260,29 +365,48 @@ def main():
             faults.append(f"{name} lies in band {band_of(plan, y)}, not {band}")
 
     # REACH
+    # The limit holds over the free spares. A used spare flop is a functional
+    # register, so it needs free spares in reach as well.
     def centre(name):
         cell, x, y, orient, status = components[name]
         width, height = masters[cell]["size"]
         return x + width / 2, y + height / 2
 
-    by_kind = {}
+    all_places = {}
+    free_places = {}
     for name in placed_spares:
         kind = NAME.match(name).group(3)
-        by_kind.setdefault(kind, []).append(centre(name))
-    registers = [name for name, entry in components.items() if entry[0].startswith("SDFH") and entry[1] is not None]
+        all_places.setdefault(kind, []).append(centre(name))
+        free_places.setdefault(kind, [])
+        if name not in used:
+            free_places[kind].append(centre(name))
+    registers = [name for name, entry in components.items()
+                 if entry[1] is not None and (entry[0].startswith("SDFH") or (name in used and entry[0].startswith("DFF")))]
     if not registers:
         faults.append("no registers found in the layout")
-    reach = {}
-    for kind, places in sorted(by_kind.items()):
+
+    def worst_reach(places):
         worst = (0.0, None)
         for register in registers:
             x, y = centre(register)
             nearest = min(abs(x - spare_x) + abs(y - spare_y) for spare_x, spare_y in places)
             if nearest > worst[0]:
                 worst = (nearest, register)
-        reach[kind] = worst
-        if worst[0] > plan["reach"]:
-            faults.append(f"reach of {kind} is {worst[0]:.1f} um at {worst[1]}, over {plan['reach']:.1f} um")
+        return worst
+
+    # The plan's reach belongs to the spares as inserted, so it is held over all of
+    # them. Once a patch has used some, the reach over the free ones is what the
+    # next patch can count on; it is given, and may exceed the plan's.
+    reach = {kind: worst_reach(places) for kind, places in sorted(all_places.items())}
+    for kind, (distance, register) in reach.items():
+        if distance > plan["reach"]:
+            faults.append(f"reach of {kind} is {distance:.1f} um at {register}, over {plan['reach']:.1f} um")
+    free_reach = {}
+    for kind, places in sorted(free_places.items()):
+        if not places:
+            faults.append(f"no free spare of kind {kind} is left")
+            continue
+        free_reach[kind] = reach[kind] if len(places) == len(all_places[kind]) else worst_reach(places)
 
     # REPORT
     counts = {}
@@ -290,12 +414,21 @@ def main():
         band = NAME.match(name).group(1)
         counts[band] = counts.get(band, 0) + 1
     lines = [f"spares: {len(spares)} cells, " + ", ".join(f"{band} {count}" for band, count in sorted(counts.items()))]
-    lines += [f"reach {kind}: {distance:.1f} um (limit {plan['reach']:.1f}) at {register}"
-              for kind, (distance, register) in sorted(reach.items())]
+    if arguments.patch:
+        plural = "" if len(rewired) == 1 else "s"
+        lines.append(f"patch: {len(used)} spares used, {len(spares) - len(used)} free, {len(rewired)} rewired cell{plural}")
+        lines += [f"reach {kind}: {distance:.1f} um (limit {plan['reach']:.1f}) at {register}, "
+                  f"{free_reach[kind][0]:.1f} um over free spares at {free_reach[kind][1]}"
+                  for kind, (distance, register) in sorted(reach.items()) if kind in free_reach]
+    else:
+        lines += [f"reach {kind}: {distance:.1f} um (limit {plan['reach']:.1f}) at {register}"
+                  for kind, (distance, register) in sorted(reach.items())]
     if arguments.report:
         with open(arguments.report, "w") as report:
             json.dump({"cells": len(spares), "bands": counts,
+                       "used": len(used), "free": len(spares) - len(used), "rewired": len(rewired),
                        "reach_um": {kind: round(distance, 2) for kind, (distance, register) in reach.items()},
+                       "reach_free_um": {kind: round(distance, 2) for kind, (distance, register) in free_reach.items()},
                        "faults": faults}, report, indent=2)
     print("\n".join(lines))
     for fault in faults[:20]:
