@@ -50,10 +50,42 @@ $(filter-out %.gds,$(HANDOFF_LAYOUT_VIEWS)) &: $(HANDOFF_BUILD)/inputs.sum flow/
 	grep "^Abstract" $(HANDOFF_LOGS)/abstract.log
 
 # SPARE LIST
-# The spare cells for metal-only fixes, with their places and bands.
-$(HANDOFF_SPARES): $(HANDOFF_BUILD)/inputs.sum flow/handoff/spares.tcl flow/config.tcl
-	$(HANDOFF_ENV) $(PLACE_AND_ROUTE) $(HANDOFF_LOGS)/spares.log flow/handoff/spares.tcl > /dev/null || (tail -20 $(HANDOFF_LOGS)/spares.log; false)
+# The spare cells for metal-only fixes, with their places and bands, and those
+# that the spare patch in HANDOFF_SPARE_PATCH uses, if one is given.
+HANDOFF_SPARE_PATCH ?=
+$(HANDOFF_SPARES): $(HANDOFF_BUILD)/inputs.sum flow/handoff/spares.tcl flow/config.tcl $(HANDOFF_SPARE_PATCH)
+	HANDOFF_SPARE_PATCH=$(HANDOFF_SPARE_PATCH) $(HANDOFF_ENV) $(PLACE_AND_ROUTE) $(HANDOFF_LOGS)/spares.log flow/handoff/spares.tcl > /dev/null || (tail -20 $(HANDOFF_LOGS)/spares.log; false)
 	grep "^Spare list" $(HANDOFF_LOGS)/spares.log
+
+# MASK LIST
+# With HANDOFF_BASE_GDS set to the merged layout of the last release, every layer
+# of the new one is compared with it, and the rule fails when a layer outside the
+# metal-only change's eco_layers differs. The list can be given as
+# HANDOFF_ECO_LAYERS where no settings file holds it yet.
+HANDOFF_BASE_GDS ?=
+HANDOFF_MASKS := $(HANDOFF_BUILD)/flagfish_amo_masks.csv
+HANDOFF_ECO_SETTINGS := $(wildcard flow/config.tcl flow/eco_config.tcl)
+HANDOFF_ECO_LAYERS ?= $(shell echo 'foreach file {$(HANDOFF_ECO_SETTINGS)} { source $$file }; if {[info exists eco_layers]} { puts [join $$eco_layers] }' | tclsh)
+HANDOFF_LAYOUT_TECH = $(shell echo 'source flow/config.tcl; puts $$layout_tech' | tclsh)
+
+ifneq ($(HANDOFF_BASE_GDS),)
+handoff: $(HANDOFF_MASKS)
+endif
+
+$(HANDOFF_BUILD)/base.sum: FORCE
+	@test -n "$(HANDOFF_BASE_GDS)" || (echo "FAIL no base layout: set HANDOFF_BASE_GDS"; false)
+	@mkdir -p $(HANDOFF_LOGS)
+	@md5sum $(HANDOFF_BASE_GDS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The DEF reader of the layout merge puts the region outlines on 31/0, a number
+# that the kit leaves unnamed, so it is named here. Any other unnamed layer fails.
+$(HANDOFF_MASKS): $(HANDOFF_BUILD)/inputs.sum $(HANDOFF_BUILD)/base.sum flow/handoff/mask_layers.py $(HANDOFF_ECO_SETTINGS)
+	@test -n "$(HANDOFF_ECO_LAYERS)" || (echo "FAIL no eco_layers in $(HANDOFF_ECO_SETTINGS) and no HANDOFF_ECO_LAYERS"; false)
+	python3 flow/handoff/mask_layers.py $(HANDOFF_BASE_GDS) $(HANDOFF_FLOW)/final.gds --permitted "$(HANDOFF_ECO_LAYERS)" \
+	  --technology $(HANDOFF_LAYOUT_TECH) --name 31/0=REGIONS --threads $(FLOW_THREADS) --output $@ > $(HANDOFF_LOGS)/masks.log 2>&1 \
+	  || (cat $(HANDOFF_LOGS)/masks.log; rm -f $@; false)
+	cat $(HANDOFF_LOGS)/masks.log
 
 # PARASITICS
 # Each corner is extracted in its own session as sign-off extracts the layout.

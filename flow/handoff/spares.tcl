@@ -10,11 +10,47 @@ set core_y0 [expr {double([$core yMin]) / $dbu}]
 set control_y0 [expr {double([$core yMax]) / $dbu - $control_band_height}]
 set lane_height [expr {($control_y0 - $core_y0) / $lane_count}]
 
+# SPARE PATCH
+# The spares that a metal-only change connects, with the comment of their patch
+# line as their function. Without a patch every spare is free.
+set patched [dict create]
+if {[info exists ::env(HANDOFF_SPARE_PATCH)] && $::env(HANDOFF_SPARE_PATCH) ne ""} {
+  set patch_file $::env(HANDOFF_SPARE_PATCH)
+  set patch [open $patch_file]
+  set number 0
+  while {[gets $patch line] >= 0} {
+    incr number
+    set hash [string first "#" $line]
+    set function [expr {$hash < 0 ? "" : [string trim [string range $line [expr {$hash + 1}] end]]}]
+    set words [regexp -all -inline {\S+} [expr {$hash < 0 ? $line : [string range $line 0 [expr {$hash - 1}]]}]]
+    if {![llength $words] || [lindex $words 0] eq "rewire"} continue
+    if {[lindex $words 0] ne "spare" || [llength $words] < 4} {
+      error "$patch_file:$number: cannot read '[string trim $line]'"
+    }
+    set name [string map {\\ ""} [lindex $words 1]]
+    if {[dict exists $patched $name]} {
+      error "$patch_file:$number: spare $name is patched twice"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match spare_* $name]} {
+      error "$patch_file:$number: spare $name is not in the database"
+    }
+    set master [[$inst getMaster] getName]
+    if {[lindex $words 2] ne $master} {
+      error "$patch_file:$number: spare $name is $master in the database, not [lindex $words 2]"
+    }
+    dict set patched $name $function
+  }
+  close $patch
+}
+
 # SPARE LIST
-# Each spare with its cell, its lower-left corner and orientation, its band, and
-# the net that its inputs read: the group's tie nets, or the clock leaf of a flop.
+# Each spare with its cell, its lower-left corner and orientation, its band, the
+# net that its inputs read (the group's tie nets, or the clock leaf of a flop),
+# and its use in the patch.
 set list [open $build/flagfish_amo_spares.csv w]
-puts $list "instance,cell,x_um,y_um,orientation,band,inputs"
+puts $list "instance,cell,x_um,y_um,orientation,band,inputs,use,function"
+set used 0
 set count 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![string match spare_* [$inst getName]]} continue
@@ -29,12 +65,23 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       lappend inputs $net
     }
   }
-  puts $list [format "%s,%s,%.3f,%.3f,%s,%s,%s" [$inst getName] [[$inst getMaster] getName] \
-    [expr {double($x) / $dbu}] $y_um [$inst getOrient] $band [join $inputs " "]]
+  set master [[$inst getMaster] getName]
+  set use free
+  set function ""
+  if {[dict exists $patched [$inst getName]]} {
+    set function [dict get $patched [$inst getName]]
+    set use used
+    incr used
+  }
+  if {[regexp {[,"]} $function]} {
+    set function "\"[string map {\" \"\"} $function]\""
+  }
+  puts $list [format "%s,%s,%.3f,%.3f,%s,%s,%s,%s,%s" [$inst getName] $master \
+    [expr {double($x) / $dbu}] $y_um [$inst getOrient] $band [join $inputs " "] $use $function]
   incr count
 }
 close $list
-puts "Spare list: $count cells"
+puts "Spare list: $count cells, $used used"
 if {!$count} {
   error "no spares in the final database"
 }
