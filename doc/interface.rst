@@ -456,7 +456,9 @@ testbench must accept either order.
      - The new value takes effect in a later core cycle. Which request first sees it is
        free.
    * - Counter clear and an event in the same cycle
-     - Whether the event is counted is free.
+     - The clear wins in the core cycle in which both arrive, so the event is neither
+       counted nor sets ERRORS. Which request's event falls in that cycle is free, but
+       ERRORS agrees with the three error counters either way.
 
 Rates and latencies
 -------------------

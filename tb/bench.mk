@@ -4,7 +4,8 @@ BENCH_BUILD ?= build/bench
 BENCH_TOP := flagfish_amo_tb
 BENCH_PERIOD := 1.25
 BENCH_TIMEOUT := timeout 900
-BENCH_JSON = python3 -c 'import json; design = json.load(open("design.json")); print($(2).join(design$(1)))'
+BENCH_DESIGN ?= design.json
+BENCH_JSON = python3 -c 'import json; design = json.load(open("$(BENCH_DESIGN)")); print($(2).join(design$(1)))'
 BENCH_RTL = $(shell $(call BENCH_JSON,["files"]," "))
 BENCH_FILES = $(shell $(call BENCH_JSON,["bench"]["files"]," "))
 BENCH_MODELS := tb/ICGx2_ASAP7_75t_L.v
@@ -43,7 +44,7 @@ define bench_runs
 endef
 
 # VERILATOR
-$(BENCH_BUILD)/verilator/simv: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) design.json
+$(BENCH_BUILD)/verilator/simv: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) $(BENCH_DESIGN)
 	mkdir -p $(BENCH_BUILD)/verilator
 	$(VERILATOR_BENCH) -Mdir $(BENCH_BUILD)/verilator/obj -o ../simv $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
 	  > $(BENCH_BUILD)/verilator/build.log 2>&1 || (grep -m 20 '^%Error' $(BENCH_BUILD)/verilator/build.log; false)
