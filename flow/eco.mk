@@ -9,7 +9,7 @@ ECO_SPARE_PATCH := $(shell echo 'source flow/eco_config.tcl; puts $$eco_patch' |
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')
 ECO_ENV = FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
-.PHONY: eco-source eco-synth eco-layout eco-final-timing eco-signoff-inputs
+.PHONY: eco-source eco-synth eco-layout eco-final-timing eco-signoff-inputs check-eco-base
 
 eco-source: $(ECO_SOURCE)/design.json
 eco-synth: $(ECO_BUILD)/synth/synth.v
@@ -24,7 +24,7 @@ $(ECO_BUILD)/$(1).sum: FORCE
 	@md5sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(eval $(call eco_stamp,source,$(ECO_RTL_PATCH) design.json flow/eco_source.py $(FLOW_RTL) $(shell $(call BENCH_JSON,["bench"]["files"]," "))))
+$(eval $(call eco_stamp,source,$(ECO_RTL_PATCH) design.json flow/eco_source.py $(wildcard rtl/*.sv tb/*.sv tb/*.v)))
 $(eval $(call eco_stamp,patch,$(FLOW_BUILD)/final.def $(ECO_SPARE_PATCH) flow/eco_patch.tcl flow/eco_config.tcl flow/setup.tcl))
 $(eval $(call eco_stamp,route,flow/eco_route.tcl flow/eco_splice.py))
 $(eval $(call eco_stamp,final,flow/eco_final.tcl))
@@ -47,9 +47,18 @@ $(ECO_BUILD)/synth/synth.v: $(ECO_SOURCE)/design.json $(FLOW_BUILD)/synth.sum
 	  FLOW_RTL="$(ECO_RTL)" $(SYNTHESIS) > $(ECO_BUILD)/synth/synth.log 2>&1 || (tail -30 $(ECO_BUILD)/synth/synth.log; false)
 	grep -E "^cells|^area|worst slack" $(ECO_BUILD)/synth/synth.log
 
+# BASE LAYOUT
+# The patch starts from release 1.1's final database only. Its DEF must be byte
+# for byte the one that run r16 built in a clean checkout of release 1.1.
+ECO_BASE_CHECKSUM := eco/base_final_def.md5
+
+check-eco-base: $(FLOW_BUILD)/final.def
+	cd $(FLOW_BUILD) && md5sum --check --strict $(CURDIR)/$(ECO_BASE_CHECKSUM) || \
+	  (echo "FAIL $(FLOW_BUILD)/final.def is not release 1.1's final DEF"; false)
+
 # PATCH
 # The spare patch on release 1.1's final database: pins move, no cell changes.
-$(ECO_BUILD)/patched.def: $(FLOW_BUILD)/final.def $(ECO_BUILD)/patch.sum
+$(ECO_BUILD)/patched.def: $(FLOW_BUILD)/final.def $(ECO_BUILD)/patch.sum | check-eco-base
 	FLOW_ECO_BASE=$(FLOW_BUILD) FLOW_ECO_PATCH=$(ECO_SPARE_PATCH) $(ECO_ENV) \
 	  $(PLACE_AND_ROUTE) $(ECO_BUILD)/patch.log flow/eco_patch.tcl > /dev/null || (tail -30 $(ECO_BUILD)/patch.log; false)
 	grep "^ECO" $(ECO_BUILD)/patch.log
@@ -63,14 +72,15 @@ $(ECO_BUILD)/spliced.def: $(ECO_BUILD)/patched.def $(ECO_BUILD)/route.sum
 	python3 flow/eco_splice.py $(ECO_BUILD)/patched.def $(ECO_BUILD)/routes.def $(ECO_BUILD)/changed_nets.txt $@
 
 # FINAL
+# The patched layout keeps release 1.1's outline, whose record the floorplan
+# check reads beside the database.
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/spliced.def $(ECO_BUILD)/final.sum
+	cp $(FLOW_BUILD)/outline.txt $(ECO_BUILD)/outline.txt
 	$(ECO_ENV) $(ROUTE) $(ECO_BUILD)/final.log flow/eco_final.tcl > /dev/null || (tail -30 $(ECO_BUILD)/final.log; false)
 	grep -E "^ECO|^Router violations|^Antenna violations|^Wiring faults" $(ECO_BUILD)/final.log
 	grep -qx "Router violations: 0" $(ECO_BUILD)/final.log
 	grep -qx "Antenna violations: 0" $(ECO_BUILD)/final.log
 	grep -qx "Wiring faults: 0" $(ECO_BUILD)/final.log
-
-$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.def
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(FLOW_BUILD)/layout_merge.sum
 	$(LAYOUT_MERGE) -rd def_file=$< $(FLOW_LAYOUT_INPUTS) -rd output=$@ -r flow/gds_merge.py > $(ECO_BUILD)/layout_merge.log 2>&1 || (tail -10 $(ECO_BUILD)/layout_merge.log; false)
@@ -96,4 +106,4 @@ $(ECO_TIMING_REPORTS): $(ECO_BUILD)/final_timing_%.rpt: $(ECO_BUILD)/final.spef 
 	grep -E "^final timing|^core_clk" $@
 
 # SIGN-OFF INPUTS
-eco-signoff-inputs: $(ECO_BUILD)/synth/synth.v eco-layout
+eco-signoff-inputs: check-eco-base $(ECO_BUILD)/synth/synth.v eco-layout
