@@ -26,6 +26,7 @@ include tests/checks.mk
 include tests/errors_flag/errors_flag.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/picture_eco.mk
 
 .PHONY: all ci check-function check-early signoff release check-vt-final check-reset-eco check-errors-eco check-scan-final check-spares-placed check-spares-final clean
 
