@@ -64,12 +64,13 @@ check-early: $(FLOW_BUILD)/spares.def
 # that the sign-off command does not measure (floorplan and slices after placement
 # and after routing, SLVT share of the final netlist, reset X and the ERRORS test
 # on the patched RTL, scan shift through the final netlist, the spares against the
-# patch), the abstract and timing models that the run compares with the committed
-# ones, then the whole sign-off run, whose figures go to runs/signoff.csv, and
-# last the hand-off views with their check against that run.
+# patch), the stuck-at faults that the patch's unscanned register costs, the
+# abstract and timing models that the run compares with the committed ones, then
+# the whole sign-off run, whose figures go to runs/signoff.csv, and last the
+# hand-off views with their check against that run.
 SIGNOFF_OWN_CHECKS := check-floorplan check-routed check-vt-final check-reset-eco check-errors-eco check-scan-final check-spares-final
 
-signoff: signoff-inputs eco-signoff-inputs $(SIGNOFF_OWN_CHECKS)
+signoff: signoff-inputs eco-signoff-inputs $(SIGNOFF_OWN_CHECKS) stuck-at-cost
 	$(MAKE) handoff-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 	$(MAKE) handoff
@@ -79,7 +80,7 @@ signoff: signoff-inputs eco-signoff-inputs $(SIGNOFF_OWN_CHECKS)
 # fault must be caught, then the hand-off views and their check against it. A
 # release compares its figures with the committed record and cannot write it, so
 # the record comes from a make signoff run before it.
-release: signoff-inputs eco-signoff-inputs $(SIGNOFF_OWN_CHECKS)
+release: signoff-inputs eco-signoff-inputs $(SIGNOFF_OWN_CHECKS) stuck-at-cost
 	$(MAKE) handoff-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release
 	$(MAKE) handoff

@@ -3,7 +3,7 @@ include tools/checks_simulator.mk
 CHECKS_BUILD := build/checks
 CHECKS_TIMEOUT := timeout 600
 
-.PHONY: check-reset-x check-scan-shift check-spares
+.PHONY: check-reset-x check-scan-shift check-spares stuck-at-cost
 
 # RESET CHECK
 # The RTL starts unknown, both reset pins fall at once, and the run is repeated with
@@ -74,6 +74,20 @@ check-spares: $(SPARES_LAYOUT).def $(FLOW_BUILD)/spares.txt $(SPARES_PATCH)
 	  $(if $(SPARES_PATCH),--patch $(SPARES_PATCH)) --report $(SPARES_BUILD)/spares.json \
 	  > $(SPARES_BUILD)/spares.log 2>&1 || (cat $(SPARES_BUILD)/spares.log; false)
 	cat $(SPARES_BUILD)/spares.log
+
+# STUCK-AT COST
+# The stuck-at faults of the spare patch against those of the patched netlist,
+# split by whether one scan capture can see them. The patch's register is a
+# spare flop off the chains, so the faults in front of it and most of those
+# behind it need a sequential test. The final stage writes the netlist beside
+# its DEF.
+STUCK_AT_LEF = $(shell echo 'source flow/config.tcl; puts $$cell_lefs' | tclsh)
+
+stuck-at-cost: $(ECO_BUILD)/final.def
+	mkdir -p $(CHECKS_BUILD)
+	python3 tests/spares/stuck_at_cost.py $(ECO_BUILD)/final.v $(ECO_SPARE_PATCH) --liberty $(FLOW_LIBERTY) --lef $(STUCK_AT_LEF) \
+	  > $(CHECKS_BUILD)/stuck_at_cost.txt 2>&1 || (cat $(CHECKS_BUILD)/stuck_at_cost.txt; false)
+	cat $(CHECKS_BUILD)/stuck_at_cost.txt
 
 $(FLOW_BUILD)/place.def: $(FLOW_BUILD)/place.odb
 
