@@ -8,14 +8,17 @@ were kept. R1 to R14 come from the first review and R15 to R18 from a second rev
 changed plan. F1 to F3 are the faults that the model checks found in the protocol as first
 written down (Flagfish-AMO model checks, section Findings). R19 is a later change of the R
 stage, made during the RTL work. It has not been through a review of its own; the extended pipeline model
-checks it (3,388,958 states, no error, 145 s). The plan and the
-interface specification carry every fix.
+checks it (3,388,958 states, no error, 145 s). C1 is the one change of release 1.2,
+the ERRORS flag of STATUS, made in metal on release 1.1's spare cells; it, too, has not
+been through a review of its own. The plan and the interface specification carry every
+fix.
 
 A row is passed when every run that covers it has run and passes, and open otherwise.
 Bench runs are those of the testbench at 5f1eb6b, which passes all 11 runs at ``LANES`` = 8
 in Verilator and in the four-state simulator, and at ``LANES`` = 4 in Verilator. A case
 name in quotes is a case inside the named run. Model runs are those of the model checks
-document, and flow runs are the recorded runs r01 to r13.
+document, and flow runs are the recorded runs r01 to r13. For C1 the bench has a 12th
+run, ``errors``, in the patched sources of release 1.2, and the flow runs are r18 to r20.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +238,18 @@ document, and flow runs are the recorded runs r01 to r13.
        around response", the pool model's write timing check in every run, the extended
        pipeline model
      - passed
+   * - C1
+     - A driver learnt that the block had dropped or refused traffic only by reading
+       DROPPED_ELEMENTS, DROPPED_OPS and STRAY_RESPONSES and keeping their old values, and
+       a counter that had wrapped back to its old value hid the events.
+     - change
+     - STATUS bit 31, ERRORS: set by a count of any of the three, held through a wrap,
+       cleared by the counter clear and the core reset, the clear winning in a shared
+       cycle, kept through an APB reset alone; STATUS still resets to 0x00100020. Made as
+       a metal-only patch on seven spare cells of release 1.1 (plan, section Release 1.2
+       patch).
+     - ``errors`` in both simulators and at gate level in sign-off's ``gatesim``, the
+       error flag test (counters preloaded near their wrap, a clear against each event in
+       one cycle), the mutants of the new logic, sign-off's ``equiv``, ``rtl`` and
+       ``frozen`` on the patched layout (r19, r20)
+     - open

@@ -7,14 +7,89 @@ give what the chip needs to place, clock, power, time and test it. The behaviour
 ports is specified in Flagfish-AMO ports and registers, and the floorplan, grid and clock
 tree in the plan.
 
-These notes are those of release 1.1 (commit 3324656, release run r17), which adds spare
-cells and decap to the base layers of release 1.0 (commit bc76457).
-Unless a flow report is named, the figures below come from run r15, a ``make signoff``
-at commit ffa5b53, whose sign-off run gave SIGNOFF PASS in both modes at SS, TT and FF,
-with extracted parasitics and 5% OCV. The
+These notes are those of release 1.2 (release runs r19 and r20), which is release 1.1's
+layout (commit 3324656) with a metal-only patch that adds the ERRORS flag of STATUS (see
+Release 1.2 below). Release 1.1 added spare cells and decap to the base layers of release
+1.0 (commit bc76457). The patch moved no cell and changed no wire outside the 16 nets that
+it touched, and every timing figure of the block's ports and tree came out as in release
+1.1 to the hundredth of a ps. Unless a flow report or another run is named, the figures
+below come from run r15, a ``make signoff`` at commit ffa5b53 on release 1.1's layout,
+whose sign-off run gave SIGNOFF PASS in both modes at SS, TT and FF, with extracted
+parasitics and 5% OCV; the release runs of 1.2 repeat them. The
 register file has a typical-only timing model and no power model of its array, so the
 figures that rest on it (macro path timing, power and drop) are estimates and are marked
 as such.
+
+Release 1.2
+-----------
+
+What changed
+~~~~~~~~~~~~
+
+STATUS (0x010) gains bit 31, ERRORS, read-only. It reads 1 once DROPPED_ELEMENTS,
+DROPPED_OPS or STRAY_RESPONSES has counted since the last counter clear (CONTROL bit 0)
+or core reset, and stays 1 when such a counter wraps. The counter clear and the core reset
+clear it, and a clear in the same core cycle as an error event wins, as it does for the
+counters. An APB reset alone keeps it. STATUS still resets to 0x00100020. A driver that
+polls STATUS learns from this bit alone that the block has dropped or refused traffic.
+Nothing else at the ports, in the register map or in the timing budgets changed.
+
+How 1.2's layout relates to 1.1's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is release 1.1's layout with a patch in metal and vias alone: the base layers
+(every cell with its place and orientation, fill, decap, taps, the clock tree and the
+grid) are release 1.1's, byte for byte in its DEF before the patch. ``make eco-layout``
+builds it: it rebuilds release 1.1's final database from the frozen sources, checks that
+its DEF equals the one that release 1.1's run r16 built, applies the patch file
+``eco/errors_flag.spares`` to it, routes the 16 nets whose pins changed on M1 to M4 while
+every other wire stays where it was, and writes the final DEF, GDS, netlist and
+parasitics. No cell was added, removed, moved or resized, and no repair step ran.
+
+The patch uses seven spare cells of the control band and moves one input of a cell of the
+read path:
+
+==============================  ===============  ==============================================
+Spare                           Cell             Function
+==============================  ===============  ==============================================
+``spare_control_g13_nand2_0``   NAND2x1          DROPPED_ELEMENTS or DROPPED_OPS counted
+``spare_control_g13_nand2_1``   NAND2x1          STRAY_RESPONSES counted, or ERRORS
+``spare_control_g13_nor2_0``    NOR2x1           no event and ERRORS low
+``spare_control_g13_nor2_1``    NOR2x1           next state, low on a counter clear or reset
+``spare_control_g13_dff_0``     DFFHQNx1         the ERRORS register (inverted output)
+``spare_control_g13_inv_0``     INVx2            ERRORS
+``spare_control_g19_ao22_0``    AO22x1           STATUS selected and ERRORS, or counter bit 31
+``u_regs._2404_`` (rewired)     AO32x1           read data bit 31 takes the AO22's output
+==============================  ===============  ==============================================
+
+The ERRORS register is a spare flop, so it has no scan (see Scan) and no reset pin: its
+clear comes through the second NOR2 from the same ``reset | clear`` net that the counters
+read. Its clock leaf is release 1.1's, and its clock arrives at 239.2 ps at SS and
+142.5 ps at FF, inside the registers' range. The paths through the patch have +668.9 ps of
+setup at SS and +21.6 ps of hold at FF (flow report ``build/eco/eco_paths_*.rpt``, run
+r18). The plan gives why these spares were taken, section Release 1.2 patch.
+
+Masks
+~~~~~
+
+The patch changes M1, V1, M2, V2, M3, V3 and M4 only. ``make handoff`` compares the merged
+GDS of release 1.2 with release 1.1's, layer by layer by XOR, and writes the result to
+``flagfish_amo_masks.csv`` (one row a layer: its number and name, the mask, the shapes in
+each release, the differing polygons, texts and area, and whether the mask must be made
+again). On release 1.2 it gives (run r18):
+
+=========  ====================  ===========================================
+Masks      Differ                Why
+=========  ====================  ===========================================
+M1         no                    the router reached every pin from M2
+V1         yes                   the vias down to the pins
+M2 to M4   yes, with V2 and V3   the patch's wires
+V4 to M9   no                    the patch may not use them
+base       no                    no cell moved, fill and decap kept
+=========  ====================  ===========================================
+
+So a chip that has taped out release 1.1 makes V1, M2, V2, M3, V3 and M4 again. The list
+fails when any layer outside M1 to M4 and their vias differs.
 
 Clocks and resets
 -----------------
@@ -241,11 +316,34 @@ Chain    Clock       Flops      In to out       Ports
 15       apb_clk     61         inverted        ``scan_in[15]``, ``scan_out[15]``
 =======  ==========  =========  ==============  ==============================================
 
-The chains hold all 8,912 functional flops of the final netlist of r15. The 104 spare
-flops are on no chain. The kit's scan flop has only
+The chains hold 8,912 of the 8,913 functional flops of release 1.2's final netlist, the
+same 8,912 as in release 1.1. The ERRORS register of release 1.2 is a spare flop
+(``spare_control_g13_dff_0``), which has no scan input, so it is the one functional
+register off the chains; the other 103 spare flops are on no chain either. The kit's scan
+flop has only
 an inverted output and the stitching adds no inverter, so a chain of odd length inverts.
-Our scan shift check on that netlist shifted 96 bits through each chain with none wrong.
-The test program must take each chain's order and parity from the hand-off netlist.
+Our scan shift check on release 1.2's netlist shifted 96 bits through each chain with none
+wrong, and lists the ERRORS register as a functional register off the chains. The test
+program must take each chain's order and parity from the hand-off netlist.
+
+Test notes for release 1.2. The patch adds 23 cell pins to the logic (every pin of the
+seven spares and the moved AO32 input), 46 stuck-at faults out of 373,498 in the final
+netlist (0.0123%). ``make stuck-at-cost`` sorts them by the netlist's structure, with no
+ATPG run (run r18):
+
+==============================================================  ======
+Faults                                                          Count
+==============================================================  ======
+D side: every path forward ends at the ERRORS register's D or   28
+clock, so no single capture observes them
+QN side: seen only while the ERRORS register holds one value    10
+Seen through scan flops in one capture                          7
+Untestable: the AO22's fourth input stuck at its tie value      1
+==============================================================  ======
+
+Scan can neither load nor unload the ERRORS register, so the 38 faults of the first two
+rows need a pattern with two capture cycles or a functional sequence through the error
+events. Single-capture patterns lose them, about 0.010% of the stuck-at coverage. No ATPG was run on either release.
 
 Spare cells
 -----------
@@ -258,7 +356,12 @@ one in the ingress strip west of the macro column and three across the lane slic
 Every functional register lies within 20 um (along rows and columns) of a spare of each
 kind. ``make handoff`` writes the list from the final database as
 ``flagfish_amo_spares.csv``: instance, cell, place of the lower-left corner in um,
-orientation, band, and the nets that its inputs read.
+orientation, band, the nets that its inputs read, its use (``free``, or ``used`` with a
+line in the patch) and, for a used one, the function from the patch. Release 1.2 uses 7
+and leaves 721 free. Over the free spares every functional register still lies within
+20 um of each kind except the AO22x1, whose reach grows to 22.7 um at
+``u_apb.apb_prdata[28]`` now that group 19's AO22 is used; over all spares, used ones
+included, the reach stays 18.0 um (run r18).
 
 Spare names are ``spare_BAND_gN_KIND_I``, such as ``spare_lane3_g1_xor_0``. Each spare is
 fixed, marked dont_touch, and its outputs are open. The spare flops are clocked from a
@@ -283,11 +386,15 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views into ``build/handoff/`` from the final database in
-``build/flow/`` as it stands, so ``make final`` must run first after a layout change. It
-then runs our views check. ``make views`` copies the abstract and the three timing models
-into ``views/``, where they are committed, and the sign-off run compares the committed
-views with the ones it builds. The views in ``views/`` are those of the r15 layout. The
-GDS, netlists and SPEF are not committed.
+``build/eco/`` (release 1.2's patched layout) as it stands, so ``make eco-layout`` must run
+first after a layout change. It then runs our views check. ``make views`` copies the
+abstract and the three timing models into ``views/``, where they are committed, and the
+sign-off run compares the committed views with the ones it builds. The views in ``views/``
+are those of release 1.2's layout. Its abstract is release 1.1's in every shape and pin:
+the file differs only in the order in which the VDD and VSS pins' shapes are written. The
+timing models were rebuilt; their figures differ from release 1.1's in the fourth digit at
+most, and the ERRORS logic adds no arc at the ports. The GDS, netlists and SPEF are not
+committed.
 
 =================================  ========  ===============================================
 File                               In views  Contents
@@ -300,7 +407,8 @@ File                               In views  Contents
 ``flagfish_amo_SS.spef``, TT, FF   no        parasitics per corner
 ``flagfish_amo_func.sdc``, shift   no        stand-alone constraints per mode
 ``flagfish_amo_slices.tcl``        no        slice placement script
-``flagfish_amo_spares.csv``        no        spare cells with places and bands
+``flagfish_amo_spares.csv``        no        spare cells with places, bands and use
+``flagfish_amo_masks.csv``         no        layers that differ from release 1.1's GDS
 =================================  ========  ===============================================
 
 Reading the views
@@ -405,4 +513,7 @@ Not covered
 * The drop holds only for the bump positions and the orientation above.
 * There is no dynamic drop check. The decap (18,599 cells, 46.4 pF at TT between VDD and
   VSS) is sized by the free space in the rows, and its effect on droop is not measured.
-* No metal-only fix has been made on the spares yet.
+* The patch of release 1.2 was judged on its timing, layout and equivalence; the
+  stuck-at coverage that it costs is an estimate from the cones, with no ATPG run.
+* The mask list compares the merged GDS files, in which the register file's cell is
+  empty, so it says nothing about that cell, which the patch does not touch.

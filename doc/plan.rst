@@ -457,6 +457,55 @@ configuration.
 * Our scan check leaves off the chains only the flops named in the spare list, and counts
   them.
 
+Release 1.2 patch
+^^^^^^^^^^^^^^^^^
+
+Release 1.2 adds STATUS bit 31 (ERRORS) as a metal-only change on release 1.1's layout.
+The new logic is one register and its next state, ``errors`` takes ``~(reset | clear) &
+(errors | event_seen[10] | event_seen[11] | event_seen[12])``, and one more term in bit 31
+of the read value, STATUS selected and ``errors``. The equivalence check of the sign-off
+command, run with the new RTL's synthesis as the reference and release 1.1's final netlist
+as the layout (run r18), proves every output, macro input and register of release 1.1
+equal except the next state of ``u_regs.core_read_data[31]``, and finds ``u_regs.errors``
+only in the new netlist. The new synthesis differs in structure (37,245 cells against
+37,102), so the patch is written from these two cones and taps nets of release 1.1's
+netlist whose function is fixed by the registers around them:
+
+* the inverted outputs of ``event_seen[10]``, ``[11]`` and ``[12]`` (``u_regs._0432_``,
+  ``_0433_``, ``_0434_``),
+* ``reset | clear`` (``u_regs._0451_``), which the counters' clock gates already read,
+* the STATUS decode of the address (``u_regs._0547_``), and
+* bit 31 of the counter select (``u_regs._0769_``), which the patch moves from the first
+  input of the read data's AO32 to the new AO22.
+
+The spares come from the two groups nearest these taps.
+
+========================  ======================  ==========================================
+Spare                     Function                Why this group
+========================  ======================  ==========================================
+g13 NAND2 x 2, NOR2 x 2   next state of the flag  the event registers and the clear logic
+                                                  lie 5 to 16 um away
+g13 DFFHQNx1              the ERRORS register     beside its own next-state gates
+g13 INVx2                 the flag's true value   beside the flop, so the wire to g19 is the
+                                                  same and g19 keeps its inverter
+g19 AO22x1                STATUS & ERRORS, or     4 um from the AO32 and the counter select
+                          counter bit 31
+========================  ======================  ==========================================
+
+The flop has only QN, so the next state is built on the inverted event registers: the two
+NAND2 give ``event_seen[10] | [11]`` and ``event_seen[12] | errors``, the first NOR2 their
+complement, and the second NOR2 with ``reset | clear`` gives D. The AO22's fourth input
+stays on the group's high tie. Group 19's inverter stays free because the APB read data
+registers have no other inverter within 20 um.
+
+The patch adds wire on M1 to M4 alone. In run r18 its 16 nets (the 7 new ones, the 6 taps
+and 3 tie nets that lose pins) took up 32.6 um of wire and got 117.0 um, so the patch adds
+84.4 um, most of it the 30 um from the flop in g13 to the AO22 in g19. The used flop's
+clock arrives at 239.2 ps at SS, inside the registers' 221.9 to 254.3 ps, so the spread
+stays 32.5 ps. After the patch 721 spares are free. The reach over all spares is still
+18.0 um, and over the free ones it is 22.7 um for the AO22 kind, at
+``u_apb.apb_prdata[28]``. Every other kind keeps its reach.
+
 Pins
 ~~~~
 
@@ -731,6 +780,9 @@ core_reset          three core resets in mid-traffic, accesses during one, an ac
 apb_reset           APB resets idle and in mid-access, core traffic going on, and an
                     access in the first cycle after
 registers           register map, reset values, access errors, counter clear
+errors              STATUS.ERRORS from release 1.2: reset value, each error event
+                    alone, counter clear, APB reset, core reset, and a clear swept
+                    against bursts of each event
 ==================  =================================================================
 
 At ``LANES`` = 8 the pool model checks the write timing of every apply in every run:
@@ -755,24 +807,26 @@ Our own scripts cover what the sign-off command does not measure:
   Spare cells in each band, every input on a tie cell of its own group, every spare
   flop's clock traced through clock buffers to ``core_clk``, no spare output read, each
   spare with the name, cell, place and orientation that the spare stage recorded at
-  insertion and still fixed, and the reach within 20 um for every kind.
+  insertion and still fixed, and the reach within 20 um for every kind. On release 1.2's
+  layout it reads the used spares from the patch and holds them to it, holds the free
+  ones to the same rules, and gives the reach over the free ones beside it,
+* the error flag test (``make check-errors-flag``), in both simulators on the RTL alone:
+  the three error counters preloaded near their wrap, each wrapping to 0 with ERRORS
+  held, and a clear meeting each error event in one cycle with ERRORS left 0,
+* the check that the patch starts from release 1.1's final DEF, byte for byte, and the
+  mask list of the hand-off, which fails when a layer outside M1 to M4 differs from
+  release 1.1's.
 
 What has run
 ~~~~~~~~~~~~
 
-* The testbench at ead362e passes all 11 runs at ``LANES`` = 8 in both simulators and at
-  ``LANES`` = 4 in Verilator. The figures are ``distinct_per_kcycle`` 1000 at 8 lanes and
-  500 at 4, and ``same_address_per_kcycle`` 254 at both. In the four-state simulator
-  every run also reports three RTL assertions at the first two clock edges, before the
-  reset has reached the synchronizer outputs. The bench does not count them as failures.
-* The reset check passes at 3b37570 with both resets released and with each one released
-  alone.
-* Both models pass (see the model checks document). The pipeline model describes the R
-  stage as first planned, with one R register. Its extension to the hit slot and the
-  new-entry queue has not run yet.
-* Synthesis, floorplan, scan and placement of the full design are recorded in runs r01 to
-  r05. In run r04 the floorplan check, the equivalence proof of the global placement
-  netlist, the SLVT share and every item of the early sign-off check passed.
-* The clock tree, routing and final stages are in the flow, but no run of them is recorded
-  yet. Hold at the fast corner, the slice check after routing, the static drop and full
-  sign-off have not run.
+* The testbench passes all its runs at ``LANES`` = 8 in both simulators and at ``LANES``
+  = 4 in Verilator, and sign-off runs it again at gate level on the synthesized and the
+  final netlist. Release 1.2's patched bench has 12 runs, ``errors`` among them, and all
+  pass in the whole sign-off run of r18, at RTL and at gate level.
+* The reset check and the error flag test pass on the patched RTL (r18 and CI).
+* Both models and the extended pipeline model pass (see the model checks document).
+* The flow from the RTL to the GDS and the whole sign-off run have passed for release 1.0
+  (r13, r14) and release 1.1 (r15 to r17), and the metal-only patch of release 1.2 on
+  release 1.1's final database has passed the whole sign-off run (r18). The run records
+  are in ``runs/``.
