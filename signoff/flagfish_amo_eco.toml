@@ -154,7 +154,7 @@ release = true
 name = "errors_event_wins"
 build = "python3 tests/faults/errors_event_wins.py build/eco/source/rtl/flagfish_regs.sv"
 command = "make --assume-old=build/eco/source/design.json check-errors-eco"
-says = "ERRORS FLAG FAIL"
+says = "ERRORS FLAG FAIL:"
 release = true
 
 # Scan shift through the final netlist
@@ -189,7 +189,7 @@ release = true
 name = "base_layout_changed"
 build = "echo '# changed' >> build/flow/final.def"
 command = "make --assume-old=build/flow/final.def check-eco-base"
-says = "is not release 1.1's final DEF"
+says = "final.def: FAILED"
 needs = ["build/flow/final.def"]
 release = true
 
