@@ -18,7 +18,7 @@ Bench runs are those of the testbench at 5f1eb6b, which passes all 11 runs at ``
 in Verilator and in the four-state simulator, and at ``LANES`` = 4 in Verilator. A case
 name in quotes is a case inside the named run. Model runs are those of the model checks
 document, and flow runs are the recorded runs r01 to r13. For C1 the bench has a 12th
-run, ``errors``, in the patched sources of release 1.2, and the flow runs are r18 to r20.
+run, ``errors``, in the patched sources of release 1.2, and the flow runs are r18 to r22.
 
 .. list-table::
    :header-rows: 1
@@ -251,5 +251,5 @@ run, ``errors``, in the patched sources of release 1.2, and the flow runs are r1
      - ``errors`` in both simulators and at gate level in sign-off's ``gatesim``, the
        error flag test (counters preloaded near their wrap, a clear against each event in
        one cycle), the mutants of the new logic, sign-off's ``equiv``, ``rtl`` and
-       ``frozen`` on the patched layout (r19, r20)
+       ``frozen`` on the patched layout (r21, r22)
      - open

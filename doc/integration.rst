@@ -7,7 +7,7 @@ give what the chip needs to place, clock, power, time and test it. The behaviour
 ports is specified in Flagfish-AMO ports and registers, and the floorplan, grid and clock
 tree in the plan.
 
-These notes are those of release 1.2 (release runs r19 and r20), which is release 1.1's
+These notes are those of release 1.2 (release runs r21 and r22), which is release 1.1's
 layout (commit 3324656) with a metal-only patch that adds the ERRORS flag of STATUS (see
 Release 1.2 below). Release 1.1 added spare cells and decap to the base layers of release
 1.0 (commit bc76457). The patch moved no cell and changed no wire outside the 16 nets that

@@ -824,7 +824,9 @@ What has run
   = 4 in Verilator, and sign-off runs it again at gate level on the synthesized and the
   final netlist. Release 1.2's patched bench has 12 runs, ``errors`` among them, and all
   pass in the whole sign-off run of r18, at RTL and at gate level.
-* The reset check and the error flag test pass on the patched RTL (r18 and CI).
+* The reset check and the error flag test pass on the patched RTL (r18 and CI). Twelve
+  mutants of the ERRORS logic, made by hand, each fail the ``errors`` run and the error
+  flag test (r18).
 * Both models and the extended pipeline model pass (see the model checks document).
 * The flow from the RTL to the GDS and the whole sign-off run have passed for release 1.0
   (r13, r14) and release 1.1 (r15 to r17), and the metal-only patch of release 1.2 on
