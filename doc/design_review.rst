@@ -252,4 +252,4 @@ run, ``errors``, in the patched sources of release 1.2, and the flow runs are r1
        error flag test (counters preloaded near their wrap, a clear against each event in
        one cycle), the mutants of the new logic, sign-off's ``equiv``, ``rtl`` and
        ``frozen`` on the patched layout (r21, r22)
-     - open
+     - passed

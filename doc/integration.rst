@@ -42,8 +42,8 @@ Release 1.2 is release 1.1's layout with a patch in metal and vias alone: the ba
 grid) are release 1.1's, byte for byte in its DEF before the patch. ``make eco-layout``
 builds it: it rebuilds release 1.1's final database from the frozen sources, checks that
 its DEF equals the one that release 1.1's run r16 built, applies the patch file
-``eco/errors_flag.spares`` to it, routes the 16 nets whose pins changed on M1 to M4 while
-every other wire stays where it was, and writes the final DEF, GDS, netlist and
+``eco/errors_flag.spares`` to it, routes the 16 nets whose pins changed (M1 to M4 allowed,
+M2 to M4 used) while every other wire stays where it was, and writes the final DEF, GDS, netlist and
 parasitics. No cell was added, removed, moved or resized, and no repair step ran.
 
 The patch uses seven spare cells of the control band and moves one input of a cell of the
@@ -72,7 +72,7 @@ r18). The plan gives why these spares were taken, section Release 1.2 patch.
 Masks
 ~~~~~
 
-The patch changes M1, V1, M2, V2, M3, V3 and M4 only. ``make handoff`` compares the merged
+The patch may change M1 to M4 and the vias V1 to V3, nothing else. ``make handoff`` compares the merged
 GDS of release 1.2 with release 1.1's, layer by layer by XOR, and writes the result to
 ``flagfish_amo_masks.csv`` (one row a layer: its number and name, the mask, the shapes in
 each release, the differing polygons, texts and area, and whether the mask must be made

@@ -32,6 +32,11 @@ r14    release                       +74.8     0         +11.4      2,095     0 
 r15    routed, sign-off, spares      +57.0     0         +11.8      1,834     0      7,736
 r16    routed, sign-off, clean       +57.0     0         +11.8      1,834     0      7,736
 r17    release                       +57.0     0         +11.8      1,834     0      7,736
+r18    metal-only patch, sign-off    +57.0     0         +11.8      1,834     0      7,736
+r19    metal-only patch, clean       +57.0     0         +11.8      1,834     0      7,736
+r20    release, two faults unread    +57.0     0         +11.8      1,834     0      7,736
+r21    metal-only patch, clean       +57.0     0         +11.8      1,834     0      7,736
+r22    release                       +57.0     0         +11.8      1,834     0      7,736
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -96,17 +101,36 @@ Records
   of 14 planted faults caught, the record matched, VIEWS CHECK PASS
   (``r17_release_excerpt.txt``).
 
+- ``r18_metal_eco.rst``: release 1.2's ERRORS flag as a metal-only patch on
+  release 1.1's final database, rebuilt byte for byte; the functional
+  difference that the patch is written from, its route, the mask list, the
+  mutants of the new logic, and before and after figures. ``make signoff
+  SIGNOFF_JOBS=8`` in the working copy at a288e52, 33 minutes, SIGNOFF PASS and
+  VIEWS CHECK PASS.
+- ``r21_r22_release_1_2.rst``: release 1.2. r19, ``make signoff
+  SIGNOFF_JOBS=12`` at 14957a1 in a clean checkout with an empty build folder,
+  34 minutes, SIGNOFF PASS, the record unchanged and the patched DEF equal to
+  r18's; r20, ``make release`` after it, SIGNOFF FAIL on two planted faults
+  whose expected text make's echo also printed in the passing run; r21 and r22,
+  the same pair at 4454baf after the two faults were given text that only
+  the failing run prints: r21 in 32 minutes, SIGNOFF PASS, the record
+  unchanged; r22 in 16 minutes, SIGNOFF PASS with the release bars, 18 of 18
+  planted faults caught, the record matched, VIEWS CHECK PASS
+  (``r22_release_excerpt.txt``).
+
 Releases
 --------
 
 A release is a commit of the branch, named here by its commit. A tag is set on
-a checkout with ``git tag -a v1.0 bc76457 -m "Flagfish-AMO release 1.0"``.
+a checkout with ``git tag -a v1.2 4454baf -m "Flagfish-AMO release 1.2"``
+(likewise for 1.0 at bc76457 and 1.1 at 3324656).
 
 =======  ========  =================================================  ==============
 Release  Commit    Runs                                               Verdict
 =======  ========  =================================================  ==============
 1.0      bc76457   r13 (record, at 2c1af2a), r14 (release)            SIGNOFF PASS
 1.1      3324656   r16 (record), r17 (release), one clean checkout    SIGNOFF PASS
+1.2      4454baf   r21 (record), r22 (release), one clean checkout    SIGNOFF PASS
 =======  ========  =================================================  ==============
 
 Commands
@@ -126,3 +150,8 @@ All run from the repository root::
     make unit-counts                 # unit areas and the band heights
     make equivalence check-floorplan picture
     signoff run signoff/flagfish_amo.toml --early build/flow/spares.def --out build/signoff_early
+    make eco-source eco-synth        # release 1.2's patched sources and their synthesis
+    make check-eco-base eco-layout   # the spare patch on release 1.1's final database
+    signoff run signoff/flagfish_amo.toml --only equiv -D sources=build/eco/source/design.json \
+      -D flow=build/eco/synth -D layout_def=build/flow/final.def --out build/signoff/eco_difference
+    make stuck-at-cost picture-eco

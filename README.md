@@ -25,14 +25,14 @@ integration receives is in `doc/integration.rst`, and the flow runs are in `runs
 ## Releases
 
 A release is a commit of this branch. Tags are not part of what integration receives,
-so each release is named by its commit, and `git tag -a v1.2 COMMIT -m "Flagfish-AMO
-release 1.2"` (likewise for 1.0 and 1.1) sets the tag on a checkout.
+so each release is named by its commit, and `git tag -a v1.2 4454baf -m "Flagfish-AMO
+release 1.2"` (likewise v1.0 at bc76457 and v1.1 at 3324656) sets the tag on a checkout.
 
 | Release | Commit | What changed | Runs | Verdict |
 |---|---|---|---|---|
 | 1.0 | bc76457 | first release | r13 (`make signoff`, record), r14 (`make release`), clean checkouts | SIGNOFF PASS, 13 of 13 faults caught, views check pass |
 | 1.1 | 3324656 | spare cells and decap in the base layers, spare check, spare list in the hand-off | r16 (`make signoff`, record), r17 (`make release`), one clean checkout | SIGNOFF PASS, 14 of 14 faults caught, record matched, views check pass |
-| 1.2 | candidate | STATUS bit 31 (ERRORS) as a metal-only patch on 1.1's spares, mask list in the hand-off | r21 (`make signoff`, record), r22 (`make release`), one clean checkout | runs to come on this commit |
+| 1.2 | 4454baf | STATUS bit 31 (ERRORS) as a metal-only patch on 1.1's spares, mask list in the hand-off | r21 (`make signoff`, record), r22 (`make release`), one clean checkout | SIGNOFF PASS, 18 of 18 faults caught, record matched, views check pass |
 
 Release 1.2's layout is release 1.1's base layers with the patch in `eco/`. `make
 eco-layout` builds it: it rebuilds release 1.1's final database from the frozen sources,
@@ -46,10 +46,16 @@ cell is added, removed, moved or resized. The RTL and bench change of the same r
 and every layer from V4 up. The masks that change are V1, M2, V2, M3, V3 and M4
 (`doc/integration.rst`, section Release 1.2).
 
-Release 1.2's candidate passed `make signoff` and `make release` in a clean checkout at
-14957a1 except for two planted faults whose expected text make's echo also printed without
-the fault (r19, r20). The faults now expect text that only a failing run prints, and the
-pair of runs is made again on the candidate (`runs/r21_r22_release_1_2.rst`).
+Release 1.2 was built in a clean checkout of 4454baf into an empty build folder: `make
+signoff` (r21, 32 minutes) rebuilt release 1.1's final DEF byte for byte, patched it, wrote
+a record equal to the committed one and gave SIGNOFF PASS, and `make release` after it
+(r22, 16 minutes) gave SIGNOFF PASS with 32 checks passed, `frozen` passing against
+release 1.1, nothing pending, all 18 planted faults caught, the record matched and the
+committed views equal to the built ones, then VIEWS CHECK PASS
+(`runs/r21_r22_release_1_2.rst`). A first pair at 14957a1 (r19, r20) had failed two planted
+faults, whose expected text make's echo also printed in the passing run; they now expect
+text that only a failing run prints. The commits after 4454baf change only documents and
+records.
 
 A full build from release 1.2's RTL, as a base-layer respin would make, is what CI runs:
 synthesis of the patched sources gives 37,251 cells with 8,913 registers (release 1.1's
@@ -69,10 +75,10 @@ stay buildable from their commits: `git checkout bc76457 && make release` (or 33
 
 ## Targets and measured results
 
-Figures come from run r21, `make signoff SIGNOFF_JOBS=12` at the release commit of 1.2 in
-a clean checkout, which built release 1.1's layout from the RTL, applied the patch, ran our
-own checks and then the whole sign-off run in both modes with `--record`
-(`runs/signoff.csv`, `runs/r21_r22_release_1_2.rst`). Its verdict is SIGNOFF PASS. The
+Figures come from run r21, `make signoff SIGNOFF_JOBS=12` at 4454baf in a clean checkout,
+which built release 1.1's layout from the RTL, applied the patch, ran our own checks and
+then the whole sign-off run in both modes with `--record` (`runs/signoff.csv`,
+`runs/r21_r22_release_1_2.rst`). Its verdict is SIGNOFF PASS. The
 register clock spread comes from the flow's final timing report, which times sign-off's
 extraction in sign-off's timer and equals its slack figures to 0.01 ps. Every figure of
 the ports, the tree and the paths outside the patch is release 1.1's (r15 to r17).
@@ -136,8 +142,8 @@ the frozen sources, so `rtl/` and `tb/` stay those of release 1.1.
 - Our own checks on the final layout (`make signoff`): floorplan and slice regions
   after placement and after routing, band utilization, SLVT share, reset X, scan shift,
   spares. Each has a planted fault that turns it from passing to failing at a release.
-- The whole sign-off run in both modes passes with the outline goal (r15, r16), and
-  release 1.1 passes the release bars (r17).
+- The whole sign-off run in both modes passes with the outline goal (r15, r16, r21), and
+  releases 1.1 and 1.2 pass the release bars (r17, r22).
 - Release 1.2: the ERRORS flag as a metal-only patch on release 1.1's final database
   (`make eco-layout`), seven spares and one moved input, 16 nets rerouted with every other
   wire held, no cell added, removed, moved or resized, no repair. `frozen` holds release
