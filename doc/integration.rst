@@ -475,7 +475,8 @@ The views check
 ~~~~~~~~~~~~~~~
 
 The views check compares the views with the final layout and with the sign-off figures of
-the same layout. Its slack sessions run in the timer that sign-off runs. On r15 it passed.
+the same layout. Its slack sessions run in the timer that sign-off runs. On r15 it passed,
+and on release 1.2's layout (r21, r22) it passed with the same figures.
 
 =============  =========================================================  ============
 Check          Result on r15                                              Bound

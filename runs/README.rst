@@ -37,6 +37,7 @@ r19    metal-only patch, clean       +57.0     0         +11.8      1,834     0 
 r20    release, two faults unread    +57.0     0         +11.8      1,834     0      7,736
 r21    metal-only patch, clean       +57.0     0         +11.8      1,834     0      7,736
 r22    release                       +57.0     0         +11.8      1,834     0      7,736
+r23    DRC draws over the patch      --        --        --         --        0      --
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -117,6 +118,9 @@ Records
   unchanged; r22 in 16 minutes, SIGNOFF PASS with the release bars, 18 of 18
   planted faults caught, the record matched, VIEWS CHECK PASS
   (``r22_release_excerpt.txt``).
+- ``r23_drc_windows.rst``: sign-off's DRC with 14 more window draws on release
+  1.2's layout, all passing, which together with r22's cover every point of the
+  patch's wires.
 
 Releases
 --------

@@ -153,7 +153,8 @@ the frozen sources, so `rtl/` and `tb/` stay those of release 1.1.
   draw held none of the new lines, so 12 mutants of them were made by hand, and the bench's
   `errors` run and the error flag test caught all 12 (`runs/r18_metal_eco.rst`). The spare
   and scan checks read the patch, and `make stuck-at-cost` gives the test cost of the
-  unscanned register.
+  unscanned register. Sign-off's DRC checks 36 of 128 windows a run; r22's windows and 14
+  more draws on the same layout (r23) cover all of the patch's wires, and all pass.
 - Hand-off views (`make handoff`): GDS, LEF abstract, Liberty models at SS, TT and FF,
   netlists, SPEF, stand-alone SDC per mode, the slice script, the spare list with each
   spare's use, and the list of masks that differ from release 1.1, with our own views
