@@ -63,7 +63,8 @@ synthesis: 37,108 and 8,912, by the same synthesis count), and the legal placeme
 frozen outline has 63.2% core utilization, the die-area goal met at 11,817 um2, and a
 placement estimate of +87.0 ps setup and +11.0 ps hold (release 1.1's placement: +41.3
 and +11.15 ps, rebuilt in r18). These are estimates before the clock tree and routing, from
-CI's run at a288e52 (7.7 minutes, `make ci` in a clean clone). A respin changes the base
+CI's run at a288e52 (7.7 minutes, `make ci` in a clean clone), and the same again at
+78a30ec (6.9 minutes). A respin changes the base
 layers and so needs every mask again.
 
 Release 1.1 was built in a clean checkout of 3324656 into an empty build folder: `make
