@@ -67,7 +67,8 @@
       "+test=random +seed=2",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=errors"
     ]
   },
   "spec": "doc/plan.rst",

@@ -58,6 +58,7 @@ module flagfish_regs #(
   logic        error;
   logic [31:0] read_value;
   logic        clear;
+  logic        errors;                 // STATUS.ERRORS
 
   logic [COUNTERS-1:0] event_seen;
   logic [4:0]          dropped_elements_seen;
@@ -106,7 +107,7 @@ module flagfish_regs #(
         read_value = {24'd0, age_limit};
       end
       WORD_STATUS: begin
-        read_value = {11'd0, status_credits, 2'd0, status_open, 2'd0, status_free};
+        read_value = {errors, 10'd0, status_credits, 2'd0, status_open, 2'd0, status_free};
       end
       default: begin
         known = counter_selected;
@@ -160,6 +161,17 @@ module flagfish_regs #(
                      event_write_back, event_close_age, event_close_full, event_close_flush,
                      event_force_out, event_chained, event_miss, event_hit, event_accepted};
       dropped_elements_seen <= event_dropped_elements;
+    end
+  end
+
+  // ERROR FLAG
+  // Set with the count of any of the three error counters and held through their
+  // wrap. It clears as the counters do, so a clear in the cycle of an event wins.
+  always_ff @(posedge clk) begin
+    if (reset | clear) begin
+      errors <= 1'b0;
+    end else if (event_seen[10] | event_seen[11] | event_seen[12]) begin
+      errors <= 1'b1;
     end
   end
 

@@ -17,7 +17,7 @@ VERILATOR_BENCH = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-sty
 # RUNS
 # Runs every plusargs entry of the bench from the repository root. A run passes when its
 # last line, leaving out the simulator's own report lines, is BENCH PASS. A failure listed
-# in signoff/pending (the one list of open items) under the given key prefix is reported as a known miss and does not stop make.
+# in tb/pending (the one list of open items) under the given key prefix is reported as a known miss and does not stop make.
 # Arguments are the log folder, the run command and the key prefix.
 define bench_runs
 	@set -u; passed=0; failed=0; missed=0; total=0; \
@@ -31,8 +31,8 @@ define bench_runs
 	  verdict=$$(grep -v -e '^- ' -e '^ *$$' $$log | tail -n 1); \
 	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^%Error' $$log; then \
 	    passed=$$(( passed + 1 )); echo "pass  $$name  $$milliseconds ms"; \
-	  elif grep -qs "^$(3):$$name " signoff/pending; then \
-	    missed=$$(( missed + 1 )); echo "miss  $$name  (listed in signoff/pending)"; \
+	  elif grep -qs "^$(3):$$name " tb/pending; then \
+	    missed=$$(( missed + 1 )); echo "miss  $$name  (listed in tb/pending)"; \
 	  else \
 	    failed=$$(( failed + 1 )); \
 	    echo "FAIL  $$name  $$(grep -m 1 -e ERROR -e '^%Error' $$log || echo "$$verdict")"; \
