@@ -1,5 +1,6 @@
 set corners $::env(FLOW_CORNER)
 set mode $::env(FLOW_MODE)
+set grade $::env(FLOW_GRADE)
 set report_only 1
 source [file join [file dirname [info script]] setup.tcl]
 read_def $build/final.def
@@ -17,11 +18,11 @@ set slack {}
 foreach side {max min} {
   lappend slack [format %.2f [expr {[sta::worst_slack_cmd $side] * 1e12}]]
 }
-set report $build/final_timing_${mode}_${corners}.rpt
+set report $build/final_timing_${grade}_${mode}_${corners}.rpt
 set summary [open $report w]
-puts $summary "final timing $mode $corners: setup [lindex $slack 0] ps, hold [lindex $slack 1] ps"
+puts $summary "final timing $grade $mode $corners: setup [lindex $slack 0] ps, hold [lindex $slack 1] ps"
 close $summary
-puts "final timing $mode $corners: setup [lindex $slack 0] ps, hold [lindex $slack 1] ps"
+puts "final timing $grade $mode $corners: setup [lindex $slack 0] ps, hold [lindex $slack 1] ps"
 report_tns >> $report
 report_tns -min >> $report
 report_clock_latency >> $report

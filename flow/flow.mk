@@ -5,7 +5,12 @@ FLOW_SDC := flow/constraints/func.sdc
 FLOW_SDC_FILES := $(wildcard flow/constraints/*.sdc)
 FLOW_LIBERTY := $(shell echo 'source flow/config.tcl; puts $$slow_libraries' | tclsh)
 FLOW_SHIFT_SDC := flow/constraints/shift.sdc
-FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) FLOW_THREADS=$(FLOW_THREADS)
+
+# The layout is closed at the faster grade's period, in ps. Both grades are
+# signed off on it.
+FLOW_CORE_PERIOD ?= 1111
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) FLOW_THREADS=$(FLOW_THREADS) \
+  CORE_PERIOD=$(FLOW_CORE_PERIOD)
 
 .PHONY: synth floorplan spares place place-ci cts route eco final final-timing signoff-inputs power-sources equivalence check-floorplan check-routed unit-counts picture FORCE
 
@@ -30,10 +35,16 @@ $(FLOW_BUILD)/$(1).sum: FORCE | $(FLOW_BUILD)
 	@md5sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SDC_FILES) flow/config.tcl tools/synthesis.tcl flow/vt_share.py))
+# The period is a setting, not a file, so it is kept in a file of its own.
+$(FLOW_BUILD)/core_period.txt: FORCE | $(FLOW_BUILD)
+	@echo $(FLOW_CORE_PERIOD) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SDC_FILES) $(FLOW_BUILD)/core_period.txt flow/config.tcl tools/synthesis.tcl flow/vt_share.py))
+$(FLOW_BUILD)/synth.sum: $(FLOW_BUILD)/core_period.txt
 $(eval $(call content_stamp,floorplan,$(FLOW_SDC_FILES) flow/config.tcl flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/slices.tcl))
 $(eval $(call content_stamp,place_global,flow/place_global.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/checks.tcl flow/supplies.tcl))
-$(eval $(call content_stamp,spares,flow/spares.tcl))
+$(eval $(call content_stamp,spares,flow/spares.tcl flow/clock_root.tcl))
 $(eval $(call content_stamp,place,flow/place.tcl flow/control_band.tcl))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_root.tcl flow/clock_spread.tcl flow/control_band.tcl))
 $(eval $(call content_stamp,route,flow/route.tcl flow/control_band.tcl flow/decap.tcl))
@@ -130,12 +141,17 @@ $(FLOW_BUILD)/liberty/%.lib: $(dir $(firstword $(FLOW_SEQ_SOURCES)))%.lib
 	awk '/timing \(\) \{/ {arc = 1} /internal_power \(\) \{/ {arc = 0} arc && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ {next} {print}' $< > $@
 	@test $$(grep -c 'ENA) + (!ENA' $@) -lt $$(grep -c 'ENA) + (!ENA' $<)
 
-FLOW_TIMING_VIEWS := func_slow func_fast shift_slow shift_fast
+# Both speed grades are timed, each at its own period: final_timing_GRADE_MODE_CORNER.
+FLOW_GRADE_PERIODS := 900:1111 800:1250
+FLOW_TIMING_VIEWS := $(foreach grade,900 800,$(foreach view,func_slow func_fast shift_slow shift_fast,$(grade)_$(view)))
 FLOW_TIMING_REPORTS := $(FLOW_TIMING_VIEWS:%=$(FLOW_BUILD)/final_timing_%.rpt)
+view_part = $(word $(2),$(subst _, ,$(1)))
+flow_view_env = FLOW_GRADE=$(call view_part,$(1),1) FLOW_MODE=$(call view_part,$(1),2) FLOW_CORNER=$(call view_part,$(1),3) \
+  CORE_PERIOD=$(patsubst $(call view_part,$(1),1):%,%,$(filter $(call view_part,$(1),1):%,$(FLOW_GRADE_PERIODS)))
 final-timing: $(FLOW_TIMING_REPORTS)
 
 $(FLOW_TIMING_REPORTS): $(FLOW_BUILD)/final_timing_%.rpt: $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final_timing.sum $(FLOW_SEQ_COPIES)
-	FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) FLOW_LIBERTY_COPIES=$(FLOW_BUILD)/liberty $(FLOW_ENV) \
+	FLOW_LIBERTY_COPIES=$(FLOW_BUILD)/liberty $(FLOW_ENV) $(call flow_view_env,$*) \
 	  $(TIMING) $(FLOW_BUILD)/final_timing_$*.log flow/final_timing.tcl > /dev/null || (tail -10 $(FLOW_BUILD)/final_timing_$*.log; false)
 	grep -E "^final timing|^core_clk" $@
 

@@ -35,15 +35,16 @@ source /opt/signoff/sdc.tcl
 # CROSSINGS
 # The APB handshake holds its request, address and data stable until the other side
 # has synchronized the request, and the core holds its answer likewise. Each crossing
-# gets one core_clk period as its bound, which leaves the second synchronizer stage
-# to settle the request before the held words are sampled.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# gets one functional core_clk period of the speed grade as its bound (CORE_PERIOD,
+# in shift mode too), which leaves the second synchronizer stage to settle the
+# request before the held words are sampled.
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # RESETS
 # Both resets are asynchronous at the pins and reach only the first stage of their
-# synchronizers. The bound keeps that wire within one core_clk period.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+# synchronizers. The bound keeps that wire within one functional core_clk period.
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]

@@ -1,5 +1,8 @@
 # CLOCKS
-create_clock -name core_clk -period 1250 [get_ports core_clk]
+# The speed grade gives the core period in ps (CORE_PERIOD: 1111 or 1250), and the
+# port budgets below keep their share of it.
+set core_period $::env(CORE_PERIOD)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 38 [get_clocks {core_clk apb_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk apb_clk}]
@@ -11,23 +14,33 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] common.sdc]
 
+# PORT BUDGETS
+# Each budget is a share of the period, rounded up to 0.1 ps: ingress 65%, memory
+# side 44.8%, flush and completion 40%.
+proc period_share {period percent} {
+  return [expr {ceil($period * $percent * 10.0 / 100.0 - 1e-6) / 10.0}]
+}
+set ingress_budget [period_share $core_period 65.0]
+set memory_budget [period_share $core_period 44.8]
+set flush_budget [period_share $core_period 40.0]
+
 # CORE_CLK: INGRESS
 set core [at_mean_arrival core_clk]
-set_input_delay {*}$core -max 812 $ingress_inputs
+set_input_delay {*}$core -max $ingress_budget $ingress_inputs
 set_input_delay {*}$core -min 0 $ingress_inputs
-set_output_delay {*}$core -max 812 $ingress_outputs
+set_output_delay {*}$core -max $ingress_budget $ingress_outputs
 set_output_delay {*}$core -min 0 $ingress_outputs
 
 # CORE_CLK: MEMORY SIDE
-set_input_delay {*}$core -max 560 $memory_inputs
+set_input_delay {*}$core -max $memory_budget $memory_inputs
 set_input_delay {*}$core -min 0 $memory_inputs
-set_output_delay {*}$core -max 560 $memory_outputs
+set_output_delay {*}$core -max $memory_budget $memory_outputs
 set_output_delay {*}$core -min 0 $memory_outputs
 
 # CORE_CLK: FLUSH AND COMPLETION
-set_input_delay {*}$core -max 500 $flush_inputs
+set_input_delay {*}$core -max $flush_budget $flush_inputs
 set_input_delay {*}$core -min 0 $flush_inputs
-set_output_delay {*}$core -max 500 $flush_outputs
+set_output_delay {*}$core -max $flush_budget $flush_outputs
 set_output_delay {*}$core -min 0 $flush_outputs
 
 # APB_CLK: APB
