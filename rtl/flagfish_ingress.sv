@@ -64,6 +64,7 @@ module flagfish_ingress (
   logic         select_flush;
   logic         select_skid;
   logic         select_capture;
+  logic         select_skid_payload;   // copy of select_skid for the mask and data muxes
   logic         select_flush_next;
 
   logic         take_request;
@@ -242,16 +243,21 @@ module flagfish_ingress (
 
   // M STAGE SELECTS
   // The selects are decoded a cycle early, so the M outputs are one mux behind flops.
+  // The address that the match compares is on the M loop's critical path, so the
+  // 288 mask and data muxes take their select from a copy of select_skid, which
+  // keeps that load off the address selects.
   assign select_flush_next = flush_pending_next & (flush_ahead_next == 2'd0);
 
   always_ff @(posedge clk) begin
     if (early_reset) begin
       select_flush <= 1'b0;
       select_skid <= 1'b0;
+      select_skid_payload <= 1'b0;
       select_capture <= 1'b0;
     end else begin
       select_flush <= select_flush_next;
       select_skid <= ~select_flush_next & skid_valid_next[0];
+      select_skid_payload <= ~select_flush_next & skid_valid_next[0];
       select_capture <= ~select_flush_next & ~skid_valid_next[0] & capture_valid_next;
     end
   end
@@ -261,8 +267,8 @@ module flagfish_ingress (
   assign m_addr = ({35{select_flush}} & flush_address) | ({35{select_skid}} & skid_addr[0]) | ({35{select_capture}} & capture_addr);
   assign m_op = select_skid ? skid_op[0] : capture_op;
   assign m_fmt = select_skid ? skid_fmt[0] : capture_fmt;
-  assign m_mask = select_skid ? skid_mask[0] : capture_mask;
-  assign m_data = select_skid ? skid_data[0] : capture_data;
+  assign m_mask = select_skid_payload ? skid_mask[0] : capture_mask;
+  assign m_data = select_skid_payload ? skid_data[0] : capture_data;
 
   // READY FLOPS
   always_ff @(posedge clk) begin

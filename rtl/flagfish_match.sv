@@ -93,8 +93,10 @@ module flagfish_match (
   logic [7:0]  age [ENTRIES];
   logic [5:0]  open_count;
   logic [5:0]  free_count;
-  logic [5:0]  open_after_close;
-  logic [5:0]  free_after_write;
+  logic [5:0]  open_less;
+  logic [5:0]  open_more;
+  logic [5:0]  free_less;
+  logic [5:0]  free_more;
 
   // FREE ENTRY PICK
   logic        pick_valid;
@@ -317,17 +319,28 @@ module flagfish_match (
     end
   end
 
-  // The allocation is known last, so it only picks between two sums.
-  assign open_after_close = open_count - 6'(|close_vector);
-  assign free_after_write = free_count + 6'(w_write_back);
+  // The allocation, the close and the write-back are known late, so each count
+  // only picks between its own sums, which are ready early.
+  assign open_less = open_count - 6'd1;
+  assign open_more = open_count + 6'd1;
+  assign free_less = free_count - 6'd1;
+  assign free_more = free_count + 6'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       open_count <= 6'd0;
       free_count <= 6'd32;
     end else begin
-      open_count <= allocate ? open_after_close + 6'd1 : open_after_close;
-      free_count <= allocate ? free_after_write - 6'd1 : free_after_write;
+      case ({allocate, |close_vector})
+        2'b10: open_count <= open_more;
+        2'b01: open_count <= open_less;
+        default: open_count <= open_count;
+      endcase
+      case ({allocate, w_write_back})
+        2'b10: free_count <= free_less;
+        2'b01: free_count <= free_more;
+        default: free_count <= free_count;
+      endcase
     end
   end
 
