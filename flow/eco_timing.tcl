@@ -1,14 +1,23 @@
 set corners $::env(FLOW_CORNER)
 set report_only 1
 source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] eco_config.tcl]
 read_def $build/final.def
 read_spef $build/final.spef
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 
+# USED FLOPS
+set patch [open $::env(FLOW_ECO_PATCH)]
+set used_flops {}
+foreach line [split [read $patch] \n] {
+  if {[regexp {^\s*spare\s+(\S+)\s+DFF} $line -> name]} {
+    lappend used_flops $name
+  }
+}
+close $patch
+
 # PATCHED PATHS
-# The worst setup and hold path into the used spare flop and through each pin
+# The worst setup and hold path into each used spare flop and through each pin
 # that the patch changed, on the final extraction at one corner.
 set listing [open $build/changed_nets.txt]
 set nets [split [string trim [read $listing]] \n]
@@ -35,21 +44,19 @@ foreach side {max min} {
 }
 puts $report ""
 close $report
-report_checks -path_delay max -through [get_pins spare_control_g13_dff_0/D] -format full_clock_expanded >> $build/eco_paths_$corners.rpt
-report_checks -path_delay min -through [get_pins spare_control_g13_dff_0/D] -format full_clock_expanded >> $build/eco_paths_$corners.rpt
+foreach name $used_flops {
+  report_checks -path_delay max -through [get_pins $name/D] -format full_clock_expanded >> $build/eco_paths_$corners.rpt
+  report_checks -path_delay min -through [get_pins $name/D] -format full_clock_expanded >> $build/eco_paths_$corners.rpt
+}
 
-# USED FLOPS
 # A used spare flop is a functional register, so its clock arrival counts in the
 # register spread, midway between early and late as there.
-set patch [open $eco_patch]
 set arrivals {}
-foreach line [split [read $patch] \n] {
-  if {![regexp {^spare\s+(\S+)\s+DFF} $line -> name]} continue
+foreach name $used_flops {
   set pin [get_pins $name/CLK]
   set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
   lappend arrivals [format "%s %.1f ps" $name $arrival]
 }
-close $patch
 set report [open $build/eco_paths_$corners.rpt a]
 puts $report "used flop arrival: [join $arrivals {, }]"
 close $report

@@ -9,7 +9,7 @@ PICTURE_ECO_LEFS := $(shell echo 'source flow/config.tcl; puts "$$tech_lef $$cel
 
 picture-eco: doc/layout_eco.png
 
-doc/layout_eco.png: $(ECO_BUILD)/final.def flow/picture_eco.py $(ECO_SPARE_PATCH)
+doc/layout_eco.png: $(ECO_BUILD)/final.def flow/picture_eco.py $(ECO_SPARE_PATCH) | eco-inputs
 	$(LAYOUT_MERGE) -rd def_file=$< -rd 'lef_files=$(PICTURE_ECO_LEFS)' -rd patch_file=$(ECO_SPARE_PATCH) \
 	  -rd nets_file=$(ECO_BUILD)/changed_nets.txt -rd output=$(ECO_BUILD)/layout_eco.png -r flow/picture_eco.py \
 	  > $(ECO_BUILD)/picture_eco.log 2>&1 || (tail -5 $(ECO_BUILD)/picture_eco.log; false)

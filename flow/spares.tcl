@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock_root.tcl]
 read_db $build/place_global.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -75,6 +76,18 @@ proc free_x {x y width} {
   error "spares: no free site near [expr {double($x) / [[ord::get_db_block] getDbUnitsPerMicron]}] um in the row at $y"
 }
 
+# GROUP CELLS
+set cells {}
+foreach {master kind count tie} $spare_mix {
+  for {set number 0} {$number < $count} {incr number} {
+    lappend cells $master ${kind}_$number $tie
+  }
+}
+foreach {tie master} $spare_tie_cells {
+  lappend cells $master tie_${tie}_0 ""
+}
+set core_clock [[$block findBTerm core_clk] getNet]
+
 # GROUP CENTRES
 # Lane bands: one group in the ingress and store strip west of the macros, and
 # the rest spread over the slices east of the hold keep-outs.
@@ -85,7 +98,7 @@ for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$core_x0 + ($column + 0.5) * ($core_x1 - $core_x0) / $columns}]
     set y [expr {$control_y0 + ($row + 0.5) * $control_band_height / $rows}]
-    lappend groups [format "spare_control_g%02d" $index] control $x $y
+    lappend groups [format "spare_control_g%02d" $index] control $x $y $cells $core_clock
     incr index
   }
 }
@@ -93,33 +106,63 @@ set west_x1 [expr {double($macro_x0 - $halo) / $dbu}]
 set east_x0 [expr {double($macro_x1) / $dbu}]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set y [expr {$core_y0 + ($lane + 0.5) * $lane_height}]
-  lappend groups "spare_lane${lane}_g0" "lane $lane" [expr {($core_x0 + $west_x1) / 2}] $y
+  lappend groups "spare_lane${lane}_g0" "lane $lane" [expr {($core_x0 + $west_x1) / 2}] $y $cells $core_clock
   for {set column 0} {$column < $spare_lane_columns} {incr column} {
     set x [expr {$east_x0 + ($column + 0.5) * ($core_x1 - $east_x0) / $spare_lane_columns}]
-    lappend groups "spare_lane${lane}_g[expr {$column + 1}]" "lane $lane" $x $y
+    lappend groups "spare_lane${lane}_g[expr {$column + 1}]" "lane $lane" $x $y $cells $core_clock
   }
+}
+
+# APB SPARE FLOPS
+# A fix on the APB side cannot borrow a core_clk spare without a new clock branch,
+# so apb_clk gets spare flops of its own, in groups of two flops and a low tie.
+# u_apb holds 58 registers (61 on apb_clk with the reset synchronizer), and a late
+# fix there, such as a field bit, a response flag or one more handshake stage,
+# takes one or two flops. Two groups, each over one half of the registers, give
+# two such fixes and keep every register well within reach.
+set apb_clock [[$block findBTerm apb_clk] getNet]
+set apb_group_count 2
+set apb_group_flops 2
+set apb_cells {}
+foreach {master kind count tie} $spare_mix {
+  if {$kind ne "dff"} continue
+  for {set number 0} {$number < $apb_group_flops} {incr number} {
+    lappend apb_cells $master dff_$number $tie
+  }
+}
+lappend apb_cells [dict get $spare_tie_cells lo] tie_lo_0 ""
+
+set band_box [lindex [[[$block findGroup control_band] getRegion] getBoundaries] 0]
+set apb_registers {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+  if {![string match u_apb.* [$inst getName]] || [clock_root [$clock_pin getNet]] ne "apb_clk"} continue
+  lappend apb_registers [list {*}[$inst getLocation] $inst]
+}
+if {[llength $apb_registers] < $apb_group_count} {
+  error "spares: found [llength $apb_registers] apb_clk registers in u_apb"
+}
+set apb_registers [lsort -integer -index 0 $apb_registers]
+set per_group [expr {double([llength $apb_registers]) / $apb_group_count}]
+for {set index 0} {$index < $apb_group_count} {incr index} {
+  set half [lrange $apb_registers [expr {round($index * $per_group)}] [expr {round(($index + 1) * $per_group) - 1}]]
+  set x [expr {[tcl::mathop::+ {*}[lmap entry $half {lindex $entry 0}]] / double([llength $half]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}[lmap entry $half {lindex $entry 1}]] / double([llength $half]) / $dbu}]
+  set y [expr {min(max($y, double([$band_box yMin]) / $dbu + $row_height), double([$band_box yMax]) / $dbu - $row_height)}]
+  lappend groups "spare_apb_g$index" control $x $y $apb_cells $apb_clock
 }
 
 # INSERTION
 # Each group fills two neighbouring rows from its centre outwards. Inputs go to the
-# group's tie cells, outputs stay open, and the flops take core_clk, so that the
-# tree builder gives them a leaf. Every spare but the flops is kept from repair,
-# resizing and removal now; the flops are kept once the tree stands, since the
-# tree builder cannot connect a kept flop.
-set cells {}
-foreach {master kind count tie} $spare_mix {
-  for {set number 0} {$number < $count} {incr number} {
-    lappend cells $master ${kind}_$number $tie
-  }
-}
-foreach {tie master} $spare_tie_cells {
-  lappend cells $master tie_${tie}_0 ""
-}
-set clock_net [[$block findBTerm core_clk] getNet]
+# group's tie cells, outputs stay open, and the flops take their clock port's net,
+# so that the tree builder gives them a leaf. Every spare but the flops is kept
+# from repair, resizing and removal now. The flops are kept once the tree stands,
+# since the tree builder cannot connect a kept flop.
 set control_group [$block findGroup control_band]
 set record [open $build/spares.txt w]
 set inserted 0
-foreach {group band centre_x centre_y} $groups {
+foreach {group band centre_x centre_y cells clock_net} $groups {
   set first_row [expr {round(($centre_y - $core_y0) / $row_height - 1.0)}]
   set row_y [list [expr {round(($core_y0 + $first_row * $row_height) * $dbu)}] \
     [expr {round(($core_y0 + ($first_row + 1) * $row_height) * $dbu)}]]
@@ -138,7 +181,9 @@ foreach {group band centre_x centre_y} $groups {
 
   set nets {}
   foreach tie {lo hi} {
-    dict set nets $tie [odb::dbNet_create $block ${group}_tie_$tie]
+    if {"tie_${tie}_0" in $cells} {
+      dict set nets $tie [odb::dbNet_create $block ${group}_tie_$tie]
+    }
   }
   foreach side {0 1} {
     set y [lindex $row_y $side]
@@ -186,23 +231,24 @@ global_connect
 
 # REACH
 # From each functional register to the nearest spare of each kind, centre to
-# centre, along the rows and columns.
+# centre, along the rows and columns. The APB flops count for the apb_clk
+# registers alone.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set by_kind {}
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_.*_g\d+_(\w+)_\d+$} [$inst getName] -> kind]} continue
-  dict lappend by_kind $kind [centre $inst]
+  if {![regexp {^spare_(apb|control|lane\d+)_g\d+_(\w+)_\d+$} [$inst getName] -> band kind]} continue
+  dict lappend by_kind [expr {$band eq "apb" ? "apb_$kind" : $kind}] [centre $inst]
 }
-set reach 0
-set reach_kind ""
-set reach_register ""
+set reach {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set on_apb [expr {[clock_root [[$inst findITerm CLK] getNet]] eq "apb_clk"}]
   lassign [centre $inst] x y
   dict for {kind places} $by_kind {
+    if {[string match apb_* $kind] && !$on_apb} continue
     set nearest ""
     foreach place $places {
       set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
@@ -210,17 +256,23 @@ foreach inst [$block getInsts] {
         set nearest $distance
       }
     }
-    if {$nearest > $reach} {
-      set reach $nearest
-      set reach_kind $kind
-      set reach_register [$inst getName]
+    if {![dict exists $reach $kind] || $nearest > [lindex [dict get $reach $kind] 0]} {
+      dict set reach $kind [list $nearest [$inst getName]]
     }
   }
 }
-puts [format "Spares: %d cells in %d groups, reach %.1f um (%s from %s), limit %.1f um" \
-  $inserted [expr {[llength $groups] / 4}] [expr {double($reach) / $dbu}] $reach_kind $reach_register $spare_reach]
-if {double($reach) / $dbu > $spare_reach} {
-  error "spares: reach [expr {double($reach) / $dbu}] um is over $spare_reach um"
+puts [format "Spares: %d cells in %d groups, %d flops on apb_clk for %d APB registers" \
+  $inserted [expr {[llength $groups] / 6}] [expr {$apb_group_flops * $apb_group_count}] [llength $apb_registers]]
+set over {}
+foreach kind [lsort [dict keys $reach]] {
+  lassign [dict get $reach $kind] distance register
+  puts [format "Spares: reach of %s %.1f um at %s, limit %.1f um" $kind [expr {double($distance) / $dbu}] $register $spare_reach]
+  if {double($distance) / $dbu > $spare_reach} {
+    lappend over $kind
+  }
+}
+if {[llength $over]} {
+  error "spares: reach over $spare_reach um for [join $over {, }]"
 }
 
 # The grid check waits for legal placement, so only the new supply pins are

@@ -3,7 +3,7 @@ include tools/checks_simulator.mk
 CHECKS_BUILD := build/checks
 CHECKS_TIMEOUT := timeout 600
 
-.PHONY: check-reset-x check-scan-shift check-spares stuck-at-cost
+.PHONY: check-reset-x check-scan-shift check-spares
 
 # RESET CHECK
 # The RTL starts unknown, both reset pins fall at once, and the run is repeated with
@@ -57,9 +57,11 @@ check-scan-shift: $(SCAN_NETLIST) $(SCAN_MODELS) $(SCAN_SPARES)
 
 # SPARE CELLS
 # The spares in the netlist and the layout: the plan's kinds in every band, every
-# input tied within its group and every flop on core_clk, no output read, each at
-# its place of insertion, and every register within the plan's reach of a spare of
-# each kind. CI runs it on the legal placement, make signoff on the final layout.
+# input tied within its group, every flop of a core group on core_clk and every
+# flop of an APB group on apb_clk, no output read, each at its place of insertion,
+# and every register within the plan's reach of a spare of each kind (an APB
+# register also within reach of an APB spare flop). CI runs it on the legal
+# placement, make signoff on the final layout.
 # After a metal-only ECO, SPARES_LAYOUT names the patched netlist and DEF and
 # SPARES_PATCH the spare patch: the used spares are held to the patch, the free
 # ones to the rules above, and the reach over the free ones is given as well.
@@ -74,20 +76,6 @@ check-spares: $(SPARES_LAYOUT).def $(FLOW_BUILD)/spares.txt $(SPARES_PATCH)
 	  $(if $(SPARES_PATCH),--patch $(SPARES_PATCH)) --report $(SPARES_BUILD)/spares.json \
 	  > $(SPARES_BUILD)/spares.log 2>&1 || (cat $(SPARES_BUILD)/spares.log; false)
 	cat $(SPARES_BUILD)/spares.log
-
-# STUCK-AT COST
-# The stuck-at faults of the spare patch against those of the patched netlist,
-# split by whether one scan capture can see them. The patch's register is a
-# spare flop off the chains, so the faults in front of it and most of those
-# behind it need a sequential test. The final stage writes the netlist beside
-# its DEF.
-STUCK_AT_LEF = $(shell echo 'source flow/config.tcl; puts $$cell_lefs' | tclsh)
-
-stuck-at-cost: $(ECO_BUILD)/final.def
-	mkdir -p $(CHECKS_BUILD)
-	python3 tests/spares/stuck_at_cost.py $(ECO_BUILD)/final.v $(ECO_SPARE_PATCH) --liberty $(FLOW_LIBERTY) --lef $(STUCK_AT_LEF) \
-	  > $(CHECKS_BUILD)/stuck_at_cost.txt 2>&1 || (cat $(CHECKS_BUILD)/stuck_at_cost.txt; false)
-	cat $(CHECKS_BUILD)/stuck_at_cost.txt
 
 $(FLOW_BUILD)/place.def: $(FLOW_BUILD)/place.odb
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. config.tcl]
+source [file join [file dirname [info script]] .. clock_root.tcl]
 set flow $::env(HANDOFF_FLOW)
 set build $::env(HANDOFF_BUILD)
 
@@ -12,9 +13,10 @@ set lane_height [expr {($control_y0 - $core_y0) / $lane_count}]
 
 # SPARE PATCH
 # The spares that a metal-only change connects, with the comment of their patch
-# line as their function. Without a patch every spare is free.
+# line as their function. Without a patch the list has no use columns.
 set patched [dict create]
-if {[info exists ::env(HANDOFF_SPARE_PATCH)] && $::env(HANDOFF_SPARE_PATCH) ne ""} {
+set with_patch [expr {[info exists ::env(HANDOFF_SPARE_PATCH)] && $::env(HANDOFF_SPARE_PATCH) ne ""}]
+if {$with_patch} {
   set patch_file $::env(HANDOFF_SPARE_PATCH)
   set patch [open $patch_file]
   set number 0
@@ -46,12 +48,13 @@ if {[info exists ::env(HANDOFF_SPARE_PATCH)] && $::env(HANDOFF_SPARE_PATCH) ne "
 
 # SPARE LIST
 # Each spare with its cell, its lower-left corner and orientation, its band, the
-# net that its inputs read (the group's tie nets, or the clock leaf of a flop),
-# and its use in the patch.
+# clock port of a flop, the nets that its inputs read (the group's tie nets, or
+# the clock leaf of a flop), and its use in the patch.
 set list [open $build/flagfish_amo_spares.csv w]
-puts $list "instance,cell,x_um,y_um,orientation,band,inputs,use,function"
+puts $list "instance,cell,x_um,y_um,orientation,band,clock,inputs[expr {$with_patch ? ",use,function" : ""}]"
 set used 0
 set count 0
+set clocked [dict create]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
@@ -66,6 +69,12 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
   }
   set master [[$inst getMaster] getName]
+  set clock ""
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    set clock [clock_root [$clock_pin getNet]]
+    dict incr clocked $clock
+  }
   set use free
   set function ""
   if {[dict exists $patched [$inst getName]]} {
@@ -76,12 +85,20 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   if {[regexp {[,"]} $function]} {
     set function "\"[string map {\" \"\"} $function]\""
   }
-  puts $list [format "%s,%s,%.3f,%.3f,%s,%s,%s,%s,%s" [$inst getName] $master \
-    [expr {double($x) / $dbu}] $y_um [$inst getOrient] $band [join $inputs " "] $use $function]
+  set line [format "%s,%s,%.3f,%.3f,%s,%s,%s,%s" [$inst getName] $master \
+    [expr {double($x) / $dbu}] $y_um [$inst getOrient] $band $clock [join $inputs " "]]
+  if {$with_patch} {
+    append line ",$use,$function"
+  }
+  puts $list $line
   incr count
 }
 close $list
-puts "Spare list: $count cells, $used used"
+set flops [join [lmap {clock flops} $clocked {format "%d on %s" $flops $clock}] ", "]
+puts "Spare list: $count cells, flops $flops[expr {$with_patch ? ", $used used" : ""}]"
 if {!$count} {
   error "no spares in the final database"
+}
+if {![dict exists $clocked apb_clk] || ![dict exists $clocked core_clk]} {
+  error "spare flops on [join [dict keys $clocked] { and }] alone"
 }

@@ -9,7 +9,9 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scan_shift"))
 import netlist as verilog  # noqa: E402
 
-NAME = re.compile(r"^spare_(control|lane\d+)_g(\d+)_(\w+)_(\d+)$")
+NAME = re.compile(r"^spare_(control|apb|lane\d+)_g(\d+)_(\w+)_(\d+)$")
+# Spare cells as a share of the netlist's cells, the plan's upper bound
+SHARE_LIMIT = 0.02
 ORIENT = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
 
 
@@ -27,15 +29,19 @@ puts [list $spare_mix $spare_tie_cells $spare_control_grid $spare_lane_columns $
     mix = tcl_list(fields[0])
     ties = tcl_list(fields[1])
     kinds = {}
+    masters = {}
     for index in range(0, len(mix), 4):
         master, kind, count, tie = mix[index:index + 4]
+        masters[kind] = (master, tie)
         for number in range(int(count)):
             kinds[f"{kind}_{number}"] = (master, tie)
     for index in range(0, len(ties), 2):
         kinds[f"tie_{ties[index]}_0"] = (ties[index + 1], None)
+        masters[f"tie_{ties[index]}"] = (ties[index + 1], None)
     columns, rows = (int(value) for value in tcl_list(fields[2]))
     return {
         "kinds": kinds,
+        "masters": masters,
         "control_groups": columns * rows,
         "lane_groups": 1 + int(fields[3]),
         "reach": float(fields[4]),
@@ -173,8 +179,16 @@ def main():
     design = verilog.read(arguments.netlist)
     components = read_def(arguments.def_file)
     faults = []
+    inserted = {}
+    with open(arguments.inserted) as text:
+        for line in text:
+            words = line.split()
+            if words:
+                inserted[words[0]] = (words[1], float(words[2]), float(words[3]), ORIENT[words[4]], words[5])
 
     # NAMES AND CELLS
+    # The APB groups hold flops and a low tie alone, as many as the spare stage
+    # recorded.
     spares = {}
     for instance in design.instances:
         name = instance.name.lstrip("\\").replace("\\", "")
@@ -183,7 +197,11 @@ def main():
             continue
         band, group, kind, number = match.groups()
         spares[name] = instance
-        expected = plan["kinds"].get(f"{kind}_{number}")
+        if band == "apb":
+            allowed = kind == "dff" or f"{kind}_{number}" == "tie_lo_0"
+            expected = plan["masters"][kind] if allowed else None
+        else:
+            expected = plan["kinds"].get(f"{kind}_{number}")
         if expected is None:
             faults.append(f"{name}: no spare of kind {kind}_{number} in the plan")
         elif instance.cell != expected[0]:
@@ -194,6 +212,15 @@ def main():
         for group in range(groups):
             for kind in plan["kinds"]:
                 expected_names.add(f"spare_{band}_g{group:02d}_{kind}" if band == "control" else f"spare_{band}_g{group}_{kind}")
+    expected_names.update(name for name in inserted if name.startswith("spare_apb_"))
+    apb_groups = {}
+    for name in spares:
+        band, group, kind, number = NAME.match(name).groups()
+        if band == "apb":
+            apb_groups.setdefault(group, set()).add(kind)
+    expected_names.update(f"spare_apb_g{group}_tie_lo_0" for group in apb_groups)
+    if not any("dff" in kinds for kinds in apb_groups.values()):
+        faults.append("no spare flop on apb_clk")
     for name in sorted(expected_names - set(spares)):
         faults.append(f"{name} is missing from the netlist")
     for name in sorted(set(spares) - expected_names):
@@ -262,8 +289,8 @@ def main():
 
     def clock_source(bit):
         for _ in range(64):
-            if bit == "core_clk":
-                return "core_clk"
+            if bit in ("core_clk", "apb_clk"):
+                return bit
             if bit not in drivers:
                 return f"undriven net {bit}"
             index, pin = drivers[bit]
@@ -316,9 +343,10 @@ def main():
             bits = instance.pins.get(pin, [])
             bit = aliases.get(bits[0], bits[0]) if bits else None
             if direction == "INPUT" and pin == "CLK":
+                clock = "apb_clk" if band == "apb" else "core_clk"
                 source = clock_source(bit) if bit else "no net"
-                if source != "core_clk":
-                    faults.append(f"{name}/CLK is not clocked by core_clk ({source})")
+                if source != clock:
+                    faults.append(f"{name}/CLK is not clocked by {clock} ({source})")
             elif direction == "INPUT":
                 if bit is None or bit not in drivers:
                     faults.append(f"{name}/{pin} is not tied")
@@ -340,13 +368,8 @@ def main():
 
     # PLACES
     # Names, cells, places and orientations as at insertion, fixed, in the band
-    # that the name gives. Used spares keep their places too.
-    inserted = {}
-    with open(arguments.inserted) as text:
-        for line in text:
-            words = line.split()
-            if words:
-                inserted[words[0]] = (words[1], float(words[2]), float(words[3]), ORIENT[words[4]], words[5])
+    # that the name gives (the control band for the APB groups). Used spares keep
+    # their places too.
     placed_spares = {name for name in components if NAME.match(name)}
     for name in sorted(set(inserted) - placed_spares):
         faults.append(f"{name} was inserted but is not in the layout")
@@ -361,12 +384,13 @@ def main():
             faults.append(f"{name} moved from ({x:.3f}, {y:.3f}) {orient} to ({placed[1]}, {placed[2]}) {placed[3]}")
         elif placed[4] != "FIXED":
             faults.append(f"{name} is {placed[4]}, not fixed")
-        elif band_of(plan, y) != band or not name.startswith(f"spare_{band}_"):
+        elif band_of(plan, y) != band or NAME.match(name).group(1).replace("apb", "control") != band:
             faults.append(f"{name} lies in band {band_of(plan, y)}, not {band}")
 
     # REACH
     # The limit holds over the free spares. A used spare flop is a functional
-    # register, so it needs free spares in reach as well.
+    # register, so it needs free spares in reach as well. The APB groups count
+    # for the apb_clk registers alone, as kinds of their own.
     def centre(name):
         cell, x, y, orient, status = components[name]
         width, height = masters[cell]["size"]
@@ -375,7 +399,8 @@ def main():
     all_places = {}
     free_places = {}
     for name in placed_spares:
-        kind = NAME.match(name).group(3)
+        band, number, kind, copy = NAME.match(name).groups()
+        kind = f"apb_{kind}" if band == "apb" else kind
         all_places.setdefault(kind, []).append(centre(name))
         free_places.setdefault(kind, [])
         if name not in used:
@@ -384,10 +409,18 @@ def main():
                  if entry[1] is not None and (entry[0].startswith("SDFH") or (name in used and entry[0].startswith("DFF")))]
     if not registers:
         faults.append("no registers found in the layout")
+    apb_registers = []
+    for name in registers:
+        if name in instances:
+            bits = design.instances[instances[name]].pins.get("CLK", [])
+            if bits and clock_source(aliases.get(bits[0], bits[0])) == "apb_clk":
+                apb_registers.append(name)
+    if not apb_registers:
+        faults.append("no apb_clk registers found in the layout")
 
-    def worst_reach(places):
+    def worst_reach(places, kind):
         worst = (0.0, None)
-        for register in registers:
+        for register in apb_registers if kind.startswith("apb_") else registers:
             x, y = centre(register)
             nearest = min(abs(x - spare_x) + abs(y - spare_y) for spare_x, spare_y in places)
             if nearest > worst[0]:
@@ -397,7 +430,7 @@ def main():
     # The plan's reach belongs to the spares as inserted, so it is held over all of
     # them. Once a patch has used some, the reach over the free ones is what the
     # next patch can count on; it is given, and may exceed the plan's.
-    reach = {kind: worst_reach(places) for kind, places in sorted(all_places.items())}
+    reach = {kind: worst_reach(places, kind) for kind, places in sorted(all_places.items())}
     for kind, (distance, register) in reach.items():
         if distance > plan["reach"]:
             faults.append(f"reach of {kind} is {distance:.1f} um at {register}, over {plan['reach']:.1f} um")
@@ -406,14 +439,21 @@ def main():
         if not places:
             faults.append(f"no free spare of kind {kind} is left")
             continue
-        free_reach[kind] = reach[kind] if len(places) == len(all_places[kind]) else worst_reach(places)
+        free_reach[kind] = reach[kind] if len(places) == len(all_places[kind]) else worst_reach(places, kind)
+
+    # SHARE
+    share = len(spares) / len(design.instances)
+    if share > SHARE_LIMIT:
+        faults.append(f"spares are {100 * share:.2f}% of the cells, over {100 * SHARE_LIMIT:.1f}%")
 
     # REPORT
     counts = {}
     for name in spares:
         band = NAME.match(name).group(1)
         counts[band] = counts.get(band, 0) + 1
-    lines = [f"spares: {len(spares)} cells, " + ", ".join(f"{band} {count}" for band, count in sorted(counts.items()))]
+    lines = [f"spares: {len(spares)} cells, " + ", ".join(f"{band} {count}" for band, count in sorted(counts.items())),
+             f"share: {100 * share:.2f}% of {len(design.instances)} cells (limit {100 * SHARE_LIMIT:.1f}%), "
+             f"{len(apb_registers)} registers on apb_clk"]
     if arguments.patch:
         plural = "" if len(rewired) == 1 else "s"
         lines.append(f"patch: {len(used)} spares used, {len(spares) - len(used)} free, {len(rewired)} rewired cell{plural}")
@@ -425,7 +465,7 @@ def main():
                   for kind, (distance, register) in sorted(reach.items())]
     if arguments.report:
         with open(arguments.report, "w") as report:
-            json.dump({"cells": len(spares), "bands": counts,
+            json.dump({"cells": len(spares), "bands": counts, "share": round(share, 5),
                        "used": len(used), "free": len(spares) - len(used), "rewired": len(rewired),
                        "reach_um": {kind: round(distance, 2) for kind, (distance, register) in reach.items()},
                        "reach_free_um": {kind: round(distance, 2) for kind, (distance, register) in free_reach.items()},
