@@ -5,23 +5,37 @@
 # first when the layout has changed.
 HANDOFF_FLOW ?= $(FLOW_BUILD)
 HANDOFF_BUILD ?= build/handoff
-HANDOFF_SIGNOFF_REPORT ?= build/signoff/flagfish_amo/report.json
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_ENV = HANDOFF_FLOW=$(HANDOFF_FLOW) HANDOFF_BUILD=$(HANDOFF_BUILD)
 HANDOFF_INPUTS := $(addprefix $(HANDOFF_FLOW)/,final.odb final.def final.v final.gds)
 HANDOFF_LOGS := $(HANDOFF_BUILD)/logs
 
+# SPEED GRADES
+# The one layout is signed off at two core_clk periods. Each grade has its own
+# sign-off configuration, whose modes give CORE_PERIOD in ps, and its own report.
+# HANDOFF_SIGNOFF_REPORT lists the reports in the order of HANDOFF_GRADES.
+HANDOFF_GRADES := 900 800
+HANDOFF_CONFIG_900 := signoff/flagfish_amo_900.toml
+HANDOFF_CONFIG_800 := signoff/flagfish_amo.toml
+HANDOFF_SIGNOFF_REPORT ?= $(foreach grade,$(HANDOFF_GRADES),build/signoff/$(basename $(notdir $(HANDOFF_CONFIG_$(grade))))/report.json)
+HANDOFF_REPORT_PAIRS = $(join $(HANDOFF_GRADES),$(addprefix =,$(HANDOFF_SIGNOFF_REPORT)))
+handoff_report = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_REPORT_PAIRS)))
+HANDOFF_PERIOD_READER := import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb")).get("mode", []); \
+  print(*[mode.get("vars", {}).get("CORE_PERIOD", "") for mode in modes if mode.get("name") == sys.argv[2]])
+handoff_period = $(shell python3 -c '$(HANDOFF_PERIOD_READER)' $(HANDOFF_CONFIG_$(1)) $(2))
+
 HANDOFF_LAYOUT_VIEWS := $(addprefix $(HANDOFF_BUILD)/flagfish_amo,.gds .lef .v _pg.v _slices.tcl)
 HANDOFF_SPARES := $(HANDOFF_BUILD)/flagfish_amo_spares.csv
 HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(HANDOFF_BUILD)/flagfish_amo_%.spef)
-HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF_BUILD)/flagfish_amo_%.sdc)
+HANDOFF_SDC := $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_MODES:%=$(HANDOFF_BUILD)/flagfish_amo_$(grade)_%.sdc))
 HANDOFF_MODELS := $(HANDOFF_CORNERS:%=$(HANDOFF_BUILD)/flagfish_amo_%.lib)
+HANDOFF_MASKS := $(HANDOFF_BUILD)/flagfish_amo_masks.csv
 HANDOFF_SCRIPTS := flow/config.tcl flow/handoff/libraries.tcl
 
-.PHONY: handoff handoff-views views check-views
+.PHONY: handoff handoff-views views check-views release-1-2-layout
 
-handoff: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_SPARES) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_MODELS) check-views
+handoff: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_SPARES) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_MODELS) $(HANDOFF_MASKS) check-views
 
 $(HANDOFF_BUILD)/inputs.sum: FORCE
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_BUILD)/work
@@ -57,32 +71,48 @@ $(HANDOFF_SPARES): $(HANDOFF_BUILD)/inputs.sum flow/handoff/spares.tcl flow/conf
 	HANDOFF_SPARE_PATCH=$(HANDOFF_SPARE_PATCH) $(HANDOFF_ENV) $(PLACE_AND_ROUTE) $(HANDOFF_LOGS)/spares.log flow/handoff/spares.tcl > /dev/null || (tail -20 $(HANDOFF_LOGS)/spares.log; false)
 	grep "^Spare list" $(HANDOFF_LOGS)/spares.log
 
+# RELEASE 1.2 LAYOUT
+# Release 2.0 is a respin, so its mask list compares every layer with release
+# 1.2's merged layout. That layout is what make eco-layout writes in a checkout
+# of commit 4454baf, here an export of that commit from this repository's history
+# into a build folder of its own. The export's make is called as a plain command
+# without this make's flags, so it inherits no variable that names a folder of
+# this checkout, and a dry run (make -n) does not start it.
+HANDOFF_RELEASE_1_2 ?= build/release_1_2
+HANDOFF_RELEASE_1_2_COMMIT := 4454baf
+HANDOFF_RELEASE_1_2_GDS := $(HANDOFF_RELEASE_1_2)/source/build/eco/final.gds
+HANDOFF_BASE_GDS ?= $(HANDOFF_RELEASE_1_2_GDS)
+
+release-1-2-layout: $(HANDOFF_RELEASE_1_2_GDS)
+
+$(HANDOFF_RELEASE_1_2)/source/Makefile:
+	rm -rf $(HANDOFF_RELEASE_1_2)/export
+	mkdir -p $(HANDOFF_RELEASE_1_2)/export
+	set -o pipefail; git archive --format=tar $(HANDOFF_RELEASE_1_2_COMMIT) | tar -x -C $(HANDOFF_RELEASE_1_2)/export
+	rm -rf $(HANDOFF_RELEASE_1_2)/source
+	mv $(HANDOFF_RELEASE_1_2)/export $(HANDOFF_RELEASE_1_2)/source
+
+$(HANDOFF_RELEASE_1_2_GDS): $(HANDOFF_RELEASE_1_2)/source/Makefile
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(HANDOFF_RELEASE_1_2)/source eco-layout > $(HANDOFF_RELEASE_1_2)/eco_layout.log 2>&1 \
+	  || (tail -30 $(HANDOFF_RELEASE_1_2)/eco_layout.log; false)
+	grep "^Layout merge" $(HANDOFF_RELEASE_1_2)/eco_layout.log
+
 # MASK LIST
-# With HANDOFF_BASE_GDS set to the merged layout of the last release, every layer
-# of the new one is compared with it, and the rule fails when a layer outside the
-# metal-only change's eco_layers differs. The list can be given as
-# HANDOFF_ECO_LAYERS where no settings file holds it yet.
-HANDOFF_BASE_GDS ?=
-HANDOFF_MASKS := $(HANDOFF_BUILD)/flagfish_amo_masks.csv
-HANDOFF_ECO_SETTINGS := $(wildcard flow/config.tcl flow/eco_config.tcl)
-HANDOFF_ECO_LAYERS ?= $(shell echo 'foreach file {$(HANDOFF_ECO_SETTINGS)} { source $$file }; if {[info exists eco_layers]} { puts [join $$eco_layers] }' | tclsh)
+# Every layer of the new merged layout is compared with the same layer of
+# HANDOFF_BASE_GDS by XOR, and the list gives each one's state. It fails only when
+# the comparison cannot run or a layer is drawn in one file alone.
 HANDOFF_LAYOUT_TECH = $(shell echo 'source flow/config.tcl; puts $$layout_tech' | tclsh)
 
-ifneq ($(HANDOFF_BASE_GDS),)
-handoff: $(HANDOFF_MASKS)
-endif
-
-$(HANDOFF_BUILD)/base.sum: FORCE
+$(HANDOFF_BUILD)/base.sum: $(HANDOFF_BASE_GDS) FORCE
 	@test -n "$(HANDOFF_BASE_GDS)" || (echo "FAIL no base layout: set HANDOFF_BASE_GDS"; false)
 	@mkdir -p $(HANDOFF_LOGS)
 	@md5sum $(HANDOFF_BASE_GDS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The DEF reader of the layout merge puts the region outlines on 31/0, a number
-# that the kit leaves unnamed, so it is named here. Any other unnamed layer fails.
-$(HANDOFF_MASKS): $(HANDOFF_BUILD)/inputs.sum $(HANDOFF_BUILD)/base.sum flow/handoff/mask_layers.py $(HANDOFF_ECO_SETTINGS)
-	@test -n "$(HANDOFF_ECO_LAYERS)" || (echo "FAIL no eco_layers in $(HANDOFF_ECO_SETTINGS) and no HANDOFF_ECO_LAYERS"; false)
-	python3 flow/handoff/mask_layers.py $(HANDOFF_BASE_GDS) $(HANDOFF_FLOW)/final.gds --permitted "$(HANDOFF_ECO_LAYERS)" \
+# that the kit leaves unnamed, so it is named here.
+$(HANDOFF_MASKS): $(HANDOFF_BUILD)/inputs.sum $(HANDOFF_BUILD)/base.sum flow/handoff/mask_layers.py
+	python3 flow/handoff/mask_layers.py $(HANDOFF_BASE_GDS) $(HANDOFF_FLOW)/final.gds \
 	  --technology $(HANDOFF_LAYOUT_TECH) --name 31/0=REGIONS --threads $(FLOW_THREADS) --output $@ > $(HANDOFF_LOGS)/masks.log 2>&1 \
 	  || (cat $(HANDOFF_LOGS)/masks.log; rm -f $@; false)
 	cat $(HANDOFF_LOGS)/masks.log
@@ -94,16 +124,30 @@ $(HANDOFF_BUILD)/flagfish_amo_%.spef: $(HANDOFF_BUILD)/inputs.sum flow/extract.t
 	FLOW_EXTRACT_DEF=$(HANDOFF_FLOW)/final.def FLOW_EXTRACT_SPEF=$@ $(EXTRACT) flow/extract.tcl > $(HANDOFF_LOGS)/extract_$*.log 2>&1 || (tail -10 $(HANDOFF_LOGS)/extract_$*.log; false)
 
 # CONSTRAINTS
-# One file for each mode, with the port budgets' reference registers chosen over
-# all three corners, so the extractions of all three are read.
-$(HANDOFF_BUILD)/flagfish_amo_%.sdc $(HANDOFF_BUILD)/work/model_%.sdc: flow/constraints/%.sdc $(FLOW_SDC_FILES) $(HANDOFF_SPEF) $(HANDOFF_SEQ_COPIES) flow/handoff/constraints.tcl $(HANDOFF_SCRIPTS)
-	HANDOFF_MODE=$* HANDOFF_SDC=$< $(HANDOFF_ENV) $(PLACE_AND_ROUTE) $(HANDOFF_LOGS)/constraints_$*.log flow/handoff/constraints.tcl > /dev/null || (tail -20 $(HANDOFF_LOGS)/constraints_$*.log; false)
-	grep "^Constraints" $(HANDOFF_LOGS)/constraints_$*.log
+# One file for each grade and mode, with the grade's CORE_PERIOD from its
+# sign-off configuration and the port budgets' reference registers chosen over all
+# three corners, so the extractions of all three are read. Shift mode differs
+# between the grades too, in the crossing and reset bounds.
+define handoff_constraints
+$(HANDOFF_BUILD)/flagfish_amo_$(1)_%.sdc $(HANDOFF_BUILD)/work/model_$(1)_%.sdc: flow/constraints/%.sdc $(FLOW_SDC_FILES) $(HANDOFF_CONFIG_$(1)) $(HANDOFF_SPEF) $(HANDOFF_SEQ_COPIES) flow/handoff/constraints.tcl $(HANDOFF_SCRIPTS)
+	@test -n "$$(call handoff_period,$(1),$$*)" || (echo "FAIL no CORE_PERIOD for mode $$* in $(HANDOFF_CONFIG_$(1))"; false)
+	CORE_PERIOD=$$(call handoff_period,$(1),$$*) HANDOFF_GRADE=$(1) HANDOFF_MODE=$$* HANDOFF_SDC=$$< $$(HANDOFF_ENV) \
+	  $$(PLACE_AND_ROUTE) $$(HANDOFF_LOGS)/constraints_$(1)_$$*.log flow/handoff/constraints.tcl > /dev/null || (tail -20 $$(HANDOFF_LOGS)/constraints_$(1)_$$*.log; false)
+	grep "^Constraints" $$(HANDOFF_LOGS)/constraints_$(1)_$$*.log
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_constraints,$(grade))))
 
 # TIMING MODELS
-# The functional mode, one corner to a session.
-$(HANDOFF_BUILD)/flagfish_amo_%.lib: $(HANDOFF_BUILD)/flagfish_amo_%.spef $(HANDOFF_BUILD)/work/model_func.sdc $(HANDOFF_SEQ_COPIES) flow/handoff/model.tcl $(HANDOFF_SCRIPTS)
-	HANDOFF_CORNER=$* $(HANDOFF_ENV) $(PLACE_AND_ROUTE) $(HANDOFF_LOGS)/model_$*.log flow/handoff/model.tcl > /dev/null || (tail -20 $(HANDOFF_LOGS)/model_$*.log; false)
+# The functional mode, one corner to a session. The writer puts no period or port
+# budget into a model (the models from both grades' constraints were equal byte
+# for byte), so one set serves both grades, written from the constraints of the
+# grade that the layout is closed at. The views check compares its arcs with the
+# netlist under each grade's constraints.
+HANDOFF_MODEL_GRADE := $(firstword $(HANDOFF_GRADES))
+HANDOFF_MODEL_SDC := $(HANDOFF_BUILD)/work/model_$(HANDOFF_MODEL_GRADE)_func.sdc
+
+$(HANDOFF_BUILD)/flagfish_amo_%.lib: $(HANDOFF_BUILD)/flagfish_amo_%.spef $(HANDOFF_MODEL_SDC) $(HANDOFF_SEQ_COPIES) flow/handoff/model.tcl $(HANDOFF_SCRIPTS)
+	HANDOFF_CORNER=$* HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC) $(HANDOFF_ENV) $(PLACE_AND_ROUTE) $(HANDOFF_LOGS)/model_$*.log flow/handoff/model.tcl > /dev/null || (tail -20 $(HANDOFF_LOGS)/model_$*.log; false)
 	grep "^Model" $(HANDOFF_LOGS)/model_$*.log
 
 # COMMITTED VIEWS

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 set flow $::env(HANDOFF_FLOW)
 set build $::env(HANDOFF_BUILD)
 set mode $::env(HANDOFF_MODE)
+set grade $::env(HANDOFF_GRADE)
 set source_sdc [file normalize $::env(HANDOFF_SDC)]
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 
@@ -206,6 +207,7 @@ proc emit {text {model 1}} {
   }
 }
 
+emit "# Constraints of flagfish_amo in $mode mode at the $grade MHz grade (functional core_clk period $::env(CORE_PERIOD) ps),\n# written by flow/handoff/constraints.tcl from the final database" 0
 emit "set_units -time ps -capacitance fF"
 foreach item $records {
   lassign $item file line command arguments
@@ -252,9 +254,9 @@ foreach item $records {
 }
 
 file mkdir $build/work
-foreach {file lines} [list $build/flagfish_amo_$mode.sdc $written $build/work/model_$mode.sdc $model_written] {
+foreach {file lines} [list $build/flagfish_amo_${grade}_$mode.sdc $written $build/work/model_${grade}_$mode.sdc $model_written] {
   set channel [open $file w]
   puts $channel [join $lines \n]
   close $channel
 }
-puts "Constraints: $mode, [llength $records] commands from [file tail $source_sdc]"
+puts "Constraints: $mode at the $grade MHz grade, [llength $records] commands from [file tail $source_sdc]"

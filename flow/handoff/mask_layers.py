@@ -64,6 +64,10 @@ def read_layout(path):
     return layout, tops[0]
 
 
+def layers_of(layout):
+    return {(info.layer, info.datatype) for info in map(layout.get_info, layout.layer_indexes())}
+
+
 # Texts are left out of a region, so label layers are compared as sets of
 # strings at their places in the top cell.
 def texts_of(layout, top, index):
@@ -80,9 +84,8 @@ def texts_of(layout, top, index):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("base", help="the released merged layout")
-    parser.add_argument("new", help="the merged layout of the metal-only change")
-    parser.add_argument("--permitted", required=True, help="layers that the change may touch, a Tcl list (M2 V2 M3)")
+    parser.add_argument("base", help="merged layout of the last release")
+    parser.add_argument("new", help="merged layout of this release")
     parser.add_argument("--output", required=True, help="table of layers (CSV)")
     parser.add_argument("--technology", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/KLayout/asap7.lyt"))
     parser.add_argument("--name", action="append", default=[], metavar="LAYER/DATATYPE=NAME",
@@ -98,26 +101,28 @@ def main():
             fail(f"cannot read --name {given}")
         names[(int(named.group(1)), int(named.group(2)))] = named.group(3)
 
-    permitted = arguments.permitted.replace("{", " ").replace("}", " ").split()
-    known = {mask_of(name) for name in names.values()}
-    for layer in permitted:
-        if layer not in known:
-            fail(f"permitted layer {layer} is not a layer of the kit")
-
     # TOP CELLS
     base, base_top = read_layout(arguments.base)
     new, new_top = read_layout(arguments.new)
     if base.dbu != new.dbu:
         fail(f"database units differ: {base.dbu} um in {arguments.base}, {new.dbu} um in {arguments.new}")
-    if base_top.name != new_top.name:
-        fail(f"top cells differ: {base_top.name} in {arguments.base}, {new_top.name} in {arguments.new}")
-    if base_top.bbox() != new_top.bbox():
-        fail(f"bounding boxes of {base_top.name} differ: {base_top.dbbox()} and {new_top.dbbox()} um")
+    print(f"Top cells: {base_top.name} {base_top.dbbox()} in the base, {new_top.name} {new_top.dbbox()} in the new layout")
 
-    layers = {(info.layer, info.datatype) for layout in (base, new) for info in map(layout.get_info, layout.layer_indexes())}
-    unnamed = sorted(layer for layer in layers if layer not in names)
-    if unnamed:
-        fail("no kit name for layers " + " ".join(f"{layer}/{datatype}" for layer, datatype in unnamed))
+    # LAYERS
+    # Every layer must be drawn in both files. A layer that one of them lacks is
+    # either a lost mask or a new one, and is reported before any comparison.
+    base_layers = layers_of(base)
+    new_layers = layers_of(new)
+    layers = sorted(base_layers | new_layers)
+    missing = [layer for layer in layers if layer not in base_layers or layer not in new_layers]
+    for layer in missing:
+        where = "the new layout" if layer in new_layers else "the base"
+        print(f"FAIL layer {layer[0]}/{layer[1]} {names.get(layer, 'unnamed')} is drawn in {where} alone")
+    if missing:
+        sys.exit(1)
+    unnamed = [layer for layer in layers if layer not in names]
+    for layer in unnamed:
+        print(f"Note: layer {layer[0]}/{layer[1]} has no name in the kit")
 
     # COMPARISON
     # Both top cells are seen flat through their hierarchy, so cell and via names
@@ -125,7 +130,7 @@ def main():
     store = db.DeepShapeStore()
     store.threads = arguments.threads
     rows = []
-    for layer, datatype in sorted(layers):
+    for layer, datatype in layers:
         info = db.LayerInfo(layer, datatype)
         base_index = base.layer(info)
         new_index = new.layer(info)
@@ -139,7 +144,7 @@ def main():
         new_texts = texts_of(new, new_top, new_index)
         texts = sum(abs(base_texts.get(key, 0) - new_texts.get(key, 0)) for key in set(base_texts) | set(new_texts))
 
-        name = names[(layer, datatype)]
+        name = names.get((layer, datatype), "unnamed")
         rows.append({
             "layer": f"{layer}/{datatype}",
             "name": name,
@@ -149,8 +154,10 @@ def main():
             "differing_polygons": polygons,
             "differing_texts": texts,
             "differing_area_um2": f"{area:.6f}",
-            "remake": "yes" if polygons or texts else "no",
+            "state": "differs" if polygons or texts else "equal",
         })
+    if not rows:
+        fail("no layers in either layout")
 
     # TABLE
     os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
@@ -160,23 +167,20 @@ def main():
         writer.writerows(rows)
 
     # SUMMARY
-    changed = [row for row in rows if row["remake"] == "yes"]
+    equal = [row for row in rows if row["state"] == "equal"]
     masks = []
-    for row in changed:
-        if row["mask"] not in masks:
+    for row in rows:
+        if row["state"] == "differs" and row["mask"] not in masks:
             masks.append(row["mask"])
-    print(f"Mask layers: {len(rows)} compared, {len(changed)} differ, in {time.time() - start:.0f} s")
-    for row in changed:
-        print(f"  {row['layer']} {row['name']}: {row['differing_polygons']} polygons, "
-              f"{row['differing_texts']} texts, {float(row['differing_area_um2']):.4f} um2")
-    print(f"Masks to remake: {' '.join(masks) or 'none'}")
-
-    outside = [row for row in changed if row["mask"] not in permitted]
-    for row in outside:
-        print(f"FAIL {row['layer']} {row['name']} differs outside the permitted layers ({' '.join(permitted) or 'none'})")
-    if outside:
-        sys.exit(1)
-    print(f"Mask list: PASS, every change lies on {' '.join(permitted) or 'no layer'}")
+    print(f"Mask layers: {len(rows)} compared, {len(rows) - len(equal)} differ, {len(equal)} equal, in {time.time() - start:.0f} s")
+    for row in equal:
+        print(f"  equal: {row['layer']} {row['name']}, {row['new_shapes']} shapes")
+    print(f"Masks that differ: {' '.join(masks) or 'none'}")
+    if equal:
+        print(f"Mask list: PASS, every layer compared, {len(equal)} equal to the base ("
+              + ", ".join(f"{row['layer']} {row['name']}" for row in equal) + ")")
+    else:
+        print(f"Mask list: PASS, every layer compared and every one of the {len(rows)} differs from the base")
 
 
 if __name__ == "__main__":

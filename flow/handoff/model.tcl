@@ -15,7 +15,7 @@ read_spef $build/flagfish_amo_$corner.spef
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
-read_sdc $build/work/model_func.sdc
+read_sdc $::env(HANDOFF_MODEL_SDC)
 
 # MODEL
 # Clock-to-output delays are written without derates, which the top applies to

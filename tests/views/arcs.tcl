@@ -4,22 +4,23 @@ set build $::env(HANDOFF_BUILD)
 set corner $::env(VIEWS_CORNER)
 set side $::env(VIEWS_SIDE)
 set work $::env(VIEWS_WORK)
+set grade $::env(VIEWS_GRADE)
 
 # PROBE CONSTRAINTS
-# The model's own constraints, which have no port drivers, with every port budget
-# counted from the clock port, since the model has no reference register. A
-# driver would see the model's pin as one lumped load where the netlist shields
+# The model's constraints at this grade, which have no port drivers, with every
+# port budget counted from the clock port, since the model has no reference
+# register. A driver would see the model's pin as one lumped load where the netlist shields
 # it behind the wire, and long input wires then read up to 12 ps apart, which is
 # the driver's error and not the model's. Both sides read the same file.
-set channel [open $build/work/model_func.sdc]
+set channel [open $build/work/model_${grade}_func.sdc]
 set constraints [read $channel]
 close $channel
 if {[regexp -line {^set_driving_cell } $constraints]} {
-  error "model_func.sdc sets a port driver"
+  error "model_${grade}_func.sdc sets a port driver"
 }
 set references [regsub -all { -reference_pin \[get_pins (\{[^\}]*\}|\S+)\]} $constraints {} constraints]
 if {!$references} {
-  error "model_func.sdc has no port budget with a reference register"
+  error "model_${grade}_func.sdc has no port budget with a reference register"
 }
 set probe $work/probe_$corner.sdc
 set channel [open $probe w]

@@ -34,7 +34,11 @@ def number(text):
 
 
 def main():
-    check, report_path, modes, corners = sys.argv[1], sys.argv[2], sys.argv[3].split(), sys.argv[4].split()
+    if len(sys.argv) != 6:
+        print(f"FAIL the judge takes a check folder, a sign-off report, modes, corners and a configuration name, not {sys.argv[1:]}")
+        print("VIEWS CHECK FAIL")
+        return 1
+    check, report_path, modes, corners, configuration = sys.argv[1], sys.argv[2], sys.argv[3].split(), sys.argv[4].split(), sys.argv[5]
 
     # SESSIONS
     sessions = {}
@@ -65,12 +69,18 @@ def main():
         faults.append("layout: the abstract does not match the DEF")
 
     # SLACK
+    # A report of the other grade would differ by the period in setup, so its
+    # name is checked first to tell that fault apart.
     try:
         with open(report_path) as handle:
-            figures = json.load(handle)["figures"]
-    except (OSError, ValueError, KeyError) as error:
+            report = json.load(handle)
+        figures = report["figures"]
+        if report.get("name") != configuration:
+            faults.append(f"sign-off report {report_path} is of {report.get('name')}, not {configuration}")
+    except (OSError, ValueError, KeyError, TypeError) as error:
         faults.append(f"sign-off report {report_path}: {error}")
         figures = {}
+    print(f"sign-off report: {report_path} ({configuration})")
     print(f"{'slack':34} {'views ns':>10} {'sign-off ns':>12} {'apart ps':>9}")
     for mode in modes:
         for corner in corners:

@@ -2,7 +2,7 @@
 # Runs every session of the views check and records each exit status, so that the
 # judge sees a crash as a failure rather than stopping at the first one.
 set -u
-check=$HANDOFF_BUILD/check
+check=$VIEWS_CHECK
 rm -rf "$check"
 mkdir -p "$check/work"
 status=$check/status.txt

@@ -3,11 +3,12 @@ source [file join [file dirname [info script]] .. .. flow handoff libraries.tcl]
 set build $::env(HANDOFF_BUILD)
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
+set grade $::env(VIEWS_GRADE)
 
 # DESIGN
-# The hand-off netlist, one corner's extraction and the mode's hand-off
-# constraints, timed as sign-off times the layout: on-chip variation, with
-# recovery, removal and clock gating checks.
+# The hand-off netlist, one corner's extraction and the hand-off constraints of
+# the mode at one grade, timed as sign-off times the layout: on-chip variation,
+# with recovery, removal and clock gating checks.
 # The kit's simple-gate libraries carry timing groups on output ports, which the
 # timer skips with a warning on every read.
 suppress_message STA 1212
@@ -24,7 +25,7 @@ read_spef $build/flagfish_amo_$corner.spef
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
-read_sdc $build/flagfish_amo_$mode.sdc
+read_sdc $build/flagfish_amo_${grade}_$mode.sdc
 
 # SLACK
 set result [open $::env(VIEWS_RESULT) w]
