@@ -18,7 +18,7 @@ include tests/errors_flag/errors_flag.mk
 include flow/handoff.mk
 include flow/eco.mk
 
-.PHONY: all ci check-function check-early signoff signoff-grades release release-grades check-vt-final check-scan-final \
+.PHONY: all ci check-function check-early signoff signoff-grades release release-grades timing-agreement check-vt-final check-scan-final \
   check-spares-placed check-spares-final clean
 
 all: place
@@ -58,6 +58,7 @@ SIGNOFF_OWN_CHECKS := check-floorplan check-routed check-vt-final check-reset-x 
 signoff: signoff-inputs $(SIGNOFF_OWN_CHECKS)
 	$(MAKE) handoff-views
 	$(MAKE) signoff-grades
+	$(MAKE) timing-agreement
 	$(MAKE) handoff
 
 signoff-grades:
@@ -71,10 +72,16 @@ signoff-grades:
 release: signoff-inputs $(SIGNOFF_OWN_CHECKS)
 	$(MAKE) handoff-views
 	$(MAKE) release-grades
+	$(MAKE) timing-agreement
 	$(MAKE) handoff
 
 release-grades:
 	set -e; for config in $(GRADE_CONFIGS); do signoff run $$config -j $(SIGNOFF_JOBS) --release; done
+
+# The flow's final timing of each grade beside that grade's sign-off figures.
+timing-agreement:
+	python3 flow/timing_agreement.py $(FLOW_BUILD) 900 build/signoff/flagfish_amo_900/report.json
+	python3 flow/timing_agreement.py $(FLOW_BUILD) 800 build/signoff/flagfish_amo/report.json
 
 # OWN CHECKS OF THE FINAL LAYOUT
 check-vt-final: $(FLOW_BUILD)/final.def

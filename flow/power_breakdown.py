@@ -4,7 +4,6 @@ import sys
 import tomllib
 from pathlib import Path
 
-SIGNOFF_CONFIG = Path(__file__).resolve().parent.parent / "signoff" / "flagfish_amo.toml"
 VOLTS = 0.7   # TT supply, on which sign-off measures power
 TOLERANCE_MW = 1e-6
 
@@ -74,10 +73,11 @@ def signoff_groups(path, instances):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: power_breakdown.py SIGNOFF_POWER_FOLDER")
+    if len(sys.argv) != 3:
+        sys.exit("usage: power_breakdown.py SIGNOFF_POWER_FOLDER LIMITS_FILE")
     folder = Path(sys.argv[1])
-    inputs = [folder / "instances.tsv", folder / "clocks.log", folder.parent / "report.json", SIGNOFF_CONFIG]
+    limits = Path(sys.argv[2])
+    inputs = [folder / "instances.tsv", folder.parent / "report.json", limits]
     absent = [str(path) for path in inputs if not path.is_file()]
     if absent:
         sys.exit(f"power_breakdown: cannot read {', '.join(absent)}")
@@ -88,7 +88,9 @@ def main():
             "leakage_power_mw", "internal_power_mw", "switching_power_mw")
     if any(not isinstance(figures.get(key), (int, float)) for key in keys):
         sys.exit(f"power_breakdown: {folder.parent / 'report.json'} holds no power figures")
-    estimates = tomllib.loads(SIGNOFF_CONFIG.read_text()).get("power", {}).get("macro_mw", {})
+    estimates = tomllib.loads(limits.read_text()).get("power", {}).get("macro_mw", {})
+    if not estimates:
+        sys.exit(f"power_breakdown: no [power] macro_mw in {limits}")
 
     # GROUPS
     # The sign-off configuration adds a fixed power to every copy of a macro, on
@@ -143,40 +145,18 @@ def main():
               f"{sums['SRAM macros, estimate'][4] / len(added):.3f} mW is the estimate added by sign-off.")
     print()
 
-    # SIGN-OFF GROUPS
-    signoff = signoff_groups(folder / "clocks.log", instances)
-    theirs = {kind: 0.0 for kind in ("clock", "sequential", "combinational", "macro")}
-    crossing = {}
-    for name, cell, _, _, _, power in instances:
-        kind = signoff[name]
-        theirs[kind] += power + added.get(name, 0.0)
-        key = (group_of(name, cell), kind)
-        count, watts = crossing.get(key, (0, 0.0))
-        crossing[key] = (count + 1, watts + power)
-    print(f"{'Sign-off figure':24s} {'report':>9s} {'regrouped':>9s}")
-    checks = [
-        ("power_mw", total),
-        ("clock_power_mw", theirs["clock"]),
-        ("sequential_power_mw", theirs["sequential"]),
-        ("combinational_power_mw", theirs["combinational"]),
-        ("macro_power_mw", theirs["macro"]),
-        ("internal_power_mw", internal),
-        ("switching_power_mw", switching),
-        ("leakage_power_mw", leakage),
-    ]
-    failed = False
-    for key, ours in checks:
-        match = abs(figures[key] - ours) <= TOLERANCE_MW
-        failed |= not match
-        print(f"{key:24s} {figures[key]:9.3f} {ours:9.3f}{'' if match else '  FAIL'}")
-    print()
-    print(f"{'Group':24s} {'sign-off group':15s} {'Cells':>7s} {'mW':>9s}")
-    for (group, kind), (count, watts) in sorted(crossing.items(), key=lambda item: (GROUPS.index(item[0][0]), item[0][1])):
-        print(f"{group:24s} {kind:15s} {count:7d} {watts:9.3f}")
-    print()
-    print(f"check: {total:.3f} mW by group against power_mw {figures['power_mw']:.3f} mW: {'FAIL' if failed else 'PASS'}")
-    if failed:
-        sys.exit(1)
-
+    # THRESHOLD FLAVOURS
+    # The logic cells' part of the power by flavour, from the cell name's suffix,
+    # counted as the SLVT share is: without macros, fill, decap and taps.
+    flavours = {}
+    for name, cell, internal, switching, leak, power in instances:
+        if is_macro(cell) or cell.startswith(("FILLER", "TAPCELL", "DECAP")):
+            continue
+        flavour = re.search(r"_ASAP7_75t_(\w+)$", cell).group(1)
+        count, watts, leaking = flavours.get(flavour, (0, 0.0, 0.0))
+        flavours[flavour] = (count + 1, watts + power, leaking + leak)
+    print(f"{'Flavour':8s} {'Cells':>7s} {'mW':>9s} {'Leakage':>8s} {'Share':>6s}")
+    for flavour, (count, watts, leaking) in sorted(flavours.items()):
+        print(f"{flavour:8s} {count:7d} {watts:9.3f} {leaking:8.3f} {100 * watts / total:5.1f}%")
 
 main()

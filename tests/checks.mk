@@ -3,7 +3,7 @@ include tools/checks_simulator.mk
 CHECKS_BUILD := build/checks
 CHECKS_TIMEOUT := timeout 600
 
-.PHONY: check-reset-x check-scan-shift check-spares
+.PHONY: check-reset-x check-scan-shift check-spares drc-windows
 
 # RESET CHECK
 # The RTL starts unknown, both reset pins fall at once, and the run is repeated with
@@ -91,3 +91,15 @@ fault-%: tests/faults/%.tcl
 	mkdir -p $(FAULTS_BUILD)
 	FAULT_DB=$(FAULT_DB) $(FLOW_ENV) $(PLACE_AND_ROUTE) $(FAULTS_BUILD)/$*.log $< > /dev/null || (tail -5 $(FAULTS_BUILD)/$*.log; false)
 	grep "^fault:" $(FAULTS_BUILD)/$*.log
+
+# DRC WINDOWS
+# Sign-off's DRC runs the deck on 36 of the die's 128 windows, drawn by a seed. For
+# a respin every window must have been checked once, over the draws of the release
+# run and further --seed runs on the same layout, each given as LABEL=FOLDER of its
+# drc folder.
+DRC_DRAWS ?=
+
+drc-windows:
+	@test -n "$(DRC_DRAWS)" || (echo "FAIL no draws: set DRC_DRAWS"; false)
+	mkdir -p $(CHECKS_BUILD)
+	python3 tests/drc/windows.py $(DRC_DRAWS) --output $(CHECKS_BUILD)/drc_windows.csv
