@@ -7,18 +7,19 @@ concrete case, cycle by cycle or figure by figure, and only faults that could be
 were kept. R1 to R14 come from the first review and R15 to R18 from a second review of the
 changed plan. F1 to F3 are the faults that the model checks found in the protocol as first
 written down (Flagfish-AMO model checks, section Findings). R19 is a later change of the R
-stage, made during the RTL work. It has not been through a review of its own; the extended pipeline model
-checks it (3,388,958 states, no error, 145 s). C1 is the one change of release 1.2,
-the ERRORS flag of STATUS, made in metal on release 1.1's spare cells; it, too, has not
-been through a review of its own. The plan and the interface specification carry every
-fix.
+stage, made during the RTL work, which the extended pipeline model checks (3,388,958
+states, no error, 145 s). C1, the ERRORS flag of STATUS, was made in metal on release
+1.1's spare cells for release 1.2 and is in the sources from release 2.0 on. G1 is the
+900 MHz speed grade of release 2.0. R19, C1 and G1 have not been through a review of their
+own. The plan and the interface specification carry every fix.
 
 A row is passed when every run that covers it has run and passes, and open otherwise.
-Bench runs are those of the testbench at 5f1eb6b, which passes all 11 runs at ``LANES`` = 8
-in Verilator and in the four-state simulator, and at ``LANES`` = 4 in Verilator. A case
-name in quotes is a case inside the named run. Model runs are those of the model checks
-document, and flow runs are the recorded runs r01 to r13. For C1 the bench has a 12th
-run, ``errors``, in the patched sources of release 1.2, and the flow runs are r18 to r22.
+Bench runs up to R19 are those of the testbench at 5f1eb6b, which passes all 11 runs at
+``LANES`` = 8 in Verilator and in the four-state simulator, and at ``LANES`` = 4 in
+Verilator. The testbench gained a 12th run, ``errors``, in release 1.2, and release 2.0's
+testbench is release 1.2's. A case name in quotes is a case inside the named run. Model
+runs are those of the model checks document. Flow runs are the recorded runs r01 to r13,
+r18 to r22 for release 1.2, and r24 on for release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -246,10 +247,27 @@ run, ``errors``, in the patched sources of release 1.2, and the flow runs are r1
      - STATUS bit 31, ERRORS: set by a count of any of the three, held through a wrap,
        cleared by the counter clear and the core reset, the clear winning in a shared
        cycle, kept through an APB reset alone; STATUS still resets to 0x00100020. Made as
-       a metal-only patch on seven spare cells of release 1.1 (plan, section Release 1.2
-       patch).
-     - ``errors`` in both simulators and at gate level in sign-off's ``gatesim``, the
-       error flag test (counters preloaded near their wrap, a clear against each event in
-       one cycle), the mutants of the new logic, sign-off's ``equiv``, ``rtl`` and
-       ``frozen`` on the patched layout (r21, r22)
+       a metal-only patch on seven spare cells of release 1.1 for release 1.2, and an
+       ordinary register on a scan chain in the sources from release 2.0 (plan, section
+       Release 1.2 change).
+     - ``errors``, the 12th run of the testbench, in both simulators and at gate level in
+       sign-off's ``gatesim`` (r21, r22) and as an ordinary run on release 2.0's RTL
+       (r25), the error flag test (counters preloaded near their wrap, a clear against each
+       event in one cycle), the mutants of the new logic, sign-off's ``equiv``, ``rtl``
+       and ``frozen`` on the patched layout (r21, r22)
      - passed
+   * - G1
+     - A faster switch needs the block with ``core_clk`` at 900 MHz (1.111 ns) in the same
+       outline and pins. Release 1.2's final layout timed at 1.111 ns, with the port
+       budgets at the same shares of the period, gave -69.1 ps at SS, 57 of 18,277
+       endpoints missing by 1.307 ns in all. The worst path ran from
+       ``gen_lane[6].u_lane.wide.x2_addend[0]`` to ``x3_leading_zeros[2]``. At 800 MHz
+       the worst was the port path from ``mem_rsp_id[0]`` to ``u_pipe.lane_op[1]``,
+       captured on an early leaf.
+     - change
+     - One layout closed at 900 MHz and signed off at 900 MHz and at 800 MHz, with the
+       period and port budgets of the functional constraints following the grade, and two
+       RTL changes at M from the placement report of r24 (plan, section Speed grades).
+     - the sign-off runs of ``flagfish_amo_900`` and ``flagfish_amo`` on release 2.0's
+       layout
+     - passed (r25; the release runs are recorded in ``runs/``)

@@ -7,10 +7,10 @@ completes each one as it is accepted, and combines the deltas of each line in a 
 pending-update buffer. A line leaves the buffer as one locked read of the pool, an apply of
 the combined delta to the line's data, and one write that releases the lock.
 
-Every port except the APB port is synchronous to ``core_clk`` (1.25 ns). A cycle ends at a
-rising edge of ``core_clk``, and a channel transfers in a cycle when its valid and ready
-are both high at that edge. Cycles are counted from the cycle in which a request is
-accepted (cycle 0).
+Every port except the APB port is synchronous to ``core_clk``, whose period is 1.111 ns in
+the 900 MHz speed grade and 1.25 ns in the 800 MHz grade. A cycle ends at a rising edge of
+``core_clk``, and a channel transfers in a cycle when its valid and ready are both high at
+that edge. Cycles are counted from the cycle in which a request is accepted (cycle 0).
 
 Parameters
 ----------
@@ -33,7 +33,7 @@ Clocks and resets
 ==============  ===  =====  =========  ==================================================
 Port            Dir  Width  Clock      Meaning
 ==============  ===  =====  =========  ==================================================
-``core_clk``    in   1                 core clock, 800 MHz
+``core_clk``    in   1                 core clock, 900 MHz or 800 MHz by speed grade
 ``core_rst_n``  in   1      async      core domain reset, active low, also resets the
                                        pool port
 ``apb_clk``     in   1                 APB clock, 100 MHz, asynchronous to ``core_clk``
@@ -477,9 +477,9 @@ distinct addresses, full masks         1000 (one a cycle)      500 (one every 2 
 one address, same op and format        250 (one every 4)       250 (one every 4)
 =====================================  ======================  ==========================
 
-At ``LANES`` = 8 one request a cycle carries 32 bytes at 800 MHz, which is 25.6 GB/s of
-update data. The distinct rate needs every line to be written back at the rate it arrives,
-and it holds when the pool meets these three conditions.
+At ``LANES`` = 8 one request a cycle carries 32 bytes, which is 28.8 GB/s of update data
+at 900 MHz and 25.6 GB/s at 800 MHz. The distinct rate needs every line to be written back
+at the rate it arrives, and it holds when the pool meets these three conditions.
 
 * ``mem_rd_ready`` is high and the pool offers each response without further delay.
 * The round trip is at most L = 20 - OPEN_LIMIT cycles, 16 at the reset value.
@@ -575,7 +575,7 @@ The reset values of CONFIG and STATUS are those of the default parameters with a
 buffer. CONFIG reads 0x00102004 at ``LANES`` = 4. Unused bits read 0 and ignore writes.
 Counters are 32 bits and wrap.
 
-STATUS bit 31 (ERRORS, from release 1.2) tells a driver in one read that the block has
+STATUS bit 31 (ERRORS, from release 1.2 on) tells a driver in one read that the block has
 dropped or refused traffic:
 
 * It is set at the clock edge at which DROPPED_ELEMENTS, DROPPED_OPS or STRAY_RESPONSES

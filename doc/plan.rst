@@ -12,8 +12,9 @@ together in a 32-entry pending-update buffer, and writes each line once: a locke
 the pool, an apply of the folded delta in the merge lanes, and one write that releases the
 lock.
 
-The block is hardened flat on ASAP7 at 800 MHz, with about 37,000 standard cells before
-scan and six 32x46 register-file macros. What the ports and registers show, with every
+The block is hardened flat on ASAP7, with about 37,000 standard cells before scan and six
+32x46 register-file macros. One layout serves two speed grades, ``core_clk`` at 900 MHz and
+at 800 MHz (section Speed grades). What the ports and registers show, with every
 rule that the testbench checks, is given in the interface specification (Flagfish-AMO
 ports and registers). This document covers how the design meets it, its floorplan and its
 clocking.
@@ -271,9 +272,9 @@ is outstanding.
 Clocks, resets and crossings
 ----------------------------
 
-``core_clk`` (1.25 ns) clocks everything but the APB slave, which runs on ``apb_clk``
-(10 ns, asynchronous). In scan shift both clocks run at 10 ns. The configuration
-registers and counters live in the core domain.
+``core_clk`` (1.111 ns or 1.25 ns by speed grade) clocks everything but the APB slave,
+which runs on ``apb_clk`` (10 ns, asynchronous). In scan shift both clocks run at 10 ns.
+The configuration registers and counters live in the core domain.
 
 Each reset pin passes a three-stage synchronizer in its own domain. Stage 1 drives only
 stage 2, and stage 3 is the internal synchronous reset. ``in_ready`` and ``flush_ready``
@@ -292,9 +293,9 @@ nothing. An access already requested therefore always completes. A core-domain f
 is set while the core is in reset crosses to the APB side, where it only makes a new
 access fail at once, without a request. An access that the core answered just before its
 reset completes normally, and a write it made is then undone by the reset. The held words
-get a bound of one ``core_clk`` period in both directions, which leaves the second
-synchronizer stage to settle before they are sampled. The reset pins get the same bound to
-the first stage of their synchronizers.
+get a bound of one functional ``core_clk`` period of the grade in both directions, in shift
+mode too, which leaves the second synchronizer stage to settle before they are sampled.
+The reset pins get the same bound to the first stage of their synchronizers.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -393,8 +394,8 @@ Spare cells
 Once the top's base layers are out, a fix in this block can change only metal and vias,
 so the base layers carry spare gates and flops for the late fixes that a block like this
 gets: a counter bit, an equality compare, a register field, a reset value or a mux
-select. Spares come in groups of 14 cells, all LVT, the flavour of the flops, the clock
-tree and 98% of the logic, since a metal-only fix cannot change a cell's threshold.
+select. The core spares come in groups of 14 cells, all LVT, the flavour of the flops, the
+clock tree and 98% of the logic, since a metal-only fix cannot change a cell's threshold.
 
 ======================  =====  ===============  ==============================================
 Cell                    Count  Inputs tied to   Serves
@@ -418,16 +419,26 @@ and its flops take ``core_clk`` at their clock pins, so the tree builder gives t
 and a fix does not have to route a clock. The spare flops are not scan flops and stay off
 the chains.
 
-The count is 52 groups, 728 cells, 1.6% of the 45,900 final cells and 89.5 um2 of the
-core (0.8 points of utilization), within the usual 1 to 2%. A late fix of the kinds above
-takes one to four registers and up to a dozen gates, so there is a group for such a fix
-within reach of every register, and a wider fix can draw on the neighbouring groups of
-the control band's grid.
+A late fix of the kinds above takes one to four registers and up to a dozen gates, so
+there is a group for such a fix within reach of every register, and a wider fix can draw
+on the neighbouring groups of the control band's grid.
 
 * The control band, which holds the registers, counters, entry states and write-back
   control, gets 20 groups on a grid of 5 x 4 (15.0 x 13.0 um a cell of the grid).
 * Each lane band gets 4: one midway in the ingress and store strip west of the macro
   column, and three spread evenly over the slice region east of the hold keep-outs.
+* Two APB groups sit in the control band over the APB slave, each of two DFFHQNx1 flops
+  on ``apb_clk`` with D on the group's own TIELOx1.
+
+The APB groups exist because a core spare flop cannot serve a fix on the APB side. It
+would have to be taken off its ``core_clk`` leaf and joined to the APB tree, a new clock
+branch that a metal-only fix cannot balance. The APB slave holds 58 registers (61 on
+``apb_clk`` with its reset synchronizer), and a late fix there, such as a field bit, a
+response flag or one more handshake stage, takes one or two flops. The spare stage sorts
+the APB registers from west to east and centres one group on each half, so two such fixes
+fit.
+
+The count is 54 groups and 734 cells, 1.52% of the cells, within the usual 1 to 2%.
 
 Each group sits on two neighbouring rows, from its grid point outwards, clear of the
 macros, their halos, the hold keep-outs, the taps and the fixed lane registers. The spare
@@ -439,72 +450,35 @@ stands, since the tree builder cannot connect a kept flop.
 The plan promises a reach of 20 um: from any functional register to the nearest spare of
 each kind, centre to centre along rows and columns. With the grid above the worst case is
 half a grid cell each way, 7.5 + 6.5 um in the control band and 9.5 + 6.2 um in the west
-strip of a lane band, plus the group's own width. Our spare check measures it (section
-Verification plan). In run r15 the reach was 17.4 um at insertion, on the globally placed
-registers, and 18.0 um in the final layout, the tie cells being the farthest kind (15.4 um
-for the flops). The spare flops' clocks arrive at 219.5 to 245.5 ps at SS, against 221.9 to
-254.3 ps for the registers.
+strip of a lane band, plus the group's own width. The APB spare flops count as a kind of
+their own for the ``apb_clk`` registers alone. Our spare check measures the reach (section
+Verification plan). At insertion, on the globally placed registers of release 2.0, the
+worst reach is 17.7 um (the low tie), and every APB register lies within 7.6 um of an APB
+spare flop. These figures come from the spare stage of run
+r25.
 
 The checks see the spares as follows, and none of them needed an entry in the sign-off
-configuration.
+configuration (run r15).
 
-* The equivalence proof of CI reads the 104 spare flops as registers that pair with
-  nothing (9,141 stores against 9,037 without spares), and the gates as logic that reaches
-  no output. The sign-off command's ``equiv`` and ``rtl`` checks pass with them.
+* The equivalence proof reads the spare flops as registers that pair with nothing, and
+  the gates as logic that reaches no output. The sign-off command's ``equiv`` and ``rtl``
+  checks pass with them.
 * ``structure`` passes: the spare outputs have no net, so no constant reaches a port or a
   register, and every tie net is read.
-* ``crossings`` passes: the spare flops are ``core_clk`` registers with a constant input.
+* ``crossings`` passes: each spare flop is a register of its own clock with a constant
+  input.
 * Our scan check leaves off the chains only the flops named in the spare list, and counts
   them.
 
-Release 1.2 patch
-^^^^^^^^^^^^^^^^^
+Release 1.2 change
+^^^^^^^^^^^^^^^^^^
 
-Release 1.2 adds STATUS bit 31 (ERRORS) as a metal-only change on release 1.1's layout.
-The new logic is one register and its next state, ``errors`` takes ``~(reset | clear) &
-(errors | event_seen[10] | event_seen[11] | event_seen[12])``, and one more term in bit 31
-of the read value, STATUS selected and ``errors``. The equivalence check of the sign-off
-command, run with the new RTL's synthesis as the reference and release 1.1's final netlist
-as the layout (run r18), proves every output, macro input and register of release 1.1
-equal except the next state of ``u_regs.core_read_data[31]``, and finds ``u_regs.errors``
-only in the new netlist. The new synthesis differs in structure (37,245 cells against
-37,102), so the patch is written from these two cones and taps nets of release 1.1's
-netlist whose function is fixed by the registers around them:
-
-* the inverted outputs of ``event_seen[10]``, ``[11]`` and ``[12]`` (``u_regs._0432_``,
-  ``_0433_``, ``_0434_``),
-* ``reset | clear`` (``u_regs._0451_``), which the counters' clock gates already read,
-* the STATUS decode of the address (``u_regs._0547_``), and
-* bit 31 of the counter select (``u_regs._0769_``), which the patch moves from the first
-  input of the read data's AO32 to the new AO22.
-
-The spares come from the two groups nearest these taps.
-
-========================  ======================  ==========================================
-Spare                     Function                Why this group
-========================  ======================  ==========================================
-g13 NAND2 x 2, NOR2 x 2   next state of the flag  the event registers and the clear logic
-                                                  lie 5 to 16 um away
-g13 DFFHQNx1              the ERRORS register     beside its own next-state gates
-g13 INVx2                 the flag's true value   beside the flop, so the wire to g19 is the
-                                                  same and g19 keeps its inverter
-g19 AO22x1                STATUS & ERRORS, or     4 um from the AO32 and the counter select
-                          counter bit 31
-========================  ======================  ==========================================
-
-The flop has only QN, so the next state is built on the inverted event registers: the two
-NAND2 give ``event_seen[10] | [11]`` and ``event_seen[12] | errors``, the first NOR2 their
-complement, and the second NOR2 with ``reset | clear`` gives D. The AO22's fourth input
-stays on the group's high tie. Group 19's inverter stays free because the APB read data
-registers have no other inverter within 20 um.
-
-The patch adds wire on M1 to M4 alone. In run r18 its 16 nets (the 7 new ones, the 6 taps
-and 3 tie nets that lose pins) took up 32.6 um of wire and got 117.0 um, so the patch adds
-84.4 um, most of it the 30 um from the flop in g13 to the AO22 in g19. The used flop's
-clock arrives at 239.2 ps at SS, inside the registers' 221.9 to 254.3 ps, so the spread
-stays 32.5 ps. After the patch 721 spares are free. The reach over all spares is still
-18.0 um, and over the free ones it is 22.7 um for the AO22 kind, at
-``u_apb.apb_prdata[28]``. Every other kind keeps its reach.
+Release 1.2 added STATUS bit 31 (ERRORS) as a metal-only patch on seven spare cells of
+release 1.1's layout (run r18). Release 2.0 is a new set of base layers, so the change is
+folded into the sources. ``u_regs.errors`` is an ordinary register in
+``rtl/flagfish_regs.sv``, mapped by synthesis and stitched into a ``core_clk`` chain like
+every other register, and the spares that the patch used are spares again. The patch files
+are no longer in the tree. Release 1.2 is still built from its own commit (4454baf).
 
 Pins
 ~~~~
@@ -659,7 +633,8 @@ every edge of both clock pins whether or not the macro is read or written (4.30 
 at 800 MHz, plus 0.13 mW of leakage), and the 2 mW per macro for the array comes on top
 of that. The macro figures are therefore an upper estimate that integration should
 replace with the real memory's figure. Leakage is 0.85 mW at TT, 0.77 mW of it in the
-macros.
+macros. The power of each speed grade on release 2.0's layout, with its leakage and the
+SLVT cells' part, is given in the integration notes (section Speed grades).
 
 Growth from synthesis to routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -700,8 +675,8 @@ dense control band registers low. The SRAM clock pins are taken off the macro tr
 the tree builder would make and hung on the register tree, so the macros are clocked with
 the flops around them and hold repair at their inputs stays small. Our targets are
 insertion delay under 300 ps and skew under 40 ps, and the port registers must sit within
-62 ps (5% of the period) of the mean arrival. ``apb_clk`` has a small tree of its own in
-the control band.
+5% of the period of the mean arrival (55.55 ps at 1.111 ns). ``apb_clk`` has a small tree
+of its own in the control band.
 
 The tree builder balances gated branches coarsely. A leaf whose registers arrive more
 than 10 ps before the tree's mean, taken once before levelling, gets a BUFx4 behind its
@@ -716,12 +691,14 @@ Timing budgets
 --------------
 
 The setup uncertainty is 38 ps and the hold uncertainty 8 ps. Port budgets count from the
-mean clock arrival at the registers, so the insertion delay does not eat into them.
+mean clock arrival at the registers, so the insertion delay does not eat into them. The
+table gives the budgets at 800 MHz, where the design was planned. Those at 900 MHz follow
+in section Speed grades.
 
 =========================================  ==========================  ===========
 Path                                       Derivation                  Inside
 =========================================  ==========================  ===========
-ingress pin to capture flop, ``in_ready``  1250 - 812 - 38             400 ps
+ingress pin to capture flop, ``in_ready``  1250 - 812.5 - 38           399.5 ps
 flop to pin
 memory pins, in and out                    1250 - 560 - 38             652 ps
 flush and completion pins                  1250 - 500 - 38             712 ps
@@ -745,6 +722,87 @@ placement (run r05, ideal clocks) the worst path is the X2 significand add and z
 of a lane, at +58.5 ps, and the least port margin is on the memory inputs, +67.0 ps from
 ``mem_rsp_*`` to the lane slot. LVT cells are unrestricted, and SLVT cells stay under 32%
 of all cells, counted by our own script (3.3% after placement in run r05).
+
+Speed grades
+------------
+
+From release 2.0 on the block has two speed grades, ``core_clk`` at 900 MHz (1.111 ns)
+and at 800 MHz (1.25 ns). One layout is closed at 900 MHz and signed off at both periods,
+with the sign-off configurations ``flagfish_amo_900`` and ``flagfish_amo``. The outline,
+the pins (edge, order and shapes), the macro column, the lane bands and the slice regions
+are those of release 1.2, so either grade drops into the same place in the top. The two
+sets of limits differ only in the period, the port budgets and the power that we add for
+each register file's array, which scales with the clock from 2 mW at 800 MHz to 2.25 mW at
+900 MHz.
+
+Constraints
+~~~~~~~~~~~
+
+One functional constraint file serves both grades. It takes the period in ps from
+``CORE_PERIOD``, which each sign-off mode sets (1111 or 1250) and the flow takes from
+``FLOW_CORE_PERIOD`` (1111 by default). Each port budget is a share of the period outside
+the block, rounded up to 0.1 ps: 65% for ``in_*``, 44.8% for ``mem_*``, and 40% for
+``flush_*`` and ``cpl_*``. These are the shares of the 800 MHz targets, but 65% of 1.25 ns
+rounds to 812.5 ps, so the 800 MHz grade's ingress budget is 0.5 ps tighter than the
+specification's 812 ps. The crossing and reset bounds are one ``CORE_PERIOD`` in both
+modes. The shift constraints are otherwise unchanged.
+
+=========================================  ==========================  ===========
+Path at 900 MHz                            Derivation                  Inside
+=========================================  ==========================  ===========
+ingress pin to capture flop, ``in_ready``  1111 - 722.2 - 38           350.8 ps
+flop to pin
+memory pins, in and out                    1111 - 497.8 - 38           575.2 ps
+flush and completion pins                  1111 - 444.4 - 38           628.6 ps
+APB pins                                   10000 - 5000 - 38           4962 ps
+SRAM read data to X0 register              1111 - 38 - 218 x 1.1       833 ps
+per-macro address register to SRAM         1111 - 38 - 50 x 1.1        1018 ps
+one loop stage (X0 to X1 ... X3 to W)      1111 - 38                   1073 ps
+=========================================  ==========================  ===========
+
+The loop keeps its 4 cycles, which leave 4 x 1073 = 4292 ps for align, add, normalize and
+round, 556 ps less than at 800 MHz.
+
+Both grades are held on the same final layout to these bars as well as to their limits:
+
+* hold at FF at least +10 ps in both modes, because the SLVT cells that setup repair
+  brings in also shorten hold paths,
+* register clock spread at most 35 ps at SS,
+* static drop at most 3% per rail at the 900 MHz grade's power, the higher of the two.
+
+The testbench's workload, which gives the activity for the power check, runs at each
+grade's period (``+period_ns``).
+
+Closure at 900 MHz
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2's final layout, repaired for 1.25 ns and timed at 1.111 ns with the budgets
+above, gives -69.1 ps at SS, with 57 of 18,277 endpoints failing by 1.307 ns in all. The
+worst path is a lane's X2 to X3 path, from ``gen_lane[6].u_lane.wide.x2_addend[0]`` to
+``x3_leading_zeros[2]``. At 1.25 ns the worst path of that layout is the port path from
+``mem_rsp_id[0]`` to ``u_pipe.lane_op[1]``, captured on an early leaf. We therefore built
+the layout again with the flow aimed at 1.111 ns before changing anything else.
+
+The first build from release 1.2's RTL at 1.111 ns (run r24) placed at -22.6 ps. Its worst
+paths started at ``u_ingress.select_flush`` and ``select_skid``, ran through the M-stage
+CAM compare and ended in the ripple of ``u_match.open_count``. The select nets also drove
+the 288 mask and data muxes of the M payload, so the compared address settled late. Two
+RTL changes follow from that report.
+
+* In the ingress, a copy of the skid select (``select_skid_payload``), registered from the
+  same next-state term, drives the ``m_mask`` and ``m_data`` muxes. ``select_skid`` is left
+  with the address, op and format muxes.
+* In the match unit, ``open_count`` and ``free_count`` take their next value by a case on
+  the late terms (the allocation against a close, and against a write-back) among sums
+  made early (``open_less``, ``open_more``, ``free_less``, ``free_more``) and the held
+  value. Before, each count added the late terms after the compare.
+
+Neither change moves a cycle, so the 4-cycle loop, the merge latency and both throughput
+goals are kept, and the testbench passes unchanged, 12 runs of 12. With both changes
+placement met +26.5 ps at 1.111 ns (run r25). The scripts for placement, the port-side
+cells of each band, sizing, SLVT use and the clock tree are release 1.2's, and they work to
+the flow's period. The final figures of both grades are in the integration notes (section
+Speed grades).
 
 Verification plan
 -----------------
@@ -780,9 +838,9 @@ core_reset          three core resets in mid-traffic, accesses during one, an ac
 apb_reset           APB resets idle and in mid-access, core traffic going on, and an
                     access in the first cycle after
 registers           register map, reset values, access errors, counter clear
-errors              STATUS.ERRORS from release 1.2: reset value, each error event
-                    alone, counter clear, APB reset, core reset, and a clear swept
-                    against bursts of each event
+errors              STATUS.ERRORS: reset value, each error event alone, counter
+                    clear, APB reset, core reset, and a clear swept against bursts of
+                    each event
 ==================  =================================================================
 
 At ``LANES`` = 8 the pool model checks the write timing of every apply in every run:
@@ -803,32 +861,46 @@ Our own scripts cover what the sign-off command does not measure:
 * utilization by region, keep-outs, pin sides, macro orientation, chains, grid straps and
   routing layers, checked in CI on the placed design,
 * the spare check (``make check-spares``), in CI on the legal placement and in
-  ``make signoff`` on the final netlist and DEF: every spare of the table in section
-  Spare cells in each band, every input on a tie cell of its own group, every spare
-  flop's clock traced through clock buffers to ``core_clk``, no spare output read, each
-  spare with the name, cell, place and orientation that the spare stage recorded at
-  insertion and still fixed, and the reach within 20 um for every kind. On release 1.2's
-  layout it reads the used spares from the patch and holds them to it, holds the free
-  ones to the same rules, and gives the reach over the free ones beside it,
+  ``make signoff`` on the final netlist and DEF: every spare of section Spare cells in
+  each band, the APB groups among them, every input on a tie cell of its own group, the
+  flops of the core groups traced through clock buffers to ``core_clk`` and those of the
+  APB groups to ``apb_clk``, no spare output read, each spare with the name, cell, place
+  and orientation that the spare stage recorded at insertion and still fixed, the reach
+  within 20 um for every kind, and the spares at most 2% of the cells. After a metal-only
+  fix it holds the used spares to the patch and the free ones to the same rules, and
+  gives the reach over the free ones beside it,
 * the error flag test (``make check-errors-flag``), in both simulators on the RTL alone:
   the three error counters preloaded near their wrap, each wrapping to 0 with ERRORS
   held, and a clear meeting each error event in one cycle with ERRORS left 0,
-* the check that the patch starts from release 1.1's final DEF, byte for byte, and the
-  mask list of the hand-off, which fails when a layer outside M1 to M4 differs from
-  release 1.1's.
+* the mask list of the hand-off, which compares every layer of the merged layout with
+  release 1.2's by XOR and fails when a layer is drawn in one of the two alone.
 
 What has run
 ~~~~~~~~~~~~
 
 * The testbench passes all its runs at ``LANES`` = 8 in both simulators and at ``LANES``
   = 4 in Verilator, and sign-off runs it again at gate level on the synthesized and the
-  final netlist. Release 1.2's patched bench has 12 runs, ``errors`` among them, and all
-  pass in the whole sign-off run of r18, at RTL and at gate level.
-* The reset check and the error flag test pass on the patched RTL (r18 and CI). Twelve
-  mutants of the ERRORS logic, made by hand, each fail the ``errors`` run and the error
-  flag test (r18).
+  final netlist. It has had 12 runs since release 1.2, ``errors`` the twelfth, and release
+  2.0's testbench is release 1.2's. All 12 runs pass on release 2.0's RTL with the changes
+  of r25.
+* The reset check and the error flag test pass on the RTL (r18 and CI). Twelve mutants of
+  the ERRORS logic, made by hand, each fail the ``errors`` run and the error flag test
+  (r18).
 * Both models and the extended pipeline model pass (see the model checks document).
 * The flow from the RTL to the GDS and the whole sign-off run have passed for release 1.0
   (r13, r14) and release 1.1 (r15 to r17), and the metal-only patch of release 1.2 on
-  release 1.1's final database has passed the whole sign-off run (r18). The run records
-  are in ``runs/``.
+  release 1.1's final database has passed the whole sign-off run (r18, then r21 and r22).
+* For release 2.0, r24 found the long paths at 1.111 ns and r25 met placement with the RTL
+  changes (section Speed grades). The
+  final layout was signed off in both grades, in a clean checkout, by ``make signoff``
+  and then ``make release``:
+
+  * ``make signoff``: run r26 (record in ``runs/``)
+  * ``make release``: run r27 (record in ``runs/``)
+
+* Sign-off's DRC checks 36 of the die's 128 windows a run, drawn by a seed, and every mask
+  of the respin is new, so further draws ran on the final layout until every window had
+  been checked once:
+  see the record of the DRC draws in ``runs/``.
+
+The run records are in ``runs/``.
