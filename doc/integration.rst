@@ -340,8 +340,8 @@ alone. It takes these inputs.
 ``eco-layout`` moves the pins on the base's final database, routes the changed nets on M1
 to M4 in a session that holds every other wire, splices them into the layout and writes
 ``build/eco/final.def``, the GDS, the netlist and the parasitics. No cell is added,
-removed, moved or resized. The stage times the result at the period that the base was
-closed at and reports the paths through the patch (``build/eco/eco_paths_*.rpt``).
+removed, moved or resized. The stage times the result at both grades' periods
+(``build/eco/final_timing_GRADE_MODE_CORNER.rpt``) and reports the paths through the patch (``build/eco/eco_paths_*.rpt``).
 ``eco-signoff-inputs`` adds the synthesis of the changed sources, and
 ``eco-check-spares`` holds the used spares to the patch and the free ones to the spare
 rules, with the reach over the free ones. The tree has no sign-off configuration for such
@@ -350,6 +350,10 @@ release 2.0's cells, places, fill, clock tree and every layer from V4 up. ``make
 HANDOFF_FLOW=build/eco HANDOFF_SPARE_PATCH=eco/NAME.spares HANDOFF_BASE_GDS=FILE``, with
 release 2.0's merged GDS as ``FILE``, then builds the views of the fixed layout and its
 mask list. The list does not fail on a differing layer above M4, so it must be read.
+
+The stage has not run on release 2.0's layout, since no fix has been needed. It last ran
+for release 1.2's patch (runs r18 to r22), and for release 2.0 only its make recipes were
+expanded (``make -n``), not run.
 
 Hand-off views
 --------------

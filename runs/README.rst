@@ -38,9 +38,17 @@ r20    release, two faults unread    +57.0     0         +11.8      1,834     0 
 r21    metal-only patch, clean       +57.0     0         +11.8      1,834     0      7,736
 r22    release                       +57.0     0         +11.8      1,834     0      7,736
 r23    DRC draws over the patch      --        --        --         --        0      --
+r24    final, 1.111 ns [#]_          +3.05     0         -2.76      --        83     --
+r25    routed, sign-off, 1.111 ns    +7.3      0         +11.8      1,459     0      --
+r26    release 2.0, make signoff     +7.3      0         +11.8      1,459     0      --
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
+.. [#] Figures read from the logs of a build folder that was later lost with its
+   machine; the final timing is the flow's report on its extraction.
+
+From r24 on, WNS is the setup slack at SS at the 900 MHz grade's 1.111 ns and
+hold the worst at FF; r25's setup at 800 MHz is +89.0 ps on the same layout.
 
 Records
 -------
@@ -121,13 +129,29 @@ Records
 - ``r23_drc_windows.rst``: sign-off's DRC with 14 more window draws on release
   1.2's layout, all passing, which together with r22's cover every point of the
   patch's wires.
+- ``r24_release_1_2_rtl_at_900.rst``: release 1.2's RTL with ERRORS folded in,
+  built at 1.111 ns: -22.6 ps at placement, the ingress select and entry count
+  paths that decided the two RTL changes.
+- ``r25_closure_900.rst``: the release 2.0 layout, closed at 1.111 ns. The whole
+  sign-off runs of both grades in the working copy at 7041183 to 9d8e093 (the
+  layout and its scripts unchanged between them) gave SIGNOFF PASS in both
+  grades and wrote the record in ``signoff.csv``; the views check passed against
+  both; 4454baf's ``make eco-layout`` gave r21's final DEF byte for byte.
+- ``r26_r27_release_2_0.rst``: release 2.0 at 1f89291. r26, ``make signoff
+  SIGNOFF_JOBS=12`` in a clean checkout with an empty build folder, 134 minutes
+  with other runs sharing the cores, SIGNOFF PASS in both grades, the record
+  unchanged, the final DEF equal to r25's, VIEWS CHECK PASS in both grades
+  (``r26_signoff_excerpt.txt``); r27, ``make release`` after it.
+- ``r28_drc_draws.rst``: sign-off's DRC draws on the release 2.0 layout until
+  every window was checked, and the table of which draw checked which window
+  (``drc_windows.csv``).
 
 Releases
 --------
 
 A release is a commit of the branch, named here by its commit. A tag is set on
 a checkout with ``git tag -a v1.2 4454baf -m "Flagfish-AMO release 1.2"``
-(likewise for 1.0 at bc76457 and 1.1 at 3324656).
+(likewise for 1.0 at bc76457, 1.1 at 3324656 and 2.0 at 1f89291).
 
 =======  ========  =================================================  ==============
 Release  Commit    Runs                                               Verdict
@@ -135,6 +159,7 @@ Release  Commit    Runs                                               Verdict
 1.0      bc76457   r13 (record, at 2c1af2a), r14 (release)            SIGNOFF PASS
 1.1      3324656   r16 (record), r17 (release), one clean checkout    SIGNOFF PASS
 1.2      4454baf   r21 (record), r22 (release), one clean checkout    SIGNOFF PASS
+2.0      1f89291   r26 (record), r27 (release), one clean checkout    r26 PASS
 =======  ========  =================================================  ==============
 
 Commands
@@ -145,17 +170,15 @@ All run from the repository root::
     make synth floorplan spares place  # the flow through detailed placement
     make cts route eco final         # clock tree, routing, hold ECO, fill, DEF and GDS
     make signoff-inputs check-routed power-sources doc/layout.png
-    signoff run signoff/flagfish_amo.toml --only slack,electrical,clocks,placement,routing,macros,grid,power,ir --out build/signoff/layout -j 8
+    signoff run signoff/flagfish_amo_900.toml --only slack,electrical,clocks,placement,routing,macros,grid,power,ir --out build/signoff/layout -j 8
     make final-timing                # each mode at each corner on the final extraction
-    python3 flow/timing_agreement.py build/flow build/signoff/flagfish_amo/report.json
+    python3 flow/timing_agreement.py build/flow 900 build/signoff/flagfish_amo_900/report.json
     python3 flow/cell_growth.py build/flow
-    python3 flow/power_breakdown.py build/signoff/flagfish_amo/power
+    python3 flow/power_breakdown.py build/signoff/flagfish_amo_900/power signoff/flagfish_amo_900.limits.toml
     make handoff                     # hand-off views and the views check
     make unit-counts                 # unit areas and the band heights
     make equivalence check-floorplan picture
-    signoff run signoff/flagfish_amo.toml --early build/flow/spares.def --out build/signoff_early
-    make eco-source eco-synth        # release 1.2's patched sources and their synthesis
-    make check-eco-base eco-layout   # the spare patch on release 1.1's final database
-    signoff run signoff/flagfish_amo.toml --only equiv -D sources=build/eco/source/design.json \
-      -D flow=build/eco/synth -D layout_def=build/flow/final.def --out build/signoff/eco_difference
-    make stuck-at-cost picture-eco
+    signoff run signoff/flagfish_amo_900.toml --early build/flow/spares.def --out build/signoff_early
+    make release-1-2-layout          # release 1.2's merged layout from 4454baf
+    signoff run signoff/flagfish_amo_900.toml --only drc --seed N --out build/drc/seedN
+    make drc-windows DRC_DRAWS="base=build/signoff/flagfish_amo_900/drc sN=build/drc/seedN/drc"

@@ -11,7 +11,7 @@ off at both, in release 1.2's outline and pins.
 
 ![Cells by unit: the control band at the north, eight lane bands, the SRAM column and the pins](doc/layout_units.png)
 
-The picture shows the routed layout of release 2.0 (run r25) without its wiring, each
+The picture shows the routed layout of release 2.0 (runs r25 and r26) without its wiring, each
 cell coloured by its unit: the control band along the north edge, the eight lane bands
 below it, the register-file column at the west with the ingress logic in front of it, the
 54 groups of spare cells in pink, and the pins on all four edges. The routed layout with
@@ -25,7 +25,7 @@ integration receives is in `doc/integration.rst`, and the flow runs are in `runs
 ## Releases
 
 A release is a commit of this branch. Tags are not part of what integration receives,
-so each release is named by its commit, and `git tag -a v2.0 COMMIT -m "Flagfish-AMO
+so each release is named by its commit, and `git tag -a v2.0 1f89291 -m "Flagfish-AMO
 release 2.0"` (likewise v1.0 at bc76457, v1.1 at 3324656 and v1.2 at 4454baf) sets the
 tag on a checkout.
 
@@ -34,11 +34,18 @@ tag on a checkout.
 | 1.0 | bc76457 | first release | r13 (`make signoff`, record), r14 (`make release`), clean checkouts | SIGNOFF PASS, 13 of 13 faults caught, views check pass |
 | 1.1 | 3324656 | spare cells and decap in the base layers, spare check, spare list in the hand-off | r16 (`make signoff`, record), r17 (`make release`), one clean checkout | SIGNOFF PASS, 14 of 14 faults caught, record matched, views check pass |
 | 1.2 | 4454baf | STATUS bit 31 (ERRORS) as a metal-only patch on 1.1's spares, mask list in the hand-off | r21 (`make signoff`, record), r22 (`make release`), one clean checkout | SIGNOFF PASS, 18 of 18 faults caught, record matched, views check pass |
-| 2.0 | candidate | base-layer respin from 1.2's RTL with ERRORS in the sources, closed at 900 MHz and signed off at 900 and 800 MHz on one layout, spare flops on `apb_clk` | r26 (`make signoff`, record) and r27 (`make release`) in a clean checkout, not yet run | open |
+| 2.0 | 1f89291 | base-layer respin from 1.2's RTL with ERRORS in the sources, closed at 900 MHz and signed off at 900 and 800 MHz on one layout, spare flops on `apb_clk` | r26 (`make signoff`, record), r27 (`make release`), one clean checkout | r26: SIGNOFF PASS in both grades, record matched, views check pass; r27: running, not yet recorded |
 
-Release 2.0 is not yet made. In the working copy its layout (r25) gave SIGNOFF PASS in
-both grades, in the whole sign-off runs that wrote the record (`runs/signoff.csv`); the
-clean-checkout pair r26 and r27 is the release.
+Release 2.0 was built in a clean checkout of 1f89291 into an empty build folder. `make
+signoff` (r26, 134 minutes with other runs sharing the cores) built the layout from the
+RTL with a final DEF equal to r25's byte for byte, wrote a record equal to the committed
+one and gave SIGNOFF PASS for `flagfish_amo_900` and for `flagfish_amo`, 29 checks passed
+each with the die-area goal, the flow's timing equal to sign-off's in both grades (0.00 ps
+apart), our own checks passing, `Mask list: PASS` against release 1.2 and VIEWS CHECK PASS
+against both grades' runs (`runs/r26_r27_release_2_0.rst`). `make release` (r27) runs after it in the same clone and is not yet recorded. Sign-off's DRC
+checks 36 of 128 windows a run; with further seed draws on the same layout (r28)
+125 of the 128 windows have been checked and passed so far, and three draws for the last three windows are running. CI (`bash .ci/run`) passed at 1f89291 in a clean clone with an empty HOME in 14
+minutes.
 
 Releases 1.0 to 1.2 stay buildable from their commits (`git checkout 4454baf && make
 release`, likewise bc76457 and 3324656). A sign-off run at one of those commits now meets
@@ -51,8 +58,10 @@ r16's (`runs/r25_closure_900.rst`).
 
 ## Targets and measured results
 
-Figures come from r25, the whole sign-off run of each grade with `--record` on the
-layout built in the working copy (`runs/signoff.csv`). Both verdicts are SIGNOFF PASS. The register clock spread and the latest register come from the flow's
+Figures come from run r26, `make signoff SIGNOFF_JOBS=12` at 1f89291 in a clean
+checkout, which built the layout from the RTL, ran our own checks and then the whole
+sign-off run of each grade with `--record` (`runs/signoff.csv`). Both verdicts are
+SIGNOFF PASS. The figures equal those of r25 in the working copy. The register clock spread and the latest register come from the flow's
 final timing report, which times sign-off's extraction in sign-off's timer and equals its
 slack figures. The same layout serves both grades, so only the period-dependent rows
 differ.
@@ -72,7 +81,7 @@ differ.
 | SLVT cells' part of the power at TT | reported | 0.30 mW (0.6%), 0.020 mW of it leakage | 0.27 mW (0.6%) |
 | Die area (goal) | <= 11,818 um2 | 11,817 um2 (77.328 x 152.820 um), release 1.2's outline | same |
 | Router violations, DRC, LVS | 0 | 0, pass, pass | same |
-| DRC windows over the release's draws | all 128 | 36 of 128 in the runs' own draw; further draws are open | same layout |
+| DRC windows over the release's draws | all 128 | 125 of 128 so far (r26's draw and 7 more, r28), all passing; 3 left | same layout |
 | Distinct update rate | 1000 / kcycle | 1000 | 1000 |
 | Same-address update rate | 250 / kcycle | 254 | 254 |
 | Cells | <= 100,000 | 37,513 synthesized, 46,148 in the final netlist, 734 of them spares | same |
