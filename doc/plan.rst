@@ -901,6 +901,6 @@ What has run
 * Sign-off's DRC checks 36 of the die's 128 windows a run, drawn by a seed, and every mask
   of the respin is new, so further draws ran on the final layout until every window had
   been checked once:
-  see the record of the DRC draws in ``runs/``.
+  r26's draw and ten more (r28) checked all 128 windows, each passing.
 
 The run records are in ``runs/``.

@@ -44,7 +44,7 @@ each with the die-area goal, the flow's timing equal to sign-off's in both grade
 apart), our own checks passing, `Mask list: PASS` against release 1.2 and VIEWS CHECK PASS
 against both grades' runs (`runs/r26_r27_release_2_0.rst`). `make release` (r27) runs after it in the same clone and is not yet recorded. Sign-off's DRC
 checks 36 of 128 windows a run; with further seed draws on the same layout (r28)
-125 of the 128 windows have been checked and passed so far, and three draws for the last three windows are running. CI (`bash .ci/run`) passed at 1f89291 in a clean clone with an empty HOME in 14
+every one of the 128 windows has been checked once and passed, and `runs/drc_windows.csv` gives the draw that checked each (`runs/r28_drc_draws.rst`). CI (`bash .ci/run`) passed at 1f89291 in a clean clone with an empty HOME in 14
 minutes.
 
 Releases 1.0 to 1.2 stay buildable from their commits (`git checkout 4454baf && make
@@ -81,7 +81,7 @@ differ.
 | SLVT cells' part of the power at TT | reported | 0.30 mW (0.6%), 0.020 mW of it leakage | 0.27 mW (0.6%) |
 | Die area (goal) | <= 11,818 um2 | 11,817 um2 (77.328 x 152.820 um), release 1.2's outline | same |
 | Router violations, DRC, LVS | 0 | 0, pass, pass | same |
-| DRC windows over the release's draws | all 128 | 125 of 128 so far (r26's draw and 7 more, r28), all passing; 3 left | same layout |
+| DRC windows over the release's draws | all 128 | 128 of 128 (r26's draw and 10 more, r28), all passing | same layout |
 | Distinct update rate | 1000 / kcycle | 1000 | 1000 |
 | Same-address update rate | 250 / kcycle | 254 | 254 |
 | Cells | <= 100,000 | 37,513 synthesized, 46,148 in the final netlist, 734 of them spares | same |
