@@ -60,7 +60,17 @@ period within 1%.
 r27: make release
 -----------------
 
-``make release SIGNOFF_JOBS=12`` after r26 in the same clone.
+``make release SIGNOFF_JOBS=12`` after r26 in the same clone. The layout and the
+views were already built, so it ran our own checks again, then the sign-off run
+of each grade with ``--release``, the flow's timing beside each and the
+hand-off with the views check.
+
+* ``flagfish_amo_900``: SIGNOFF PASS with the release bars, 31 checks passed,
+  nothing pending, all 16 planted faults caught (``spare_apb_reclocked`` and
+  ``errors_event_wins`` among them, each printing only its failure text) and
+  the record matched (21 of 21 items). Its lines are in
+  ``r27_release_excerpt.txt``.
+* ``flagfish_amo``: the release run was still going when this record was written.
 
 Not checked
 -----------
