@@ -70,7 +70,10 @@ hand-off with the views check.
   ``errors_event_wins`` among them, each printing only its failure text) and
   the record matched (21 of 21 items). Its lines are in
   ``r27_release_excerpt.txt``.
-* ``flagfish_amo``: the release run was still going when this record was written.
+* ``flagfish_amo``: SIGNOFF PASS with the release bars, 31 checks passed,
+  nothing pending, all 16 planted faults caught and the record matched.
+* The flow's timing equals sign-off's in both grades (0.00 ps).
+* The views check of both grades: running when this record was written.
 
 Not checked
 -----------
