@@ -41,6 +41,8 @@ r23    DRC draws over the patch      --        --        --         --        0 
 r24    final, 1.111 ns [#]_          +3.05     0         -2.76      --        83     --
 r25    routed, sign-off, 1.111 ns    +7.3      0         +11.8      1,459     0      --
 r26    release 2.0, make signoff     +7.3      0         +11.8      1,459     0      --
+r27    release 2.0, make release     +7.3      0         +11.8      1,459     0      --
+r28    DRC draws, all 128 windows    --        --        --         --        0      --
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -141,7 +143,10 @@ Records
   SIGNOFF_JOBS=12`` in a clean checkout with an empty build folder, 134 minutes
   with other runs sharing the cores, SIGNOFF PASS in both grades, the record
   unchanged, the final DEF equal to r25's, VIEWS CHECK PASS in both grades
-  (``r26_signoff_excerpt.txt``); r27, ``make release`` after it.
+  (``r26_signoff_excerpt.txt``); r27, ``make release`` after it, 74 minutes,
+  SIGNOFF PASS with the release bars in both grades, 16 of 16 planted faults
+  caught in each, the record matched, VIEWS CHECK PASS in both grades
+  (``r27_release_excerpt.txt``).
 - ``r28_drc_draws.rst``: sign-off's DRC draws on the release 2.0 layout until
   every window was checked, and the table of which draw checked which window
   (``drc_windows.csv``).
@@ -159,7 +164,7 @@ Release  Commit    Runs                                               Verdict
 1.0      bc76457   r13 (record, at 2c1af2a), r14 (release)            SIGNOFF PASS
 1.1      3324656   r16 (record), r17 (release), one clean checkout    SIGNOFF PASS
 1.2      4454baf   r21 (record), r22 (release), one clean checkout    SIGNOFF PASS
-2.0      1f89291   r26 (record), r27 (release), one clean checkout    r26 PASS
+2.0      1f89291   r26 (record), r27 (release), one clean checkout    SIGNOFF PASS
 =======  ========  =================================================  ==============
 
 Commands

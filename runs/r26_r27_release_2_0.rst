@@ -73,7 +73,10 @@ hand-off with the views check.
 * ``flagfish_amo``: SIGNOFF PASS with the release bars, 31 checks passed,
   nothing pending, all 16 planted faults caught and the record matched.
 * The flow's timing equals sign-off's in both grades (0.00 ps).
-* The views check of both grades: running when this record was written.
+* VIEWS CHECK PASS against each grade's release run.
+
+It took 74 minutes (4,417 s), the DRC draws of r28 sharing the cores for its
+first 30.
 
 Not checked
 -----------

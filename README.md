@@ -34,7 +34,7 @@ tag on a checkout.
 | 1.0 | bc76457 | first release | r13 (`make signoff`, record), r14 (`make release`), clean checkouts | SIGNOFF PASS, 13 of 13 faults caught, views check pass |
 | 1.1 | 3324656 | spare cells and decap in the base layers, spare check, spare list in the hand-off | r16 (`make signoff`, record), r17 (`make release`), one clean checkout | SIGNOFF PASS, 14 of 14 faults caught, record matched, views check pass |
 | 1.2 | 4454baf | STATUS bit 31 (ERRORS) as a metal-only patch on 1.1's spares, mask list in the hand-off | r21 (`make signoff`, record), r22 (`make release`), one clean checkout | SIGNOFF PASS, 18 of 18 faults caught, record matched, views check pass |
-| 2.0 | 1f89291 | base-layer respin from 1.2's RTL with ERRORS in the sources, closed at 900 MHz and signed off at 900 and 800 MHz on one layout, spare flops on `apb_clk` | r26 (`make signoff`, record), r27 (`make release`), one clean checkout | r26: SIGNOFF PASS in both grades, record matched, views check pass; r27: SIGNOFF PASS in both grades with the release bars, 16 of 16 faults caught in each, record matched, views check running when this was written |
+| 2.0 | 1f89291 | base-layer respin from 1.2's RTL with ERRORS in the sources, closed at 900 MHz and signed off at 900 and 800 MHz on one layout, spare flops on `apb_clk` | r26 (`make signoff`, record), r27 (`make release`), one clean checkout | r26: SIGNOFF PASS in both grades, record matched, views check pass; r27: SIGNOFF PASS in both grades with the release bars, 16 of 16 faults caught in each, record matched, views check pass in both grades |
 
 Release 2.0 was built in a clean checkout of 1f89291 into an empty build folder. `make
 signoff` (r26, 134 minutes with other runs sharing the cores) built the layout from the
@@ -42,7 +42,7 @@ RTL with a final DEF equal to r25's byte for byte, wrote a record equal to the c
 one and gave SIGNOFF PASS for `flagfish_amo_900` and for `flagfish_amo`, 29 checks passed
 each with the die-area goal, the flow's timing equal to sign-off's in both grades (0.00 ps
 apart), our own checks passing, `Mask list: PASS` against release 1.2 and VIEWS CHECK PASS
-against both grades' runs (`runs/r26_r27_release_2_0.rst`). `make release` (r27) after it in the same clone gave SIGNOFF PASS for `flagfish_amo_900` and for `flagfish_amo` with the release bars, 31 checks passed each, nothing pending, all 16 planted faults caught in each and the record matched, and its views check was running when this was written. Sign-off's DRC
+against both grades' runs (`runs/r26_r27_release_2_0.rst`). `make release` (r27) after it in the same clone gave SIGNOFF PASS for `flagfish_amo_900` and for `flagfish_amo` with the release bars, 31 checks passed each, nothing pending, all 16 planted faults caught in each and the record matched, then VIEWS CHECK PASS against both grades' runs (74 minutes). Sign-off's DRC
 checks 36 of 128 windows a run; with further seed draws on the same layout (r28)
 every one of the 128 windows has been checked once and passed, and `runs/drc_windows.csv` gives the draw that checked each (`runs/r28_drc_draws.rst`). CI (`bash .ci/run`) passed at 1f89291 in a clean clone with an empty HOME in 14
 minutes.
