@@ -1,6 +1,7 @@
-// One 32x46 register-file macro of the entry store.
+// One 32x46 register-file macro of the entry store, with a gated clock for each port.
 module flagfish_sram (
-  input  logic        clk,
+  input  logic        read_clk,
+  input  logic        write_clk,
   input  logic        read_enable,
   input  logic [4:0]  read_address,
   output logic [45:0] read_data,
@@ -18,8 +19,8 @@ module flagfish_sram (
     .waddr_in  (write_address),
     .wen_in    (write_enable),
     .wmask_in  (write_mask),
-    .rclk      (clk),
-    .wclk      (clk)
+    .rclk      (read_clk),
+    .wclk      (write_clk)
   );
 
 endmodule

@@ -146,6 +146,9 @@ module flagfish_store #(
   // MACROS
   // Each macro has its own address and enable registers, placed beside its pins, so the
   // match result fans out to six small registers rather than to six address buses.
+  // Each port's clock passes its own clock gate, enabled by that port's registered
+  // enable, so that a macro clock pin toggles only in a cycle in which its port works.
+  // In scan shift the gates are open on scan_en while the enables shift.
   for (genvar j = 0; j < MACROS; j++) begin : gen_macro
     localparam logic PASS = (PASSES == 2) && (j >= 3);
     localparam logic [45:0] MASK = (j == 2 || j == 5) ? {2'b00, {44{1'b1}}} : {46{1'b1}};
@@ -157,6 +160,8 @@ module flagfish_store #(
     logic        write_from_lanes;
     logic        write_slot;
     logic [45:0] write_data;
+    logic        read_clk;
+    logic        write_clk;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -177,8 +182,23 @@ module flagfish_store #(
 
     assign write_data = write_from_lanes ? lane_word[46 * j +: 46] : new_word[write_slot][46 * j +: 46];
 
+    flagfish_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_enable),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    flagfish_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
     flagfish_sram u_sram (
-      .clk           (clk),
+      .read_clk      (read_clk),
+      .write_clk     (write_clk),
       .read_enable   (read_enable),
       .read_address  (read_address),
       .read_data     (read_word[46 * j +: 46]),
