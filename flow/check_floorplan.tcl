@@ -388,6 +388,15 @@ foreach net [$block getNets] {
   }
 }
 
+# MACRO CLOCK GATES
+# From the clock tree on, each macro clock pin hangs on its own gate and buffer.
+if {$routed} {
+  source [file join [file dirname [info script]] macro_clocks.tcl]
+  foreach failure [macro_clock_failures $block] {
+    fail $failure
+  }
+}
+
 if {[llength $failures]} {
   error "floorplan check: [llength $failures] failures"
 }

@@ -14,6 +14,7 @@ foreach vt {LVT SLVT} {
 }
 lappend slow_libraries $platform/lib/NLDM/fakeregfile_32x46.lib
 set fast_libraries [string map {_SS_ _FF_} $slow_libraries]
+set typical_libraries [string map {_SS_ _TT_} $slow_libraries]   ;# the clock edge rates at the macro pins
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
@@ -103,6 +104,10 @@ set clock_level_late_buffer BUFx12_ASAP7_75t_L   ;# a levelled leaf that routes 
 set clock_late_limit 10
 set macro_clock_pin_names {rclk wclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_window {slow {235 260} fast {138 156}}   ;# arrival at the macro clock pins
+set clock_slew_bound 60   ;# the limits' clock slew at TT
+set macro_clock_level_limit 8   ;# ps before the window's middle that a macro clock pin may come
+set macro_clock_leaves 8   ;# register leaves whose tree nets a macro clock gate may hang on
 
 # SPARE CELLS
 # Each group holds the gates for a counter bit, an equality compare bit, an AND-OR

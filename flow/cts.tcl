@@ -14,17 +14,48 @@ source [file join [file dirname [info script]] control_band.tcl]
 # values in place of the platform's clock estimate, which is near M1's.
 set_wire_rc -clock -layer M5
 
-# SRAM CLOCK PINS
-# The tree builder would put the twelve macro clock pins on a tree of their own,
-# clocked well before the registers that they exchange data with. They leave the
-# clock net here and are hung on the register tree once it stands.
+# SRAM CLOCK GATES
+# Each macro clock pin has a clock gate of its own in the netlist. The tree builder
+# would put the gates on a tree of their own, clocked well before the registers
+# that the macros exchange data with, so the gates leave the clock net here and
+# are hung on the register tree once it stands. Each gate goes to its pin, just
+# east of the hold keep-out, where its leaf buffer will stand too.
+proc macro_clock_gate {iterm} {
+  set net [$iterm getNet]
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+      return [$other getInst]
+    }
+  }
+  error "macro clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+}
+
+proc keepout_edge {inst} {
+  global block dbu
+  set box [$inst getBBox]
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area xMin] >= [$box xMax] && [$area xMin] - [$box xMax] < 2 * $dbu && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+      return [$area xMax]
+    }
+  }
+  error "macro [$inst getName] has no hold keep-out"
+}
+
 set macro_clock_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue
+  set edge [keepout_edge $inst]
   foreach pin $macro_clock_pin_names {
     set iterm [$inst findITerm $pin]
+    set gate [macro_clock_gate $iterm]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    $gate setLocation $edge [expr {$pin_y - [[$gate getMaster] getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] disconnect
     lappend macro_clock_pins $iterm
-    $iterm disconnect
+    lappend macro_gates $gate
   }
 }
 
@@ -64,28 +95,26 @@ proc register_leaves {} {
 }
 
 # SRAM CLOCK BUFFERS
-# Each macro gets a leaf buffer of its own, a sibling of the ungated register leaf
-# whose driver stands nearest. The two clock pins load 50 fF, three times a leaf of
-# registers, so sharing a register leaf clocked the macro 40 ps late.
-set macro_pins {}
-foreach iterm $macro_clock_pins {
-  dict lappend macro_pins [$iterm getInst] $iterm
-}
-dict for {inst iterms} $macro_pins {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
+# Each gate drives its pin through a leaf buffer beside it, since the gate alone
+# gives a slow edge at the pin's load. The gate hangs on the tree net, among those
+# above the ungated register leaves whose drivers stand nearest, that brings the
+# pin closest to the middle of its window at the slow corner. The levels of one
+# branch lie about 45 ps apart, so the nets of several branches are tried, and a
+# pin that still comes more than a set limit early gets a levelling buffer ahead
+# of its gate.
+proc slow_arrival {pin} {
+  sta::with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin]}
+  if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    return ""
   }
-  set x [expr {$x / [llength $iterms]}]
-  set y [expr {$y / [llength $iterms]}]
-  set best ""
-  set best_distance 0
+  return $late
+}
+
+proc ungated_leaves {} {
+  set leaves {}
   foreach {net leaf_x leaf_y registers} [register_leaves] {
-    set gated 0
     set upstream $net
+    set gated 0
     while {[set driver [clock_driver $upstream]] ne "NULL"} {
       set driver_inst [$driver getInst]
       if {[string match ICG* [[$driver_inst getMaster] getName]]} {
@@ -94,29 +123,90 @@ dict for {inst iterms} $macro_pins {
       }
       set upstream [[$driver_inst findITerm A] getNet]
     }
-    if {$gated} continue
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    if {!$gated} {
+      lappend leaves $net $leaf_x $leaf_y
     }
   }
-  set parent [[[[clock_driver $best] getInst] findITerm A] getNet]
-  set names {}
-  foreach iterm $iterms {
-    $iterm connect $parent
-    lappend names "[$inst getName]/[[$iterm getMTerm] getName]"
-  }
-  set buffer [insert_buffer -load_pins $names -buffer_cell $macro_clock_buffer \
-    -buffer_name macro_clock -net_name macro_clock \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
-  set_dont_touch $buffer
-  puts [format "Macro clock: %s beside %s, %.1f um away" [$inst getName] [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+  return $leaves
 }
+
+lassign [dict get $macro_clock_window slow] window_early window_late
+set window_middle [expr {($window_early + $window_late) / 2.0}]
+set leaves [ungated_leaves]
+foreach iterm $macro_clock_pins gate $macro_gates {
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  lassign [$iterm getAvgXY] found x y
+  set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $macro_clock_buffer \
+    -buffer_name macro_clock -net_name macro_clock \
+    -location [list [expr {double([lindex [$gate getLocation] 0]) / $dbu}] [expr {double($y) / $dbu}]]]
+  set_dont_touch $buffer
+
+  set nearest {}
+  foreach {net leaf_x leaf_y} $leaves {
+    lappend nearest [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net]
+  }
+  set candidates {}
+  foreach leaf [lrange [lsort -integer -index 0 $nearest] 0 [expr {$macro_clock_leaves - 1}]] {
+    set upstream [[[clock_driver [lindex $leaf 1]] getInst] findITerm A]
+    while {$upstream ne "NULL" && [set net [$upstream getNet]] ne "NULL"} {
+      if {[lsearch -exact $candidates $net] < 0} {
+        lappend candidates $net
+      }
+      set driver [clock_driver $net]
+      if {$driver eq "NULL"} break
+      set upstream [[$driver getInst] findITerm A]
+    }
+  }
+  set clock [$gate findITerm CLK]
+  set chosen ""
+  set chosen_arrival ""
+  set tried {}
+  foreach net $candidates {
+    $clock connect $net
+    estimate_parasitics -placement
+    set arrival [slow_arrival $pin]
+    $clock disconnect
+    if {$arrival eq ""} continue
+    lappend tried [format "%s %.1f" [$net getName] $arrival]
+    if {$chosen eq "" || abs($arrival - $window_middle) < abs($chosen_arrival - $window_middle)} {
+      set chosen $net
+      set chosen_arrival $arrival
+    }
+  }
+  if {$chosen eq ""} {
+    error "macro clock: no tree net clocks $pin"
+  }
+  $clock connect $chosen
+  set level ""
+  if {$chosen_arrival < $window_middle - $macro_clock_level_limit} {
+    lassign [$gate getLocation] gate_x gate_y
+    set level [insert_buffer -load_pins [list "[$gate getName]/CLK"] -buffer_cell $clock_level_buffer \
+      -buffer_name macro_clock_level -net_name macro_clock_level \
+      -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]]]
+    estimate_parasitics -placement
+    set levelled [slow_arrival $pin]
+    if {abs($levelled - $window_middle) < abs($chosen_arrival - $window_middle)} {
+      set_dont_touch $level
+      puts [format "Macro clock: %s levelled from %.1f to %.1f ps" $pin $chosen_arrival $levelled]
+      set chosen_arrival $levelled
+    } else {
+      remove_buffers [list [get_full_name $level]]
+      set level ""
+    }
+  }
+  set_dont_touch [get_cells [$gate getName]]
+  puts [format "Macro clock: %s on %s through gate %s, %.1f ps at the slow corner (tried %s)" $pin \
+    [$chosen getName] [$gate getName] $chosen_arrival [join $tried ", "]]
+}
+estimate_parasitics -placement
 
 join_control_band
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $macro_gates $inst] >= 0 || [string match macro_clock* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # SPARE FLOPS
 # The spare flops have their clock leaves now and are kept from here on, as the
@@ -388,6 +478,16 @@ foreach group {core_clk apb_clk} {
 }
 report_worst_slack -max
 report_worst_slack -min
+
+source [file join [file dirname [info script]] macro_clocks.tcl]
+set failures [macro_clock_failures $block]
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  error "macro clock check: [llength $failures] failures"
+}
+puts "macro clock check: pass"
 
 write_db $build/cts.odb
 write_def $build/cts.def

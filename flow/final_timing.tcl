@@ -27,7 +27,7 @@ report_tns >> $report
 report_tns -min >> $report
 report_clock_latency >> $report
 source [file join [file dirname [info script]] clock_spread.tcl]
-report_clock_spread $report
+report_clock_spread $report [expr {$mode eq "func"}]
 report_checks -path_delay max -group_path_count 20 -format end >> $report
 report_checks -path_delay min -group_path_count 20 -format end >> $report
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $report

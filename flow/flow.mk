@@ -46,7 +46,7 @@ $(eval $(call content_stamp,floorplan,$(FLOW_SDC_FILES) flow/config.tcl flow/set
 $(eval $(call content_stamp,place_global,flow/place_global.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/checks.tcl flow/supplies.tcl))
 $(eval $(call content_stamp,spares,flow/spares.tcl flow/clock_root.tcl))
 $(eval $(call content_stamp,place,flow/place.tcl flow/control_band.tcl))
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_root.tcl flow/clock_spread.tcl flow/control_band.tcl))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_root.tcl flow/clock_spread.tcl flow/control_band.tcl flow/macro_clocks.tcl))
 $(eval $(call content_stamp,route,flow/route.tcl flow/control_band.tcl flow/decap.tcl))
 $(eval $(call content_stamp,eco,flow/eco.tcl flow/control_band.tcl flow/decap.tcl))
 $(eval $(call content_stamp,final,flow/final.tcl flow/decap.tcl flow/decap_capacitance.tcl))
@@ -133,7 +133,7 @@ $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/final.sum
 # registers behind every gate untimed in scan shift, so it reads run-time copies
 # of the sequential libraries without it, as sign-off does.
 FLOW_SEQ_SOURCES := $(filter %_SEQ_LVT_SS_nldm_220123.lib %_SEQ_SLVT_SS_nldm_220123.lib,$(FLOW_LIBERTY))
-FLOW_SEQ_SOURCES += $(subst _SS_,_FF_,$(FLOW_SEQ_SOURCES))
+FLOW_SEQ_SOURCES += $(subst _SS_,_FF_,$(FLOW_SEQ_SOURCES)) $(subst _SS_,_TT_,$(FLOW_SEQ_SOURCES))
 FLOW_SEQ_COPIES := $(addprefix $(FLOW_BUILD)/liberty/,$(notdir $(FLOW_SEQ_SOURCES)))
 
 $(FLOW_BUILD)/liberty/%.lib: $(dir $(firstword $(FLOW_SEQ_SOURCES)))%.lib
@@ -143,7 +143,7 @@ $(FLOW_BUILD)/liberty/%.lib: $(dir $(firstword $(FLOW_SEQ_SOURCES)))%.lib
 
 # Both speed grades are timed, each at its own period: final_timing_GRADE_MODE_CORNER.
 FLOW_GRADE_PERIODS := 900:1111 800:1250
-FLOW_TIMING_VIEWS := $(foreach grade,900 800,$(foreach view,func_slow func_fast shift_slow shift_fast,$(grade)_$(view)))
+FLOW_TIMING_VIEWS := $(foreach grade,900 800,$(foreach view,func_slow func_fast shift_slow shift_fast,$(grade)_$(view)))  900_func_typical
 FLOW_TIMING_REPORTS := $(FLOW_TIMING_VIEWS:%=$(FLOW_BUILD)/final_timing_%.rpt)
 view_part = $(word $(2),$(subst _, ,$(1)))
 flow_view_env = FLOW_GRADE=$(call view_part,$(1),1) FLOW_MODE=$(call view_part,$(1),2) FLOW_CORNER=$(call view_part,$(1),3) \
@@ -188,7 +188,7 @@ check-floorplan: $(FLOW_BUILD)/place.odb
 FINAL_BUILD ?= $(FLOW_BUILD)
 check-routed: $(FINAL_BUILD)/final.def
 	FLOW_CHECK_DB=$(FINAL_BUILD)/final.odb FLOW_CHECK_ROUTED=1 $(FLOW_ENV) $(PLACE_AND_ROUTE) $(FINAL_BUILD)/check_routed.log flow/check_floorplan.tcl > /dev/null || (grep FAIL $(FINAL_BUILD)/check_routed.log; tail -3 $(FINAL_BUILD)/check_routed.log; false)
-	grep -E "utilization|check:|slices:" $(FINAL_BUILD)/check_routed.log
+	grep -E "utilization|check:|slices:|^Macro clock:" $(FINAL_BUILD)/check_routed.log
 
 # PICTURE
 picture: doc/layout_placed.png doc/layout.png doc/layout_units.png

@@ -19,7 +19,7 @@ GROUPS = (
     "fill and taps",
 )
 
-CLOCK_BUFFER = re.compile(r"(clkbuf_|clknet_|cts_|clock_level\d+$|macro_clock\d+$)")
+CLOCK_BUFFER = re.compile(r"(clkbuf_|clknet_|cts_|clock_level\d+$|macro_clock(_level)?\d+$)")
 HOLD_NAME = re.compile(r"hold\d+$")
 
 
