@@ -15,6 +15,7 @@ include model/cases.mk
 include model/murphi.mk
 include tests/checks.mk
 include tests/errors_flag/errors_flag.mk
+include tests/macro_clocks/macro_clocks.mk
 include flow/handoff.mk
 include flow/eco.mk
 
@@ -31,7 +32,7 @@ all: place
 # also judges the legal placement, which gives the die area of the outline goal.
 CI_BUILD := build/ci
 CI_CHECKS := lane-test model-test check-reset-x place-ci equivalence check-early check-floorplan check-function \
-  check-scan-shift check-spares-placed check-errors-flag
+  check-scan-shift check-spares-placed check-errors-flag check-macro-clocks-rtl
 
 ci:
 	$(MAKE) $(CI_CHECKS) FLOW_BUILD=$(CI_BUILD)
@@ -53,7 +54,7 @@ check-early: $(FLOW_BUILD)/spares.def
 # each grade, whose figures go to runs/signoff.csv, and last the hand-off views
 # with their check against both runs.
 SIGNOFF_OWN_CHECKS := check-floorplan check-routed check-vt-final check-reset-x check-errors-flag check-scan-final \
-  check-spares-final
+  check-spares-final check-macro-clocks
 
 signoff: signoff-inputs $(SIGNOFF_OWN_CHECKS)
 	$(MAKE) handoff-views

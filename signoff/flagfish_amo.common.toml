@@ -654,6 +654,15 @@ says = "SCAN SHIFT FAIL"
 needs = ["build/flow/final.v"]
 release = true
 
+# Macro clock gates in the final netlist
+[[fault]]
+name = "macro_gate_open"
+build = "python3 tests/faults/macro_gate_open.py build/flow/final.v"
+command = "make --assume-old=build/flow/final.def check-macro-clocks"
+says = "MACRO CLOCKS FAIL u_store.gen_macro[2].u_sram.u_macro/rclk: rising edge in an idle cycle"
+needs = ["build/flow/final.v"]
+release = true
+
 # Spares in the final layout
 [[fault]]
 name = "spare_moved"
