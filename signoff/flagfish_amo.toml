@@ -27,3 +27,9 @@ vars = { CORE_PERIOD = "1250" }
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 vars = { CORE_PERIOD = "1250" }
+
+# POWER
+# The workload runs at this grade's period, set here as in the 900 MHz grade, so
+# that the bench's own default does not decide this grade's figure.
+[power]
+workload = "test=workload +period_ns=1.25"
