@@ -102,6 +102,7 @@ module flagfish_match (
   logic        pick_valid;
   logic [31:0] pick;               // one-hot, the entry the next allocation takes
   logic [4:0]  pick_index;
+  logic        pick_loaded;        // the pick changed at the last edge
 
   // CLASSIFICATION
   logic [31:0] address_match;
@@ -124,6 +125,8 @@ module flagfish_match (
   // CLOSES
   logic [3:0]  prescaler;
   logic        age_tick;
+  logic        age_clk;
+  logic        older_clk;
   logic [31:0] age_over;
   logic [31:0] full_pick;
   logic [31:0] age_pick;
@@ -218,6 +221,14 @@ module flagfish_match (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick_loaded <= 1'b0;
+    end else begin
+      pick_loaded <= allocate | ~pick_valid;
+    end
+  end
+
   assign pick_index = encode(pick);
 
   // AGE
@@ -231,8 +242,25 @@ module flagfish_match (
 
   assign age_tick = (prescaler == 4'd15);
 
+  // The age counters and the age matrix change only on an age tick or in the cycle
+  // after a new pick, since rewriting a pick that stands changes no bit. Their clocks
+  // are gated to those cycles.
+  flagfish_clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (age_tick | pick_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (age_clk)
+  );
+
+  flagfish_clock_gate u_older_gate (
+    .clk         (clk),
+    .enable      (pick_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (older_clk)
+  );
+
   for (genvar e = 0; e < ENTRIES; e++) begin : gen_age
-    always_ff @(posedge clk) begin
+    always_ff @(posedge age_clk) begin
       if (pick[e]) begin
         age[e] <= 8'd0;
       end else if (age_tick & state_open[e] & (age[e] != 8'hFF)) begin
@@ -244,14 +272,14 @@ module flagfish_match (
   end
 
   // AGE MATRIX
-  // Only the upper triangle is stored. The pick is written as the youngest entry in every
-  // cycle, which holds because no other entry can be allocated before it.
+  // Only the upper triangle is stored. The pick is written as the youngest entry once it
+  // stands, which holds because no other entry can be allocated before it.
   for (genvar i = 0; i < ENTRIES; i++) begin : gen_older_row
     for (genvar j = 0; j < ENTRIES; j++) begin : gen_older_column
       if (i < j) begin : gen_stored
         logic older_bit;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge older_clk) begin
           if (pick[j]) begin
             older_bit <= 1'b1;
           end else if (pick[i]) begin
