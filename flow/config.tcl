@@ -104,7 +104,7 @@ set clock_level_late_buffer BUFx12_ASAP7_75t_L   ;# a levelled leaf that routes 
 set clock_late_limit 10
 set macro_clock_pin_names {rclk wclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
-set macro_clock_window {slow {235 260} fast {138 156}}   ;# arrival at the macro clock pins
+set macro_clock_window {slow {215 260} fast {120 156}}   ;# arrival at the macro clock pins
 set clock_slew_bound 60   ;# the limits' clock slew at TT
 set macro_clock_level_limit 8   ;# ps before the window's middle that a macro clock pin may come
 set macro_clock_leaves 8   ;# register leaves whose tree nets a macro clock gate may hang on

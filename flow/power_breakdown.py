@@ -159,4 +159,47 @@ def main():
     for flavour, (count, watts, leaking) in sorted(flavours.items()):
         print(f"{flavour:8s} {count:7d} {watts:9.3f} {leaking:8.3f} {100 * watts / total:5.1f}%")
 
+def unit_of(name):
+    top = name.split(".")[0].replace("\\", "")
+    if top.startswith("gen_lane["):
+        return "lanes"
+    if top.startswith("u_"):
+        return top
+    return "top level"
+
+
+# UNITS
+# The standard cells' part by unit and by group, from the instance names, with the
+# registers that take as much as one clocked in every cycle counted apart.
+def unit_table(instances):
+    rows = {}
+    busy = {}
+    for name, cell, internal, switching, leak, power in instances:
+        group = group_of(name, cell)
+        if group.startswith(("SRAM", "fill")):
+            continue
+        unit = "clock tree" if group.startswith("clock tree, buffers") else unit_of(name)
+        row = rows.setdefault(unit, {})
+        row[group] = row.get(group, 0.0) + power
+        if group == "registers":
+            count, watts, many, many_watts = busy.get(unit, (0, 0.0, 0, 0.0))
+            heavy = power >= BUSY_REGISTER_MW
+            busy[unit] = (count + 1, watts + power, many + heavy, many_watts + (power if heavy else 0.0))
+    columns = ("registers", "clock tree, gates", "hold buffers", "spare cells", "other combinational", "clock tree, buffers")
+    labels = ("Registers", "Gates", "Hold", "Spares", "Logic", "Tree")
+    header = f"{'Unit':14s} " + " ".join(f"{label:>9s}" for label in labels) + f" {'Total':>9s} {'Regs':>6s} {'Busy':>6s} {'Busy mW':>8s}"
+    print(f"Standard cells by unit, mW; busy registers take {1000 * BUSY_REGISTER_MW:.1f} uW or more")
+    print(header)
+    print("-" * len(header))
+    for unit in sorted(rows, key=lambda unit: -sum(rows[unit].values())):
+        row = rows[unit]
+        count, watts, many, many_watts = busy.get(unit, (0, 0.0, 0, 0.0))
+        print(f"{unit:14s} " + " ".join(f"{row.get(column, 0.0):9.3f}" for column in columns)
+              + f" {sum(row.values()):9.3f} {count:6d} {many:6d} {many_watts:8.3f}")
+    print()
+
+
+BUSY_REGISTER_MW = 0.0009
+
 main()
+unit_table(read_instances(Path(sys.argv[1]) / "instances.tsv"))
