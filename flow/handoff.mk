@@ -33,7 +33,7 @@ HANDOFF_MODELS := $(HANDOFF_CORNERS:%=$(HANDOFF_BUILD)/flagfish_amo_%.lib)
 HANDOFF_MASKS := $(HANDOFF_BUILD)/flagfish_amo_masks.csv
 HANDOFF_SCRIPTS := flow/config.tcl flow/handoff/libraries.tcl
 
-.PHONY: handoff handoff-views views check-views release-1-2-layout
+.PHONY: handoff handoff-views views check-views release-1-2-layout release-2-0-layout
 
 handoff: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_SPARES) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_MODELS) $(HANDOFF_MASKS) check-views
 
@@ -71,17 +71,39 @@ $(HANDOFF_SPARES): $(HANDOFF_BUILD)/inputs.sum flow/handoff/spares.tcl flow/conf
 	HANDOFF_SPARE_PATCH=$(HANDOFF_SPARE_PATCH) $(HANDOFF_ENV) $(PLACE_AND_ROUTE) $(HANDOFF_LOGS)/spares.log flow/handoff/spares.tcl > /dev/null || (tail -20 $(HANDOFF_LOGS)/spares.log; false)
 	grep "^Spare list" $(HANDOFF_LOGS)/spares.log
 
+# RELEASE 2.0 LAYOUT
+# Release 2.1 is a respin of release 2.0, so its mask list compares every layer
+# with release 2.0's merged layout, which the flow writes in an export of commit
+# 1f89291 into a build folder of its own. The export's make is called as a plain
+# command without this make's flags, so it inherits no variable that names a
+# folder of this checkout, and a dry run (make -n) does not start it.
+HANDOFF_RELEASE_2_0 ?= build/release_2_0
+HANDOFF_RELEASE_2_0_COMMIT := 1f89291
+HANDOFF_RELEASE_2_0_GDS := $(HANDOFF_RELEASE_2_0)/source/build/flow/final.gds
+HANDOFF_BASE_GDS ?= $(HANDOFF_RELEASE_2_0_GDS)
+
+release-2-0-layout: $(HANDOFF_RELEASE_2_0_GDS)
+
+$(HANDOFF_RELEASE_2_0)/source/Makefile:
+	rm -rf $(HANDOFF_RELEASE_2_0)/export
+	mkdir -p $(HANDOFF_RELEASE_2_0)/export
+	set -o pipefail; git archive --format=tar $(HANDOFF_RELEASE_2_0_COMMIT) | tar -x -C $(HANDOFF_RELEASE_2_0)/export
+	rm -rf $(HANDOFF_RELEASE_2_0)/source
+	mv $(HANDOFF_RELEASE_2_0)/export $(HANDOFF_RELEASE_2_0)/source
+
+$(HANDOFF_RELEASE_2_0_GDS): $(HANDOFF_RELEASE_2_0)/source/Makefile
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(HANDOFF_RELEASE_2_0)/source build/flow/final.gds > $(HANDOFF_RELEASE_2_0)/layout.log 2>&1 \
+	  || (tail -30 $(HANDOFF_RELEASE_2_0)/layout.log; false)
+	grep "^Layout merge" $(HANDOFF_RELEASE_2_0)/layout.log
+	md5sum $(HANDOFF_RELEASE_2_0)/source/build/flow/final.def
+
 # RELEASE 1.2 LAYOUT
-# Release 2.0 is a respin, so its mask list compares every layer with release
-# 1.2's merged layout. That layout is what make eco-layout writes in a checkout
-# of commit 4454baf, here an export of that commit from this repository's history
-# into a build folder of its own. The export's make is called as a plain command
-# without this make's flags, so it inherits no variable that names a folder of
-# this checkout, and a dry run (make -n) does not start it.
+# Release 2.0's mask list compared every layer with release 1.2's merged layout,
+# which make eco-layout writes in a checkout of commit 4454baf, here an export of
+# that commit built in the same way.
 HANDOFF_RELEASE_1_2 ?= build/release_1_2
 HANDOFF_RELEASE_1_2_COMMIT := 4454baf
 HANDOFF_RELEASE_1_2_GDS := $(HANDOFF_RELEASE_1_2)/source/build/eco/final.gds
-HANDOFF_BASE_GDS ?= $(HANDOFF_RELEASE_1_2_GDS)
 
 release-1-2-layout: $(HANDOFF_RELEASE_1_2_GDS)
 
