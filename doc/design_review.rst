@@ -10,8 +10,8 @@ written down (Flagfish-AMO model checks, section Findings). R19 is a later chang
 stage, made during the RTL work, which the extended pipeline model checks (3,388,958
 states, no error, 145 s). C1, the ERRORS flag of STATUS, was made in metal on release
 1.1's spare cells for release 1.2 and is in the sources from release 2.0 on. G1 is the
-900 MHz speed grade of release 2.0. R19, C1 and G1 have not been through a review of their
-own. The plan and the interface specification carry every fix.
+900 MHz speed grade of release 2.0, and P1 the power recovery of release 2.1. R19, C1,
+G1 and P1 have not been through a review of their own. The plan and the interface specification carry every fix.
 
 A row is passed when every run that covers it has run and passes, and open otherwise.
 Bench runs up to R19 are those of the testbench at 5f1eb6b, which passes all 11 runs at
@@ -19,7 +19,7 @@ Bench runs up to R19 are those of the testbench at 5f1eb6b, which passes all 11 
 Verilator. The testbench gained a 12th run, ``errors``, in release 1.2, and release 2.0's
 testbench is release 1.2's. A case name in quotes is a case inside the named run. Model
 runs are those of the model checks document. Flow runs are the recorded runs r01 to r13,
-r18 to r22 for release 1.2, and r24 on for release 2.0.
+r18 to r22 for release 1.2, r24 to r28 for release 2.0, and r29 on for release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +271,19 @@ r18 to r22 for release 1.2, and r24 on for release 2.0.
      - the sign-off runs of ``flagfish_amo_900`` and ``flagfish_amo`` on release 2.0's
        layout
      - passed (r25; the release runs are recorded in ``runs/``)
+   * - P1
+     - Release 2.0 took 52.8 mW at TT under the workload at 900 MHz, against the plan's 30
+       to 40 mW. Sign-off's instance table gave 29.0 mW of it to the six macros' clock
+       pins, which toggled in every cycle although each port works in about 36% of them,
+       and 0.86 mW to the match unit's age counters and age matrix, clocked in every cycle
+       though they change only after a new pick or on an age tick.
+     - change
+     - Each macro port's clock through its own gate, enabled by that port's registered
+       enable, with the gate hung on the register tree at its pin; the age counters and
+       the age matrix behind two gates (plan, sections Scan and clock gating, Power and
+       Clock plan).
+     - the testbench unchanged in both simulators and at ``LANES`` = 4, the macro clock
+       check on the final netlist's workload and random run with its planted fault, the
+       clock tree stage's trace of every macro clock pin, the macro clock window in the
+       final timing, sign-off's ``equiv``, ``rtl`` and ``power`` in both grades (r31)
+     - passed (r31; the release runs are recorded in ``runs/``)

@@ -7,43 +7,49 @@ give what the chip needs to place, clock, power, time and test it. The behaviour
 ports is specified in Flagfish-AMO ports and registers, and the floorplan, grid and clock
 tree in the plan.
 
-These notes are those of release 2.0, one layout in two speed grades, ``core_clk`` at
+These notes are those of release 2.1, one layout in two speed grades, ``core_clk`` at
 900 MHz and at 800 MHz. Unless another run is named, the figures come from the sign-off
 runs of both grades in ``make signoff``, with extracted parasitics and 5% OCV at SS, TT and
 FF, and ``make release`` checked them again.
 
-* ``make signoff``: run r26 (record in ``runs/``)
-* ``make release``: run r27 (record in ``runs/``)
+* ``make signoff``: run r33 (record in ``runs/``)
+* ``make release``: run r34 (record in ``runs/``)
 
 The register file has a typical-only timing model and no power model of its array, so the
 figures that rest on it (macro path timing, power and drop) are estimates.
 
-Release 2.0
+Release 2.1
 -----------
 
 What changed
 ~~~~~~~~~~~~
 
-Release 2.0 is a base-layer respin, one full build from release 1.2's RTL, so every mask is
-new. Against release 1.2 it changes the following.
+Release 2.1 is a base-layer respin of release 2.0 for power, so every mask is new. Its
+function, ports, register map, pins, outline and speed grades are release 2.0's, and it
+drops into the same place in the top in either grade.
 
-* One layout serves two speed grades. It is closed at 900 MHz and signed off at 900 MHz and
-  at 800 MHz (section Speed grades).
-* STATUS.ERRORS, which release 1.2 added as a metal-only patch, is in the sources. It is an
-  ordinary register of the netlist on a ``core_clk`` scan chain, and what it shows at the
-  registers is unchanged.
-* Two RTL changes at the M stage shorten the paths through the address compare for
-  900 MHz (plan, section Speed grades). Neither changes a port, a register or a cycle.
-* Two groups of spare flops on ``apb_clk`` join the spare cells, so a metal-only fix on the
-  APB side needs no core spare flop moved to the APB clock (section Spare cells).
+* Each register file's read clock and write clock passes a clock gate of its own, enabled
+  by that port's registered enable, so a macro clock pin toggles only in a cycle in which
+  its port works. In scan shift the gates are open and the macros' contents are lost
+  (section Scan).
+* The match unit's age counters and age matrix are clocked only in the cycles in which
+  they can change.
+* Power at TT under the workload falls from 52.8 to 33.4 mW at 900 MHz and from 47.2 to
+  30.0 mW at 800 MHz (section Speed grades).
+* The abstract is release 2.0's line for line. The timing models differ in their delays,
+  since the cells and wires behind the ports were placed and routed again.
 
-The ports, the register map, the pins and the outline are release 1.2's, so either grade
-drops into the place that release 1.2 takes in the top.
+Release 2.0
+~~~~~~~~~~~
 
-Release 1.2 was release 1.1's layout (commit 3324656) with a patch in metal and vias on
-seven spare cells that added ERRORS (commit 4454baf, runs r18, r21 and r22). It changed V1,
-M2, V2, M3, V3 and M4 alone, and its ERRORS register was a spare flop off the scan chains.
-Release 1.2 is still built from its own commit.
+Release 2.0 (commit 1f89291) was a base-layer respin from release 1.2's RTL. One layout
+serves both speed grades, closed at 900 MHz. STATUS.ERRORS, which release 1.2 added as a
+metal-only patch, is in the sources, two RTL changes at the M stage shortened the paths
+through the address compare, and two groups of spare flops on ``apb_clk`` joined the spare
+cells. The ports, the register map, the pins and the outline are release 1.2's. Release
+1.2 was release 1.1's layout (commit 3324656) with a patch in metal and vias on seven
+spare cells that added ERRORS (commit 4454baf). Releases 2.0 and 1.2 are still built from
+their own commits.
 
 Speed grades
 ~~~~~~~~~~~~
@@ -80,20 +86,20 @@ period in both grades, rounded up to 0.1 ps, so the ingress budget at 800 MHz is
      - 2.25 mW
      - 2 mW
    * - Power at TT, workload at the grade's period
-     - 52.8 mW, 43.3 mW of it in the macros
-     - 47.2 mW, 38.6 mW of it in the macros
+     - 33.4 mW, 24.8 mW of it in the macros (release 2.0: 52.8 mW, 43.3 mW)
+     - 30.0 mW, 22.3 mW of it in the macros (release 2.0: 47.2 mW, 38.6 mW)
    * - Leakage at TT, and the SLVT cells' part of the power
-     - 0.86 mW leakage (0.77 mW in the macros); SLVT cells 0.30 mW, 0.020 mW of it leakage
-     - 0.86 mW leakage (0.77 mW in the macros); SLVT cells 0.27 mW, 0.020 mW of it leakage
+     - 0.85 mW leakage (0.77 mW in the macros); SLVT cells 0.23 mW, 0.016 mW of it leakage
+     - 0.85 mW leakage (0.77 mW in the macros); SLVT cells 0.21 mW, 0.016 mW of it leakage
    * - Static drop, VDD and VSS
-     - 2.47% and 2.13%
-     - 2.21% and 1.90%
+     - 1.43% and 1.24% (release 2.0: 2.47% and 2.13%)
+     - 1.28% and 1.11% (release 2.0: 2.21% and 1.90%)
    * - Worst setup at SS, func and shift
-     - +7.3 ps and +533.2 ps
-     - +89.0 ps and +672.2 ps
+     - +38.6 ps and +521.3 ps
+     - +90.6 ps and +660.3 ps
    * - Worst hold at FF, func and shift
-     - +11.8 ps and +11.8 ps
-     - +11.8 ps and +11.8 ps
+     - +12.0 ps and +12.0 ps
+     - +12.0 ps and +12.0 ps
 
 Masks
 ~~~~~
@@ -155,7 +161,8 @@ Pins
 
 The die is 77.328 x 152.820 um, a core of 75.168 x 150.660 um with a 1.08 um margin. The
 outline was sized from the frozen RTL at 54% starting utilization (run r11) and is fixed.
-The outline and the pins, with their edges, order and shapes, are those of release 1.2.
+The outline and the pins, with their edges, order and shapes, are those of releases 1.2
+and 2.0.
 
 =====  =====  =====  =========================================================================
 Edge   Pins   Layer  Order
@@ -204,7 +211,7 @@ with a minimum input and output delay of 0 at the reference register's clock, th
 hold uncertainty and the derates. An input may change that much before the reference
 register's clock edge, and an output holds its value at least that long after the edge,
 before the top's own skew and hold are counted. Hold does not depend on the period, so the
-figure holds for both grades: the port paths were not timed apart for release 2.0, and the worst hold of all endpoints at FF is +11.8 ps in both modes (r25).
+figure holds for both grades: the port paths were not timed apart for release 2.1, and the worst hold of all endpoints at FF is +12.0 ps in both modes (r32).
 
 Clock insertion delay
 ---------------------
@@ -221,11 +228,13 @@ and 62.5 ps at 800 MHz.
    * - Arrival from the clock pin
      - SS and FF
    * - ``core_clk``, mean at the registers
-     - 227.0 ps at SS, 135.4 ps at FF (r25)
+     - 239.2 ps at SS, 140.4 ps at FF (r32)
    * - ``core_clk``, register spread
-     - 27.2 ps at SS, 21.6 ps at FF (r25)
+     - 25.0 ps at SS, 16.4 ps at FF (r32)
+   * - Register-file clock pins
+     - 219.6 to 226.5 ps at SS, 124.8 to 131.4 ps at FF (r32)
    * - Port registers, furthest from the mean
-     - 11.6 ps at SS (r25); FF was not read
+     - 12.6 ps at SS, 8.2 ps at FF (r32)
 
 Power
 -----
@@ -234,8 +243,10 @@ Sign-off computes power at TT with the activity of the testbench's sustained
 distinct-address run, with ``core_clk`` at the grade's period. Most of it is the register
 files, so it is an estimate. Each macro counts its Liberty model's power, almost all of it
 internal power on its two clock pins, which scales with the clock whatever the access,
-plus the array figure of the grade's limits (section Speed grades). Fill, decap and tap
-cells have no Liberty model and count nothing.
+plus the array figure of the grade's limits (section Speed grades). From release 2.1 on
+each port's clock is gated by its enable, so the clock pins' figure follows how often the
+ports work: in the workload each port works in about 36% of the cycles. Fill, decap and
+tap cells have no Liberty model and count nothing.
 
 Bumps and static drop
 ---------------------
@@ -259,7 +270,10 @@ Scan
 
 The block is fully scanned with 16 chains. ``scan_en`` high selects shift for every chain
 and opens every clock gate. In functional mode ``scan_en`` and all of ``scan_in`` must be
-held low, because the functional constraints assume it.
+held low, because the functional constraints assume it. The register files' clock gates
+are open in shift too, so the macros write shift data whenever a shifted write enable is
+high. Their contents are lost in a scan test, and the block must be reset before it works
+again.
 
 =======  ==========  ==============================================
 Chain    Clock       Ports
@@ -270,7 +284,7 @@ Chain    Clock       Ports
 =======  ==========  ==============================================
 
 The chains hold every functional flop of the final netlist, ERRORS among them
-(8,914 flops, 590 or 591 on each core_clk chain and 61 on the apb_clk chain, in r25's final netlist). The 108
+(8,915 flops, 590 or 591 on each core_clk chain and 61 on the apb_clk chain, in r32's final netlist). The 108
 spare flops are on no chain. The kit's scan flop has only an inverted output and the
 stitching adds no inverter, so a chain of odd length inverts. The test program must take
 each chain's order and parity from the hand-off netlist.
@@ -346,14 +360,14 @@ removed, moved or resized. The stage times the result at both grades' periods
 ``eco-check-spares`` holds the used spares to the patch and the free ones to the spare
 rules, with the reach over the free ones. The tree has no sign-off configuration for such
 a fix. Each grade needs one, with that grade's limits and a ``[frozen]`` table that holds
-release 2.0's cells, places, fill, clock tree and every layer from V4 up. ``make handoff
+release 2.1's cells, places, fill, clock tree and every layer from V4 up. ``make handoff
 HANDOFF_FLOW=build/eco HANDOFF_SPARE_PATCH=eco/NAME.spares HANDOFF_BASE_GDS=FILE``, with
-release 2.0's merged GDS as ``FILE``, then builds the views of the fixed layout and its
+release 2.1's merged GDS as ``FILE``, then builds the views of the fixed layout and its
 mask list. The list does not fail on a differing layer above M4, so it must be read.
 
-The stage has not run on release 2.0's layout, since no fix has been needed. It last ran
-for release 1.2's patch (runs r18 to r22), and for release 2.0 only its make recipes were
-expanded (``make -n``), not run.
+The stage has not run on the layouts of releases 2.0 and 2.1, since no fix has been
+needed. It last ran for release 1.2's patch (runs r18 to r22), and for releases 2.0 and
+2.1 only its make recipes were expanded (``make -n``), not run.
 
 Hand-off views
 --------------
@@ -363,7 +377,7 @@ Hand-off views
 then runs our views check for each grade. ``make views`` copies the abstract and the three
 timing models into ``views/``, where they are committed, and the sign-off runs compare the
 committed views with the ones they build. The views in ``views/`` are those of release
-2.0's layout. The GDS, netlists, SPEF and constraint files are not committed.
+2.1's layout. The GDS, netlists, SPEF and constraint files are not committed.
 
 =====================================  ========  ===========================================
 File                                   In views  Contents
@@ -381,7 +395,7 @@ File                                   In views  Contents
                                                  grade per mode
 ``flagfish_amo_slices.tcl``            no        slice placement script
 ``flagfish_amo_spares.csv``            no        spare cells with places, bands and clocks
-``flagfish_amo_masks.csv``             no        every layer against release 1.2's GDS
+``flagfish_amo_masks.csv``             no        every layer against release 2.0's GDS
 =====================================  ========  ===========================================
 
 Reading the views
@@ -395,9 +409,9 @@ Reading the views
   shapes, so the top can join the grid on M9 or drop to M8. M1 to M7 are obstructed over
   the whole die except for a window one spacing wide around each pin, so signals reach the
   pins from outside the block and the top routes no signal over it. The outline and the
-  signal pins equal release 1.2's, and the rest differs from release 1.2's abstract as
-  follows:
-  nothing else: the obstructions and every pin are equal line for line, and only the place of the two supply pins in the file differs (r25).
+  abstract of release 2.1 equals release 2.0's line for line (r32), so its outline, pins
+  and obstructions are those of release 2.0, whose signal pins and obstructions equal
+  release 1.2's.
 * Liberty. One model per corner, each written in its own session, because with several
   corners loaded the fast model took the slow corner's clock-to-output and hid hold misses
   at the top. The models cover the functional mode only. One set serves both grades. It

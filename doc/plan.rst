@@ -314,7 +314,25 @@ different clock branches pay the derates of both branches, and in run r12 they t
 
 Clock gates (the kit's ICG behind a wrapper, with its test enable on ``scan_en``) sit on
 each lane stage's data registers, each CAM entry, the capture and skid entries, the
-response skid slots, the R-stage data registers and each counter.
+response skid slots, the R-stage data registers, each counter, the match unit's age
+counters and age matrix, and each register file's read and write clock.
+
+Each macro's ``rclk`` and ``wclk`` has a gate of its own, enabled by the registered
+``read_enable`` or ``write_enable`` of that macro, the same flop that drives ``ren_in``
+or ``wen_in``. The gate's latch takes the enable while the clock is low, so a pin sees a
+rising edge at the end of exactly the cycles in which its port works. The age matrix is
+written only in the cycle after a new pick (``pick_loaded``, the pick register's load
+condition a cycle later), since rewriting a pick that stands changes no bit, and the age
+counters then or on an age tick.
+
+In scan shift the gates are open on ``scan_en``, so both clock pins of every macro toggle
+in every shift cycle while the enable, address and data flops shift. Whenever a shifted
+``write_enable`` is high the macro writes shifted data, so its contents are undefined
+after a scan test, like the flops', and the block needs a reset before it works again.
+Nothing reads an entry word before it is written after reset, so the function does not
+depend on what the macros held. The read data that shifts out of a macro reaches only
+the X0 registers' functional inputs, which shift does not select. The macros stay black
+boxes for test, as before. At the 10 ns shift clock the open gates cost about 1.6 mW.
 
 Floorplan
 ---------
@@ -608,33 +626,45 @@ tunnelling as leakage, 0.27 uA at TT in all, which is negligible.
 Power
 ~~~~~
 
-The first estimate was 30 to 40 mW at TT with 2 mW per SRAM. The sign-off run's power at
-the workload (run r15, 8.8 us of the bench's workload at 1.25 ns, TT, final netlist with
-its parasitics) is 47.6 mW, 68.0 mA per rail at 0.7 V (r13, without spares: 46.7 mW).
+The first estimate was 30 to 40 mW at TT with 2 mW per SRAM. Up to release 2.0 the block
+took 47.2 mW at 800 MHz and 52.8 mW at 900 MHz (run r29, equal to r26), because the
+register file's Liberty model charges 1.345 pJ on every edge of both clock pins whether or
+not the macro is read or written, and both pins toggled in every cycle: 29.0 mW of
+internal power in the six macros at 900 MHz, before the 2.25 mW a macro that the limits
+add for the array. The workload (2,600 requests in about 7,090 cycles) works each port of
+each macro in about 36% of the cycles. Release 2.1 gates each port's clock, which brings
+the macros' Liberty power to its duty, and gates the age counters and age matrix, the
+largest group of registers clocked in every cycle. That gives an estimate of 34.5 mW at
+900 MHz and 31 mW at 800 MHz, and sign-off's power check at the workload (TT, final
+netlist with its parasitics, run r31) gives the figures below.
 
-=========================  ========  ==========  =======  ========  ======
-Group                      Internal  Switching   Leakage  Total mW  Share
-=========================  ========  ==========  =======  ========  ======
-Clock buffers and gates    2.089     1.409       0.007    3.505     7.4%
-Registers                  3.449     0.156       0.025    3.630     7.6%
-Hold buffers               0.085     0.092       0.002    0.179     0.4%
-Spare cells                0.101     0.000       0.001    0.102     0.2%
-Other logic                0.571     0.942       0.043    1.556     3.3%
-SRAM macros, Liberty       25.823    0.008       0.773    26.605    55.9%
-SRAM macros, added         .         .           .        12.000    25.2%
-Total                      32.119    2.607       0.851    47.577
-=========================  ========  ==========  =======  ========  ======
+=========================  =========  =========  =========  =========
+Group, mW                  2.0, 900   2.1, 900   2.0, 800   2.1, 800
+=========================  =========  =========  =========  =========
+Macros, Liberty            29.037     10.513     25.832     9.480
+Array, the limits' figure  13.500     13.500     12.000     12.000
+Clock tree and gates       3.470      3.262      3.105      2.923
+Registers                  4.013      3.496      3.597      3.141
+Other logic                1.970      1.800      1.773      1.620
+Leakage                    0.858      0.854      0.858      0.854
+Total                      52.848     33.424     47.165     30.019
+SLVT cells' part           0.301      0.230      0.273      0.209
+=========================  =========  =========  =========  =========
 
-(``flow/power_breakdown.py`` on sign-off's instance table.) The estimate was wrong in
-both parts. The logic takes 9.0 mW (8.1 mW in r13), well under the 18 to 28 mW that we had allowed,
-because most registers sit behind clock gates and the lanes switch only on merges. The
-macros take 38.6 mW, not 12 mW: the register file's Liberty model charges 1.345 pJ on
-every edge of both clock pins whether or not the macro is read or written (4.30 mW each
-at 800 MHz, plus 0.13 mW of leakage), and the 2 mW per macro for the array comes on top
-of that. The macro figures are therefore an upper estimate that integration should
-replace with the real memory's figure. Leakage is 0.85 mW at TT, 0.77 mW of it in the
-macros. The power of each speed grade on release 2.0's layout, with its leakage and the
-SLVT cells' part, is given in the integration notes (section Speed grades).
+Other logic counts the hold buffers and spare cells with the combinational cells, and
+every row above leakage is internal and switching power alone. Nearly all of the macros'
+Liberty power is on their clock pins. (``flow/power_breakdown.py`` on sign-off's
+instance table.) The macros' Liberty power is now 1.75 mW of internal power each at
+900 MHz, with 0.13 mW of leakage, and the array figure of the limits is the largest part
+of the block. The macro figures are an upper estimate that integration should replace
+with the real memory's figure. Leakage is 0.85 mW at TT, 0.77 mW of it in the macros.
+
+The logic's registers by unit show what is left. u_match's registers take 0.90 mW, the
+lanes' 1.54 mW and the other units' 1.09 mW. The registers still clocked in every cycle
+are chiefly the 224 entry state flops and 32 pick flops (0.30 mW), the macros' address
+registers and the memory port's address registers. Their load enables come off the M-stage
+compare, which limits setup at 900 MHz, or they are too few to pay for a gate, so they
+stay ungated (run r31's record says which).
 
 Growth from synthesis to routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -671,9 +701,23 @@ Clock plan
 ``core_clk`` enters at the middle of the north edge. The tree uses wide buffers on M4 to
 M7, and its wire estimate uses M5, which carries the long vertical runs down the lane
 bands. Register leaves are clustered 16 at a time within 15 um, which keeps the slew at the
-dense control band registers low. The SRAM clock pins are taken off the macro tree that
+dense control band registers low. The SRAM clock gates are taken off the macro tree that
 the tree builder would make and hung on the register tree, so the macros are clocked with
-the flops around them and hold repair at their inputs stays small. Our targets are
+the flops around them and hold repair at their inputs stays small. Each gate and its
+BUFx12 leaf buffer stand at the pin, east of the hold keep-out, and are fixed and kept
+from repair. The gate hangs on the tree net, among those above the eight nearest
+ungated register leaves, that brings its pin nearest the middle of the window below at
+SS, and a pin that still comes more than 8 ps early gets a BUFx4 ahead of its gate.
+
+The macro clock pins must arrive between 215 and 260 ps at SS and between 120 and 156 ps
+at FF, midway between early and late, with an edge under the 60 ps clock slew limit at TT.
+The upper bound keeps the read data's launch no later than release 2.0's latest pin
+(260.2 ps at SS), and the lower bound keeps a macro no more than about 25 ps before the
+register mean, which the address path into the macros (457 ps of setup slack in r31)
+easily takes. The final timing reports every pin and stops outside the window. In run
+r31 the pins arrive at 219.6 to 226.5 ps at SS and 124.8 to 131.4 ps at FF, with edges of
+25.3 ps at most at TT, and the macro inputs need 412 hold cells, against 854 in release
+2.0. Our targets are
 insertion delay under 300 ps and skew under 40 ps, and the port registers must sit within
 5% of the period of the mean arrival (55.55 ps at 1.111 ns). ``apb_clk`` has a small tree
 of its own in the control band.

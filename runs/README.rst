@@ -43,6 +43,10 @@ r25    routed, sign-off, 1.111 ns    +7.3      0         +11.8      1,459     0 
 r26    release 2.0, make signoff     +7.3      0         +11.8      1,459     0      --
 r27    release 2.0, make release     +7.3      0         +11.8      1,459     0      --
 r28    DRC draws, all 128 windows    --        --        --         --        0      --
+r29    release 2.0 again, power      +7.3      0         +11.8      --        0      --
+r30    final, macro clocks gated     +26.4     0         +10.6      --        0      --
+r31    final, age registers gated    +38.6     0         +12.0      --        0      --
+r32    routed, sign-off, 1.111 ns    +38.6     0         +12.0      --        0      --
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -150,6 +154,15 @@ Records
 - ``r28_drc_draws.rst``: sign-off's DRC draws on the release 2.0 layout until
   every window was checked, and the table of which draw checked which window
   (``drc_windows.csv``).
+- ``r29_r31_power_recovery.rst``: release 2.0 built again for the power and
+  macro path figures before (r29), the macro port clocks gated (r30) and the
+  match unit's age registers gated (r31), with what was not taken.
+- r32: ``make signoff SIGNOFF_JOBS=12`` in the working copy at 8ae1e09 with
+  the documents of release 2.1, 40 minutes: SIGNOFF PASS in both grades (29
+  checks each), our own checks passing, the flow's timing equal to sign-off's,
+  the mask list against release 2.0 (26 layers differ, 17 equal) and VIEWS CHECK
+  PASS in both grades; its figures are the record in ``signoff.csv``
+  (``r32_signoff_excerpt.txt``).
 
 Releases
 --------

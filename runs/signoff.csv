@@ -3,37 +3,37 @@ flagfish_amo,bench_cycles,7088
 flagfish_amo,bench_distinct_per_kcycle,1000
 flagfish_amo,bench_lanes,8
 flagfish_amo,bench_same_address_per_kcycle,254
-flagfish_amo,cell_area_um2,7033.96
+flagfish_amo,cell_area_um2,6992.13
 flagfish_amo,core_area_um2,11324.8
 flagfish_amo,die_area_um2,11817.3
 flagfish_amo,distinct_update_rate,1000
 flagfish_amo,excepted_endpoints,360
 flagfish_amo,exceptions,10
-flagfish_amo,hold_slack_ns,0.011756
+flagfish_amo,hold_slack_ns,0.012024
 flagfish_amo,max_delays_ns,1.25
 flagfish_amo,period_ns,1.25
-flagfish_amo,power_mw,47.1654
+flagfish_amo,power_mw,30.0189
 flagfish_amo,same_address_update_rate,254
-flagfish_amo,setup_slack_ns,0.088973
-flagfish_amo,synth_cells,37513
-flagfish_amo,timed_endpoints,37424
-flagfish_amo,wire_length_um,391832
+flagfish_amo,setup_slack_ns,0.090588
+flagfish_amo,synth_cells,37333
+flagfish_amo,timed_endpoints,37456
+flagfish_amo,wire_length_um,380550
 flagfish_amo_900,bench_cycles,7088
 flagfish_amo_900,bench_distinct_per_kcycle,1000
 flagfish_amo_900,bench_lanes,8
 flagfish_amo_900,bench_same_address_per_kcycle,254
-flagfish_amo_900,cell_area_um2,7033.96
+flagfish_amo_900,cell_area_um2,6992.13
 flagfish_amo_900,core_area_um2,11324.8
 flagfish_amo_900,die_area_um2,11817.3
 flagfish_amo_900,distinct_update_rate,1000
 flagfish_amo_900,excepted_endpoints,360
 flagfish_amo_900,exceptions,10
-flagfish_amo_900,hold_slack_ns,0.011756
+flagfish_amo_900,hold_slack_ns,0.012024
 flagfish_amo_900,max_delays_ns,1.111
 flagfish_amo_900,period_ns,1.111
-flagfish_amo_900,power_mw,52.8475
+flagfish_amo_900,power_mw,33.4243
 flagfish_amo_900,same_address_update_rate,254
-flagfish_amo_900,setup_slack_ns,0.00733
-flagfish_amo_900,synth_cells,37513
-flagfish_amo_900,timed_endpoints,37424
-flagfish_amo_900,wire_length_um,391832
+flagfish_amo_900,setup_slack_ns,0.038584
+flagfish_amo_900,synth_cells,37333
+flagfish_amo_900,timed_endpoints,37456
+flagfish_amo_900,wire_length_um,380550

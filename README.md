@@ -5,13 +5,14 @@ port. It takes FP32 and BF16 add, minimum and maximum updates on 32-byte lines, 
 updates to the same line in a 32-entry buffer with eight merge lanes, and writes each
 merged line back to the memory pool with a locked read and a write. It is one flat
 level, `flagfish_amo`, on ASAP7 with `apb_clk` for its registers and six 32x46
-register-file macros in one column. Release 2.0 is one layout in two speed grades:
+register-file macros in one column. Release 2.1 is one layout in two speed grades:
 `core_clk` at 900 MHz (1.111 ns) and at 800 MHz (1.25 ns), closed at 900 MHz and signed
-off at both, in release 1.2's outline and pins.
+off at both, in release 2.0's outline and pins, with each register file's clocks gated
+by its ports' enables.
 
 ![Cells by unit: the control band at the north, eight lane bands, the SRAM column and the pins](doc/layout_units.png)
 
-The picture shows the routed layout of release 2.0 (runs r25 and r26) without its wiring, each
+The picture shows the routed layout of release 2.1 (run r32) without its wiring, each
 cell coloured by its unit: the control band along the north edge, the eight lane bands
 below it, the register-file column at the west with the ingress logic in front of it, the
 54 groups of spare cells in pink, and the pins on all four edges. The routed layout with
@@ -58,36 +59,39 @@ r16's (`runs/r25_closure_900.rst`).
 
 ## Targets and measured results
 
-Figures come from run r26, `make signoff SIGNOFF_JOBS=12` at 1f89291 in a clean
-checkout, which built the layout from the RTL, ran our own checks and then the whole
-sign-off run of each grade with `--record` (`runs/signoff.csv`). Both verdicts are
-SIGNOFF PASS. The figures equal those of r25 in the working copy. The register clock spread and the latest register come from the flow's
-final timing report, which times sign-off's extraction in sign-off's timer and equals its
-slack figures. The same layout serves both grades, so only the period-dependent rows
-differ.
+Figures come from run r32, `make signoff SIGNOFF_JOBS=12` in the working copy at 8ae1e09
+with the documents of release 2.1, which built the layout from the RTL, ran our own
+checks and then the whole sign-off run of each grade with `--record` (`runs/signoff.csv`).
+Both verdicts are SIGNOFF PASS. Release 2.0's figures, from r26, stand beside them where
+the respin moved them. The register clock spread, the latest register and the macro clock
+pins come from the flow's final timing report, which times sign-off's extraction in
+sign-off's timer and equals its slack figures. The same layout serves both grades, so
+only the period-dependent rows differ.
 
 | Target | Limit | 900 MHz (`flagfish_amo_900`) | 800 MHz (`flagfish_amo`) |
 |---|---|---|---|
-| Setup slack, func, SS with OCV | >= 0 | +7.3 ps | +89.0 ps |
-| Setup slack, shift, SS | >= 0 | +533.2 ps | +672.2 ps |
-| Hold slack, both modes, FF | >= 0, and +10 ps kept for flat timing at the top | +11.8 ps | +11.8 ps |
-| Clock insertion delay, SS | < 300 ps | 227 ps mean, 243 ps latest register | same |
-| Register clock spread, SS | <= 35 ps | 27.2 ps (21.6 ps at FF) | same |
-| Port registers around the mean, SS | <= 5% of the period | 11.6 ps (limit 55.6 ps) | 11.6 ps (limit 62.5 ps) |
-| Clock slew, TT | < 60 ps | 25.7 ps | same |
-| Static IR drop per rail | <= 3% | VDD 2.47%, VSS 2.13% | VDD 2.21%, VSS 1.90% |
-| Power at TT, workload at the grade's period | reported | 52.8 mW, 43.3 mW of it in the macros (estimate) | 47.2 mW, 38.6 mW in the macros |
-| Leakage at TT | reported | 0.86 mW, 0.77 mW of it in the macros | same |
-| SLVT cells' part of the power at TT | reported | 0.30 mW (0.6%), 0.020 mW of it leakage | 0.27 mW (0.6%) |
-| Die area (goal) | <= 11,818 um2 | 11,817 um2 (77.328 x 152.820 um), release 1.2's outline | same |
+| Power at TT, workload at the grade's period | at most 37 mW (900), 33 mW (800) | 33.4 mW, 24.8 mW of it in the macros (estimate); release 2.0: 52.8 mW | 30.0 mW, 22.3 mW in the macros; release 2.0: 47.2 mW |
+| Setup slack, func, SS with OCV | >= 0, at 900 MHz at least release 2.0's +7.3 ps | +38.6 ps | +90.6 ps |
+| Setup slack, shift, SS | >= 0 | +521.3 ps | +660.3 ps |
+| Hold slack, both modes, FF | >= 0, and +10 ps kept for flat timing at the top | +12.0 ps | +12.0 ps |
+| Clock insertion delay, SS | < 300 ps | 239 ps mean, 251 ps latest register | same |
+| Register clock spread, SS | <= 35 ps | 25.0 ps (16.4 ps at FF) | same |
+| Macro clock pins, gated by the port's enable | every pin, our own checks | 12 of 12, traced after the tree and on the routed database, and every edge checked on the workload | same |
+| Macro clock pins, window | 215 to 260 ps at SS, 120 to 156 ps at FF | 219.6 to 226.5 ps at SS, 124.8 to 131.4 ps at FF | same |
+| Port registers around the mean, SS | <= 5% of the period | 12.6 ps (limit 55.6 ps) | 12.6 ps (limit 62.5 ps) |
+| Clock slew, TT | < 60 ps | 16.5 ps at the registers, 25.3 ps at the macro clock pins | same |
+| Static IR drop per rail | <= 3% | VDD 1.43%, VSS 1.24%; release 2.0: 2.47%, 2.13% | VDD 1.28%, VSS 1.11%; release 2.0: 2.21%, 1.90% |
+| Leakage at TT | reported | 0.85 mW, 0.77 mW of it in the macros | same |
+| SLVT cells' part of the power at TT | reported | 0.23 mW (0.7%), 0.016 mW of it leakage | 0.21 mW (0.7%) |
+| Die area (goal) | <= 11,818 um2 | 11,817 um2 (77.328 x 152.820 um), release 2.0's outline | same |
 | Router violations, DRC, LVS | 0 | 0, pass, pass | same |
-| DRC windows over the release's draws | all 128 | 128 of 128 (r26's draw and 10 more, r28), all passing | same layout |
+| DRC windows over the release's draws | all 128 | DRCWINDOWS | same layout |
 | Distinct update rate | 1000 / kcycle | 1000 | 1000 |
 | Same-address update rate | 250 / kcycle | 254 | 254 |
-| Cells | <= 100,000 | 37,513 synthesized, 46,148 in the final netlist, 734 of them spares | same |
-| SLVT share | <= 32% | 3.8% (1,773 of 46,148 cells, our count) | same |
-| Utilization, core | start 54% | 68.1% routed | same |
-| Spare cells | 1 to 2% of the cells, reach 20 um | 734 (1.51%), reach 17.7 um, APB registers within 7.6 um of an APB spare flop | same |
+| Cells | <= 100,000 | 37,333 synthesized, 45,316 in the final netlist, 734 of them spares | same |
+| SLVT share | <= 32% | 3.0% (1,348 of 45,316 cells, our count) | same |
+| Utilization, core | start 54% | 67.8% routed | same |
+| Spare cells | 1 to 2% of the cells, reach 20 um | 734 (1.54%), reach 18.3 um, APB registers within 8.1 um of an APB spare flop | same |
 | Scan chains | 15 on core_clk + 1 on apb_clk | 16 chains shift clean through the final netlist, ERRORS on a chain | same |
 | Mutants | 85% of 30, 70% of 20 in control | 29/30 (97%), 19/20 (95%) | same |
 | Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | same |
@@ -106,11 +110,15 @@ places: release 1.2's ERRORS flag, folded into `rtl/flagfish_regs.sv`, and two c
 the M stage for 900 MHz, a copy of the skid select for the payload muxes
 (`rtl/flagfish_ingress.sv`) and the entry counts selecting among precomputed sums
 (`rtl/flagfish_match.sv`), both from r24's placement report (`doc/plan.rst`, section
-Speed grades). The bench is the locked one and passes them unchanged. Coverage runs in CI.
+Speed grades). Release 2.1 adds clock gates for power alone: one on each register file's
+read and write clock, enabled by that port's registered enable (`rtl/flagfish_store.sv`,
+`rtl/flagfish_sram.sv`), and two on the match unit's age counters and age matrix
+(`rtl/flagfish_match.sv`), from the power report of release 2.0 (`runs/r29_r31_power_recovery.rst`).
+The bench is the locked one and passes them unchanged. Coverage runs in CI.
 
 ## Closed
 
-- Specification, review table (R1 to R19, F1 to F3, C1 and G1), Murphi models of the
+- Specification, review table (R1 to R19, F1 to F3, C1, G1 and P1), Murphi models of the
   messages and of the M-to-W pipeline (the extended pipeline model: 3,388,958 states, no
   error), bit-exact reference model and vectors.
 - RTL at `LANES` = 8; bench with 12 runs passing in Verilator and in the four-state
@@ -127,21 +135,41 @@ Speed grades). The bench is the locked one and passes them unchanged. Coverage r
   from repair, with a spare list in the hand-off. The metal-only ECO stage stays in the
   flow for a later fix on this layout (`make eco-layout ECO_SPARE_PATCH=FILE`, with the
   base database and patch as inputs; `doc/integration.rst`, section Metal-only fixes).
+- Power recovery: every register file's read and write clock gated by its port's
+  registered enable, and the age counters and matrix gated, which takes the power at TT
+  under the workload from 52.8 to 33.4 mW at 900 MHz and from 47.2 to 30.0 mW at 800 MHz.
+  The clock tree stage hangs each macro clock gate on the register tree at its pin and
+  traces every macro clock pin through its own buffer and gate to `core_clk`, with the
+  enable from that macro's port enable register; the routed check repeats the trace, and
+  the final timing holds every pin to its window at SS and FF and its edge at TT.
 - Our own checks on the final layout (`make signoff`): floorplan and slice regions
-  after placement and after routing, band utilization, SLVT share, reset X, the error flag
-  test, scan shift, spares. Each has a planted fault that turns it from passing to failing
-  at a release.
-- Hand-off views (`make handoff`): GDS, LEF abstract (pins, outline and obstructions equal
-  release 1.2's), Liberty models at SS, TT and FF, netlists, SPEF, one stand-alone SDC per
-  mode and grade, the slice script, the spare list, and the mask list against release
-  1.2's merged layout, with our own views check against each grade's sign-off run. The LEF
-  and the models are committed in `views/` and compared by sign-off.
+  after placement and after routing, the macro clock trace, band utilization, SLVT share,
+  reset X, the error flag test, scan shift, spares, and the macro clock edges on the final
+  netlist's workload and a random run (`make check-macro-clocks`, on the RTL in CI). Each
+  has a planted fault that turns it from passing to failing at a release, but the macro
+  clock trace, which fails on release 2.0's layout (`runs/r29_r31_power_recovery.rst`).
+- Hand-off views (`make handoff`): GDS, LEF abstract (equal to release 2.0's line for
+  line), Liberty models at SS, TT and FF, netlists, SPEF, one stand-alone SDC per mode and
+  grade, the slice script, the spare list, and the mask list against release 2.0's merged
+  layout (`make release-2-0-layout` builds it from 1f89291), with our own views check
+  against each grade's sign-off run. The LEF and the models are committed in `views/` and
+  compared by sign-off.
 
 ## Open and known weaknesses
 
-- Setup at 900 MHz is +7.3 ps at SS, on the path from `u_ingress.select_capture` through
-  the M-stage address compare to the clock gate enables of skid entry 0, so a later metal
-  fix on this layout has little room at 900 MHz. At 800 MHz the margin is +89.0 ps.
+- Setup at 900 MHz is +38.6 ps at SS, on the memory response port path into
+  `u_writeback.mem_rsp_ready`; release 2.0's worst path, from `u_ingress.select_capture`
+  through the M-stage compare to the capture slices' gate enables, has +41.9 ps. The
+  margin came from the new placement and tree, not from a change aimed at those paths.
+- The macro clock pins arrive at 219.6 to 226.5 ps at SS, 4.6 ps inside the window's early
+  bound, because the stage hangs the gates before the leaf levelling and the first
+  legalization, which moved them 10 to 15 ps earlier than its estimate. The window was
+  widened downwards in r31; an earlier macro clock only costs the address path into the
+  macros, which has +457 ps.
+- No mutant of the new clock gates was drawn by sign-off's mutation run. A gate held open
+  changes power alone and no port, so such a mutant would survive at the ports; the
+  macro clock check on the workload is what catches it (its planted fault holds one gate
+  open).
 - Two mutants survive and make no difference at the ports within the specified modes:
   reset stage 2 in the flush-pending logic (a flush can only be taken in the first
   cycle of a reset, and the reset must be held for at least 4 cycles), and the APB
@@ -149,15 +177,15 @@ Speed grades). The bench is the locked one and passes them unchanged. Coverage r
   APB edge that loads it, and the next load is 10 ns later).
 - The register file has a typical-only timing model and its power is its clock pins'
   Liberty figure plus the estimate that the limits add, so macro path slacks, power and
-  drop are estimates. The macros make up 82% of the power figure.
-- Hold at FF is +11.8 ps. It keeps 10 ps for the 4 to 6 ps that flat timing at the top
-  has read worse than a block alone, with 1.8 ps over.
+  drop are estimates. The macros make up 74% of the power figure at 900 MHz, 54% of it
+  the limits' array estimate.
+- Hold at FF is +12.0 ps. It keeps 10 ps for the 4 to 6 ps that flat timing at the top
+  has read worse than a block alone, with 2.0 ps over.
+- In scan shift the macro clock gates are open, so the register files take writes of
+  shift data and lose their contents; the block needs a reset after a scan test.
 - The hold ECO's repair runs in the place-and-route program's timer, which reads setup
   apart from sign-off's timer. Every reported figure comes from sign-off's timer or from
   the final timing report in the same timer.
-- After the hold repair at global route the router's estimate reads -84.4 ps of setup,
-  which detailed routing and the ECO make up (r25). A run is judged at placement and on
-  the routed extraction, not at that point.
 - The 800 MHz grade's ingress budget is 812.5 ps, 65% of 1.25 ns rounded up to 0.1 ps,
   0.5 ps more outside the block than the specification's 812 ps.
 - The spares' reach is measured centre to centre, not along routes.
@@ -186,8 +214,11 @@ XOR and the map of sign-off's DRC windows, for the reasons given there.
     make signoff          # the layout, our own checks, the whole sign-off run of both
                           # grades with --record, then the hand-off views and their check
     make release          # as make signoff, with the release bars and the planted faults
-    make handoff          # the hand-off views, the mask list against release 1.2 and the
+    make handoff          # the hand-off views, the mask list against release 2.0 and the
                           # views check of both grades
+    make check-macro-clocks   # every macro clock edge against its port's enable on the
+                          # final netlist's workload and a random run
+    make release-2-0-layout   # release 2.0's merged layout, built from 1f89291
     make views            # copy the built LEF and models into views/ after a layout change
     make release-1-2-layout   # release 1.2's merged layout, built from 4454baf
     make eco-layout ECO_SPARE_PATCH=FILE [ECO_BASE=DIR] [ECO_RTL_PATCH=FILE]
