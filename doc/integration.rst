@@ -104,15 +104,20 @@ period in both grades, rounded up to 0.1 ps, so the ingress budget at 800 MHz is
 Masks
 ~~~~~
 
-``make handoff`` compares the merged GDS with release 1.2's layer by layer by XOR and
+``make handoff`` compares the merged GDS with release 2.0's layer by layer by XOR and
 writes the result to ``build/handoff/flagfish_amo_masks.csv``, one row a layer with its
 number and name, the mask, the shapes in each release, the differing polygons, texts and
-area, and its state, equal or differing. Release 1.2's merged GDS is built from commit
-4454baf by ``make release-1-2-layout``. The list fails only when the comparison cannot
-run or a layer is drawn in one of the two files alone. A chip that moves from release 1.2
-to release 2.0 makes every mask again, because the base layers are new. On release 2.0
-the list gives this result:
-of 43 layers compared, 26 differ (the masks well P_SUB, Gate, GCut, Active, LIG, LISD, V0 to V6, M1 to M7, SDT, SLVT and LVT), and 17 are equal by XOR: the well, fin, Nselect and Pselect drawings, which cover the rows evenly, the grid layers V7, M8, V8 and M9, the M4, M5 and M9 pin and label layers, the boundary, the die area and the region outlines (r25). The masks of those 17 layers could be reused, but a respin is made from the new GDS as a whole.
+area, and its state, equal or differing. Release 2.0's merged GDS is built from commit
+1f89291 by ``make release-2-0-layout``, and its final DEF equals r26's byte for byte. The
+list fails only when the comparison cannot run or a layer is drawn in one of the two files
+alone. A chip that moves from release 2.0 to release 2.1 makes every mask again, because
+the base layers are new. On release 2.1 the list gives this result (r32): of 43 layers
+compared, 26 differ (the masks well P_SUB, Gate, GCut, Active, LIG, LISD, V0 to V6, M1 to
+M7, SDT, SLVT and LVT), and 17 are equal by XOR. These are the well, fin, Nselect and
+Pselect drawings, which cover the rows evenly, the grid layers V7, M8, V8 and M9, the M4,
+M5 and M9 pin and label layers, the boundary, the die area and the region outlines. The
+masks of those 17 layers could be reused, but a respin is made from the new GDS as a
+whole. Release 2.0's list against release 1.2 gave the same split (r25).
 
 Clocks and resets
 -----------------
@@ -475,7 +480,8 @@ The views check compares the views with the final layout and with the sign-off f
 the same layout. It runs once for each grade (``make check-views-900`` and
 ``check-views-800``), with that grade's constraint files and sign-off report, and it fails
 on a report of the other configuration. Its slack sessions run in the timer that sign-off
-runs. On release 2.0 it gave VIEWS CHECK PASS in both grades, the slack within 0.31 ps of sign-off's at 900 MHz and 0.49 ps at 800 MHz, and the model arcs within 0.6 ps (r25, against the sign-off runs of the working copy).
+runs. On release 2.1 it gave VIEWS CHECK PASS in both grades, the slack within 0.99 ps of
+sign-off's in both grades, and the model arcs within 0.6 ps (r32).
 
 =============  =========================================================  ============
 Check          What                                                       Bound
@@ -508,4 +514,7 @@ Not covered
   section Decap), and its effect on droop is not measured.
 * The mask list compares the merged GDS files, in which the register file's cell is
   empty, so it says nothing about that cell.
+* The register files' contents in and after scan shift are not simulated. The macro
+  clock check covers functional mode, and the scan shift check treats the macros as
+  models whose outputs shift does not select.
 * No ATPG was run, so the stuck-at coverage of the chains is not known.

@@ -85,7 +85,7 @@ only the period-dependent rows differ.
 | SLVT cells' part of the power at TT | reported | 0.23 mW (0.7%), 0.016 mW of it leakage | 0.21 mW (0.7%) |
 | Die area (goal) | <= 11,818 um2 | 11,817 um2 (77.328 x 152.820 um), release 2.0's outline | same |
 | Router violations, DRC, LVS | 0 | 0, pass, pass | same |
-| DRC windows over the release's draws | all 128 | DRCWINDOWS | same layout |
+| DRC windows over the release's draws | all 128 | 36 a sign-off run; the further seed draws on this layout are recorded in `runs/` | same layout |
 | Distinct update rate | 1000 / kcycle | 1000 | 1000 |
 | Same-address update rate | 250 / kcycle | 254 | 254 |
 | Cells | <= 100,000 | 37,333 synthesized, 45,316 in the final netlist, 734 of them spares | same |
