@@ -12,8 +12,11 @@ These notes are those of release 2.1, one layout in two speed grades, ``core_clk
 runs of both grades in ``make signoff``, with extracted parasitics and 5% OCV at SS, TT and
 FF, and ``make release`` checked them again.
 
-* ``make signoff``: run r33 (record in ``runs/``)
-* ``make release``: run r34 (record in ``runs/``)
+* ``make signoff``: run r34 (record in ``runs/``)
+* ``make release``: run r35 (record in ``runs/``)
+
+Figures named by run r32, the working copy's ``make signoff`` that wrote the record, are
+also r34's, since r34 built the same final DEF byte for byte and gave the same figures.
 
 The register file has a typical-only timing model and no power model of its array, so the
 figures that rest on it (macro path timing, power and drop) are estimates.

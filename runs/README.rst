@@ -47,6 +47,10 @@ r29    release 2.0 again, power      +7.3      0         +11.8      --        0 
 r30    final, macro clocks gated     +26.4     0         +10.6      --        0      --
 r31    final, age registers gated    +38.6     0         +12.0      --        0      --
 r32    routed, sign-off, 1.111 ns    +38.6     0         +12.0      --        0      --
+r33    clean checkout, stopped       --        --        --         --        --     --
+r34    release 2.1, make signoff     +38.6     0         +12.0      --        0      --
+r35    release 2.1, make release     +38.6     0         +12.0      --        0      --
+r36    DRC draws, all 128 windows    --        --        --         --        0      --
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -163,13 +167,23 @@ Records
   the mask list against release 2.0 (26 layers differ, 17 equal) and VIEWS CHECK
   PASS in both grades; its figures are the record in ``signoff.csv``
   (``r32_signoff_excerpt.txt``).
+- ``r33_r36_release_2_1.rst``: release 2.1 at 5c96eca. r33, a clean checkout
+  without the locked copy beside it, stopped; r34, ``make signoff
+  SIGNOFF_JOBS=12`` in a clean checkout with an empty build folder, 57 minutes,
+  SIGNOFF PASS in both grades, the record unchanged, the final DEF equal to
+  r32's, VIEWS CHECK PASS in both grades (``r34_signoff_excerpt.txt``); r35,
+  ``make release`` after it, 36 minutes, SIGNOFF PASS with the release bars in
+  both grades, 17 of 17 planted faults caught in each, the record matched, VIEWS
+  CHECK PASS in both grades (``r35_release_excerpt.txt``); r36, sign-off's DRC
+  draws until every window was checked (``drc_windows.csv``).
 
 Releases
 --------
 
 A release is a commit of the branch, named here by its commit. A tag is set on
 a checkout with ``git tag -a v1.2 4454baf -m "Flagfish-AMO release 1.2"``
-(likewise for 1.0 at bc76457, 1.1 at 3324656 and 2.0 at 1f89291).
+(likewise for 1.0 at bc76457, 1.1 at 3324656, 2.0 at 1f89291 and 2.1 at
+5c96eca).
 
 =======  ========  =================================================  ==============
 Release  Commit    Runs                                               Verdict
@@ -178,6 +192,7 @@ Release  Commit    Runs                                               Verdict
 1.1      3324656   r16 (record), r17 (release), one clean checkout    SIGNOFF PASS
 1.2      4454baf   r21 (record), r22 (release), one clean checkout    SIGNOFF PASS
 2.0      1f89291   r26 (record), r27 (release), one clean checkout    SIGNOFF PASS
+2.1      5c96eca   r32 (record), r34, r35 (release), clean checkout   SIGNOFF PASS
 =======  ========  =================================================  ==============
 
 Commands

@@ -26,9 +26,9 @@ integration receives is in `doc/integration.rst`, and the flow runs are in `runs
 ## Releases
 
 A release is a commit of this branch. Tags are not part of what integration receives,
-so each release is named by its commit, and `git tag -a v2.0 1f89291 -m "Flagfish-AMO
-release 2.0"` (likewise v1.0 at bc76457, v1.1 at 3324656 and v1.2 at 4454baf) sets the
-tag on a checkout.
+so each release is named by its commit, and `git tag -a v2.1 5c96eca -m "Flagfish-AMO
+release 2.1"` (likewise v1.0 at bc76457, v1.1 at 3324656, v1.2 at 4454baf and v2.0 at
+1f89291) sets the tag on a checkout.
 
 | Release | Commit | What changed | Runs | Verdict |
 |---|---|---|---|---|
@@ -36,6 +36,24 @@ tag on a checkout.
 | 1.1 | 3324656 | spare cells and decap in the base layers, spare check, spare list in the hand-off | r16 (`make signoff`, record), r17 (`make release`), one clean checkout | SIGNOFF PASS, 14 of 14 faults caught, record matched, views check pass |
 | 1.2 | 4454baf | STATUS bit 31 (ERRORS) as a metal-only patch on 1.1's spares, mask list in the hand-off | r21 (`make signoff`, record), r22 (`make release`), one clean checkout | SIGNOFF PASS, 18 of 18 faults caught, record matched, views check pass |
 | 2.0 | 1f89291 | base-layer respin from 1.2's RTL with ERRORS in the sources, closed at 900 MHz and signed off at 900 and 800 MHz on one layout, spare flops on `apb_clk` | r26 (`make signoff`, record), r27 (`make release`), one clean checkout | r26: SIGNOFF PASS in both grades, record matched, views check pass; r27: SIGNOFF PASS in both grades with the release bars, 16 of 16 faults caught in each, record matched, views check pass in both grades |
+| 2.1 | 5c96eca | base-layer respin of 2.0 for power: each register file's read and write clock gated by its port's enable, the age registers gated, 33.4 mW at 900 MHz and 30.0 mW at 800 MHz (2.0: 52.8 and 47.2 mW), in 2.0's outline and pins | r32 (record, working copy), r34 (`make signoff`), r35 (`make release`), one clean checkout | r34: SIGNOFF PASS in both grades, record unchanged, views check pass; r35: SIGNOFF PASS in both grades with the release bars, 17 of 17 faults caught in each, record matched, views check pass in both grades |
+
+Release 2.1 was built in a clean checkout of 5c96eca into an empty build folder. `make
+signoff` (r34, 57 minutes with sign-off's DRC draws and CI sharing the cores) built the
+layout from the RTL with a final DEF equal to r32's byte for byte, left the record
+unchanged and gave SIGNOFF PASS for `flagfish_amo_900` and for `flagfish_amo`, 29 checks
+passed each with the die-area goal, the flow's timing equal to sign-off's in both grades
+(0.00 ps apart), our own checks passing, `Mask list: PASS` against release 2.0 and VIEWS
+CHECK PASS against both grades' runs. `make release` (r35) after it in the same clone gave
+SIGNOFF PASS for both grades with the release bars, 31 checks passed each, nothing
+pending, all 17 planted faults caught in each and the record matched, then VIEWS CHECK
+PASS against both grades' runs (36 minutes). Sign-off's DRC checks 36 of 128 windows a
+run; with twelve further seed draws on the same layout (r36) every one of the 128 windows
+has been checked once and passed, and `runs/drc_windows.csv` gives the draw that checked
+each (`runs/r33_r36_release_2_1.rst`). CI (`bash .ci/run`) passed at 5c96eca in a clean
+clone with an empty HOME in 9.4 minutes. A first clean checkout (r33), cloned where the
+locked copy of the specification's limits and bench was out of reach, read sign-off's
+`lock` check as not applicable and was stopped.
 
 Release 2.0 was built in a clean checkout of 1f89291 into an empty build folder. `make
 signoff` (r26, 134 minutes with other runs sharing the cores) built the layout from the
@@ -48,8 +66,9 @@ checks 36 of 128 windows a run; with further seed draws on the same layout (r28)
 every one of the 128 windows has been checked once and passed, and `runs/drc_windows.csv` gives the draw that checked each (`runs/r28_drc_draws.rst`). CI (`bash .ci/run`) passed at 1f89291 in a clean clone with an empty HOME in 14
 minutes.
 
-Releases 1.0 to 1.2 stay buildable from their commits (`git checkout 4454baf && make
-release`, likewise bc76457 and 3324656). A sign-off run at one of those commits now meets
+Releases 1.0 to 2.0 stay buildable from their commits (`git checkout 1f89291 && make
+release`, likewise bc76457, 3324656 and 4454baf). r34 built release 2.0's layout from
+1f89291 (`make release-2-0-layout`) with r26's final DEF, byte for byte. A sign-off run at one of those commits now meets
 locked files that are newer than the commit (the 900 MHz limits and the bench with its
 12th run), so its `lock` check fails; its other checks are unchanged. In r25's session
 4454baf's `make eco-layout`, run in an export of that commit by `make release-1-2-layout`,
@@ -62,7 +81,8 @@ r16's (`runs/r25_closure_900.rst`).
 Figures come from run r32, `make signoff SIGNOFF_JOBS=12` in the working copy at 8ae1e09
 with the documents of release 2.1, which built the layout from the RTL, ran our own
 checks and then the whole sign-off run of each grade with `--record` (`runs/signoff.csv`).
-Both verdicts are SIGNOFF PASS. Release 2.0's figures, from r26, stand beside them where
+Both verdicts are SIGNOFF PASS. r34, `make signoff` of release 2.1 (5c96eca) in a clean
+checkout, built the same final DEF and gave the same figures. Release 2.0's figures, from r26, stand beside them where
 the respin moved them. The register clock spread, the latest register and the macro clock
 pins come from the flow's final timing report, which times sign-off's extraction in
 sign-off's timer and equals its slack figures. The same layout serves both grades, so
@@ -85,7 +105,7 @@ only the period-dependent rows differ.
 | SLVT cells' part of the power at TT | reported | 0.23 mW (0.7%), 0.016 mW of it leakage | 0.21 mW (0.7%) |
 | Die area (goal) | <= 11,818 um2 | 11,817 um2 (77.328 x 152.820 um), release 2.0's outline | same |
 | Router violations, DRC, LVS | 0 | 0, pass, pass | same |
-| DRC windows over the release's draws | all 128 | 36 a sign-off run; the further seed draws on this layout are recorded in `runs/` | same layout |
+| DRC windows over the release's draws | all 128 | 128 of 128 (r32's draw and 12 more, r36), all passing | same layout |
 | Distinct update rate | 1000 / kcycle | 1000 | 1000 |
 | Same-address update rate | 250 / kcycle | 254 | 254 |
 | Cells | <= 100,000 | 37,333 synthesized, 45,316 in the final netlist, 734 of them spares | same |
@@ -95,7 +115,7 @@ only the period-dependent rows differ.
 | Scan chains | 15 on core_clk + 1 on apb_clk | 16 chains shift clean through the final netlist, ERRORS on a chain | same |
 | Mutants | 85% of 30, 70% of 20 in control | 29/30 (97%), 19/20 (95%) | same |
 | Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | same |
-| Hand-off views against the layout | our own check, per grade | pass, slack within 0.5 ps of sign-off, arcs within 0.6 ps | pass, slack within 0.5 ps of sign-off, arcs within 0.6 ps |
+| Hand-off views against the layout | our own check, per grade | pass, slack within 1.0 ps of sign-off, arcs within 0.6 ps | pass, slack within 1.0 ps of sign-off, arcs within 0.6 ps |
 
 The design is flat, so the sign-off command's timing is the flat timing. Power and drop
 rest on the register file's clock-pin figure from its Liberty plus the limits' array
