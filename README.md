@@ -203,6 +203,14 @@ The bench is the locked one and passes them unchanged. Coverage runs in CI.
   has read worse than a block alone, with 2.0 ps over.
 - In scan shift the macro clock gates are open, so the register files take writes of
   shift data and lose their contents; the block needs a reset after a scan test.
+- The macro clock check on the workload sees every macro with the same enables, since a
+  request's word spans all six macros, so it would miss a gate enable swapped between two
+  macros; the clock tree stage's trace, which holds each gate to its own macro's enable
+  register, is what catches that. The check runs without delays, so gated-clock timing
+  and glitches are left to the timing checks. The workload has no isolated access, so
+  the check adds the bench's first random run for those. The trace itself has no planted
+  fault at the release; it was seen to fail on release 2.0's layout.
+- The metal-only ECO stage has not run on the release 2.1 layout; no fix has been needed.
 - The hold ECO's repair runs in the place-and-route program's timer, which reads setup
   apart from sign-off's timer. Every reported figure comes from sign-off's timer or from
   the final timing report in the same timer.
