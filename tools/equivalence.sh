@@ -26,7 +26,12 @@ lib_options=()
 for library in "${libraries[@]}"; do
   lib_options+=(--lib "$library")
 done
-gatesyn ref --top flagfish_amo "${lib_options[@]}" --remove-port scan_out \
+# A level's defines come in FLOW_DEFINES, as NAME=VALUE words.
+define_options=()
+for define in ${FLOW_DEFINES:-}; do
+  define_options+=(-D "$define")
+done
+gatesyn ref --top flagfish_amo "${lib_options[@]}" "${define_options[@]}" --remove-port scan_out \
   -o "$folder/in/ref.v" --findings "$folder/in/ref.findings" "$@"
 
 # NETLIST

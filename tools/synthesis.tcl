@@ -11,7 +11,14 @@ read_liberty {*}$slow_libraries
 set_dont_use $dont_use_cells
 
 # DESIGN
-read_rtl -top flagfish_amo {*}$::env(FLOW_RTL)
+# A level's design file may give defines (FLAGFISH_LANES for the four-lane block).
+set defines {}
+if {[info exists ::env(FLOW_DEFINES)]} {
+  foreach define $::env(FLOW_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top flagfish_amo {*}$defines {*}$::env(FLOW_RTL)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
