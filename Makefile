@@ -1,11 +1,15 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
-# Release 2.0 is one layout, closed at 900 MHz (flow/flow.mk), and signed off at
-# both speed grades: flagfish_amo_900 at 1.111 ns and flagfish_amo at 1.25 ns.
-GRADE_CONFIGS := signoff/flagfish_amo_900.toml signoff/flagfish_amo.toml
-MAIN_CONFIG := signoff/flagfish_amo_900.toml
+# Two levels come from the same sources and flow (flow/levels.mk): the eight-lane
+# block, one layout closed at 900 MHz and signed off at both speed grades
+# (flagfish_amo_900 at 1.111 ns and flagfish_amo at 1.25 ns), and the four-lane
+# derivative flagfish_amo_l4 at 1.25 ns. LEVEL picks the one that a make call builds.
 SIGNOFF_JOBS ?= 4
+
+include flow/levels.mk
+GRADE_CONFIGS := $(LEVEL_CONFIGS)
+MAIN_CONFIG := $(firstword $(LEVEL_CONFIGS))
 
 include tools/tools.mk
 include flow/flow.mk
@@ -16,6 +20,7 @@ include model/murphi.mk
 include tests/checks.mk
 include tests/errors_flag/errors_flag.mk
 include tests/macro_clocks/macro_clocks.mk
+include tests/levels/levels.mk
 include flow/handoff.mk
 include flow/eco.mk
 
@@ -31,7 +36,7 @@ all: place
 # our own floorplan, scan and spare checks and the ERRORS test. The function run
 # also judges the legal placement, which gives the die area of the outline goal.
 CI_BUILD := build/ci
-CI_CHECKS := lane-test model-test check-reset-x place-ci equivalence check-early check-floorplan check-function \
+CI_CHECKS := check-design-files lane-test model-test check-reset-x place-ci equivalence check-early check-floorplan check-function \
   check-scan-shift check-spares-placed check-errors-flag check-macro-clocks-rtl
 
 ci:
@@ -81,8 +86,9 @@ release-grades:
 
 # The flow's final timing of each grade beside that grade's sign-off figures.
 timing-agreement:
-	python3 flow/timing_agreement.py $(FLOW_BUILD) 900 build/signoff/flagfish_amo_900/report.json
-	python3 flow/timing_agreement.py $(FLOW_BUILD) 800 build/signoff/flagfish_amo/report.json
+	set -e; for grade in $(LEVEL_GRADES); do \
+	  python3 flow/timing_agreement.py $(FLOW_BUILD) $${grade%%:*} build/signoff/$${grade##*:}/report.json; \
+	done
 
 # OWN CHECKS OF THE FINAL LAYOUT
 check-vt-final: $(FLOW_BUILD)/final.def
@@ -95,7 +101,7 @@ check-spares-final: $(FLOW_BUILD)/final.def
 	$(MAKE) check-spares SPARES_STAGE=final
 
 check-scan-final: $(FLOW_BUILD)/final.def
-	$(MAKE) check-scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_BUILD=build/checks/scan_shift_final
+	$(MAKE) check-scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_BUILD=$(CHECKS_BUILD)/scan_shift_final
 
 clean:
 	rm -rf build/*

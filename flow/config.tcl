@@ -46,7 +46,9 @@ set lane_count 8
 # MACROS
 # The column stands 20 um in from the west edge so that the ingress data flops fit
 # between the pins and the macros.
+set macro_arrangement column
 set macro_column_x 20.0
+set macro_east_column_x $macro_column_x   ;# the east-most column, where the slices start
 set macro_pitch 19.6                  ;# nominal, closes up where the lane bands are short
 set macro_halo 0.54
 set hold_keepout_width 2.7
@@ -191,3 +193,10 @@ set layout_allow_empty {fakeregfile_.*}
 # POWER SOURCES
 set source_layer M9
 set source_step 2.0
+
+# LEVELS
+# A level other than the eight-lane block changes the settings above in a file of
+# its own (flow/levels.mk).
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ne "flagfish_amo"} {
+  source [file join [file dirname [info script]] levels $::env(FLOW_LEVEL).tcl]
+}

@@ -1,16 +1,16 @@
 # SETTINGS
-FLOW_BUILD := build/flow
-FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_BUILD := $(LEVEL_BUILD)
+FLOW_RTL ?= $(DESIGN_RTL)
 FLOW_SDC := flow/constraints/func.sdc
 FLOW_SDC_FILES := $(wildcard flow/constraints/*.sdc)
-FLOW_LIBERTY := $(shell echo 'source flow/config.tcl; puts $$slow_libraries' | tclsh)
+FLOW_LIBERTY := $(shell echo 'source flow/config.tcl; puts $$slow_libraries' | FLOW_LEVEL=$(LEVEL) tclsh)
 FLOW_SHIFT_SDC := flow/constraints/shift.sdc
 
-# The layout is closed at the faster grade's period, in ps. Both grades are
-# signed off on it.
-FLOW_CORE_PERIOD ?= 1111
+# The layout is closed at the level's main grade's period, in ps (flow/levels.mk).
+# The eight-lane block is signed off at both grades on it.
+FLOW_CORE_PERIOD ?= $(LEVEL_PERIOD)
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) FLOW_THREADS=$(FLOW_THREADS) \
-  CORE_PERIOD=$(FLOW_CORE_PERIOD)
+  CORE_PERIOD=$(FLOW_CORE_PERIOD) FLOW_DEFINES="$(DESIGN_DEFINES)"
 
 .PHONY: synth floorplan spares place place-ci cts route eco final final-timing signoff-inputs power-sources equivalence check-floorplan check-routed unit-counts picture FORCE
 
@@ -40,9 +40,9 @@ $(FLOW_BUILD)/core_period.txt: FORCE | $(FLOW_BUILD)
 	@echo $(FLOW_CORE_PERIOD) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SDC_FILES) $(FLOW_BUILD)/core_period.txt flow/config.tcl tools/synthesis.tcl flow/vt_share.py))
+$(eval $(call content_stamp,synth,$(FLOW_RTL) $(DESIGN_JSON) $(FLOW_SDC_FILES) $(FLOW_BUILD)/core_period.txt flow/config.tcl $(LEVEL_SETTINGS) tools/synthesis.tcl flow/vt_share.py))
 $(FLOW_BUILD)/synth.sum: $(FLOW_BUILD)/core_period.txt
-$(eval $(call content_stamp,floorplan,$(FLOW_SDC_FILES) flow/config.tcl flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/slices.tcl))
+$(eval $(call content_stamp,floorplan,$(FLOW_SDC_FILES) flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/slices.tcl))
 $(eval $(call content_stamp,place_global,flow/place_global.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/checks.tcl flow/supplies.tcl))
 $(eval $(call content_stamp,spares,flow/spares.tcl flow/clock_root.tcl))
 $(eval $(call content_stamp,place,flow/place.tcl flow/control_band.tcl))
@@ -72,7 +72,7 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.sum
 FLOW_UNITS := flagfish_ingress flagfish_match flagfish_pipe flagfish_store flagfish_writeback flagfish_regs flagfish_apb flagfish_lane
 unit-counts: $(FLOW_BUILD)/floorplan.odb
 	mkdir -p $(FLOW_BUILD)/units
-	FLOW_UNIT_COUNTS="$(FLOW_UNITS)" FLOW_BUILD=$(FLOW_BUILD)/units FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) FLOW_RTL="$(FLOW_RTL)" \
+	FLOW_UNIT_COUNTS="$(FLOW_UNITS)" FLOW_DEFINES="$(DESIGN_DEFINES)" FLOW_BUILD=$(FLOW_BUILD)/units FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) FLOW_RTL="$(FLOW_RTL)" \
 	  $(SYNTHESIS) > $(FLOW_BUILD)/units/synth.log 2>&1 || (tail -30 $(FLOW_BUILD)/units/synth.log; false)
 	python3 flow/band_heights.py $(FLOW_BUILD)/units/synth_units.rpt $(FLOW_BUILD)/outline.txt | tee $(FLOW_BUILD)/units/band_heights.txt
 
@@ -141,9 +141,10 @@ $(FLOW_BUILD)/liberty/%.lib: $(dir $(firstword $(FLOW_SEQ_SOURCES)))%.lib
 	awk '/timing \(\) \{/ {arc = 1} /internal_power \(\) \{/ {arc = 0} arc && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ {next} {print}' $< > $@
 	@test $$(grep -c 'ENA) + (!ENA' $@) -lt $$(grep -c 'ENA) + (!ENA' $<)
 
-# Both speed grades are timed, each at its own period: final_timing_GRADE_MODE_CORNER.
-FLOW_GRADE_PERIODS := 900:1111 800:1250
-FLOW_TIMING_VIEWS := $(foreach grade,900 800,$(foreach view,func_slow func_fast shift_slow shift_fast,$(grade)_$(view)))  900_func_typical
+# Each speed grade of the level is timed at its own period: final_timing_GRADE_MODE_CORNER.
+FLOW_GRADE_PERIODS := $(foreach grade,$(LEVEL_GRADES),$(call level_grade,$(grade),1):$(call level_grade,$(grade),2))
+FLOW_TIMING_VIEWS := $(foreach grade,$(LEVEL_GRADE_NAMES),$(foreach view,func_slow func_fast shift_slow shift_fast,$(grade)_$(view))) \
+  $(LEVEL_MAIN_GRADE)_func_typical
 FLOW_TIMING_REPORTS := $(FLOW_TIMING_VIEWS:%=$(FLOW_BUILD)/final_timing_%.rpt)
 view_part = $(word $(2),$(subst _, ,$(1)))
 flow_view_env = FLOW_GRADE=$(call view_part,$(1),1) FLOW_MODE=$(call view_part,$(1),2) FLOW_CORNER=$(call view_part,$(1),3) \
@@ -155,7 +156,7 @@ $(FLOW_TIMING_REPORTS): $(FLOW_BUILD)/final_timing_%.rpt: $(FLOW_BUILD)/final.sp
 	  $(TIMING) $(FLOW_BUILD)/final_timing_$*.log flow/final_timing.tcl > /dev/null || (tail -10 $(FLOW_BUILD)/final_timing_$*.log; false)
 	grep -E "^final timing|^core_clk" $@
 
-FLOW_LAYOUT_INPUTS := $(shell echo 'source flow/config.tcl; puts "-rd tech=$$layout_tech -rd \x27lef_files=$$tech_lef $$cell_lefs\x27 -rd \x27cell_layouts=$$cell_layouts\x27 -rd \x27allow_empty=$$layout_allow_empty\x27"' | tclsh)
+FLOW_LAYOUT_INPUTS := $(shell echo 'source flow/config.tcl; puts "-rd tech=$$layout_tech -rd \x27lef_files=$$tech_lef $$cell_lefs\x27 -rd \x27cell_layouts=$$cell_layouts\x27 -rd \x27allow_empty=$$layout_allow_empty\x27"' | FLOW_LEVEL=$(LEVEL) tclsh)
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/layout_merge.sum
 	$(LAYOUT_MERGE) -rd def_file=$< $(FLOW_LAYOUT_INPUTS) -rd output=$@ -r flow/gds_merge.py > $(FLOW_BUILD)/layout_merge.log 2>&1 || (tail -10 $(FLOW_BUILD)/layout_merge.log; false)
 	grep "^Layout merge" $(FLOW_BUILD)/layout_merge.log
@@ -171,7 +172,7 @@ equivalence: $(FLOW_BUILD)/equivalence.pass
 
 $(FLOW_BUILD)/equivalence.pass: $(FLOW_BUILD)/spares.odb $(FLOW_RTL) $(EQUIVALENCE_JOB)
 	rm -f $@
-	$(EQUIVALENCE) $(FLOW_BUILD)/spares.v $(FLOW_BUILD)/synth_stages $(FLOW_BUILD)/equivalence \
+	FLOW_DEFINES="$(DESIGN_DEFINES)" $(EQUIVALENCE) $(FLOW_BUILD)/spares.v $(FLOW_BUILD)/synth_stages $(FLOW_BUILD)/equivalence \
 	  $(FLOW_LIBERTY) -- $(FLOW_RTL) > $(FLOW_BUILD)/equivalence.log 2>&1 || (tail -20 $(FLOW_BUILD)/equivalence.log; false)
 	tail -1 $(FLOW_BUILD)/equivalence.log
 	touch $@
@@ -204,7 +205,7 @@ doc/layout.png: $(FLOW_BUILD)/final.def flow/picture.tcl
 
 # The README picture: cells coloured by unit, with the bands, macros and pins and
 # no wiring. It is drawn in 17 colours, so the cut to 32 loses none of them.
-FLOW_PICTURE_INPUTS := $(shell echo 'source flow/config.tcl; puts "-rd \x27lef_files=$$tech_lef $$cell_lefs\x27 -rd lane_count=$$lane_count -rd core_margin=$$core_margin"' | tclsh)
+FLOW_PICTURE_INPUTS := $(shell echo 'source flow/config.tcl; puts "-rd \x27lef_files=$$tech_lef $$cell_lefs\x27 -rd lane_count=$$lane_count -rd core_margin=$$core_margin"' | FLOW_LEVEL=$(LEVEL) tclsh)
 doc/layout_units.png: $(FLOW_BUILD)/final.def flow/picture_units.py
 	$(LAYOUT_MERGE) -rd def_file=$< $(FLOW_PICTURE_INPUTS) -rd output=$(FLOW_BUILD)/layout_units.png -r flow/picture_units.py > $(FLOW_BUILD)/picture_units.log 2>&1 || (tail -5 $(FLOW_BUILD)/picture_units.log; false)
 	grep "^Picture" $(FLOW_BUILD)/picture_units.log

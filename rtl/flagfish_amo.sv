@@ -1,6 +1,6 @@
 // Floating-point atomic reduction proxy for one memory-facing port.
 module flagfish_amo #(
-  parameter int LANES = 8,
+  parameter int LANES = `ifdef FLAGFISH_LANES `FLAGFISH_LANES `else 8 `endif,  // a level's design file may set FLAGFISH_LANES
   parameter int WRITE_CREDITS = 16
 ) (
   input  logic         core_clk,

@@ -1,4 +1,4 @@
-include = ["signoff/flagfish_amo.limits.toml", "signoff/flagfish_amo.common.toml"]
+include = ["signoff/flagfish_amo.limits.toml", "signoff/flagfish_amo.shared.toml", "signoff/flagfish_amo.common.toml"]
 design = "$sources"
 
 # The 800 MHz grade: the layout that is closed at 900 MHz, timed with core_clk at
@@ -6,6 +6,7 @@ design = "$sources"
 # placement, and -D layout_def=FILE another DEF of it, such as the legal placement
 # that CI's function run reads for the placement check and the outline goal.
 [vars]
+level = "flagfish_amo"
 sources = "design.json"
 flow = "build/flow"
 layout_def = "build/flow/final.def"

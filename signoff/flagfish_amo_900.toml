@@ -1,9 +1,10 @@
-include = ["signoff/flagfish_amo_900.limits.toml", "signoff/flagfish_amo.common.toml"]
+include = ["signoff/flagfish_amo_900.limits.toml", "signoff/flagfish_amo.shared.toml", "signoff/flagfish_amo.common.toml"]
 name = "flagfish_amo_900"
 design = "$sources"
 
 # The 900 MHz grade: the layout as closed, with core_clk at 1.111 ns.
 [vars]
+level = "flagfish_amo"
 sources = "design.json"
 flow = "build/flow"
 layout_def = "build/flow/final.def"

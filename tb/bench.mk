@@ -1,18 +1,17 @@
 include tools/simulator.mk
 
-BENCH_BUILD ?= build/bench
+# Each level builds in its own folder (build/bench, build/bench_l4) from its design
+# file (flow/levels.mk).
+BENCH_BUILD ?= $(LEVEL_BUILD:build/flow%=build/bench%)
 BENCH_TOP := flagfish_amo_tb
 BENCH_PERIOD := 1.25
 BENCH_TIMEOUT := timeout 900
-BENCH_DESIGN ?= design.json
-BENCH_JSON = python3 -c 'import json; design = json.load(open("$(BENCH_DESIGN)")); print($(2).join(design$(1)))'
-BENCH_RTL = $(shell $(call BENCH_JSON,["files"]," "))
-BENCH_FILES = $(shell $(call BENCH_JSON,["bench"]["files"]," "))
+BENCH_SOURCES := $(DESIGN_RTL) $(DESIGN_BENCH_FILES)
 BENCH_MODELS := tb/ICGx2_ASAP7_75t_L.v
 VERILATOR_BENCH = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-  --top-module $(BENCH_TOP)
+  --top-module $(BENCH_TOP) $(DESIGN_DEFINES:%=-D%)
 
-.PHONY: bench bench-4state bench-lanes4
+.PHONY: bench bench-4state
 
 # RUNS
 # Runs every plusargs entry of the bench from the repository root. A run passes when its
@@ -37,41 +36,25 @@ define bench_runs
 	    failed=$$(( failed + 1 )); \
 	    echo "FAIL  $$name  $$(grep -m 1 -e ERROR -e '^%Error' $$log || echo "$$verdict")"; \
 	  fi; \
-	done < <($(call BENCH_JSON,["bench"]["plusargs"],"\n")); \
+	done < <(python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'); \
 	echo "runs took $$total ms in all, logs in $(1)"; \
 	echo "$$passed passed, $$(( failed + missed )) failed"; \
 	test $$failed -eq 0
 endef
 
 # VERILATOR
-$(BENCH_BUILD)/verilator/simv: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) $(BENCH_DESIGN)
+$(BENCH_BUILD)/verilator/simv: $(BENCH_SOURCES) $(BENCH_MODELS) $(DESIGN_JSON)
 	mkdir -p $(BENCH_BUILD)/verilator
-	$(VERILATOR_BENCH) -Mdir $(BENCH_BUILD)/verilator/obj -o ../simv $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
+	$(VERILATOR_BENCH) -Mdir $(BENCH_BUILD)/verilator/obj -o ../simv $(BENCH_MODELS) $(BENCH_SOURCES) \
 	  > $(BENCH_BUILD)/verilator/build.log 2>&1 || (grep -m 20 '^%Error' $(BENCH_BUILD)/verilator/build.log; false)
 
 bench: SHELL := /bin/bash
 bench: $(BENCH_BUILD)/verilator/simv
-	$(call bench_runs,$(BENCH_BUILD)/verilator,$(BENCH_BUILD)/verilator/simv,flagfish_amo:bench)
+	$(call bench_runs,$(BENCH_BUILD)/verilator,$(BENCH_BUILD)/verilator/simv,$(LEVEL):bench)
 
 # FOUR-STATE SIMULATOR
 bench-4state: SHELL := /bin/bash
-bench-4state: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS)
+bench-4state: $(BENCH_SOURCES) $(BENCH_MODELS) $(DESIGN_JSON)
 	mkdir -p $(BENCH_BUILD)/four_state
-	printf '%s\n' $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/four_state/files.f
-	$(call bench_runs,$(BENCH_BUILD)/four_state,$(call SIM_COMMAND,$(BENCH_BUILD)/four_state/files.f,$(BENCH_BUILD)/four_state/cache,$(BENCH_TOP)),flagfish_amo:bench-4state)
-
-# FOUR LANES
-# The RTL is copied and only the default of the top's LANES parameter is changed there.
-BENCH_LANES4 := $(BENCH_BUILD)/lanes4
-
-bench-lanes4: SHELL := /bin/bash
-bench-lanes4: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS)
-	rm -rf $(BENCH_LANES4)
-	mkdir -p $(BENCH_LANES4)
-	cp -r rtl $(BENCH_LANES4)/rtl
-	sed -i 's/^\(\s*parameter int LANES\s*=\s*\)8\b/\14/' $(BENCH_LANES4)/rtl/flagfish_amo.sv
-	grep -q 'parameter int LANES *= *4' $(BENCH_LANES4)/rtl/flagfish_amo.sv
-	$(VERILATOR_BENCH) -Mdir $(BENCH_LANES4)/obj -o ../simv $(BENCH_MODELS) \
-	  $(addprefix $(BENCH_LANES4)/,$(BENCH_RTL)) $(BENCH_FILES) \
-	  > $(BENCH_LANES4)/build.log 2>&1 || (grep -m 20 '^%Error' $(BENCH_LANES4)/build.log; false)
-	$(call bench_runs,$(BENCH_LANES4),$(BENCH_LANES4)/simv,flagfish_amo:bench-lanes4)
+	printf '%s\n' $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_BUILD)/four_state/files.f
+	$(call bench_runs,$(BENCH_BUILD)/four_state,$(call SIM_COMMAND,$(BENCH_BUILD)/four_state/files.f,$(BENCH_BUILD)/four_state/cache,$(BENCH_TOP),$(DESIGN_DEFINES)),$(LEVEL):bench-4state)

@@ -50,8 +50,9 @@ module macro_clock_monitor #(
   // Enables of the last three windows, the newest in bit 0 (X where not judged)
   logic [2:0] history = 3'bxxx;
 
-  // Access kinds that the run must show at every pin
+  // Access kinds that the run must show at every pin, or at the read pins alone
   string accesses;
+  string read_accesses;
   bit need_isolated = 0;
   bit need_back_to_back = 0;
 
@@ -85,6 +86,7 @@ module macro_clock_monitor #(
     macro_clock_results::registered++;
 
     if (!$value$plusargs("macro_clock_accesses=%s", accesses)) accesses = "isolated,back_to_back";
+    if (PIN == "rclk" && $value$plusargs("macro_clock_read_accesses=%s", read_accesses)) accesses = read_accesses;
     if (accesses == "isolated,back_to_back") begin
       need_isolated = 1;
       need_back_to_back = 1;

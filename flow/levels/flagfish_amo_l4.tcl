@@ -1,0 +1,30 @@
+# FOUR-LANE DERIVATIVE (flagfish_amo_l4)
+# Settings that differ from the eight-lane block's in flow/config.tcl. The plan's
+# section Derivative: four lanes derives each of them.
+
+# FLOORPLAN
+# The outline follows the eight-lane block's rule at its freeze: the synthesized
+# cells without scan and the six macros at 54%, twice as tall as wide, snapped to
+# eight sites and two rows.
+set core_width 68.256
+set core_height 136.620
+set lane_count 4
+set control_band_height 66.15
+
+# MACROS
+# Macros j and j + 3 feed the same lanes in the two passes, so they stand in pairs,
+# 0 to 2 in the west column and 3 to 5 in the east one. The channel between the
+# columns holds the west column's hold buffers and address registers.
+set macro_arrangement pairs
+set macro_column_x 20.0
+set macro_east_column_x 33.0
+set macro_pitch 26.0                  ;# nominal pair pitch, closes up to fit the lane bands
+
+# SPARE CELLS
+# A band of 17.62 um leaves 20 - 8.81 - 2 = 9.2 um of reach along the rows, with
+# 2 um for the spread of a group's cells. The west strip (18.4 um wide) and the
+# slices east of the keep-outs (26.9 um) therefore take two columns of groups, and
+# the channel between the macro columns takes one group a band.
+set spare_lane_west_columns 2
+set spare_lane_columns 2
+set spare_channel_group 1
