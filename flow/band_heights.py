@@ -3,7 +3,6 @@ import sys
 
 LANE_UNITS = ("flagfish_lane", "flagfish_store", "flagfish_ingress")
 MACRO = "fakeregfile_32x46"
-MACROS = 6
 ROW = 0.27
 
 
@@ -40,6 +39,8 @@ def main():
     width, height = (float(value) for value in figures["core_um"].split())
     blocked = float(figures["lane_blocked_um2"])
     pitch = float(figures["macro_pitch_least_um"])
+    slots = int(figures["macro_slots"])
+    lanes = int(figures["lane_count"])
     areas = module_areas(report)
     lane = sum(area for unit, area in areas.items() if unit in LANE_UNITS)
     control = sum(area for unit, area in areas.items() if unit not in LANE_UNITS)
@@ -48,18 +49,18 @@ def main():
         print(f"{unit:24s} {band:8s} {area:10.1f} um2")
 
     # Equal utilization in both kinds of band, unless the lane bands then cannot
-    # hold the centre of the top macro at the closest macro pitch.
+    # hold the centre of the top macro (or pair) at the closest macro pitch.
     utilization = (lane + control) / (width * height - blocked)
     even = control / utilization / width
-    lane_least = (MACROS - 0.5) * pitch + ROW
+    lane_least = (slots - 0.5) * pitch + ROW
     control_height = min(even, height - lane_least)
     control_height = int(control_height / ROW) * ROW
     lane_height = height - control_height
     print(f"lane units {lane:.1f} um2, control units {control:.1f} um2")
     print(f"equal utilization {100 * utilization:.1f}% needs a control band of {even:.2f} um")
-    print(f"the macro column needs lane bands of {lane_least:.2f} um in all")
+    print(f"the macros need lane bands of {lane_least:.2f} um in all")
     print(f"control band {control_height:.2f} um at {100 * control / control_height / width:.1f}%, "
-          f"lane bands {lane_height / 8:.2f} um at {100 * lane / (lane_height * width - blocked):.1f}%")
+          f"lane bands {lane_height / lanes:.2f} um at {100 * lane / (lane_height * width - blocked):.1f}%")
     if not 0 < control_height < height:
         sys.exit("band_heights: no room for the lane bands")
 

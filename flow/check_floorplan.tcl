@@ -90,8 +90,8 @@ foreach {band y0 y1} $bands {
 }
 
 # MACROS
-# One column MY at the set distance from the west edge, on the set pitch, each
-# macro centred within the lane bands that hold its bits.
+# MY at the set distance from the west edge, in one column or in pairs, on the set
+# pitch, each macro centred within the lane bands that work its bits.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue
@@ -101,28 +101,31 @@ foreach inst [$block getInsts] {
 if {[dict size $macros] != 6} {
   fail "[dict size $macros] macros, not 6"
 }
+# The entry word holds eight word lanes of 34 bits, four in macros 0 to 2 and four
+# in macros 3 to 5. Lane k works word lanes k, k + lane_count and so on.
 set lane_bits {}
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-  set base [expr {$lane < 4 ? 34 * $lane : 138 + 34 * ($lane - 4)}]
-  lappend lane_bits $base [expr {$base + 33}]
+for {set word 0} {$word < 8} {incr word} {
+  set base [expr {$word < 4 ? 34 * $word : 138 + 34 * ($word - 4)}]
+  lappend lane_bits [expr {$word % $lane_count}] $base [expr {$base + 33}]
 }
+set slots [expr {$macro_arrangement eq "pairs" ? 3 : 6}]
 dict for {index inst} $macros {
   set box [$inst getBBox]
   set name [$inst getName]
   if {[$inst getOrient] ne "MY"} {
     fail "macro $name is turned [$inst getOrient], not MY"
   }
-  if {abs([um [$box xMin]] - $macro_column_x) > 0.5} {
-    fail [format "macro %s stands %.2f um from the west edge, not %.1f" $name [um [$box xMin]] $macro_column_x]
+  set column_x [expr {$index < $slots ? $macro_column_x : $macro_east_column_x}]
+  if {abs([um [$box xMin]] - $column_x) > 0.5} {
+    fail [format "macro %s stands %.2f um from the west edge, not %.1f" $name [um [$box xMin]] $column_x]
   }
   set centre [um [expr {([$box yMin] + [$box yMax]) / 2}]]
   set low {}
   set high {}
-  foreach {first last} $lane_bits {
-    set lane [expr {[lsearch $lane_bits $first] / 2}]
+  foreach {lane first last} $lane_bits {
     if {$last >= 46 * $index && $first <= 46 * $index + 45} {
-      if {$low eq ""} { set low $lane }
-      set high $lane
+      if {$low eq "" || $lane < $low} { set low $lane }
+      if {$high eq "" || $lane > $high} { set high $lane }
     }
   }
   set band_low [expr {$core_y0 + $low * $lane_height}]
@@ -130,7 +133,7 @@ dict for {index inst} $macros {
   if {$centre < $band_low || $centre > $band_high} {
     fail [format "macro %s centre %.2f lies outside lanes %d to %d (%.2f to %.2f)" $name $centre $low $high $band_low $band_high]
   }
-  if {[dict exists $macros [expr {$index + 1}]]} {
+  if {[dict exists $macros [expr {$index + 1}]] && ($index + 1) % $slots != 0} {
     set next [[dict get $macros [expr {$index + 1}]] getBBox]
     set pitch [um [expr {([$next yMin] + [$next yMax] - [$box yMin] - [$box yMax]) / 2}]]
     set least [expr {[um [$box dy]] + 2 * $macro_halo}]
@@ -208,7 +211,7 @@ foreach bterm [$block getBTerms] {
 
 # SLICES
 # Every lane pipeline flop lies inside its lane's slice region.
-set slice_x0 [expr {$core_x0 + round(($macro_column_x + $slice_west_offset - $core_x0) / $site_width) * $site_width}]
+set slice_x0 [expr {$core_x0 + round(($macro_east_column_x + $slice_west_offset - $core_x0) / $site_width) * $site_width}]
 set outside 0
 set pipeline 0
 foreach inst [$block getInsts] {
@@ -331,8 +334,9 @@ foreach net {VDD VSS} {
     }
   }
 }
-# Two M5 straps of each rail cross every macro, and at least three M9 straps lie
-# under every pad column of their rail.
+# Two M5 straps of each rail cross every macro. Every bump pad that lies over the
+# die at all has M9 straps under the part that does: three under each pad of a
+# whole column, and two under a pad that the die's edge cuts.
 proc straps {net layer} {
   global block
   set found {}
@@ -345,10 +349,17 @@ proc straps {net layer} {
   }
   return $found
 }
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getName] [$inst getBBox]
+  }
+}
+set die_x1 [um [$die xMax]]
+set die_y1 [um [$die yMax]]
 foreach net {VDD VSS} {
   set m5 [straps $net M5]
-  dict for {index inst} $macros {
-    set box [$inst getBBox]
+  foreach {name box} $macro_boxes {
     set across 0
     foreach strap $m5 {
       lassign $strap x0 y0 x1 y1
@@ -357,21 +368,39 @@ foreach net {VDD VSS} {
       }
     }
     if {$across < 2} {
-      fail "$across $net M5 straps cross macro [$inst getName]"
+      fail "$across $net M5 straps cross macro $name"
     }
   }
+
+  # Pads column by column
   set m9 [straps $net M9]
-  for {set column [expr {$net eq "VDD" ? 0 : 1}]} {($column + 0.5) * $pad_pitch / 2 + $pad_size / 2 <= [um [$die xMax]]} {incr column 2} {
-    set middle [expr {($column + 0.5) * $pad_pitch / 2}]
-    set under 0
-    foreach strap $m9 {
-      set x [um [expr {([lindex $strap 0] + [lindex $strap 2]) / 2}]]
-      if {abs($x - $middle) < $pad_size / 2} {
-        incr under
+  lassign [dict get $pad_first $net] first_x first_y
+  for {set x $first_x} {$x - $pad_size / 2 < $die_x1} {set x [expr {$x + $pad_pitch}]} {
+    set pad_x0 [expr {$x - $pad_size / 2}]
+    set pad_x1 [expr {min($x + $pad_size / 2, $die_x1)}]
+    set whole [expr {$x + $pad_size / 2 <= $die_x1}]
+    set fewest ""
+    for {set y $first_y} {$y - $pad_size / 2 < $die_y1} {set y [expr {$y + $pad_pitch}]} {
+      set pad_y0 [expr {$y - $pad_size / 2}]
+      set pad_y1 [expr {min($y + $pad_size / 2, $die_y1)}]
+      set under 0
+      foreach strap $m9 {
+        lassign [lmap value $strap {um $value}] x0 y0 x1 y1
+        if {$x0 >= $pad_x0 && $x1 <= $pad_x1 && $y0 < $pad_y1 && $y1 > $pad_y0} {
+          incr under
+        }
+      }
+      if {$whole} {
+        if {$fewest eq "" || $under < $fewest} {
+          set fewest $under
+        }
+      } elseif {$under < 2} {
+        fail [format "%d %s M9 straps lie under the pad at (%.1f, %.1f) um, which reaches %.1f um over the die, where 2 are needed" \
+          $under $net $x $y [expr {$pad_x1 - $pad_x0}]]
       }
     }
-    if {$under < 3} {
-      fail [format "%d %s M9 straps lie under the pad column at %.1f um" $under $net $middle]
+    if {$whole && $fewest < 3} {
+      fail [format "%d %s M9 straps lie under the pad column at %.1f um" $fewest $net $x]
     }
   }
 }

@@ -73,6 +73,8 @@ foreach blockage [$block getBlockages] {
 set outline [open $build/outline.txt a]
 puts $outline [format "lane_blocked_um2 %.1f" $blocked]
 puts $outline [format "macro_pitch_least_um %.3f" [expr {$macro_height + 2 * $macro_halo}]]
+puts $outline "macro_slots $pairs"
+puts $outline "lane_count $lane_count"
 close $outline
 
 # TAPS

@@ -13,18 +13,34 @@ foreach inst [$block getInsts] {
   }
 }
 set macro_height [expr {double([[[lindex $macros 0] getMaster] getHeight]) / $dbu}]
-set column_pitch [expr {min($macro_pitch, ($control_y0 - $core_y0) / [llength $macros])}]
-set column_pitch [expr {max($column_pitch, $macro_height + 2 * $macro_halo)}]
-set column_y0 [expr {$lane_middle - [llength $macros] / 2.0 * $column_pitch}]
-set column_y0 [expr {max($column_y0, $core_y0)}]
+if {$macro_arrangement eq "pairs"} {
+  # PAIRS
+  # With two passes, macros j and j + 3 feed the same lanes, so they stand side by
+  # side: macros 0 to 2 in the west column, 3 to 5 in the east one, the pairs on an
+  # even pitch about the middle of the lane bands.
+  set pairs [expr {[llength $macros] / 2}]
+  set column_pitch [expr {min($macro_pitch, ($control_y0 - $core_y0) / $pairs)}]
+  set column_pitch [expr {max($column_pitch, $macro_height + 2 * $macro_halo)}]
+  set column_y0 [expr {max($lane_middle - $pairs / 2.0 * $column_pitch, $core_y0)}]
+  set column_xs [list $macro_column_x $macro_east_column_x]
+} else {
+  set pairs [llength $macros]
+  set column_pitch [expr {min($macro_pitch, ($control_y0 - $core_y0) / [llength $macros])}]
+  set column_pitch [expr {max($column_pitch, $macro_height + 2 * $macro_halo)}]
+  set column_y0 [expr {$lane_middle - [llength $macros] / 2.0 * $column_pitch}]
+  set column_y0 [expr {max($column_y0, $core_y0)}]
+  set column_xs [list $macro_column_x]
+}
 foreach inst $macros {
   set name [$inst getName]
   if {![regexp {gen_macro\\?\[(\d+)\\?\]} $name -> index]} {
     error "macro $name has no column index"
   }
-  set y [expr {$column_y0 + ($index + 0.5) * $column_pitch - $macro_height / 2}]
+  set slot [expr {$index % $pairs}]
+  set column_x [lindex $column_xs [expr {$index / $pairs}]]
+  set y [expr {$column_y0 + ($slot + 0.5) * $column_pitch - $macro_height / 2}]
   set y [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
-  set x [expr {$core_x0 + round(($macro_column_x - $core_x0) / $site_width) * $site_width}]
+  set x [expr {$core_x0 + round(($column_x - $core_x0) / $site_width) * $site_width}]
   place_macro -macro_name $name -location [list $x $y] -orientation MY
   $inst setPlacementStatus FIRM
 }

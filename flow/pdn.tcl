@@ -19,18 +19,29 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.352 -pitch 10.8 -offset 2.0
 
 # MESH
-# M9 straps come in groups of four, one group under each column of bump pads, so
-# at least three straps meet every pad even where the core edge cuts one.
+# M9 straps come in groups of four, one group under each column of bump pads. A
+# strap is drawn where both its edges lie inside the core, so a whole pad column
+# keeps at least three, and a pad that reaches only 8.4 um over the four-lane
+# die's east edge keeps two.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 for {set column 0} {$column * $pad_pitch / 2 < $die_width} {incr column} {
   set net [expr {$column % 2 ? "VSS" : "VDD"}]
   set middle [expr {($column + 0.5) * $pad_pitch / 2}]
+  set straps {}
   for {set strap 0} {$strap < 4} {incr strap} {
     set x [expr {$middle + ($strap - 1.5) * $pad_strap_pitch}]
-    if {$x - $pad_strap_width / 2 < $core_x0 || $x + $pad_strap_width / 2 > $core_x1} continue
-    add_pdn_stripe -grid core -layer M9 -nets $net -width $pad_strap_width -pitch [expr {2 * $die_width}] \
-      -offset [expr {$x - $core_x0}] -number_of_straps 1
+    if {$x - $pad_strap_width / 2 >= $core_x0 && $x + $pad_strap_width / 2 <= $core_x1} {
+      lappend straps $x
+    }
   }
+  if {![llength $straps]} continue
+
+  # pdngen centres a strap on its offset but refuses an offset that lies less than
+  # a whole strap width from the far core edge. Each column's straps are therefore
+  # given as one set from its west strap, which keeps every offset clear of the
+  # east edge.
+  add_pdn_stripe -grid core -layer M9 -nets $net -width $pad_strap_width -pitch $pad_strap_pitch \
+    -offset [expr {[lindex $straps 0] - $core_x0}] -number_of_straps [llength $straps]
 }
 
 # VIAS

@@ -12,19 +12,26 @@ proc bus {name first last} {
 set pin_groups {}
 
 # WEST: INGRESS
-# Each lane's 32 data bits face its own band. The request's control fields and the
+# The data bits rise from south to north in the transaction layer's order, an even
+# share of them beside each lane band. The request's control fields and the
 # handshake sit beside the control band, with in_ready at the north end.
+set band_bits [expr {256 / $lane_count}]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-  lappend pin_groups west "lane $lane" [bus in_data [expr {32 * $lane}] [expr {32 * $lane + 31}]]
+  lappend pin_groups west "lane $lane" [bus in_data [expr {$band_bits * $lane}] [expr {$band_bits * $lane + $band_bits - 1}]]
 }
 lappend pin_groups west control [concat [bus in_mask 0 31] [bus in_addr 0 34] [bus in_op 0 1] in_fmt [bus in_tag 0 11] in_valid in_ready]
 
 # EAST: MEMORY SIDE
+# Each band takes the elements that its lane works: element k, and with four lanes
+# element k + 4 as well.
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-  lappend pin_groups east "lane $lane" [concat \
-    [bus mem_wr_data [expr {32 * $lane}] [expr {32 * $lane + 31}]] \
-    [bus mem_wr_mask [expr {4 * $lane}] [expr {4 * $lane + 3}]] \
-    [bus mem_rsp_data [expr {32 * $lane}] [expr {32 * $lane + 31}]]]
+  set names {}
+  for {set element $lane} {$element < 8} {incr element $lane_count} {
+    lappend names {*}[bus mem_wr_data [expr {32 * $element}] [expr {32 * $element + 31}]] \
+      {*}[bus mem_wr_mask [expr {4 * $element}] [expr {4 * $element + 3}]] \
+      {*}[bus mem_rsp_data [expr {32 * $element}] [expr {32 * $element + 31}]]
+  }
+  lappend pin_groups east "lane $lane" $names
 }
 lappend pin_groups east control [concat \
   mem_wr_valid [bus mem_wr_addr 0 34] mem_wr_credit \

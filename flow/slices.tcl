@@ -3,7 +3,7 @@
 # edge. Its pipeline registers are fixed there in columns, one group of columns for
 # each stage from X0 in the west to W+1 in the east, with bits rising from the south
 # of the band, so each bit's path runs east along a few rows.
-set slice_x0 [expr {$core_x0 + round(($macro_column_x + $slice_west_offset - $core_x0) / $site_width) * $site_width}]
+set slice_x0 [expr {$core_x0 + round(($macro_east_column_x + $slice_west_offset - $core_x0) / $site_width) * $site_width}]
 set slice_x1 [expr {$core_x1 - $slice_east_margin}]
 set stages {x0 x1 x2 x3 w w1}
 set flop_height [expr {round($row_height * $dbu)}]
