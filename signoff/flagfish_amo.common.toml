@@ -579,5 +579,5 @@ committed = "views/flagfish_amo.lef"
 built = "build/handoff/flagfish_amo.lef"
 
 [[rebuilt]]
-committed = "views/flagfish_amo_*.lib"
-built = "build/handoff/flagfish_amo_*.lib"
+committed = "views/flagfish_amo_??.lib"
+built = "build/handoff/flagfish_amo_??.lib"

@@ -156,7 +156,7 @@ set channel [open [file join [file dirname [info script]] .. slices.tcl]]
 set body [read $channel]
 close $channel
 set figures {}
-foreach name {core_x0 core_y0 core_x1 lane_height lane_count macro_column_x slice_west_offset slice_east_margin site_width row_height} {
+foreach name {core_x0 core_y0 core_x1 lane_height lane_count macro_east_column_x slice_west_offset slice_east_margin site_width row_height} {
   lappend figures "set $name [set $name]"
 }
 set prologue {

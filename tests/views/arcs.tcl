@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. .. flow config.tcl]
 source [file join [file dirname [info script]] .. .. flow handoff libraries.tcl]
 set build $::env(HANDOFF_BUILD)
+set cell $::env(VIEWS_CELL)
 set corner $::env(VIEWS_CORNER)
 set side $::env(VIEWS_SIDE)
 set work $::env(VIEWS_WORK)
@@ -12,7 +13,7 @@ set grade $::env(VIEWS_GRADE)
 # register. A driver would see the model's pin as one lumped load where the netlist shields
 # it behind the wire, and long input wires then read up to 12 ps apart, which is
 # the driver's error and not the model's. Both sides read the same file.
-set channel [open $build/work/model_${grade}_func.sdc]
+set channel [open $::env(HANDOFF_WRITE)/work/model_${grade}_func.sdc]
 set constraints [read $channel]
 close $channel
 if {[regexp -line {^set_driving_cell } $constraints]} {
@@ -32,13 +33,13 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
-foreach library [corner_libraries $corner $build] {
+foreach library [corner_libraries $corner $::env(HANDOFF_WRITE)] {
   read_liberty $library
 }
 if {$side eq "netlist"} {
-  read_verilog $build/flagfish_amo.v
-  link_design flagfish_amo
-  read_spef $build/flagfish_amo_$corner.spef
+  read_verilog $build/$cell.v
+  link_design $cell
+  read_spef $build/${cell}_$corner.spef
 
   # The model's side instantiates the model in a wrapper with the same ports.
   set widths {}
@@ -57,12 +58,12 @@ if {$side eq "netlist"} {
     lassign $shape direction top
     puts $channel [expr {$top < 0 ? "  $direction $name;" : "  $direction \[$top:0\] $name;"}]
   }
-  puts $channel "  flagfish_amo u_block ([join [lmap name [dict keys $widths] {format .%s(%s) $name $name}] {, }]);"
+  puts $channel "  $cell u_block ([join [lmap name [dict keys $widths] {format .%s(%s) $name $name}] {, }]);"
   puts $channel "endmodule"
   close $channel
 } else {
-  read_lef $build/flagfish_amo.lef
-  read_liberty $build/flagfish_amo_$corner.lib
+  read_lef $build/$cell.lef
+  read_liberty $build/${cell}_$corner.lib
   read_verilog $work/model_top.v
   link_design flagfish_amo_model_top
 }

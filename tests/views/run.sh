@@ -3,6 +3,10 @@
 # judge sees a crash as a failure rather than stopping at the first one.
 set -u
 check=$VIEWS_CHECK
+
+# The views carry the level's name.
+export VIEWS_CELL=$FLOW_LEVEL
+
 rm -rf "$check"
 mkdir -p "$check/work"
 status=$check/status.txt
@@ -15,7 +19,7 @@ run() {
   echo "session $name $?" >> "$status"
 }
 
-run layout sh -c "python3 tests/views/layout.py $HANDOFF_BUILD/flagfish_amo.lef $HANDOFF_FLOW/final.def flagfish_amo $VIEWS_SITE > $check/layout.txt"
+run layout sh -c "python3 tests/views/layout.py $HANDOFF_BUILD/$VIEWS_CELL.lef $HANDOFF_FLOW/final.def $VIEWS_CELL $VIEWS_SITE > $check/layout.txt"
 
 for mode in $VIEWS_MODES; do
   for corner in $VIEWS_CORNERS; do

@@ -12,7 +12,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 unset -nocomplain ::env(SLICES_DB) ::env(SLICES_OUT)
-source $build/flagfish_amo_slices.tcl
+source $build/$::env(VIEWS_CELL)_slices.tcl
 
 set moved 0
 foreach inst [[ord::get_db_block] getInsts] {

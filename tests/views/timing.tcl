@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. .. flow config.tcl]
 source [file join [file dirname [info script]] .. .. flow handoff libraries.tcl]
 set build $::env(HANDOFF_BUILD)
+set cell $::env(VIEWS_CELL)
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
 set grade $::env(VIEWS_GRADE)
@@ -16,16 +17,16 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
-foreach library [corner_libraries $corner $build] {
+foreach library [corner_libraries $corner $::env(HANDOFF_WRITE)] {
   read_liberty $library
 }
-read_verilog $build/flagfish_amo.v
-link_design flagfish_amo
-read_spef $build/flagfish_amo_$corner.spef
+read_verilog $build/$cell.v
+link_design $cell
+read_spef $build/${cell}_$corner.spef
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
-read_sdc $build/flagfish_amo_${grade}_$mode.sdc
+read_sdc $build/${cell}_${grade}_$mode.sdc
 
 # SLACK
 set result [open $::env(VIEWS_RESULT) w]
