@@ -89,8 +89,8 @@ foreach {tie master} $spare_tie_cells {
 set core_clock [[$block findBTerm core_clk] getNet]
 
 # GROUP CENTRES
-# Lane bands: one group in the ingress and store strip west of the macros, and
-# the rest spread over the slices east of the hold keep-outs.
+# Lane bands: groups in the ingress and store strip west of the macros, and the
+# rest spread over the slices east of the hold keep-outs.
 set groups {}
 lassign $spare_control_grid columns rows
 set index 0
@@ -102,14 +102,57 @@ for {set row 0} {$row < $rows} {incr row} {
     incr index
   }
 }
+
+# The eight-lane block sets neither: one west group a band and none in the channel.
+if {![info exists spare_lane_west_columns]} {
+  set spare_lane_west_columns 1
+}
+if {![info exists spare_channel_group]} {
+  set spare_channel_group 0
+}
 set west_x1 [expr {double($macro_x0 - $halo) / $dbu}]
 set east_x0 [expr {double($macro_x1) / $dbu}]
+set channel_x [expr {double($macro_x0 + $macro_x1) / 2 / $dbu}]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set y [expr {$core_y0 + ($lane + 0.5) * $lane_height}]
-  lappend groups "spare_lane${lane}_g0" "lane $lane" [expr {($core_x0 + $west_x1) / 2}] $y $cells $core_clock
+  set centres {}
+  for {set column 0} {$column < $spare_lane_west_columns} {incr column} {
+    lappend centres [expr {$core_x0 + ($column + 0.5) * ($west_x1 - $core_x0) / $spare_lane_west_columns}] $y
+  }
+
+  # Channel group
+  # The channel between two macro columns is narrower than a group, so its group
+  # takes the band's longest run of rows clear of the macros and keep-outs, which
+  # lies between two macro pairs or beyond the outer ones.
+  if {$spare_channel_group} {
+    set band_y0 [expr {round(($core_y0 + $lane * $lane_height) * $dbu)}]
+    set band_y1 [expr {round(($core_y0 + ($lane + 1) * $lane_height) * $dbu)}]
+    set cursor $band_y0
+    set span [list $band_y0 $band_y0]
+    foreach box [lsort -integer -index 1 $boxes] {
+      lassign $box box_x0 box_y0 box_x1 box_y1
+      set end [expr {min($box_y0, $band_y1)}]
+      if {$end - $cursor > [lindex $span 1] - [lindex $span 0]} {
+        set span [list $cursor $end]
+      }
+      set cursor [expr {max($cursor, $box_y1)}]
+    }
+    if {$band_y1 - $cursor > [lindex $span 1] - [lindex $span 0]} {
+      set span [list $cursor $band_y1]
+    }
+    if {[lindex $span 1] - [lindex $span 0] < 2 * $height} {
+      error "spares: lane band $lane has no two rows clear of the macros for its channel group"
+    }
+    lappend centres $channel_x [expr {([lindex $span 0] + [lindex $span 1]) / 2.0 / $dbu}]
+  }
+
   for {set column 0} {$column < $spare_lane_columns} {incr column} {
-    set x [expr {$east_x0 + ($column + 0.5) * ($core_x1 - $east_x0) / $spare_lane_columns}]
-    lappend groups "spare_lane${lane}_g[expr {$column + 1}]" "lane $lane" $x $y $cells $core_clock
+    lappend centres [expr {$east_x0 + ($column + 0.5) * ($core_x1 - $east_x0) / $spare_lane_columns}] $y
+  }
+  set number 0
+  foreach {x centre_y} $centres {
+    lappend groups "spare_lane${lane}_g$number" "lane $lane" $x $centre_y $cells $core_clock
+    incr number
   }
 }
 

@@ -1,6 +1,7 @@
 include tools/checks_simulator.mk
 
-CHECKS_BUILD := build/checks
+# Each level checks in its own folder (build/checks, build/checks_l4).
+CHECKS_BUILD := $(LEVEL_BUILD:build/flow%=build/checks%)
 CHECKS_TIMEOUT := timeout 600
 
 .PHONY: check-reset-x check-scan-shift check-spares drc-windows
@@ -9,7 +10,7 @@ CHECKS_TIMEOUT := timeout 600
 # The RTL starts unknown, both reset pins fall at once, and the run is repeated with
 # both released, with the core reset alone released and with the APB reset alone released.
 RESET_X_BUILD ?= $(CHECKS_BUILD)/reset_x
-RESET_X_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RESET_X_RTL ?= $(DESIGN_RTL)
 RESET_X_SOURCES = tb/fakeregfile_32x46.v tb/ICGx2_ASAP7_75t_L.v $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv
 RESET_X_RUNS := reset-x-both reset-x-core reset-x-apb
 
@@ -17,22 +18,23 @@ RESET_X_RUNS := reset-x-both reset-x-core reset-x-apb
 
 check-reset-x: $(RESET_X_RUNS)
 
-$(RESET_X_RUNS): reset-x-%: $(RESET_X_SOURCES)
+$(RESET_X_RUNS): reset-x-%: $(RESET_X_SOURCES) $(DESIGN_JSON)
 	mkdir -p $(RESET_X_BUILD)
 	printf '%s\n' $(RESET_X_SOURCES) > $(RESET_X_BUILD)/$*.f
-	$(CHECKS_TIMEOUT) $(call CHECKS_SIMULATE,$(RESET_X_BUILD)/$*.f,reset_x_tb) +release=$* \
+	$(CHECKS_TIMEOUT) $(call CHECKS_SIMULATE,$(RESET_X_BUILD)/$*.f,reset_x_tb,$(DESIGN_DEFINES)) +release=$* \
 	  > $(RESET_X_BUILD)/$*.log 2>&1 || (tail -20 $(RESET_X_BUILD)/$*.log; false)
 	grep -x -B1 'RESET X PASS' $(RESET_X_BUILD)/$*.log
 
 # SCAN SHIFT
 # The chains are traced in the netlist first, which gives each chain's length and
 # inversions to the bench. Cell models come from the Liberty files of the flow.
+# Both levels have the same scan ports: 15 chains on core_clk and one on apb_clk.
 SCAN_NETLIST ?= $(FLOW_BUILD)/spares.v
 SCAN_SPARES ?= $(FLOW_BUILD)/spares.txt
 SCAN_PATCH ?=
 SCAN_CHAINS ?= core_clk:15 apb_clk:1
 SCAN_BUILD ?= $(CHECKS_BUILD)/scan_shift
-SCAN_LIBERTY = $(filter-out %/fakeregfile_32x46.lib,$(shell echo 'source flow/config.tcl; puts $$slow_libraries' | tclsh))
+SCAN_LIBERTY = $(filter-out %/fakeregfile_32x46.lib,$(shell echo 'source flow/config.tcl; puts $$slow_libraries' | FLOW_LEVEL=$(LEVEL) tclsh))
 SCAN_MODELS := tb/fakeregfile_32x46.v
 
 # The spare stage writes the stitched netlist, spares included, beside its database.
@@ -59,9 +61,10 @@ check-scan-shift: $(SCAN_NETLIST) $(SCAN_MODELS) $(SCAN_SPARES)
 # The spares in the netlist and the layout: the plan's kinds in every band, every
 # input tied within its group, every flop of a core group on core_clk and every
 # flop of an APB group on apb_clk, no output read, each at its place of insertion,
-# and every register within the plan's reach of a spare of each kind (an APB
-# register also within reach of an APB spare flop). CI runs it on the legal
-# placement, make signoff on the final layout.
+# every register within the plan's reach of a spare of each kind (an APB register
+# also within reach of an APB spare flop), and the spares 1 to 2% of the cells.
+# The plan comes from the settings of LEVEL. CI runs it on the legal placement,
+# make signoff on the final layout.
 # After a metal-only ECO, SPARES_LAYOUT names the patched netlist and DEF and
 # SPARES_PATCH the spare patch: the used spares are held to the patch, the free
 # ones to the rules above, and the reach over the free ones is given as well.

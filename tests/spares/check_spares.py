@@ -10,19 +10,27 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import netlist as verilog  # noqa: E402
 
 NAME = re.compile(r"^spare_(control|apb|lane\d+)_g(\d+)_(\w+)_(\d+)$")
-# Spare cells as a share of the netlist's cells, the plan's upper bound
-SHARE_LIMIT = 0.02
+# Spare cells as a share of the netlist's cells, the plan's bounds
+SHARE_LIMITS = (0.01, 0.02)
 ORIENT = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
 
 
 # PLAN
-# The mix, the grid and the reach come from the flow's settings, which the
-# plan's spare table gives.
+# The mix, the grid and the reach come from the flow's settings for the level in
+# FLOW_LEVEL, which the plan's spare table gives. The eight-lane block leaves the
+# west columns and the channel group unset, as the spare stage reads them.
 def read_plan():
     script = """
 source flow/config.tcl
+if {![info exists spare_lane_west_columns]} {
+  set spare_lane_west_columns 1
+}
+if {![info exists spare_channel_group]} {
+  set spare_channel_group 0
+}
 puts [list $spare_mix $spare_tie_cells $spare_control_grid $spare_lane_columns $spare_reach \
-  $control_band_height $lane_count $core_margin $core_width $core_height $tech_lef $cell_lefs]
+  $control_band_height $lane_count $core_margin $core_width $core_height $tech_lef $cell_lefs \
+  $spare_lane_west_columns $spare_channel_group]
 """
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     fields = tcl_list(text.strip())
@@ -43,7 +51,7 @@ puts [list $spare_mix $spare_tie_cells $spare_control_grid $spare_lane_columns $
         "kinds": kinds,
         "masters": masters,
         "control_groups": columns * rows,
-        "lane_groups": 1 + int(fields[3]),
+        "lane_groups": int(fields[12]) + int(fields[13]) + int(fields[3]),
         "reach": float(fields[4]),
         "control_height": float(fields[5]),
         "lanes": int(fields[6]),
@@ -443,8 +451,8 @@ def main():
 
     # SHARE
     share = len(spares) / len(design.instances)
-    if share > SHARE_LIMIT:
-        faults.append(f"spares are {100 * share:.2f}% of the cells, over {100 * SHARE_LIMIT:.1f}%")
+    if not SHARE_LIMITS[0] <= share <= SHARE_LIMITS[1]:
+        faults.append(f"spares are {100 * share:.2f}% of the cells, outside {100 * SHARE_LIMITS[0]:.0f} to {100 * SHARE_LIMITS[1]:.0f}%")
 
     # REPORT
     counts = {}
@@ -452,7 +460,7 @@ def main():
         band = NAME.match(name).group(1)
         counts[band] = counts.get(band, 0) + 1
     lines = [f"spares: {len(spares)} cells, " + ", ".join(f"{band} {count}" for band, count in sorted(counts.items())),
-             f"share: {100 * share:.2f}% of {len(design.instances)} cells (limit {100 * SHARE_LIMIT:.1f}%), "
+             f"share: {100 * share:.2f}% of {len(design.instances)} cells (limits {100 * SHARE_LIMITS[0]:.0f} to {100 * SHARE_LIMITS[1]:.0f}%), "
              f"{len(apb_registers)} registers on apb_clk"]
     if arguments.patch:
         plural = "" if len(rewired) == 1 else "s"
