@@ -35,20 +35,23 @@ all: place
 # equivalence proof of the globally placed netlist, the early constraint check,
 # our own floorplan, scan and spare checks and the ERRORS test. The function run
 # also judges the legal placement, which gives the die area of the outline goal.
-CI_BUILD := build/ci
+# The four-lane derivative takes the same path in a folder of its own.
 CI_CHECKS := check-design-files lane-test model-test check-reset-x place-ci equivalence check-early check-floorplan check-function \
+  check-scan-shift check-spares-placed check-errors-flag check-macro-clocks-rtl
+CI_CHECKS_L4 := check-reset-x place-ci equivalence check-early check-floorplan check-function \
   check-scan-shift check-spares-placed check-errors-flag check-macro-clocks-rtl
 
 ci:
-	$(MAKE) $(CI_CHECKS) FLOW_BUILD=$(CI_BUILD)
+	$(MAKE) $(CI_CHECKS) FLOW_BUILD=build/ci
+	$(MAKE) $(CI_CHECKS_L4) LEVEL=flagfish_amo_l4 FLOW_BUILD=build/ci_l4
 
 check-function: $(FLOW_BUILD)/place.odb
 	signoff run $(MAIN_CONFIG) --only lock,design,bench,coverage,mutants,placement,goals \
-	  -D flow=$(FLOW_BUILD) -D layout_def=$(FLOW_BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
+	  -D flow=$(FLOW_BUILD) -D layout_def=$(FLOW_BUILD)/place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_function$(LEVEL_SUFFIX)
 
 check-early: $(FLOW_BUILD)/spares.def
 	signoff run $(MAIN_CONFIG) --early $(FLOW_BUILD)/spares.def -D flow=$(FLOW_BUILD) \
-	  -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
+	  -j $(SIGNOFF_JOBS) --out build/signoff/ci_early$(LEVEL_SUFFIX)
 
 # SIGN-OFF
 # The layout from the sources, then our own checks of the targets that the

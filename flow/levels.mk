@@ -11,6 +11,7 @@ export FLOW_LEVEL := $(LEVEL)
 
 ifeq ($(LEVEL),flagfish_amo)
 DESIGN_JSON := design.json
+LEVEL_SUFFIX :=
 LEVEL_BUILD := build/flow
 LEVEL_PERIOD := 1111
 # Grades as GRADE:PERIOD_PS:CONFIGURATION; the first is the main one, at which the
@@ -18,6 +19,7 @@ LEVEL_PERIOD := 1111
 LEVEL_GRADES := 900:1111:flagfish_amo_900 800:1250:flagfish_amo
 else ifeq ($(LEVEL),flagfish_amo_l4)
 DESIGN_JSON := designs/flagfish_amo_l4.json
+LEVEL_SUFFIX := _l4
 LEVEL_BUILD := build/flow_l4
 LEVEL_PERIOD := 1250
 LEVEL_GRADES := 800:1250:flagfish_amo_l4
