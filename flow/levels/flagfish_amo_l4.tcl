@@ -9,7 +9,11 @@
 set core_width 68.256
 set core_height 136.620
 set lane_count 4
-set control_band_height 66.15
+# The control band's height at equal utilization by the unit areas is 66.15 um,
+# but after placement there (r38) the control band stood at 55.6% and the lane
+# bands at 69 to 72%, since the lane bands also take the ingress spill, the hold
+# buffers and the fixed slices. 60.48 um (224 rows) evens them out at about 62%.
+set control_band_height 60.48
 
 # MACROS
 # Macros j and j + 3 feed the same lanes in the two passes, so they stand in pairs,
@@ -21,10 +25,11 @@ set macro_east_column_x 33.0
 set macro_pitch 26.0                  ;# nominal pair pitch, closes up to fit the lane bands
 
 # SPARE CELLS
-# A band of 17.62 um leaves 20 - 8.81 - 2 = 9.2 um of reach along the rows, with
+# A band of 19.03 um leaves 20 - 9.52 - 2 = 8.5 um of reach along the rows, with
 # 2 um for the spread of a group's cells. The west strip (18.4 um wide) and the
 # slices east of the keep-outs (26.9 um) therefore take two columns of groups, and
 # the channel between the macro columns takes one group a band.
 set spare_lane_west_columns 2
 set spare_lane_columns 2
 set spare_channel_group 1
+
