@@ -24,7 +24,7 @@ include tests/levels/levels.mk
 include flow/handoff.mk
 include flow/eco.mk
 
-.PHONY: all ci check-function check-early signoff signoff-grades release release-grades timing-agreement check-vt-final check-scan-final \
+.PHONY: all ci check-function check-early signoff signoff-level signoff-grades release release-level release-grades timing-agreement check-final-def check-vt-final check-scan-final \
   check-spares-placed check-spares-final clean
 
 all: place
@@ -54,17 +54,22 @@ check-early: $(FLOW_BUILD)/spares.def
 	  -j $(SIGNOFF_JOBS) --out build/signoff/ci_early$(LEVEL_SUFFIX)
 
 # SIGN-OFF
-# The layout from the sources, then our own checks of the targets that the
-# sign-off command does not measure (floorplan and slices after placement and
-# after routing, SLVT share of the final netlist, reset X and the ERRORS test,
-# scan shift through the final netlist, spares), the abstract and timing models
-# that the runs compare with the committed ones, then the whole sign-off run of
-# each grade, whose figures go to runs/signoff.csv, and last the hand-off views
-# with their check against both runs.
+# For each level, the layout from the sources, then our own checks of the
+# targets that the sign-off command does not measure (floorplan and slices after
+# placement and after routing, SLVT share of the final netlist, reset X and the
+# ERRORS test, scan shift through the final netlist, spares, macro clocks, the
+# eight-lane layout against release 2.1's), the abstract and timing models that
+# the runs compare with the committed ones, then the whole sign-off run of each
+# grade, whose figures go to runs/signoff.csv, and last the hand-off views with
+# their check against the runs.
+LEVELS := flagfish_amo flagfish_amo_l4
 SIGNOFF_OWN_CHECKS := check-floorplan check-routed check-vt-final check-reset-x check-errors-flag check-scan-final \
-  check-spares-final check-macro-clocks
+  check-spares-final check-macro-clocks check-final-def
 
-signoff: signoff-inputs $(SIGNOFF_OWN_CHECKS)
+signoff:
+	set -e; for level in $(LEVELS); do $(MAKE) signoff-level LEVEL=$$level; done
+
+signoff-level: signoff-inputs $(SIGNOFF_OWN_CHECKS)
 	$(MAKE) handoff-views
 	$(MAKE) signoff-grades
 	$(MAKE) timing-agreement
@@ -78,7 +83,10 @@ signoff-grades:
 # planted fault must be caught, then the hand-off views and their check against
 # them. A release compares its figures with the committed record and cannot
 # write it, so the record comes from a make signoff run before it.
-release: signoff-inputs $(SIGNOFF_OWN_CHECKS)
+release:
+	set -e; for level in $(LEVELS); do $(MAKE) release-level LEVEL=$$level; done
+
+release-level: signoff-inputs $(SIGNOFF_OWN_CHECKS)
 	$(MAKE) handoff-views
 	$(MAKE) release-grades
 	$(MAKE) timing-agreement
@@ -86,6 +94,16 @@ release: signoff-inputs $(SIGNOFF_OWN_CHECKS)
 
 release-grades:
 	set -e; for config in $(GRADE_CONFIGS); do signoff run $$config -j $(SIGNOFF_JOBS) --release; done
+
+# The eight-lane block keeps release 2.1's layout: its final DEF must equal that
+# release's byte for byte. The derivative has no earlier layout.
+check-final-def: $(FLOW_BUILD)/final.def
+	@if [ -n "$(LEVEL_FINAL_DEF_MD5)" ]; then \
+	  echo "$(LEVEL_FINAL_DEF_MD5)  $(FLOW_BUILD)/final.def" | md5sum --check --strict \
+	    || { echo "FAIL $(FLOW_BUILD)/final.def differs from $(LEVEL_FINAL_DEF_NAME)"; false; }; \
+	else \
+	  echo "$(LEVEL) has no earlier layout to match"; \
+	fi
 
 # The flow's final timing of each grade beside that grade's sign-off figures.
 timing-agreement:

@@ -546,6 +546,14 @@ says = "0 VDD M9 straps lie under the pad column at 10.0 um"
 needs = ["$flow/place.odb"]
 release = true
 
+[[fault]]
+name = "cut_pad_straps"
+build = "make LEVEL=$level fault-cut_pad_straps"
+command = "make LEVEL=$level --assume-old=$flow/place.odb check-floorplan"
+says = "0 VSS M9 straps lie under the pad at (70.0, 30.0) um"
+needs = ["$flow/place.odb"]
+release = true
+
 # Floorplan check on the final database
 [[fault]]
 name = "lane_flop_outside_routed"

@@ -10,10 +10,10 @@ set lane_height [expr {double($control_y0 - [$core yMin]) / $lane_count}]
 set rows [expr {2 * round($lane_height / $dbu / (2 * $row_height))}]
 set shift [expr {round($rows * $row_height * $dbu)}]
 
-# CONTROL CELLS INTO LANE 7
+# CONTROL CELLS INTO THE TOP LANE
 # The cells in the lowest lane height of the control band, east of the slice
 # boundary, drop by that height. Cells west of it would land in a macro keep-out.
-set slice_x0 [expr {round(($macro_column_x + $slice_west_offset) * $dbu)}]
+set slice_x0 [expr {round(($macro_east_column_x + $slice_west_offset) * $dbu)}]
 set moved 0
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || ![$inst isPlaced] || [[$inst getMaster] getType] ne "CORE"} continue
