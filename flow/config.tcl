@@ -158,6 +158,8 @@ set route_layer_adjustments {M1 1.0 M2-M7 0.25}
 set route_bottom_layer M2
 set route_setup_margin 10
 set route_hold_margin 5
+set route_repair_design 0      ;# electrical repair on the global routes, per level
+set route_slew_margin 20      ;# percent below the slew and capacitance limits
 
 # HOLD ECO
 # The routed design is repaired for hold on the extraction that sign-off runs,
@@ -165,6 +167,9 @@ set route_hold_margin 5
 # and has room for the 4 to 6 ps that flat timing at the top takes.
 set eco_hold_margin 12
 set eco_setup_margin 10
+set eco_repair_design 0        ;# electrical repair after hold, per level
+set eco_slew_margin 5         ;# percent below the slew and capacitance limits
+set eco_keepout {}             ;# width and half height of a strip kept from new cells
 
 # EXTRACTION
 # The technology LEF gives the cuts no resistance. They take the platform's

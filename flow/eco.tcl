@@ -115,6 +115,14 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 set_dont_use [get_lib_cells $hold_delay_cells]
 
+# ELECTRICAL REPAIR
+# A hold buffer on a long net behind a weak driver can take it over the slew
+# limit (the derivative's r41: 19 pins at SS). Where a level asks for it, the
+# pins over the limit less the margin are repaired after hold.
+if {$eco_repair_design} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+}
+
 # Cells that are new or were resized stay movable; every other cell is locked
 # while the new ones are legalized, and the wires of every net on a changed
 # cell are taken up for the router.
@@ -129,8 +137,24 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# A level may keep the new cells out of a crowded spot: a strip along the east
+# edge, so wide, and so high on each side of the lane bands' north edge. There
+# the derivative's ECO routing left 21 and 67 markers (r38, r40).
+set keepout ""
+if {[llength $eco_keepout]} {
+  lassign $eco_keepout width height
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set boundary [expr {[$core yMax] - round($control_band_height * $dbu)}]
+  set keepout [odb::dbBlockage_create $block [expr {[$core xMax] - round($width * $dbu)}] \
+    [expr {$boundary - round($height * $dbu)}] [$core xMax] [expr {$boundary + round($height * $dbu)}]]
+}
 join_control_band
 detailed_placement
+if {$keepout ne ""} {
+  odb::dbBlockage_destroy $keepout
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -28,6 +28,9 @@ global_route -congestion_report_file $build/route_congestion.rpt
 # the clock tree.
 estimate_parasitics -global_routing
 global_route -start_incremental
+if {$route_repair_design} {
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+}
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $route_hold_margin

@@ -24,6 +24,21 @@ set macro_column_x 20.0
 set macro_east_column_x 33.0
 set macro_pitch 26.0                  ;# nominal pair pitch, closes up to fit the lane bands
 
+# ROUTING
+# At 1.25 ns setup repair leaves weak drivers on long nets, which the routed
+# wires put over the slew limit (44 to 51 pins at SS in r38 and r39). Slew and
+# load are repaired on the global routes, where the detailed route still takes
+# the new cells; in the hold ECO the same repair left 67 router markers (r40).
+set route_repair_design 1
+
+# HOLD ECO
+# The ECO's hold buffers took 19 pins of r41 over the slew limit, and its new
+# cells crowd the east end of the lane bands' north edge, where its routing left
+# markers (r38, r40). It repairs slew after hold and keeps its new cells 4 um
+# off that edge over the east 14 um.
+set eco_repair_design 1
+set eco_keepout {14 4}
+
 # SPARE CELLS
 # A band of 19.03 um leaves 20 - 9.52 - 2 = 8.5 um of reach along the rows, with
 # 2 um for the spread of a group's cells. The west strip (18.4 um wide) and the

@@ -1,5 +1,6 @@
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -8,11 +9,11 @@ import klayout.db as db
 
 # WINDOW GRID
 # Sign-off's DRC runs the deck on clips of the layout, each a window of a grid of
-# 8 columns by 16 rows over the die, widened by a margin. A clip keeps every shape
-# that touches it, so rails and straps reach far beyond it; vias do not, and their
-# extent gives the window.
-COLUMNS = 8
-ROWS = 16
+# about 10 um squares over the die (8 columns by 16 rows at eight lanes, 8 by 14
+# at four), widened by a margin. A clip keeps every shape that touches it, so
+# rails and straps reach far beyond it; vias do not, and their extent gives the
+# window.
+WINDOW_UM = 10.0
 VIA_LAYERS = [(18, 0), (21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0)]
 TOLERANCE_UM = 1.5
 
@@ -36,8 +37,9 @@ def window_of(path):
     right = sorted(box.right for box in boxes)[len(boxes) // 2]
     bottom = sorted(box.bottom for box in boxes)[len(boxes) // 2]
     top_edge = sorted(box.top for box in boxes)[len(boxes) // 2]
-    width = die.width() / COLUMNS
-    height = die.height() / ROWS
+    grid = (math.ceil(die.width() / WINDOW_UM), math.ceil(die.height() / WINDOW_UM))
+    width = die.width() / grid[0]
+    height = die.height() / grid[1]
     centre_x = (left + right) / 2
     centre_y = (bottom + top_edge) / 2
     column = int(centre_x // width)
@@ -45,7 +47,7 @@ def window_of(path):
     offset = max(abs(centre_x - (column + 0.5) * width), abs(centre_y - (row + 0.5) * height))
     if offset > TOLERANCE_UM:
         return None, f"{path}: window centre ({centre_x:.2f}, {centre_y:.2f}) is {offset:.2f} um off the grid"
-    return (column, row), None
+    return (column, row, grid), None
 
 
 def main():
@@ -57,6 +59,7 @@ def main():
     covered = {}
     faults = []
     rows = []
+    grids = set()
     for given in arguments.runs:
         label, _, folder = given.partition("=")
         paths = glob.glob(os.path.join(folder, "window*.gds"))
@@ -69,12 +72,17 @@ def main():
             if fault:
                 faults.append(fault)
                 continue
+            grids.add(window[2])
+            window = window[:2]
             windows.append(window)
             covered.setdefault(window, label)
         new = sum(1 for window in windows if covered[window] == label)
         print(f"{label}: {len(windows)} windows, {new} not checked before")
         rows.append((label, windows))
 
+    if len(grids) != 1:
+        sys.exit(f"FAIL the draws give {len(grids)} window grids: {sorted(grids)}")
+    COLUMNS, ROWS = grids.pop()
     with open(arguments.output, "w") as table:
         table.write("window,column,row,first_draw,draws\n")
         for row in range(ROWS):
