@@ -192,21 +192,21 @@ check-routed: $(FINAL_BUILD)/final.def
 	grep -E "utilization|check:|slices:|^Macro clock:" $(FINAL_BUILD)/check_routed.log
 
 # PICTURE
-picture: doc/layout_placed.png doc/layout.png doc/layout_units.png
+picture: doc/layout_placed$(LEVEL_SUFFIX).png doc/layout$(LEVEL_SUFFIX).png doc/layout_units$(LEVEL_SUFFIX).png
 
 # The picture is cut to 16 colours to stay small in the repository.
-doc/layout_placed.png: $(FLOW_BUILD)/place.odb flow/picture.tcl
+doc/layout_placed$(LEVEL_SUFFIX).png: $(FLOW_BUILD)/place.odb flow/picture.tcl
 	FLOW_PICTURE_DEF=$(FLOW_BUILD)/place.def FLOW_PICTURE=$(FLOW_BUILD)/layout_placed.png $(LAYOUT_PICTURE) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || (tail -5 $(FLOW_BUILD)/picture.log; false)
 	convert $(FLOW_BUILD)/layout_placed.png -colors 16 PNG8:$@
 
-doc/layout.png: $(FLOW_BUILD)/final.def flow/picture.tcl
+doc/layout$(LEVEL_SUFFIX).png: $(FLOW_BUILD)/final.def flow/picture.tcl
 	FLOW_PICTURE_DEF=$(FLOW_BUILD)/final.def FLOW_PICTURE=$(FLOW_BUILD)/layout.png $(LAYOUT_PICTURE) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || (tail -5 $(FLOW_BUILD)/picture.log; false)
 	convert $(FLOW_BUILD)/layout.png -colors 16 PNG8:$@
 
 # The README picture: cells coloured by unit, with the bands, macros and pins and
 # no wiring. It is drawn in 17 colours, so the cut to 32 loses none of them.
 FLOW_PICTURE_INPUTS := $(shell echo 'source flow/config.tcl; puts "-rd \x27lef_files=$$tech_lef $$cell_lefs\x27 -rd lane_count=$$lane_count -rd core_margin=$$core_margin"' | FLOW_LEVEL=$(LEVEL) tclsh)
-doc/layout_units.png: $(FLOW_BUILD)/final.def flow/picture_units.py
+doc/layout_units$(LEVEL_SUFFIX).png: $(FLOW_BUILD)/final.def flow/picture_units.py
 	$(LAYOUT_MERGE) -rd def_file=$< $(FLOW_PICTURE_INPUTS) -rd output=$(FLOW_BUILD)/layout_units.png -r flow/picture_units.py > $(FLOW_BUILD)/picture_units.log 2>&1 || (tail -5 $(FLOW_BUILD)/picture_units.log; false)
 	grep "^Picture" $(FLOW_BUILD)/picture_units.log
 	convert $(FLOW_BUILD)/layout_units.png -colors 32 PNG8:$@

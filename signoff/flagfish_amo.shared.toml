@@ -78,7 +78,7 @@ reason = "held while the synchronized acknowledge is high; the APB side takes th
 [[fault]]
 name = "slvt_everywhere"
 build = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $flow/final.v"
-command = "make LEVEL=$level --assume-old=$flow/final.def check-vt-final"
+command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/final.def check-vt-final"
 says = "100.0% (limit 32%)"
 needs = ["$flow/final.v"]
 release = true
@@ -86,7 +86,7 @@ release = true
 # Reset X in the RTL
 [[fault]]
 patch = "tests/faults/flush_reset_dropped.patch"
-command = "make LEVEL=$level check-reset-x"
+command = "make LEVEL=$level FLOW_BUILD=$flow check-reset-x"
 says = "flush_ready is unknown"
 release = true
 
@@ -95,7 +95,7 @@ release = true
 [[fault]]
 name = "errors_event_wins"
 build = "python3 tests/faults/errors_event_wins.py rtl/flagfish_regs.sv"
-command = "make LEVEL=$level check-errors-flag"
+command = "make LEVEL=$level FLOW_BUILD=$flow check-errors-flag"
 says = "ERRORS FLAG FAIL:"
 release = true
 
@@ -103,7 +103,7 @@ release = true
 [[fault]]
 name = "clock_gate_test_off"
 build = "python3 tests/faults/clock_gate_test_off.py $flow/final.v"
-command = "make LEVEL=$level --assume-old=$flow/final.def check-scan-final"
+command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/final.def check-scan-final"
 says = "SCAN SHIFT FAIL"
 needs = ["$flow/final.v"]
 release = true
@@ -112,7 +112,7 @@ release = true
 [[fault]]
 name = "macro_gate_open"
 build = "python3 tests/faults/macro_gate_open.py $flow/final.v"
-command = "make LEVEL=$level --assume-old=$flow/final.def check-macro-clocks"
+command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/final.def check-macro-clocks"
 says = "MACRO CLOCKS FAIL u_store.gen_macro[2].u_sram.u_macro/rclk: rising edge in an idle cycle"
 needs = ["$flow/final.v"]
 release = true

@@ -450,32 +450,32 @@ sources.VSS = [
 # Floorplan check after placement
 [[fault]]
 name = "lane_flop_outside_placed"
-build = "make LEVEL=$level fault-lane_flop_outside"
-command = "make LEVEL=$level --assume-old=$flow/place.odb check-floorplan"
+build = "make LEVEL=$level FLOW_BUILD=$flow fault-lane_flop_outside"
+command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/place.odb check-floorplan"
 says = "outside the slice region of lane 3"
 needs = ["$flow/place.odb"]
 release = true
 
 [[fault]]
 name = "pin_wrong_edge"
-build = "make LEVEL=$level fault-pin_wrong_edge"
-command = "make LEVEL=$level --assume-old=$flow/place.odb check-floorplan"
+build = "make LEVEL=$level FLOW_BUILD=$flow fault-pin_wrong_edge"
+command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/place.odb check-floorplan"
 says = "pin in_valid is on the north side, not west"
 needs = ["$flow/place.odb"]
 release = true
 
 [[fault]]
 name = "pin_above_m7"
-build = "make LEVEL=$level fault-pin_above_m7"
-command = "make LEVEL=$level --assume-old=$flow/place.odb check-floorplan"
+build = "make LEVEL=$level FLOW_BUILD=$flow fault-pin_above_m7"
+command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/place.odb check-floorplan"
 says = "pin apb_psel lies above M7"
 needs = ["$flow/place.odb"]
 release = true
 
 [[fault]]
 name = "band_over_limit"
-build = "make LEVEL=$level fault-band_over_limit"
-command = "make LEVEL=$level --assume-old=$flow/place.odb check-floorplan"
+build = "make LEVEL=$level FLOW_BUILD=$flow fault-band_over_limit"
+command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/place.odb check-floorplan"
 says = "FAIL lane 3 band utilization"
 needs = ["$flow/place.odb"]
 release = true
@@ -483,47 +483,47 @@ release = true
 [[fault]]
 name = "starting_utilization"
 build = "sed -i 's/^utilization .*/utilization 0.45/' $flow/outline.txt"
-command = "make LEVEL=$level --assume-old=$flow/place.odb check-floorplan"
+command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/place.odb check-floorplan"
 says = "starting utilization is 45.0%, not 54%"
 needs = ["$flow/place.odb"]
 release = true
 
 [[fault]]
 name = "macro_turned"
-build = "make LEVEL=$level fault-macro_turned"
-command = "make LEVEL=$level --assume-old=$flow/place.odb check-floorplan"
+build = "make LEVEL=$level FLOW_BUILD=$flow fault-macro_turned"
+command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/place.odb check-floorplan"
 says = "is turned R0, not MY"
 needs = ["$flow/place.odb"]
 release = true
 
 [[fault]]
 name = "keepout_cell"
-build = "make LEVEL=$level fault-keepout_cell"
-command = "make LEVEL=$level --assume-old=$flow/place.odb check-floorplan"
+build = "make LEVEL=$level FLOW_BUILD=$flow fault-keepout_cell"
+command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/place.odb check-floorplan"
 says = "lies in the hold keep-out of macro"
 needs = ["$flow/place.odb"]
 release = true
 
 [[fault]]
 name = "scan_out_cut"
-build = "make LEVEL=$level fault-scan_out_cut"
-command = "make LEVEL=$level --assume-old=$flow/place.odb check-floorplan"
+build = "make LEVEL=$level FLOW_BUILD=$flow fault-scan_out_cut"
+command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/place.odb check-floorplan"
 says = "chain 3 does not reach scan_out[3]"
 needs = ["$flow/place.odb"]
 release = true
 
 [[fault]]
 name = "pad_column_straps"
-build = "make LEVEL=$level fault-pad_column_straps"
-command = "make LEVEL=$level --assume-old=$flow/place.odb check-floorplan"
+build = "make LEVEL=$level FLOW_BUILD=$flow fault-pad_column_straps"
+command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/place.odb check-floorplan"
 says = "0 VDD M9 straps lie under the pad column at 10.0 um"
 needs = ["$flow/place.odb"]
 release = true
 
 [[fault]]
 name = "cut_pad_straps"
-build = "make LEVEL=$level fault-cut_pad_straps"
-command = "make LEVEL=$level --assume-old=$flow/place.odb check-floorplan"
+build = "make LEVEL=$level FLOW_BUILD=$flow fault-cut_pad_straps"
+command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/place.odb check-floorplan"
 says = "0 VSS M9 straps lie under the pad at (70.0, 30.0) um"
 needs = ["$flow/place.odb"]
 release = true
@@ -531,8 +531,8 @@ release = true
 # Floorplan check on the final database
 [[fault]]
 name = "lane_flop_outside_routed"
-build = "make LEVEL=$level fault-lane_flop_outside FAULT_DB=$flow/final.odb"
-command = "make LEVEL=$level --assume-old=$flow/final.def check-routed"
+build = "make LEVEL=$level FLOW_BUILD=$flow fault-lane_flop_outside FAULT_DB=$flow/final.odb"
+command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/final.def check-routed"
 says = "outside the slice region of lane 3"
 needs = ["$flow/final.odb"]
 release = true
@@ -541,7 +541,7 @@ release = true
 [[fault]]
 name = "spare_moved"
 build = "python3 tests/faults/spare_moved.py $flow/final.def spare_lane1_g2_xor_0"
-command = "make LEVEL=$level --assume-old=$flow/final.def --assume-old=$flow/spares.txt check-spares"
+command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/final.def --assume-old=$flow/spares.txt check-spares"
 says = "spare_lane1_g2_xor_0 moved from"
 needs = ["$flow/final.def", "$flow/final.v", "$flow/spares.txt"]
 release = true
@@ -549,8 +549,19 @@ release = true
 [[fault]]
 name = "spare_apb_reclocked"
 build = "python3 tests/faults/spare_apb_reclocked.py $flow/final.v spare_apb_g1_dff_0"
-command = "make LEVEL=$level --assume-old=$flow/final.def --assume-old=$flow/spares.txt check-spares"
+command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/final.def --assume-old=$flow/spares.txt check-spares"
 says = "spare_apb_g1_dff_0/CLK is not clocked by apb_clk"
 needs = ["$flow/final.def", "$flow/final.v", "$flow/spares.txt"]
 release = true
 
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models, under the derivative's cell name,
+# equal those built from this layout.
+[[rebuilt]]
+committed = "views/flagfish_amo_l4.lef"
+built = "build/handoff_l4/flagfish_amo_l4.lef"
+
+[[rebuilt]]
+committed = "views/flagfish_amo_l4_??.lib"
+built = "build/handoff_l4/flagfish_amo_l4_??.lib"

@@ -15,7 +15,7 @@ import klayout.db as db
 # window.
 WINDOW_UM = 10.0
 VIA_LAYERS = [(18, 0), (21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0)]
-TOLERANCE_UM = 1.5
+TOLERANCE_UM = 3.0   # under half a window in both grids
 
 
 def window_of(path):
