@@ -11,7 +11,9 @@ stage, made during the RTL work, which the extended pipeline model checks (3,388
 states, no error, 145 s). C1, the ERRORS flag of STATUS, was made in metal on release
 1.1's spare cells for release 1.2 and is in the sources from release 2.0 on. G1 is the
 900 MHz speed grade of release 2.0, and P1 the power recovery of release 2.1. R19, C1,
-G1 and P1 have not been through a review of their own. The plan and the interface specification carry every fix.
+G1 and P1 have not been through a review of their own. D1 to D7 come from a review of the
+plan's section on the four-lane derivative, its limits and the eight-lane block's
+specification, RTL, bench and flow, for release 3.0. The plan and the interface specification carry every fix.
 
 A row is passed when every run that covers it has run and passes, and open otherwise.
 Bench runs up to R19 are those of the testbench at 5f1eb6b, which passes all 11 runs at
@@ -19,7 +21,8 @@ Bench runs up to R19 are those of the testbench at 5f1eb6b, which passes all 11 
 Verilator. The testbench gained a 12th run, ``errors``, in release 1.2, and release 2.0's
 testbench is release 1.2's. A case name in quotes is a case inside the named run. Model
 runs are those of the model checks document. Flow runs are the recorded runs r01 to r13,
-r18 to r22 for release 1.2, r24 to r28 for release 2.0, and r29 on for release 2.1.
+r18 to r22 for release 1.2, r24 to r28 for release 2.0, r29 to r36 for release 2.1, and
+r37 on for release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -287,3 +290,86 @@ r18 to r22 for release 1.2, r24 to r28 for release 2.0, and r29 on for release 2
        clock tree stage's trace of every macro clock pin, the macro clock window in the
        final timing, sign-off's ``equiv``, ``rtl`` and ``power`` in both grades (r31)
      - passed (r31; the release runs are recorded in ``runs/``)
+   * - D1
+     - At the derivative's level the bench instantiates the top bare and may not override
+       a parameter, the top fixed ``LANES`` at 8, and the flow read only the file list, so
+       bench, coverage, mutants, equivalence and synthesis would all build eight lanes and
+       the bench would print ``FIGURE lanes 8``.
+     - serious
+     - One line of the top takes the default of ``LANES`` from ``FLAGFISH_LANES`` (8 when
+       absent), and ``designs/flagfish_amo_l4.json`` passes it to the bench, sign-off's
+       checks, synthesis, the equivalence reference and our simulations (plan, section
+       Lane count).
+     - the bench at the derivative's level printing ``FIGURE lanes 4`` in both
+       simulators, synthesis at 28,994 cells, ``make check-design-files``, the eight-lane
+       final DEF rebuilt byte for byte after the change
+     - passed (r46; the eight-lane final DEF rebuilt in an export of 7806ff4, and
+       ``check-final-def`` in the release runs)
+   * - D2
+     - With the memory data pins grouped by physical lane on both edges, the west pins
+       would run ``in_data[31:0]``, ``[159:128]``, ``[63:32]`` and so on, and half of
+       the 256 ingress wires would cross at the transaction layer.
+     - serious
+     - The west edge keeps ``in_data[0]`` to ``in_data[255]`` from south to north, and
+       only the east edge groups the memory data by the lane that works it (plan, section
+       Pins).
+     - the floorplan check's pin order after placement and on the final database, the
+       ingress setup slack after placement and at sign-off
+     - passed (r46: floorplan check after placement and after routing; ingress
+       +158.7 ps at the clock tree in r37, setup +75.3 ps at sign-off)
+   * - D3
+     - The eight-lane grid's M9 straps under the VSS pads at x = 70 um stand at 64, 68, 72
+       and 76 um, and the derivative's die ends at 70.416 um. The grid generator refused
+       the strap at 68 um (PDN-0185), and the floorplan check counted only whole pad
+       columns, so a cut pad with too few straps would pass.
+     - serious
+     - Each strap is drawn where its edges lie inside the core, given to the generator as
+       one set from the column's west strap, and the floorplan check counts the straps
+       under every pad over the die (three under a whole pad, two under a cut one), with
+       the drop worked out before (plan, section Power grid and drop).
+     - the floorplan check and its planted fault ``cut_pad_straps``, sign-off's ``grid``
+       and ``ir`` at the workload
+     - passed (r46: VDD 1.28%, VSS 1.20%; the planted fault fails the floorplan
+       check at both levels)
+   * - D4
+     - With lane bands near 18 um, one spare group west of the macros and three east of
+       them reached 27 to 29 um in the first trial, over the 20 um plan.
+     - serious
+     - Two groups west of the macros, one in the channel between the macro columns and two
+       east of the keep-outs in each band, 566 cells (plan, section Spare cells of the
+       derivative).
+     - the spare check after legal placement and on the final layout, with the two
+       planted spare faults
+     - passed (final layout of r46: 566 spares, 1.45% of the cells, reach at most
+       18.7 um; the planted faults at the release)
+   * - D5
+     - The power estimate took a duty of 18% for the macro ports, as if the workload took
+       14,000 cycles at half rate. Its fill and drain do not shrink, so it takes about 9,700
+       cycles, each port works in about 27% of them, the macros' Liberty power is about
+       7 mW, not 5, and the total about 25.5 mW, against a target of 26 mW.
+     - serious
+     - The estimate is set from the four-lane workload's own 9,648 cycles (27% duty),
+       25.6 mW, and the target is 28 mW (plan, section Power of the derivative).
+     - sign-off's ``power`` at TT under the four-lane workload at 1.25 ns, with its
+       breakdown beside release 2.1's 800 MHz figures
+     - passed (r46: 27.45 mW against 28 mW; plan, section Power of the
+       derivative)
+   * - D6
+     - Only M6 runs east-west over the macros' blockage, so the west column's nets across
+       the east column must fit in its M6 tracks.
+     - minor
+     - The nets across each east macro are counted against its free M6 tracks before the
+       arrangement is chosen.
+     - ``flow/macro_arrangement.tcl`` on both arrangements (r37): at most 46 of 226 free
+       tracks
+     - passed (r37)
+   * - D7
+     - Views renamed to ``flagfish_amo_l4`` are not the files that sign-off judged.
+     - minor
+     - A scripted rename of every view, and a check that each differs from what sign-off
+       judged only in the cell name, the GDS by an XOR of every layer (integration notes,
+       section Four-lane derivative).
+     - ``make handoff LEVEL=flagfish_amo_l4``: the rename check and the views check
+       against the derivative's sign-off run
+     - passed (RENAMED VIEWS PASS on r46's layout; the views check at the
+       release)

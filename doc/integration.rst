@@ -2,13 +2,15 @@ Flagfish-AMO integration notes
 ==============================
 
 Flagfish-AMO is one flat hard block, ``flagfish_amo``, with six 32x46 register-file macros
-inside. The switch places one in front of each of its 16 memory-facing ports. These notes
+inside, and a four-lane derivative of it, ``flagfish_amo_l4``. The switch places one in front of each of its 16 memory-facing ports. These notes
 give what the chip needs to place, clock, power, time and test it. The behaviour at its
 ports is specified in Flagfish-AMO ports and registers, and the floorplan, grid and clock
 tree in the plan.
 
-These notes are those of release 2.1, one layout in two speed grades, ``core_clk`` at
-900 MHz and at 800 MHz. Unless another run is named, the figures come from the sign-off
+These notes are those of release 3.0. Its eight-lane block is release 2.1's layout, one
+layout in two speed grades, ``core_clk`` at 900 MHz and at 800 MHz, and the sections below
+describe it unless they name the four-lane derivative, ``flagfish_amo_l4``, which has a
+section of its own (Four-lane derivative). Unless another run is named, the figures come from the sign-off
 runs of both grades in ``make signoff``, with extracted parasitics and 5% OCV at SS, TT and
 FF, and ``make release`` checked them again.
 
@@ -504,6 +506,99 @@ and a sign-off figure missing from the report. On r12's own layout it failed onc
 real, at ``mem_rsp_valid``, because the model writer takes the register with the latest
 data arrival, not the one with the least slack. A top that times against the models
 should keep a few ps at the memory-side inputs.
+
+Four-lane derivative
+--------------------
+
+``flagfish_amo_l4`` is release 2.1's RTL with four merge lanes, laid out in an outline
+of its own for a switch whose memory-facing ports take half the update bandwidth
+(12.8 GB/s). It takes one request per two cycles to distinct addresses and one every
+four cycles to a single address, at ``core_clk`` 800 MHz (1.25 ns) alone. Its ports,
+register map, clocks, resets, modes and port budgets are those of ``flagfish_amo`` at
+800 MHz, and so is its behaviour at the ports apart from the rate (CONFIG.LANES reads 4).
+It is release 3.0's new block. Release 3.0 ships the eight-lane block with release 2.1's
+layout unchanged beside it.
+
+Unless another run is named, the figures in this section come from the derivative's
+sign-off run r46, with extracted parasitics and 5% OCV at SS, TT and FF, which recorded
+its figures in ``runs/signoff.csv``.
+
+Cell name and views
+~~~~~~~~~~~~~~~~~~~
+
+Every view carries the cell name ``flagfish_amo_l4``, so both blocks can sit in one
+library. The layout's own design name is the RTL top's, ``flagfish_amo``, so ``make
+handoff LEVEL=flagfish_amo_l4`` writes the views from the signed-off layout under that
+name and renames them by script into ``build/handoff_l4/``. A check of our own holds each
+renamed view to what sign-off judged: the GDS by an XOR of every layer with the same layer
+list and no difference, and each text view line by line with the name mapped back, changed
+only in its declarations and comments. The views check then compares the renamed views
+with the derivative's sign-off run, as for the eight-lane block. The committed views are
+``views/flagfish_amo_l4.lef`` and ``views/flagfish_amo_l4_SS.lib``, TT and FF. The
+derivative has no earlier release, so it has no mask list.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 70.416 x 138.780 um (9,772 um2), a core of 68.256 x 136.620 um with a 1.08 um
+margin. The pins use the eight-lane block's edges, layers and spacing rules, and the same
+names and widths.
+
+=====  =====  =====  =========================================================================
+Edge   Pins   Layer  Order
+=====  =====  =====  =========================================================================
+West   340    M4     south to north: ``in_data[0]`` to ``in_data[255]``, 64 bits beside each
+                     of the four lane bands, then ``in_mask``, ``in_addr``, ``in_op``,
+                     ``in_fmt``, ``in_tag``, ``in_valid``, ``in_ready``
+East   630    M4     south to north: beside lane band k (k = 0 to 3), element k's
+                     ``mem_wr_data[32k+31:32k]``, ``mem_wr_mask[4k+3:4k]`` and
+                     ``mem_rsp_data[32k+31:32k]``, then element k + 4's, then the write,
+                     response and read control pins
+North  136    M5     as the eight-lane block
+South  33     M5     as the eight-lane block
+=====  =====  =====  =========================================================================
+
+The west edge keeps the transaction layer's bit order, as on the eight-lane block. The
+east edge groups the memory data by the lane that works it, so element k + 4 lies beside
+element k and not in bit order: the top's memory-side bus must be ordered to match. The
+lane bands are 19.03 um tall, so the 64 data pins beside a band lie on a pitch of about
+0.30 um and the 136 memory pins on about 0.14 um.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Power at TT under the four-lane workload at 1.25 ns is 27.4 mW, 19.8 mW of it in
+the macros (their Liberty model and the limits' 2 mW a macro, an estimate). The bump grid
+is the eight-lane block's, 40 um with 16 um pads, VDD pads at (10 + 40i, 10 + 40j) um and
+VSS pads at (30 + 40i, 30 + 40j) um from the die origin, unrotated and unmirrored. Over
+this die that is eight whole VDD pads (x = 10 and 50 um), three whole VSS pads (x = 30 um)
+and three VSS pads at x = 70 um that reach only 8.4 um over the east edge. The grid puts
+four M9 straps under each whole pad and two under the part of each cut pad over the die,
+and the drop was computed from those only. The static drop at the workload is 1.28% on VDD (8.9 mV, at macro 2) and 1.20% on
+VSS (8.4 mV, at macro 0), against 3%.
+
+Timing
+~~~~~~
+
+The port budgets, the reference registers' rule and the uncertainty are those of the
+800 MHz grade (sections Timing budgets and Hold at the ports). Setup at SS has +75.3 ps,
+hold at FF +2.1 ps at one scan input of the match unit's entry registers and +11.6 ps or
+more everywhere else. That input misses the +10 ps that the eight-lane block keeps for
+flat timing at the top, so a top that times the derivative flat must check it. The registers' mean insertion delay at SS is about 253 ps (r42), 14
+ps more than the eight-lane block's, which the top's clock must allow for. The stand-alone
+constraint files are ``flagfish_amo_l4_800_func.sdc`` and ``flagfish_amo_l4_800_shift.sdc``.
+
+What the top does alike
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Clocks, resets, scan (16 chains, ``scan_en`` and ``scan_in`` low in functional mode, the
+register files' contents lost in shift), spare cells and metal-only fixes, and the view
+set are as for the eight-lane block. The derivative has 566 spare cells in 42 groups (two
+west of the macros, one between the macro columns and two east of them in each lane band,
+the control band's 5 x 4 grid and two APB groups). The spare list is
+``flagfish_amo_l4_spares.csv``. The macros stand in two columns of three, in pairs that
+feed the same lanes, so the chip's merge must fill six empty register-file cells there as
+in the eight-lane block.
 
 Not covered
 -----------

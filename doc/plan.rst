@@ -848,6 +848,223 @@ cells of each band, sizing, SLVT use and the clock tree are release 1.2's, and t
 the flow's period. The final figures of both grades are in the integration notes (section
 Speed grades).
 
+Derivative: four lanes
+----------------------
+
+A cheaper switch gives its memory-facing ports half the update bandwidth (12.8 GB/s)
+and takes a four-lane derivative of the block, ``flagfish_amo_l4``. Its RTL is release
+2.1's with ``LANES`` = 4: lane k works word lanes k and k + 4 in two passes, so the block
+takes one request per two cycles to distinct addresses and one every four cycles to a
+single address. It is judged by its own limits at ``core_clk`` 1.25 ns alone, with the
+clocks, modes, resets, ports, port budgets, uncertainty, routing layers, drop limit and
+SRAM estimate of ``flagfish_amo``. The eight-lane block keeps release 2.1's layout.
+
+Lane count
+~~~~~~~~~~
+
+The bench may not override a parameter and instantiates the top bare, so the default of
+``LANES`` is the one line of the top that changes: it takes ``FLAGFISH_LANES`` when that
+define is given and 8 otherwise. ``designs/flagfish_amo_l4.json`` equals ``design.json``
+apart from ``"defines": {"FLAGFISH_LANES": "4"}``, which the sign-off command passes to the
+bench, coverage, mutants and its own proofs, and which the flow passes to synthesis, the
+equivalence reference and our simulations (``LEVEL=flagfish_amo_l4``, ``flow/levels.mk``).
+``make check-design-files`` holds the two design files to that. The eight-lane netlist is
+unchanged, and the locked bench prints ``FIGURE lanes 4`` at the derivative's level.
+
+Size
+~~~~
+
+Synthesis at four lanes gives 28,994 cells, 7,379 of them registers, against 37,339 and
+8,915 at eight lanes (``make unit-counts LEVEL=flagfish_amo_l4``, run r38). The lanes halve,
+and the write-back keeps more registers for the two passes.
+
+====================  =======  ==========  =========  ====================================
+Unit                  Band     Area (um2)  Registers  Against eight lanes
+====================  =======  ==========  =========  ====================================
+Merge lanes (4)       lane     1,171.7     1,672      half
+Ingress               lane     442.8       1,040      same
+Entry store           lane     397.2       900        same registers
+Match                 control  1,471.7     2,392      same
+Write-back            control  520.0       743        136 registers more for the passes
+Registers             control  301.4       487        same
+Stage control         control  90.2        81         same
+APB slave             control  26.5        58         same
+Total                          4,426.1     7,379      lane units 2,011.7, control 2,414.5
+====================  =======  ==========  =========  ====================================
+
+The register count adds the two reset synchronizers (6). The control units keep their
+size, so the control band takes a larger share of the derivative than of the eight-lane
+block.
+
+Outline
+~~~~~~~
+
+The outline follows the eight-lane block's rule at its freeze: the synthesized cells
+without scan by their LEF sizes (4,392.9 um2) and the six macros (612.9 um2) at 54%,
+twice as tall as wide, snapped to eight sites and two rows, with a 1.08 um margin. That
+is a core of 68.256 x 136.620 um and a die of 70.416 x 138.780 um (9,772.3 um2), at 53.7%
+starting utilization. The RTL is frozen, so the outline is fixed in the level's settings
+(``flow/levels/flagfish_amo_l4.tcl``) from the start, and the floorplan check holds the
+starting utilization within 2 points of 54%.
+
+Bands
+~~~~~
+
+The eight-lane block's rule gives the first bands (``flow/band_heights.py``). At equal
+utilization, 53.4% in both kinds of band, the control units need a band of 66.21 um, and
+the macros in pairs need only 45.0 um of lane bands, so the first control band was
+66.15 um (245 rows) along the north edge, with four lane bands of 17.62 um below, lane 0
+at the south. After placement (run r38) that control band stood at 55.6% and the lane
+bands at 69 to 72%, because the lane bands also take the ingress capture's spill, the
+fixed slice registers, the spares and later the hold buffers, which the unit areas do not
+count. Its hold ECO then left router markers where the lane bands meet the control band.
+The control band is therefore 60.48 um (224 rows), and the four lane bands 19.03 um each,
+which placed the control band at 60.4% and the lane bands at 62 to 68% (run r39).
+
+The control band holds the same units as in the eight-lane block, whose area does not
+shrink with the lanes. Each lane band holds twice the memory data of an eight-lane band,
+and its slice region covers it as before, from 12 um east of the east macro column to 4 um
+short of the east edge.
+
+Macros in pairs
+~~~~~~~~~~~~~~~
+
+Six macros in one column need 6 x 17.88 = 107.3 um, against 70.47 um of lane bands. In two
+passes lane k works word lane k (pass 0, macros 0 to 2) and word lane k + 4 (pass 1,
+macros 3 to 5), so macros j and j + 3 feed the same lanes: (0, 3) lanes 0 and 1, (1, 4)
+lanes 1 and 2, (2, 5) lanes 2 and 3. The macros therefore stand in pairs, 0 to 2 in a west
+column at x = 20 um and 3 to 5 in an east column at 33 um, each pair on the lanes that it
+feeds, all facing east (MY). The pairs take an even pitch over the lane bands, 25.38 um
+(the nominal 26 um does not fit), centred at 12.7, 38.1 and 63.5 um from the core's south
+edge. The channel between the columns (the west macros' hold keep-out and about 3 um more)
+takes the west column's hold buffers and address registers, and the west column's read
+data cross the east column. Only M6 runs east-west over the macros' M1 to M4 blockage, and
+the west column's nets across an east macro take at most 46 of the 226 M6 tracks left
+there by the grid (20%).
+
+The alternative, one column of six reaching 37 um into the control band, was laid out to
+the clock tree beside it (run r37). It had equal read data and ingress paths (within 5
+ps) and 17 fewer hold cells at the macro inputs, but 65 ps less on the address path, and
+its global route overflowed where the control band meets lane 3 east of the column, which
+the two macros in the control band crowd. With pairs the global route has no overflow.
+
+Pins
+~~~~
+
+The pins stay on the eight-lane block's edges, layers and spacing rules. The west edge
+keeps the transaction layer's bit order, ``in_data[0]`` to ``in_data[255]`` from south to
+north, 64 bits beside each lane band, and the control fields beside the control band as
+before. The store's registers hold the whole line and bring elements 4 to 7 to lanes 0 to
+3 for the second pass, so no ingress wire crosses another at the top. The east edge
+groups the memory data by the lane that works it: beside band k, element k's write data,
+write mask and response data, then element k + 4's. The integration notes give the order.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid is the eight-lane block's, and the bump pads keep the 40 um grid from the die
+origin. The narrower die carries eight whole VDD pads (columns at x = 10 and 50 um) but
+only three whole VSS pads (x = 30 um) and three that reach 8.4 um over the east edge
+(x = 70 um). Each M9 strap of a pad column is drawn where both its edges lie inside the
+core, which keeps four straps under each whole pad and two (at 64 and 68 um) under the cut
+ones. The grid generator refuses an offset that lies less than a strap's width from the
+far core edge, so each column's straps are given to it as one set from the west strap.
+The floorplan check counts the straps under every pad that lies over the die at all:
+three under a whole pad and two under the part of a cut pad over the die, and two M5
+straps of each rail across every macro. Its planted fault takes the straps from under
+the cut pads.
+
+==========================  ===========================  ===========================
+Feed                        Four lanes                   Eight lanes
+==========================  ===========================  ===========================
+VDD pads over the die       8 whole                      8 whole
+VDD straps under pads       32, 256 source points        32, 256 source points
+VSS pads over the die       3 whole, 3 cut (8.4 um)      4 whole, 4 cut (15.3 um)
+VSS straps under pads       18, 144 source points        28, 203 source points
+==========================  ===========================  ===========================
+
+At about 26 mW and 0.7 V each rail carries 37 mA, against 43 mA for the eight-lane block
+at 800 MHz, which measured 1.28% on VDD and 1.11% on VSS. Scaled by the current per strap
+under a pad, the derivative's VDD drop falls to 1.1%, and its VSS drop rises to 1.5%, since
+VSS has 18 straps under pads against 28. The macros in pairs lie between the VDD pad
+columns, so we expect VDD to come out above that scaling, but well under the 3% limit.
+Sign-off measures both rails (run r38).
+
+Spare cells
+~~~~~~~~~~~
+
+With the first lane bands of 17.62 um, one group west of the macros and three east of
+them reached 27 to 29 um, over the 20 um plan. Each band now gets a row of groups at its
+middle. Half the band (9.52 um in the bands of 19.03 um) and 2 um for the spread of a
+group's cells leave 8.5 um along the row, so groups may stand at most 17 um apart.
+
+* The west strip (18.4 um wide) takes two groups a band, 9.2 um apart.
+* The slices east of the keep-outs (26.9 um) take two, 13.4 um apart.
+* The channel between the macro columns takes one, in the band's longest run of rows
+  clear of the pairs, at most one pair pitch (25.4 um) from the next one along the
+  channel.
+* The control band keeps its 5 x 4 grid and the two APB groups over the APB slave.
+
+That is 40 core groups and 2 APB groups, 566 cells, 1.95% of the synthesized cells and
+about 1.5% of the final ones. The worst reach over every kind was 16.7 um with the first
+bands (run r38) and is given for the final layout in the README.
+
+Clocks and closure
+~~~~~~~~~~~~~~~~~~
+
+The clock plan is the eight-lane block's, and so is the macro clock window: 215 to 260 ps
+at SS and 120 to 156 ps at FF at the macro clock pins. The registers arrive later than in
+the eight-lane block (a mean of 253 ps at SS, run r42), so the macros are clocked about
+30 ps before the registers' mean, which costs only the address path into them (+673 ps
+in r42) and saves hold cells at their inputs (261). The layout is closed at 1.25 ns with
+the eight-lane block's setup and hold margins.
+
+Three settings of the derivative close what 1.25 ns leaves open (runs r38 to r45).
+
+* Without the setup pressure of 900 MHz, setup repair leaves weak drivers on long nets,
+  which the routed wires take over the slew limit. Slew and load are repaired on the
+  global routes with a 20% margin, and once more after the ECO's hold repair with a 5%
+  margin, since a hold buffer on such a net adds its load.
+* 3,463 nets cross the lane bands' north edge, 50.7 a um against 42.4 in the eight-lane
+  block, so the global route overflows its adjusted capacity along that edge, most of all
+  at its east end, where the memory data run between the write-back and the east pins.
+  The ECO keeps its new cells 4 um off that edge over the east 14 um, where its routing
+  otherwise left markers.
+* The control band gives the lane bands 5.67 um (section Bands).
+
+One endpoint misses the hold target of +10 ps at FF: a scan input of the match unit's
+entry registers at +2.1 ps, behind a driver that the slew repair sized up. The next
+endpoint has +11.6 ps. Repairing hold again after the slew repair, at 12 or 11 ps or with
+one delay cell at that endpoint, left the ECO's routing with 27 to 41 markers along the
+same edge (runs r43 to r45). It is listed as open (section What has run).
+
+Power
+~~~~~
+
+The workload takes its 2,600 requests at one per two cycles, but its fill and drain do not
+shrink, so it runs 9,648 cycles at four lanes against 7,088 at eight. Each macro port
+still works once a request, so in about 27% of the cycles against 36%. The estimate at TT
+and 1.25 ns scales release 2.1's 800 MHz figures by that duty and by the registers and
+lanes, and sign-off's power check at the four-lane workload measured the layout (run r46,
+``flow/power_breakdown.py`` on its instance table):
+
+=========================  ========  ========  ==========================
+Group, mW                  Estimate  Measured  Release 2.1, eight lanes
+=========================  ========  ========  ==========================
+Macros, Liberty            7.0       7.028     9.480
+Array, the limits' figure  12.0      12.000    12.000
+Clock tree and gates       2.4       3.167     2.923
+Registers                  2.3       2.859     3.141
+Other logic                1.0       1.560     1.620
+Leakage                    0.9       0.836     0.854
+Total                      25.6      27.449    30.019
+=========================  ========  ========  ==========================
+
+The target is 28 mW. The clock tree takes more than estimated: it has 1,179 buffers for
+7,379 registers, against 1,169 for 8,915 in release 2.0's layout (run r29), since the hold
+ECO levels 123 early leaves with BUFx12 cells. The other logic keeps 3,778 hold buffers
+and the slew repair's buffers.
+
 Verification plan
 -----------------
 

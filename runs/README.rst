@@ -51,6 +51,16 @@ r33    clean checkout, stopped       --        --        --         --        --
 r34    release 2.1, make signoff     +38.6     0         +12.0      --        0      --
 r35    release 2.1, make release     +38.6     0         +12.0      --        0      --
 r36    DRC draws, all 128 windows    --        --        --         --        0      --
+r37    four lanes, clock tree        +101.5    0         +7.9       --        --     --
+r38    four lanes, routed            +50.7     0         +7.3       --        21     --
+r39    four lanes, routed            +77.2     0         +11.8      --        0      --
+r40    four lanes, ECO, stopped      --        --        --         --        67     --
+r41    four lanes, final             +76.4     0         +11.6      --        0      --
+r42    four lanes, final             +75.3     0         +2.1       --        0      --
+r43    four lanes, ECO, stopped      --        --        --         --        27     --
+r44    four lanes, ECO, stopped      --        --        --         --        --     --
+r45    four lanes, ECO, stopped      --        --        --         --        41     --
+r46    four lanes, sign-off, record  +75.3     0         +2.1       --        0      --
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -59,6 +69,9 @@ r36    DRC draws, all 128 windows    --        --        --         --        0 
 
 From r24 on, WNS is the setup slack at SS at the 900 MHz grade's 1.111 ns and
 hold the worst at FF; r25's setup at 800 MHz is +89.0 ps on the same layout.
+From r37 on the rows are the four-lane derivative's at 1.25 ns: r37 the pairs of
+its macro trial at the clock tree stage, r38 and r39 sign-off's figures, r41 and
+r42 the flow's final timing, and DRC the router's markers after the hold ECO.
 
 Records
 -------
@@ -176,6 +189,15 @@ Records
   both grades, 17 of 17 planted faults caught in each, the record matched, VIEWS
   CHECK PASS in both grades (``r35_release_excerpt.txt``); r36, sign-off's DRC
   draws until every window was checked (``drc_windows.csv``).
+- ``r37_macro_arrangement.rst``: the derivative's macros in pairs or in one
+  column, laid out to the clock tree and compared, with pictures.
+- ``r38_r45_derivative_closure.rst``: the derivative's first whole layouts (r38,
+  r39), the band heights, and the slew, hold and routing of its ECO (r40 to r45).
+- r46: the derivative's whole sign-off run with ``--record`` on r42's layout, which
+  the flow rebuilt from the sources at cfb2cce with the same final DEF (MD5
+  ``469b441f7efea5ce59da14d65f054fcd``): SIGNOFF PASS, 29 checks with the die-area
+  goal; its figures are the derivative's rows of ``signoff.csv``. Our own checks,
+  RENAMED VIEWS PASS and VIEWS CHECK PASS ran on the rebuilt layout.
 
 Releases
 --------

@@ -82,3 +82,14 @@ What was not run here: sign-off on r40 to r45 (r42's layout is the release candi
 and its sign-off run is recorded with the release), and any attempt that would move the
 crossing itself, such as taking the write-back out of the control band so that its slot
 registers could sit beside the east pins.
+
+The eight-lane block
+--------------------
+
+After the level plumbing, the floorplan for four lanes, the grid and the spare changes,
+``make final`` of the eight-lane block in an export of 7806ff4 into an empty build folder
+gave release 2.1's final DEF byte for byte (MD5 ``feaf8de082bc9fbc3b50637229e4eb00``) and
+its synthesized netlist unchanged (37,339 cells). The later changes leave the eight-lane
+settings off (``route_repair_design``, ``eco_repair_design`` and ``eco_keepout``), and
+``make signoff`` checks the DEF against that MD5 at every run (``check-final-def``).
+

@@ -5,10 +5,12 @@ port. It takes FP32 and BF16 add, minimum and maximum updates on 32-byte lines, 
 updates to the same line in a 32-entry buffer with eight merge lanes, and writes each
 merged line back to the memory pool with a locked read and a write. It is one flat
 level, `flagfish_amo`, on ASAP7 with `apb_clk` for its registers and six 32x46
-register-file macros in one column. Release 2.1 is one layout in two speed grades:
-`core_clk` at 900 MHz (1.111 ns) and at 800 MHz (1.25 ns), closed at 900 MHz and signed
-off at both, in release 2.0's outline and pins, with each register file's clocks gated
-by its ports' enables.
+register-file macros in one column. Release 3.0 ships two blocks from the same sources
+and flow. The eight-lane block keeps release 2.1's layout byte for byte: one layout in two
+speed grades, `core_clk` at 900 MHz (1.111 ns) and at 800 MHz (1.25 ns), closed at
+900 MHz and signed off at both, with each register file's clocks gated by its ports'
+enables. The four-lane derivative, `flagfish_amo_l4`, takes half the update rate at
+800 MHz in a smaller outline of its own (section Four-lane derivative).
 
 ![Cells by unit: the control band at the north, eight lane bands, the SRAM column and the pins](doc/layout_units.png)
 
@@ -76,7 +78,7 @@ gave the final DEF of release 1.2 byte for byte (MD5 `de5e39e11fd37a4a92b1334ff1
 the DEF that r21 built), after its own check that the rebuilt release 1.1 DEF equals
 r16's (`runs/r25_closure_900.rst`).
 
-## Targets and measured results
+## Targets and measured results of the eight-lane block
 
 Figures come from run r32, `make signoff SIGNOFF_JOBS=12` in the working copy at 8ae1e09
 with the documents of release 2.1, which built the layout from the RTL, ran our own
@@ -121,6 +123,65 @@ The design is flat, so the sign-off command's timing is the flat timing. Power a
 rest on the register file's clock-pin figure from its Liberty plus the limits' array
 estimate (2.25 mW a macro at 900 MHz, 2 mW at 800 MHz).
 
+## Four-lane derivative (`flagfish_amo_l4`)
+
+`flagfish_amo_l4` is the same RTL with four merge lanes (the design file
+`designs/flagfish_amo_l4.json` sets `FLAGFISH_LANES` to 4), for a switch whose
+memory-facing ports take half the update bandwidth. It takes one request per two cycles
+to distinct addresses and one every four cycles to a single address, at `core_clk`
+800 MHz (1.25 ns), in an outline of its own, 70.416 x 138.780 um. Its views carry the cell
+name `flagfish_amo_l4`, so it can sit in one library with the eight-lane block. One flow
+builds both: `make ... LEVEL=flagfish_amo_l4` builds the derivative in `build/flow_l4`
+with the settings of `flow/levels/flagfish_amo_l4.tcl` over `flow/config.tcl`
+(`flow/levels.mk`).
+
+![The derivative by unit: the control band at the north, four lane bands, the register files in pairs and the pins](doc/layout_units_l4.png)
+
+The picture shows the derivative's routed layout (run r46) without its wiring: the
+control band along the north edge, four lane bands below it, the six register files in
+two columns of three, macro j beside macro j + 3 since they feed the same lanes, the
+ingress logic west of them, and the 42 spare groups in pink. The routed layout with its
+wiring is `doc/layout_l4.png`. The plan derives its size, outline, bands, pins, grid,
+spares and power in section Derivative: four lanes; the choice of the macro pairs over one
+column is in `runs/r37_macro_arrangement.rst`.
+
+### Targets and measured results of the derivative
+
+Figures come from run r46, the derivative's whole sign-off run with `--record` on the
+layout that the flow builds at cfb2cce and after (final DEF MD5
+`469b441f7efea5ce59da14d65f054fcd`), and from the flow's final timing on sign-off's
+extraction for the clock rows. Its verdict is SIGNOFF PASS, 29 checks with the die-area
+goal.
+
+| Target | Limit | `flagfish_amo_l4` at 800 MHz |
+|---|---|---|
+| Lanes, from CONFIG | 4 | 4 (`FIGURE lanes 4`) |
+| Distinct update rate | >= 500 / kcycle | 500 |
+| Same-address update rate | >= 250 / kcycle | 254 |
+| Die area (goal) | <= 9,773 um2 | 9,772 um2 (70.416 x 138.780 um), 53.7% at the start |
+| Power at TT, four-lane workload at 1.25 ns | <= 28 mW | 27.45 mW, 19.80 mW of it in the macros (estimate); estimate 25.6 mW; eight lanes at 800 MHz: 30.0 mW |
+| Setup slack, func, SS with OCV | >= 0 | +75.3 ps |
+| Setup slack, shift, SS | >= 0 | +625.7 ps |
+| Hold slack, both modes, FF | >= 0, and +10 ps kept for the top | +2.1 ps at one scan input, +11.6 ps elsewhere (open, `tb/pending`) |
+| Clock insertion delay, SS | < 300 ps | 253 ps mean, 272 ps latest register |
+| Register clock spread, SS | <= 35 ps | 32.6 ps (22.4 ps at FF) |
+| Port registers around the mean, SS | <= 5% of the period | 13.2 ps (limit 62.5 ps) |
+| Macro clock pins, gated by the port's enable | every pin, our own checks | 12 of 12 traced after the tree and on the routed database; every edge checked on the final netlist's workload and random run |
+| Macro clock pins, window | 215 to 260 ps at SS, 120 to 156 ps at FF | 218.9 to 227.0 ps at SS, 124.3 to 131.7 ps at FF |
+| Clock slew, TT | < 60 ps | 15.8 ps at the registers, 21.5 ps at the macro clock pins |
+| Macro paths, SS | reported | read data +171.3 ps, address path +673.2 ps, 261 hold cells at the macro inputs |
+| Static IR drop per rail | <= 3% | VDD 1.28% (8.9 mV), VSS 1.20% (8.4 mV) |
+| Router violations, DRC, LVS | 0 | 0, pass, pass |
+| DRC windows over the draws | all 112 | 90 of 112 after r46's draw and four seed draws, all passing; further draws are under way |
+| Cells | <= 58,000 | 28,994 synthesized, 36,764 in the final netlist |
+| SLVT share | <= 32% | 2.0% (742 of 36,764 cells, our count) |
+| Utilization | start 54% | 63.4% placed, 68.7% routed |
+| Spare cells | 1 to 2% of the cells, reach 20 um | 566 (1.45%), reach 18.7 um, APB registers within 7.6 um of an APB spare flop |
+| Scan chains | 15 on core_clk + 1 on apb_clk | 16 chains shift clean through the final netlist |
+| Mutants | 85% of 30, 70% of 20 in control | 29/30 (97%), 19/20 (95%) |
+| Coverage | 90% lines and branches | 100% lines, 100% branches |
+| Hand-off views | renamed views equal to what sign-off judged, views check | RENAMED VIEWS PASS (GDS by XOR of every layer), VIEWS CHECK PASS against r46 (slack within 0.6 ps, arcs within 0.9 ps) |
+
 ## RTL freeze
 
 The RTL was frozen at commit e78eace for release 1.0 (`runs/r11_freeze_outline_signoff.rst`),
@@ -134,7 +195,10 @@ Speed grades). Release 2.1 adds clock gates for power alone: one on each registe
 read and write clock, enabled by that port's registered enable (`rtl/flagfish_store.sv`,
 `rtl/flagfish_sram.sv`), and two on the match unit's age counters and age matrix
 (`rtl/flagfish_match.sv`), from the power report of release 2.0 (`runs/r29_r31_power_recovery.rst`).
-The bench is the locked one and passes them unchanged. Coverage runs in CI.
+Release 3.0 changes one line of the top for the derivative: the default of `LANES` comes
+from the define `FLAGFISH_LANES` when a design file gives it, and is 8 otherwise, so the
+eight-lane netlist is unchanged. The bench is the locked one and passes them unchanged.
+Coverage runs in CI.
 
 ## Closed
 
@@ -175,6 +239,17 @@ The bench is the locked one and passes them unchanged. Coverage runs in CI.
   against each grade's sign-off run. The LEF and the models are committed in `views/` and
   compared by sign-off.
 
+- The four-lane derivative (`flagfish_amo_l4`), from the same sources and flow by level
+  (`flow/levels.mk`, `designs/flagfish_amo_l4.json`, `flow/levels/flagfish_amo_l4.tcl`):
+  its outline fixed from its first synthesis, the macros in pairs chosen over one column
+  at the clock tree stage (`runs/r37_macro_arrangement.rst`), pins by lane on the east
+  edge and in bit order on the west, the M9 straps under every pad over the die with a
+  planted fault, a spare plan for its taller lane bands, the slew repair and the ECO's
+  keep-out that close it at 1.25 ns (`runs/r38_r45_derivative_closure.rst`), SIGNOFF PASS
+  with its record (r46), and its views under its own cell name with the rename check and
+  the views check. The eight-lane layout is checked against release 2.1's DEF at every
+  `make signoff` and `make release`.
+
 ## Open and known weaknesses
 
 - Setup at 900 MHz is +38.6 ps at SS, on the memory response port path into
@@ -210,7 +285,26 @@ The bench is the locked one and passes them unchanged. Coverage runs in CI.
   and glitches are left to the timing checks. The workload has no isolated access, so
   the check adds the bench's first random run for those. The trace itself has no planted
   fault at the release; it was seen to fail on release 2.0's layout.
-- The metal-only ECO stage has not run on the release 2.1 layout; no fix has been needed.
+- The metal-only ECO stage has not run on the release 2.1 layout or on the derivative's;
+  no fix has been needed.
+- The derivative misses the hold target of +10 ps at FF at one endpoint, a scan input
+  of the match unit's entry registers at +2.1 ps in both modes (the next endpoint has
+  +11.6 ps), behind a driver that the ECO's slew repair sized up. Three repairs after the
+  slew repair left the ECO's routing with markers where the lane bands meet the control
+  band (runs r43 to r45), so it stands open in `tb/pending`. Sign-off's hold check passes.
+- The derivative's lane bands meet its control band along an edge that 3,463 nets cross
+  (50.7 a um against 42.4 at eight lanes), so its global route overflows the adjusted
+  capacity there and its ECO routing is sensitive to the cells it adds near the east end;
+  the ECO keeps its new cells off that corner. Moving the write-back's slot registers out
+  of the control band, which would take most of the crossing away, was not tried.
+- The derivative's power is 27.45 mW against 28 mW, 1.9 mW over the plan's estimate, with
+  0.8 mW more in the clock tree and 0.6 mW more in the hold and slew buffers than
+  estimated.
+- At four lanes each macro is read once a request, so the macro clock check asks only
+  for isolated reads there; back-to-back reads do not occur at that level.
+- The derivative's macro clock pins arrive about 30 ps before its registers' mean at SS,
+  since the window is the eight-lane block's and its tree is 14 ps later; this costs the
+  address path (+673 ps) and nothing else.
 - The hold ECO's repair runs in the place-and-route program's timer, which reads setup
   apart from sign-off's timer. Every reported figure comes from sign-off's timer or from
   the final timing report in the same timer.
@@ -236,7 +330,8 @@ XOR and the map of sign-off's DRC windows, for the reasons given there.
 
     bash .ci/run          # the test command: make ci (function, coverage, mutants, flow to
                           # legal placement at 900 MHz with the outline goal, equivalence,
-                          # early, floorplan, scan shift, spare and error flag checks)
+                          # early, floorplan, scan shift, spare and error flag checks, then
+                          # the same path for the derivative at four lanes)
     make final            # the flow to DEF and GDS at 1.111 ns, with the hold ECO and the
                           # final timing of both grades, in build/flow
     make signoff          # the layout, our own checks, the whole sign-off run of both
@@ -252,4 +347,8 @@ XOR and the map of sign-off's DRC windows, for the reasons given there.
     make eco-layout ECO_SPARE_PATCH=FILE [ECO_BASE=DIR] [ECO_RTL_PATCH=FILE]
                           # a metal-only fix on the final database, in build/eco
     make drc-windows DRC_DRAWS="LABEL=FOLDER ..."
-                          # which of the 128 DRC windows sign-off's draws have checked
+                          # which of the DRC windows sign-off's draws have checked
+    make TARGET LEVEL=flagfish_amo_l4
+                          # the same targets for the four-lane derivative, in build/flow_l4,
+                          # build/checks_l4 and build/handoff_l4; make signoff and make
+                          # release run both levels in turn
