@@ -8,6 +8,27 @@ route, r41 from r39's clock tree, r42 to r45 from r41's route). Timing is the fl
 final timing on sign-off's extraction at 1.25 ns; sign-off ran ``--only
 logic,timing,layout`` on r38 and ``--only logic,timing,layout,decks`` on r39.
 
+Function at four lanes
+----------------------
+
+Before the layouts, at 69b1bb5's sources: ``make bench LEVEL=flagfish_amo_l4`` passed 12
+of 12 runs in Verilator (the workload printing ``FIGURE lanes 4``, 500 distinct requests a
+kcycle in 9,648 cycles, 254 single-address requests a kcycle), and ``make bench-4state
+LEVEL=flagfish_amo_l4`` 12 of 12 in the four-state simulator. The reset X check, the error
+flag test in both simulators, the macro clock check on the RTL at 1.25 ns, the lane test
+and the model's tests passed at that level, and the same targets at the eight-lane level
+gave their earlier results (12 of 12, FIGURE lanes 8). Sign-off's ``lock``, ``design``,
+``bench``, ``coverage`` and ``mutants`` passed at the derivative's level (100% of lines
+and branches, 29 of 30 mutants caught, 19 of 20 in control, the two known survivors).
+Synthesis gave 28,994 cells, 7,379 of them registers.
+
+The error flag test's bench leaves the locked pool model at its eight-lane write timing,
+and at four lanes it failed on a write 7 cycles after its response. A bind of our own
+(``tests/levels/errors_flag_lanes.sv``) gives the pool the design's lane count, as the
+top-level bench does through CONFIG. At four lanes each macro is read once a request, so
+the macro clock check's runs see no back-to-back read there and ask only for isolated
+reads on ``rclk`` at that level; write ports still show both kinds.
+
 r38: the first whole layout
 ---------------------------
 
