@@ -1164,4 +1164,9 @@ What has run
   been checked once:
   r26's draw and ten more (r28) checked all 128 windows, each passing.
 
+* The four-lane derivative passed the bench at its level in both simulators, its own
+  checks and sign-off's function checks (``runs/r38_r45_derivative_closure.rst``), and its
+  layout passed the whole sign-off run with ``--record`` (r46) with one target of ours
+  open, hold at FF at one endpoint (section Derivative: four lanes).
+
 The run records are in ``runs/``.
