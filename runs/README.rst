@@ -61,6 +61,7 @@ r43    four lanes, ECO, stopped      --        --        --         --        27
 r44    four lanes, ECO, stopped      --        --        --         --        --     --
 r45    four lanes, ECO, stopped      --        --        --         --        41     --
 r46    four lanes, sign-off, record  +75.3     0         +2.1       --        0      --
+r49    four lanes, DRC draws, 112    --        --        --         --        0      --
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -198,6 +199,13 @@ Records
   ``469b441f7efea5ce59da14d65f054fcd``): SIGNOFF PASS, 29 checks with the die-area
   goal; its figures are the derivative's rows of ``signoff.csv``. Our own checks,
   RENAMED VIEWS PASS and VIEWS CHECK PASS ran on the rebuilt layout.
+- r49: sign-off's DRC on the derivative's final layout (r46's, equal to the
+  release's), ``--only drc --seed N`` for seeds 1, 2, 7, 8, 15, 17, 18, 20, 38 and 40,
+  each drawing 36 of the die's 112 windows (8 x 14) and passing; with r46's own draw
+  they checked all 112 (``drc_windows_l4.csv``, written by ``make drc-windows
+  LEVEL=flagfish_amo_l4``). Seeds 15 to 40 were chosen by starting runs of seeds 13 to
+  40 and stopping each once it had cut its windows, which shows the windows a seed draws
+  without checking them; only the whole runs above count as checked.
 
 Releases
 --------

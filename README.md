@@ -172,7 +172,7 @@ goal.
 | Macro paths, SS | reported | read data +171.3 ps, address path +673.2 ps, 261 hold cells at the macro inputs |
 | Static IR drop per rail | <= 3% | VDD 1.28% (8.9 mV), VSS 1.20% (8.4 mV) |
 | Router violations, DRC, LVS | 0 | 0, pass, pass |
-| DRC windows over the draws | all 112 | 90 of 112 after r46's draw and four seed draws, all passing; further draws are under way |
+| DRC windows over the draws | all 112 | 112 of 112 (r46's draw and ten seed draws, r49), all passing |
 | Cells | <= 58,000 | 28,994 synthesized, 36,764 in the final netlist |
 | SLVT share | <= 32% | 2.0% (742 of 36,764 cells, our count) |
 | Utilization | start 54% | 63.4% placed, 68.7% routed |
