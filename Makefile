@@ -121,8 +121,13 @@ check-spares-placed: $(FLOW_BUILD)/place.odb
 check-spares-final: $(FLOW_BUILD)/final.def
 	$(MAKE) check-spares SPARES_STAGE=final
 
+# The final netlist and the spare list come with the final DEF. The inner make is
+# told not to remake them, since it does not inherit --assume-old: in a sign-off
+# fault's copy, which lacks the large databases, it rebuilt the layout and then
+# checked a clean netlist in place of the damaged one (r48).
 check-scan-final: $(FLOW_BUILD)/final.def
-	$(MAKE) check-scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_BUILD=$(CHECKS_BUILD)/scan_shift_final
+	$(MAKE) -o $(FLOW_BUILD)/final.v -o $(FLOW_BUILD)/spares.txt check-scan-shift \
+	  SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_BUILD=$(CHECKS_BUILD)/scan_shift_final
 
 clean:
 	rm -rf build/*
