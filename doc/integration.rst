@@ -17,6 +17,10 @@ FF, and ``make release`` checked them again.
 * ``make signoff``: run r34 (record in ``runs/``)
 * ``make release``: run r35 (record in ``runs/``)
 
+Release 3.0's runs, r47 (``make signoff``) and r50 (``make release``), built the eight-lane
+block's final DEF equal to release 2.1's and gave the same figures, so the eight-lane
+figures below stand for release 3.0 too.
+
 Figures named by run r32, the working copy's ``make signoff`` that wrote the record, are
 also r34's, since r34 built the same final DEF byte for byte and gave the same figures.
 
@@ -521,7 +525,8 @@ layout unchanged beside it.
 
 Unless another run is named, the figures in this section come from the derivative's
 sign-off run r46, with extracted parasitics and 5% OCV at SS, TT and FF, which recorded
-its figures in ``runs/signoff.csv``.
+its figures in ``runs/signoff.csv``. Release 3.0's ``make signoff`` (r47) built the same
+final DEF and gave the same figures.
 
 Cell name and views
 ~~~~~~~~~~~~~~~~~~~

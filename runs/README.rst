@@ -62,7 +62,8 @@ r44    four lanes, ECO, stopped      --        --        --         --        --
 r45    four lanes, ECO, stopped      --        --        --         --        41     --
 r46    four lanes, sign-off, record  +75.3     0         +2.1       --        0      --
 r47    release 3.0, make signoff     +75.3     0         +2.1       --        0      --
-r48    release 3.0, make release     (running)
+r48    release 3.0, make release     --        --        --         --        --     --
+r50    release 3.0, make release     +75.3     0         +2.1       --        0      --
 r49    four lanes, DRC draws, 112    --        --        --         --        0      --
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
@@ -201,11 +202,15 @@ Records
   ``469b441f7efea5ce59da14d65f054fcd``): SIGNOFF PASS, 29 checks with the die-area
   goal; its figures are the derivative's rows of ``signoff.csv``. Our own checks,
   RENAMED VIEWS PASS and VIEWS CHECK PASS ran on the rebuilt layout.
-- ``r47_r48_release_3_0.rst``: release 3.0 at 5e4e47d from a clean checkout. r47,
+- ``r47_r50_release_3_0.rst``: release 3.0 at 5e4e47d from a clean checkout. r47,
   ``make signoff``, 91 minutes: SIGNOFF PASS for all three configurations, the
   eight-lane DEF equal to release 2.1's, the derivative's to r46's, the record
   unchanged, our own checks, the rename check and the views checks passing
-  (``r47_signoff_excerpt.txt``); r48, ``make release`` after it.
+  (``r47_signoff_excerpt.txt``); r48, ``make release`` after it, which failed
+  one planted fault because the scan check's inner make rebuilt the layout in the
+  fault's copy; r50, ``make release`` of both levels at 7136626 after the fix, SIGNOFF
+  PASS with the release bars in all three configurations, 18 of 18 faults caught in
+  each, the record matched, the views checks passing (``r50_release_excerpt.txt``).
 - r49: sign-off's DRC on the derivative's final layout (r46's, equal to the
   release's), ``--only drc --seed N`` for seeds 1, 2, 7, 8, 15, 17, 18, 20, 38 and 40,
   each drawing 36 of the die's 112 windows (8 x 14) and passing; with r46's own draw

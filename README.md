@@ -28,9 +28,9 @@ integration receives is in `doc/integration.rst`, and the flow runs are in `runs
 ## Releases
 
 A release is a commit of this branch. Tags are not part of what integration receives,
-so each release is named by its commit, and `git tag -a v2.1 5c96eca -m "Flagfish-AMO
-release 2.1"` (likewise v1.0 at bc76457, v1.1 at 3324656, v1.2 at 4454baf and v2.0 at
-1f89291) sets the tag on a checkout.
+so each release is named by its commit, and `git tag -a v3.0 7136626 -m "Flagfish-AMO
+release 3.0"` (likewise v1.0 at bc76457, v1.1 at 3324656, v1.2 at 4454baf, v2.0 at
+1f89291 and v2.1 at 5c96eca) sets the tag on a checkout.
 
 | Release | Commit | What changed | Runs | Verdict |
 |---|---|---|---|---|
@@ -39,6 +39,28 @@ release 2.1"` (likewise v1.0 at bc76457, v1.1 at 3324656, v1.2 at 4454baf and v2
 | 1.2 | 4454baf | STATUS bit 31 (ERRORS) as a metal-only patch on 1.1's spares, mask list in the hand-off | r21 (`make signoff`, record), r22 (`make release`), one clean checkout | SIGNOFF PASS, 18 of 18 faults caught, record matched, views check pass |
 | 2.0 | 1f89291 | base-layer respin from 1.2's RTL with ERRORS in the sources, closed at 900 MHz and signed off at 900 and 800 MHz on one layout, spare flops on `apb_clk` | r26 (`make signoff`, record), r27 (`make release`), one clean checkout | r26: SIGNOFF PASS in both grades, record matched, views check pass; r27: SIGNOFF PASS in both grades with the release bars, 16 of 16 faults caught in each, record matched, views check pass in both grades |
 | 2.1 | 5c96eca | base-layer respin of 2.0 for power: each register file's read and write clock gated by its port's enable, the age registers gated, 33.4 mW at 900 MHz and 30.0 mW at 800 MHz (2.0: 52.8 and 47.2 mW), in 2.0's outline and pins | r32 (record, working copy), r34 (`make signoff`), r35 (`make release`), one clean checkout | r34: SIGNOFF PASS in both grades, record unchanged, views check pass; r35: SIGNOFF PASS in both grades with the release bars, 17 of 17 faults caught in each, record matched, views check pass in both grades |
+| 3.0 | 7136626 | the four-lane derivative `flagfish_amo_l4` in its own outline at 800 MHz, 27.45 mW, views under its own cell name; the eight-lane block's layout is release 2.1's byte for byte | r46 (record, working copy), r47 (`make signoff`, at 5e4e47d), r48 (`make release`, stopped on one fault), r50 (`make release`), r49 (DRC draws), one clean checkout | r47: SIGNOFF PASS for all three configurations, record unchanged, views checks pass; r50: SIGNOFF PASS for all three with the release bars, 18 of 18 faults caught in each, record matched, views checks pass |
+
+Release 3.0 is commit 7136626, built in a clean checkout of 5e4e47d into an empty build folder. `make
+signoff` (r47, 91 minutes) built both levels from the RTL: the eight-lane block with
+release 2.1's final DEF byte for byte (`check-final-def`) and its netlist unchanged,
+SIGNOFF PASS for `flagfish_amo_900` and `flagfish_amo`, `Mask list: PASS` against release
+2.0 and VIEWS CHECK PASS for both grades; then the derivative with r46's final DEF, our
+own checks passing, SIGNOFF PASS for `flagfish_amo_l4` with 29 checks and the die-area
+goal, RENAMED VIEWS PASS and VIEWS CHECK PASS. The flow's timing equalled sign-off's in
+all three (0.00 ps apart), and the record of all three came out unchanged. `make release`
+after it (r48) failed one planted fault, `clock_gate_test_off`: in the copy that sign-off
+makes for a fault, the scan check's inner make rebuilt the layout and checked a clean
+netlist. Commit 7136626 fixes that rule and changes nothing else but documents; `make
+release` of both levels at 7136626 in the same clone (r50) then gave SIGNOFF PASS with the
+release bars for all three configurations, 31 checks each, nothing pending, 18 of 18
+planted faults caught in each, the record matched, VIEWS CHECK PASS for all three and
+RENAMED VIEWS PASS for the derivative. Sign-off's DRC checks 36 of the derivative's 112 windows a run; with r46's draw and
+ten seed draws on the same layout (r49) every window has been checked once and passed
+(`runs/drc_windows_l4.csv`). CI (`bash .ci/run`), with the derivative's path added, passed
+at 5e4e47d (whose CI path equals 7136626's) in a clean clone with an empty HOME in 16.4 minutes
+(`runs/r47_r50_release_3_0.rst`). Releases 2.1 and earlier stay buildable from their
+commits, and r47 built release 2.0's merged layout from 1f89291 for the mask list.
 
 Release 2.1 was built in a clean checkout of 5c96eca into an empty build folder. `make
 signoff` (r34, 57 minutes with sign-off's DRC draws and CI sharing the cores) built the
@@ -84,7 +106,8 @@ Figures come from run r32, `make signoff SIGNOFF_JOBS=12` in the working copy at
 with the documents of release 2.1, which built the layout from the RTL, ran our own
 checks and then the whole sign-off run of each grade with `--record` (`runs/signoff.csv`).
 Both verdicts are SIGNOFF PASS. r34, `make signoff` of release 2.1 (5c96eca) in a clean
-checkout, built the same final DEF and gave the same figures. Release 2.0's figures, from r26, stand beside them where
+checkout, built the same final DEF and gave the same figures, and so did r47, `make
+signoff` of release 3.0. Release 2.0's figures, from r26, stand beside them where
 the respin moved them. The register clock spread, the latest register and the macro clock
 pins come from the flow's final timing report, which times sign-off's extraction in
 sign-off's timer and equals its slack figures. The same layout serves both grades, so
@@ -151,7 +174,8 @@ Figures come from run r46, the derivative's whole sign-off run with `--record` o
 layout that the flow builds at cfb2cce and after (final DEF MD5
 `469b441f7efea5ce59da14d65f054fcd`), and from the flow's final timing on sign-off's
 extraction for the clock rows. Its verdict is SIGNOFF PASS, 29 checks with the die-area
-goal.
+goal. r47, `make signoff` of release 3.0 in a clean checkout, built the same final DEF and
+left the record unchanged, so its figures are r47's too.
 
 | Target | Limit | `flagfish_amo_l4` at 800 MHz |
 |---|---|---|
