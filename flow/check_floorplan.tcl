@@ -233,6 +233,71 @@ if {$pipeline == 0} {
   fail "no lane pipeline flops found"
 }
 
+# LANE EDGE
+# With the lane edge regions (flow/lane_edge.tcl), each band's region lies east of
+# the slices within its band's rows, every moved register (the response slots'
+# data, the first pass's data and valid bits) belongs to its band's region and lies
+# inside it, and each region's placed utilization, by the cells whose centre lies
+# inside it, is within the placed limit.
+source [file join [file dirname [info script]] lane_edge.tcl]
+if {$lane_edge_regions} {
+  set edge_boxes {}
+  set edge_groups {}
+  for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set group [$block findGroup lane_edge_$lane]
+    if {$group eq "NULL"} {
+      fail "no lane edge region for lane $lane"
+      continue
+    }
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set y0 [expr {$core_y0 + $lane * $lane_height}]
+    if {[um [$box yMin]] < $y0 - 1e-6 || [um [$box yMax]] > $y0 + $lane_height + 1e-6 || abs([um [$box xMax]] - $core_x1) > 1e-6} {
+      fail [format "lane edge region of lane %d (%.3f, %.3f) to (%.3f, %.3f) leaves its band or the east edge" $lane \
+        [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+    dict set edge_boxes $lane $box
+    dict set edge_groups $lane $group
+  }
+  set moved 0
+  set astray 0
+  foreach inst [$block getInsts] {
+    set name [lane_edge_name $inst]
+    set lane [lane_edge_band $name]
+    if {$lane < 0 || ![dict exists $edge_boxes $lane]} continue
+    incr moved
+    set box [dict get $edge_boxes $lane]
+    set cell [$inst getBBox]
+    if {[$inst getGroup] ne [dict get $edge_groups $lane] || [$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] \
+          || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+      incr astray
+      if {$astray <= 5} {
+        fail "moved register $name lies outside the lane edge region of lane $lane"
+      }
+    }
+  }
+  puts "lane edge: $moved moved registers, $astray outside their regions"
+  if {$moved != 2 * 256 + 128 + 8} {
+    fail "lane edge: $moved moved registers found, not [expr {2 * 256 + 128 + 8}]"
+  }
+  dict for {lane box} $edge_boxes {
+    set used 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE_SPACER" || [$master isBlock] || ![$inst isPlaced]} continue
+      set cell [$inst getBBox]
+      set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+      set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+      if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+      set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set share [expr {$used / ([um [$box dx]] * [um [$box dy]])}]
+    puts [format "lane_edge_%d region utilization %.1f%%" $lane [expr {100 * $share}]]
+    if {$share > $placed_utilization_limit} {
+      fail [format "lane_edge_%d region utilization %.1f%% is over %.0f%%" $lane [expr {100 * $share}] [expr {100 * $placed_utilization_limit}]]
+    }
+  }
+}
+
 # SCAN CHAINS
 # Each chain runs from scan_in[i] through scan inputs to scan_out[i], through any
 # buffers that repair put on the way. Chains 0 to 14 hold only core_clk flops and

@@ -59,6 +59,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# GATES OF THE MOVED GROUPS (four-lane derivative, flow/lane_edge.tcl)
+lane_edge_place_gates
+
 # CLOCK TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -max_sink_slew $clock_max_sink_slew \
@@ -441,6 +444,9 @@ read_modes
 estimate_parasitics -placement
 read_modes
 
+file delete -force $build/cts_lane_edge_hold.rpt
+lane_edge_hold_report $build/cts_lane_edge_hold.rpt "after the tree"
+
 # TIMING REPAIR
 repair_timing -setup -setup_margin $cts_setup_margin
 
@@ -470,6 +476,8 @@ foreach corner $corners {
 
 source [file join [file dirname [info script]] clock_spread.tcl]
 report_clock_spread $report
+lane_edge_gate_report $report
+lane_edge_hold_report $report "after the tree's repair"
 report_checks -path_delay max -group_path_count 20 -format end >> $report
 report_checks -path_delay min -group_path_count 20 -format end >> $report
 foreach group {core_clk apb_clk} {

@@ -12,7 +12,7 @@ FLOW_CORE_PERIOD ?= $(LEVEL_PERIOD)
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) FLOW_THREADS=$(FLOW_THREADS) \
   CORE_PERIOD=$(FLOW_CORE_PERIOD) FLOW_DEFINES="$(DESIGN_DEFINES)"
 
-.PHONY: synth floorplan spares place place-ci cts route eco final final-timing signoff-inputs power-sources equivalence check-floorplan check-routed unit-counts picture FORCE
+.PHONY: synth floorplan spares place place-ci cts route eco final final-timing signoff-inputs power-sources equivalence check-floorplan check-routed unit-counts edge-crossings picture FORCE
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -42,13 +42,13 @@ $(FLOW_BUILD)/core_period.txt: FORCE | $(FLOW_BUILD)
 
 $(eval $(call content_stamp,synth,$(FLOW_RTL) $(DESIGN_JSON) $(FLOW_SDC_FILES) $(FLOW_BUILD)/core_period.txt flow/config.tcl $(LEVEL_SETTINGS) tools/synthesis.tcl flow/vt_share.py))
 $(FLOW_BUILD)/synth.sum: $(FLOW_BUILD)/core_period.txt
-$(eval $(call content_stamp,floorplan,$(FLOW_SDC_FILES) flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/slices.tcl))
+$(eval $(call content_stamp,floorplan,$(FLOW_SDC_FILES) flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/parasitics.tcl flow/floorplan.tcl flow/pin_order.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl flow/regions.tcl flow/lane_edge.tcl flow/slices.tcl))
 $(eval $(call content_stamp,place_global,flow/place_global.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/checks.tcl flow/supplies.tcl))
 $(eval $(call content_stamp,spares,flow/spares.tcl flow/clock_root.tcl))
-$(eval $(call content_stamp,place,flow/place.tcl flow/control_band.tcl))
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_root.tcl flow/clock_spread.tcl flow/control_band.tcl flow/macro_clocks.tcl))
-$(eval $(call content_stamp,route,flow/route.tcl flow/control_band.tcl flow/decap.tcl))
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/control_band.tcl flow/decap.tcl))
+$(eval $(call content_stamp,place,flow/place.tcl flow/control_band.tcl flow/lane_edge.tcl))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_root.tcl flow/clock_spread.tcl flow/control_band.tcl flow/lane_edge.tcl flow/macro_clocks.tcl))
+$(eval $(call content_stamp,route,flow/route.tcl flow/control_band.tcl flow/lane_edge.tcl flow/decap.tcl))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/control_band.tcl flow/lane_edge.tcl flow/decap.tcl))
 $(eval $(call content_stamp,final,flow/final.tcl flow/decap.tcl flow/decap_capacitance.tcl))
 $(eval $(call content_stamp,extract,flow/extract.tcl))
 $(eval $(call content_stamp,final_timing,flow/final_timing.tcl flow/clock_spread.tcl))
@@ -181,7 +181,7 @@ $(FLOW_BUILD)/equivalence.pass: $(FLOW_BUILD)/spares.odb $(FLOW_RTL) $(EQUIVALEN
 # Holds the legalized design to the floorplan, pin, slice, scan and layer targets.
 check-floorplan: $(FLOW_BUILD)/place.odb
 	$(FLOW_ENV) $(PLACE_AND_ROUTE) $(FLOW_BUILD)/check_floorplan.log flow/check_floorplan.tcl > /dev/null || (grep FAIL $(FLOW_BUILD)/check_floorplan.log; tail -3 $(FLOW_BUILD)/check_floorplan.log; false)
-	grep -E "utilization|check:" $(FLOW_BUILD)/check_floorplan.log
+	grep -E "utilization|check:|lane edge:" $(FLOW_BUILD)/check_floorplan.log
 
 # The same check on the final database, where the slice regions must still hold.
 # The routed check reads the final layout in FINAL_BUILD, which a metal ECO may
@@ -189,7 +189,21 @@ check-floorplan: $(FLOW_BUILD)/place.odb
 FINAL_BUILD ?= $(FLOW_BUILD)
 check-routed: $(FINAL_BUILD)/final.def
 	FLOW_CHECK_DB=$(FINAL_BUILD)/final.odb FLOW_CHECK_ROUTED=1 $(FLOW_ENV) $(PLACE_AND_ROUTE) $(FINAL_BUILD)/check_routed.log flow/check_floorplan.tcl > /dev/null || (grep FAIL $(FINAL_BUILD)/check_routed.log; tail -3 $(FINAL_BUILD)/check_routed.log; false)
-	grep -E "utilization|check:|slices:|^Macro clock:" $(FINAL_BUILD)/check_routed.log
+	grep -E "utilization|check:|slices:|lane edge:|^Macro clock:" $(FINAL_BUILD)/check_routed.log
+
+# LANE EDGE CROSSINGS
+# The nets across the lane bands' north edge on a stage's database (EDGE_STAGE),
+# by the units or register groups at their ends, with the first global route's
+# overflow along the edge by 10 um (flow/edge_crossings.py). At the derivative no
+# slot or first-pass data net may cross it.
+EDGE_STAGE ?= route
+EDGE_FORBID := $(if $(filter flagfish_amo_l4,$(LEVEL)),--forbid "slot data" "first-pass data" "first-pass valid")
+edge-crossings: $(FLOW_BUILD)/$(EDGE_STAGE).odb $(FLOW_BUILD)/route.odb
+	EDGE_DB=$(FLOW_BUILD)/$(EDGE_STAGE).odb EDGE_OUT=$(FLOW_BUILD)/edge_crossings_$(EDGE_STAGE).tsv $(FLOW_ENV) \
+	  $(PLACE_AND_ROUTE) $(FLOW_BUILD)/edge_crossings.log flow/edge_crossings.tcl > /dev/null \
+	  || (tail -5 $(FLOW_BUILD)/edge_crossings.log; false)
+	python3 flow/edge_crossings.py $(FLOW_BUILD)/edge_crossings_$(EDGE_STAGE).tsv $(FLOW_BUILD)/route_congestion.rpt \
+	  $(EDGE_FORBID) > $(FLOW_BUILD)/edge_crossings_$(EDGE_STAGE).txt; status=$$?; cat $(FLOW_BUILD)/edge_crossings_$(EDGE_STAGE).txt; exit $$status
 
 # PICTURE
 picture: doc/layout_placed$(LEVEL_SUFFIX).png doc/layout$(LEVEL_SUFFIX).png doc/layout_units$(LEVEL_SUFFIX).png

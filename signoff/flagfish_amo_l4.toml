@@ -457,6 +457,22 @@ needs = ["$flow/place.odb"]
 release = true
 
 [[fault]]
+name = "slot_outside_region_placed"
+build = "make LEVEL=$level FLOW_BUILD=$flow fault-slot_outside_region"
+command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/place.odb check-floorplan"
+says = "outside the lane edge region of lane 2"
+needs = ["$flow/place.odb"]
+release = true
+
+[[fault]]
+name = "edge_region_over_limit"
+build = "make LEVEL=$level FLOW_BUILD=$flow fault-edge_region_over_limit"
+command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/place.odb check-floorplan"
+says = "FAIL lane_edge_3 region utilization"
+needs = ["$flow/place.odb"]
+release = true
+
+[[fault]]
 name = "pin_wrong_edge"
 build = "make LEVEL=$level FLOW_BUILD=$flow fault-pin_wrong_edge"
 command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/place.odb check-floorplan"
@@ -529,6 +545,14 @@ needs = ["$flow/place.odb"]
 release = true
 
 # Floorplan check on the final database
+[[fault]]
+name = "slot_outside_region_routed"
+build = "make LEVEL=$level FLOW_BUILD=$flow fault-slot_outside_region FAULT_DB=$flow/final.odb"
+command = "make LEVEL=$level FLOW_BUILD=$flow --assume-old=$flow/final.def check-routed"
+says = "outside the lane edge region of lane 2"
+needs = ["$flow/final.odb"]
+release = true
+
 [[fault]]
 name = "lane_flop_outside_routed"
 build = "make LEVEL=$level FLOW_BUILD=$flow fault-lane_flop_outside FAULT_DB=$flow/final.odb"

@@ -48,3 +48,17 @@ set spare_lane_west_columns 2
 set spare_lane_columns 2
 set spare_channel_group 1
 
+
+# LANE EDGE
+# The response slots' and the first pass's data move to the lane bands, and the
+# unnamed logic that reads the control band joins it (flow/lane_edge.tcl, the
+# plan's section Derivative: the lane edge).
+set lane_edge_regions 1
+set control_band_cones 1
+set lane_edge_fanout 16
+# Each band's region holds its moved registers and their logic, a port buffer for
+# each of its 136 memory data pins and two hold cells for each moved register (the
+# new paths from the pins and the lanes are a few um long), at 60%.
+set lane_edge_density 0.60
+set lane_edge_hold_cells 2
+set lane_edge_hold_cell HB1xp67_ASAP7_75t_L
