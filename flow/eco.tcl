@@ -115,12 +115,65 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 set_dont_use [get_lib_cells $hold_delay_cells]
 
+# REPAIR STEPS
+# After each repair the worst hold endpoint over the path groups is read, and the cells that the step
+# added or resized are kept by step, to be counted by region once legalized.
+proc eco_worst_hold {} {
+  sta::with_output_to_variable text {report_checks -path_delay min -group_path_count 1 -format end}
+  set worst ""
+  foreach {line pin slack} [regexp -all -inline -line {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $text] {
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack $pin]
+    }
+  }
+  if {$worst eq ""} {
+    error "ECO: the worst hold endpoint was not read"
+  }
+  return $worst
+}
+proc eco_step_cells {step} {
+  global block masters eco_steps
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    set earlier 0
+    dict for {other names} $eco_steps {
+      if {[dict exists $names $name]} {
+        set earlier 1
+        break
+      }
+    }
+    if {!$earlier} {
+      dict set cells $name 1
+    }
+  }
+  dict set eco_steps $step $cells
+  lassign [eco_worst_hold] slack pin
+  puts "ECO step $step: [dict size $cells] cells, worst hold $slack ps at $pin"
+}
+set eco_steps [dict create]
+eco_step_cells "hold repair"
+
 # ELECTRICAL REPAIR
 # A hold buffer on a long net behind a weak driver can take it over the slew
 # limit (the derivative's r41: 19 pins at SS). Where a level asks for it, the
-# pins over the limit less the margin are repaired after hold.
+# pins over the limit less the margin are repaired after hold, hold is read
+# again, and where the slew repair took it under the ECO's margin it is repaired
+# once more, so that the later repair does not undo the earlier one's margin.
+# Only then: called with no endpoint under its margin, the hold repair pads
+# thousands of endpoints that meet it (r52: 656 buffers, 0.6% of the area).
 if {$eco_repair_design} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  eco_step_cells "slew repair"
+  if {[lindex [eco_worst_hold] 0] < $eco_hold_margin} {
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    set_dont_use [get_lib_cells $hold_delay_cells]
+    eco_step_cells "hold repair after slew"
+  } else {
+    puts "ECO: hold after the slew repair is within the ECO's margin, no second hold repair"
+  }
 }
 
 # Cells that are new or were resized stay movable; every other cell is locked
@@ -158,6 +211,37 @@ if {$keepout ne ""} {
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# New cells by step and region, once legalized: the control band, each lane
+# band's lane edge region, the rest of each lane band.
+proc eco_region {inst} {
+  global block
+  lassign [$inst getLocation] x y
+  foreach group [$block getGroups] {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return [$group getName]
+    }
+  }
+  set core [$block getCoreArea]
+  set control_y0 [expr {[$core yMax] - round($::control_band_height * [$block getDbUnitsPerMicron])}]
+  set lane [expr {int(double($y - [$core yMin]) / ($control_y0 - [$core yMin]) * $::lane_count)}]
+  return "lane $lane band"
+}
+set regions_out [open $build/eco_cells.rpt w]
+dict for {step names} $eco_steps {
+  set by_region [dict create]
+  foreach name [dict keys $names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    dict incr by_region [eco_region $inst]
+  }
+  set line "ECO cells of step $step by region: [lsort -stride 2 -index 0 $by_region]"
+  puts $regions_out $line
+  puts $line
+}
+close $regions_out
+
 filler_placement [concat $decap_cells $fill_cells]
 global_connect
 report_decap $build/eco_decap.rpt

@@ -32,12 +32,17 @@ set macro_pitch 26.0                  ;# nominal pair pitch, closes up to fit th
 set route_repair_design 1
 
 # HOLD ECO
-# The ECO's hold buffers took 19 pins of r41 over the slew limit, and its new
-# cells crowd the east end of the lane bands' north edge, where its routing left
-# markers (r38, r40). It repairs slew after hold and keeps its new cells 4 um
-# off that edge over the east 14 um.
+# The ECO's hold buffers took 19 pins of r41 over the slew limit. It repairs slew
+# after hold, reads hold again and repairs what the slew repair took under its
+# margin (flow/eco.tcl).
+# Release 3.0 kept the ECO's new cells 4 um off the lane bands' north edge over
+# the east 14 um, where the global route overflowed by 1,214 within 3 um of the
+# edge at x = 60 to 70 um and the ECO's routing left markers (r38, r40). With the
+# slots and the first pass in the lane bands that stretch carries no overflow
+# (r51), and the keep-out would cover the top 4 um of band 3's lane edge region,
+# where the hold cells of its slot inputs belong; it is dropped.
 set eco_repair_design 1
-set eco_keepout {14 4}
+set eco_keepout {}
 
 # SPARE CELLS
 # A band of 19.03 um leaves 20 - 9.52 - 2 = 8.5 um of reach along the rows, with
