@@ -152,6 +152,13 @@ set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 set lane_height [expr {($core_y1 - $control_band_height - $core_y0) / $lane_count}]
+# With lane edge regions the floorplan moved the slices' east bound to their west
+# edge (flow/lane_edge.tcl), which the database keeps.
+foreach group [$block getGroups] {
+  if {[string match lane_edge_* [$group getName]]} {
+    set slice_east_margin [expr {$core_x1 - double([[lindex [[$group getRegion] getBoundaries] 0] xMin]) / $dbu}]
+  }
+}
 set channel [open [file join [file dirname [info script]] .. slices.tcl]]
 set body [read $channel]
 close $channel
