@@ -13,7 +13,10 @@ states, no error, 145 s). C1, the ERRORS flag of STATUS, was made in metal on re
 900 MHz speed grade of release 2.0, and P1 the power recovery of release 2.1. R19, C1,
 G1 and P1 have not been through a review of their own. D1 to D7 come from a review of the
 plan's section on the four-lane derivative, its limits and the eight-lane block's
-specification, RTL, bench and flow, for release 3.0. The plan and the interface specification carry every fix.
+specification, RTL, bench and flow, for release 3.0. E1 to E5 come from a review of the
+plan's section Derivative: the lane edge, the derivative's run records, write-back RTL,
+region, slice, clock tree, ECO and spare scripts and the kit's cell sizes, for release
+3.1. The plan and the interface specification carry every fix.
 
 A row is passed when every run that covers it has run and passes, and open otherwise.
 Bench runs up to R19 are those of the testbench at 5f1eb6b, which passes all 11 runs at
@@ -21,8 +24,8 @@ Bench runs up to R19 are those of the testbench at 5f1eb6b, which passes all 11 
 Verilator. The testbench gained a 12th run, ``errors``, in release 1.2, and release 2.0's
 testbench is release 1.2's. A case name in quotes is a case inside the named run. Model
 runs are those of the model checks document. Flow runs are the recorded runs r01 to r13,
-r18 to r22 for release 1.2, r24 to r28 for release 2.0, r29 to r36 for release 2.1, and
-r37 on for release 3.0.
+r18 to r22 for release 1.2, r24 to r28 for release 2.0, r29 to r36 for release 2.1, r37
+to r50 for release 3.0, and r51 on for release 3.1.
 
 .. list-table::
    :header-rows: 1
@@ -373,3 +376,71 @@ r37 on for release 3.0.
        against the derivative's sign-off run
      - passed (RENAMED VIEWS PASS on r46's layout; the views check at the
        release)
+   * - E1
+     - The slice regions ended 4 um short of the east edge, about 76 um2 a band, and each
+       band's share of the moved registers, their logic, the port buffers of its 136 memory
+       pins and their hold cells needs about 101% of that strip before the hold cells; the
+       band check averages over the whole band and would not see it.
+     - serious
+     - Each band's region is sized from its cells, a port buffer for each memory data pin
+       and two hold cells for each moved register at 60% (89.5 um2, 7.938 um wide), and the
+       slices end at its west edge; the floorplan check bounds each region's placed
+       utilization (plan, section Derivative: the lane edge, The move).
+     - legal placement with the regions (r51), the floorplan check's figure for each region
+       after placement and routing with its planted faults ``edge_region_over_limit`` and
+       ``slot_outside_region_placed`` and ``_routed``
+     - passed (r53: regions at 48 to 49% placed, 54.5 to 57.5% routed; the faults at the
+       release)
+   * - E2
+     - Regions by name move the flops but not the select, since synthesis names a
+       combinational cell only by its unit, so the edge count would not fall.
+     - serious
+     - The band groups and the control band grow by connectivity (a cell whose inputs
+       come from one group or from wide selects joins it). The slot select proved to be
+       merged into the lanes' X0 inputs, which stay with the lanes; the first pass's
+       inverters join their band. The count found a larger structure, the match unit's
+       unnamed address compare, which joins the control band by the same rule.
+     - the crossing count by unit pair at global route, on release 3.0's layout and on
+       3.1's (``make edge-crossings``), whose check that no slot or first-pass data net
+       crosses fails on 3.0's layout (1,039 such nets)
+     - passed (r51: 3,480 nets across the edge to 1,338, none of them slot or first-pass
+       data; overflow within 3 um of the edge 3,755 to 12)
+   * - E3
+     - One clock gate per slot, and the first pass's gate, now clock four bands; from the
+       control band each gated net would span about 76 um of lane bands, and about 650
+       registers could land past the mean (spread 34 to 44 ps against 35).
+     - serious
+     - Each gate stands, fixed before the tree, just west of the regions at its
+       registers' middle height; the tree builder balances the gated subtrees and leaf
+       levelling brings early leaves to the mean; the tree stage reports each gate's
+       leaves against the register mean, and the gates' enables are timed against their
+       own clock (plan, section Derivative: the lane edge, Clocks).
+     - the tree stage's gate report, spread and insertion at SS and FF in the flow and in
+       sign-off's ``clocks``
+     - passed (r53: slot gates' leaves within 6 ps of the mean, the first pass's 12 ps
+       early; spread 32.0 ps at SS in the flow)
+   * - E4
+     - The move shortens ``mem_rsp_data`` to the 512 slot inputs and the lanes' W
+       registers to the 136 first-pass inputs to a few um, with launch and capture on
+       different gated branches, so new hold misses arise at the east edge, and their
+       cells land in the strip that E1 fills.
+     - serious
+     - Hold at those endpoints is read after the tree stage and their cells are counted in
+       the regions' room; the ECO repairs hold, then slew, reads hold again and repairs it
+       only where the slew repair took it under the margin, reporting the worst endpoint
+       and the new cells by region after each step.
+     - hold at FF after the tree stage at the slot, first-pass and moved scan inputs; the
+       ECO's step report and marker count; sign-off's hold at FF in both modes on the
+       routed database
+     - passed (r53: -30.5 ps before the tree stage's repair, +12.3 ps after; the ECO's
+       1,517 cells routed with no marker; sign-off hold at FF +12.0 ps)
+   * - E5
+     - The top's integration changes even with an equal LEF: the Liberty arcs at the
+       memory ports, the stand-alone SDCs' reference registers, the insertion delay the top
+       balances to, the spare list and the slice script.
+     - serious
+     - Only the LEF stays equal; every other view is reissued by the scripted rename and
+       the integration notes list the changes (section Four-lane derivative, Release 3.1).
+     - the LEF compared with release 3.0's, the rename check and the views check against
+       3.1's sign-off run
+     - passed (the LEF equal line for line; the views check at the release)

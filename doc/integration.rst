@@ -520,13 +520,60 @@ of its own for a switch whose memory-facing ports take half the update bandwidth
 four cycles to a single address, at ``core_clk`` 800 MHz (1.25 ns) alone. Its ports,
 register map, clocks, resets, modes and port budgets are those of ``flagfish_amo`` at
 800 MHz, and so is its behaviour at the ports apart from the rate (CONFIG.LANES reads 4).
-It is release 3.0's new block. Release 3.0 ships the eight-lane block with release 2.1's
-layout unchanged beside it.
+It was release 3.0's new block. Release 3.1 is a base-layer respin of it with the same
+RTL, outline, pins and abstract (section Release 3.1). Both releases ship the eight-lane
+block with release 2.1's layout unchanged beside it.
 
-Unless another run is named, the figures in this section come from the derivative's
-sign-off run r46, with extracted parasitics and 5% OCV at SS, TT and FF, which recorded
-its figures in ``runs/signoff.csv``. Release 3.0's ``make signoff`` (r47) built the same
-final DEF and gave the same figures.
+Unless another run is named, the figures in this section are release 3.1's and come from
+the derivative's sign-off run r53, with extracted parasitics and 5% OCV at SS, TT and FF
+(``runs/r51_r54_lane_edge.rst``); the release's own runs are in ``runs/README.rst``.
+
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 moves the memory data that crossed the lane bands' north edge into the lane
+bands, beside their pins, and closes hold at FF at +10 ps and more (plan, section
+Derivative: the lane edge). Every mask is new; there is no mask list. For the top:
+
+* The abstract (``views/flagfish_amo_l4.lef``) is release 3.0's line for line: outline,
+  pins, their order, layers and obstructions.
+* The timing models are new and must replace 3.0's. The largest value of each arc's
+  table at the memory ports, 3.0 against 3.1 (``flow/handoff/compare_models.py`` on the
+  committed models of af63ef2 and of 3.1), in ps:
+
+  ==================  ==============  ==================  ==================
+  Port group          Arc             SS, 3.0 / 3.1       FF, 3.0 / 3.1
+  ==================  ==============  ==================  ==================
+  ``mem_rsp_data``    setup           39.8 / 59.6         24.2 / 30.9
+  ``mem_rsp_data``    hold            237.9 / 173.2       131.1 / 108.3
+  ``mem_rsp_id``      setup           349.4 / 400.4       202.7 / 229.0
+  ``mem_rsp_valid``   setup           338.8 / 319.5       172.9 / 167.0
+  ``mem_rsp_valid``   hold            95.9 / 142.6        69.1 / 87.2
+  ``mem_wr_credit``   setup           289.9 / 312.8       159.5 / 162.1
+  ``mem_wr_data``     clock to out    798.4 / 719.4       431.7 / 373.1
+  ``mem_wr_mask``     clock to out    756.8 / 708.8       391.1 / 369.8
+  ``mem_wr_addr``     clock to out    794.1 / 664.3       417.6 / 386.7
+  ``mem_rd_addr``     clock to out    856.5 / 775.1       652.7 / 552.2
+  ``mem_rsp_ready``   clock to out    782.3 / 658.6       421.8 / 347.9
+  ==================  ==============  ==================  ==================
+
+  The response data now reach their registers beside the pins, so they need up to 20 ps
+  more setup and 65 ps less hold at SS; the outputs leave up to 130 ps earlier.
+* Insertion delay: the registers' mean clock arrival is 227.8 ps at SS, 168.0 ps at TT
+  and 134.6 ps at FF (3.0: about 253 ps at SS), so the top's clock reaches the block's
+  registers 25 ps earlier at SS and the top balances to the new figures.
+* The stand-alone constraint files are reissued. Their reference registers follow the
+  rule of section Timing budgets on 3.1's arrivals: ``u_writeback.mem_rd_addr[31]`` for
+  ``core_clk`` and ``u_apb.apb_prdata[5]`` for ``apb_clk``. 3.0's files named registers
+  of 3.0's layout and do not serve 3.1.
+* The slice script is reissued: the lane registers' columns end at x = 61.398 um, not
+  65.336 um, since the slot and first-pass registers stand east of them.
+* The spare list is reissued: the same 566 cells and names, 90 of them at new places
+  (the two east groups of each lane band and the two APB groups), up to 9.9 um from
+  3.0's.
+* Power at TT under the four-lane workload at 1.25 ns is 27.09 mW (3.0: 27.45 mW), and
+  hold at FF +11.95 ps at every endpoint in both modes (3.0: +2.1 ps at one scan input).
+* Netlists, SPEF and GDS are reissued with the layout.
 
 Cell name and views
 ~~~~~~~~~~~~~~~~~~~
@@ -572,25 +619,24 @@ lane bands are 19.03 um tall, so the 64 data pins beside a band lie on a pitch o
 Power and drop
 ~~~~~~~~~~~~~~
 
-Power at TT under the four-lane workload at 1.25 ns is 27.4 mW, 19.8 mW of it in
+Power at TT under the four-lane workload at 1.25 ns is 27.1 mW, 19.8 mW of it in
 the macros (their Liberty model and the limits' 2 mW a macro, an estimate). The bump grid
 is the eight-lane block's, 40 um with 16 um pads, VDD pads at (10 + 40i, 10 + 40j) um and
 VSS pads at (30 + 40i, 30 + 40j) um from the die origin, unrotated and unmirrored. Over
 this die that is eight whole VDD pads (x = 10 and 50 um), three whole VSS pads (x = 30 um)
 and three VSS pads at x = 70 um that reach only 8.4 um over the east edge. The grid puts
 four M9 straps under each whole pad and two under the part of each cut pad over the die,
-and the drop was computed from those only. The static drop at the workload is 1.28% on VDD (8.9 mV, at macro 2) and 1.20% on
+and the drop was computed from those only. The static drop at the workload is 1.27% on VDD (8.9 mV, at macro 2) and 1.20% on
 VSS (8.4 mV, at macro 0), against 3%.
 
 Timing
 ~~~~~~
 
 The port budgets, the reference registers' rule and the uncertainty are those of the
-800 MHz grade (sections Timing budgets and Hold at the ports). Setup at SS has +75.3 ps,
-hold at FF +2.1 ps at one scan input of the match unit's entry registers and +11.6 ps or
-more everywhere else. That input misses the +10 ps that the eight-lane block keeps for
-flat timing at the top, so a top that times the derivative flat must check it. The registers' mean insertion delay at SS is about 253 ps (r42), 14
-ps more than the eight-lane block's, which the top's clock must allow for. The stand-alone
+800 MHz grade (sections Timing budgets and Hold at the ports). Setup at SS has +73.3 ps
+and hold at FF +11.95 ps in both modes, so the +10 ps that the eight-lane block keeps for
+flat timing at the top holds here too. The registers' mean insertion delay at SS is
+227.8 ps, 11 ps less than the eight-lane block's, which the top's clock must allow for. The stand-alone
 constraint files are ``flagfish_amo_l4_800_func.sdc`` and ``flagfish_amo_l4_800_shift.sdc``.
 
 What the top does alike

@@ -924,7 +924,8 @@ which placed the control band at 60.4% and the lane bands at 62 to 68% (run r39)
 The control band holds the same units as in the eight-lane block, whose area does not
 shrink with the lanes. Each lane band holds twice the memory data of an eight-lane band,
 and its slice region covers it as before, from 12 um east of the east macro column to 4 um
-short of the east edge.
+short of the east edge. (Release 3.1 ends the slices 7.938 um short of the east edge, for
+the slot and first-pass registers: section Derivative: the lane edge.)
 
 Macros in pairs
 ~~~~~~~~~~~~~~~
@@ -1029,14 +1030,16 @@ Three settings of the derivative close what 1.25 ns leaves open (runs r38 to r45
   block, so the global route overflows its adjusted capacity along that edge, most of all
   at its east end, where the memory data run between the write-back and the east pins.
   The ECO keeps its new cells 4 um off that edge over the east 14 um, where its routing
-  otherwise left markers.
+  otherwise left markers. (Release 3.1 takes the traffic off that edge and drops the
+  keep-out: section Derivative: the lane edge.)
 * The control band gives the lane bands 5.67 um (section Bands).
 
 One endpoint misses the hold target of +10 ps at FF: a scan input of the match unit's
 entry registers at +2.1 ps, behind a driver that the slew repair sized up. The next
 endpoint has +11.6 ps. Repairing hold again after the slew repair, at 12 or 11 ps or with
 one delay cell at that endpoint, left the ECO's routing with 27 to 41 markers along the
-same edge (runs r43 to r45). It is listed as open (section What has run).
+same edge (runs r43 to r45). Release 3.0 listed it as open; release 3.1 closes it at its
+cause (section Derivative: the lane edge).
 
 Power
 ~~~~~
@@ -1064,6 +1067,193 @@ The target is 28 mW. The clock tree takes more than estimated: it has 1,179 buff
 7,379 registers, against 1,169 for 8,915 in release 2.0's layout (run r29), since the hold
 ECO levels 123 early leaves with BUFx12 cells. The other logic keeps 3,778 hold buffers
 and the slew repair's buffers.
+
+Derivative: the lane edge
+-------------------------
+
+Release 3.0 signed off the derivative with one own target missed: hold at FF was +2.1 ps
+at one scan input of the match unit against +10 ps, and every repair after the ECO's slew
+repair left router markers where the lane bands meet the control band. The cause was the
+edge, not the repair. Release 3.1 removes the traffic from the edge in the same outline,
+with the same pins and RTL, and closes hold at its cause. Runs r51 to r53 (run record
+``runs/r51_r53_lane_edge.rst``) give the figures below; ``flow/lane_edge.tcl`` does the
+move, with the settings in ``flow/levels/flagfish_amo_l4.tcl``. The eight-lane block sets
+none of them, and its final DEF stays release 2.1's.
+
+Count
+~~~~~
+
+``make edge-crossings LEVEL=flagfish_amo_l4`` lists every net with pins on both sides of
+the lane bands' north edge (any route of it crosses the edge once at least), names each end
+by its unit or register group, follows repair buffers to the cells they serve, calls a
+scan input a scan link, and sums the first global route's overflow within 3 um of the edge
+by 10 um (``flow/edge_crossings.tcl``, ``flow/edge_crossings.py``). On release 3.0's layout
+(rebuilt at its settings, r42's) and on release 3.1's, at global route:
+
+=======================================================  =========  =========
+Nets across the edge, by the ends                         3.0        3.1
+=======================================================  =========  =========
+Match address compare (unnamed cells) and match unit      1,254      290
+Response slots' data out to the lanes' X0 select          512        0
+``mem_rsp_data`` (and lanes) in to the response slots     259        0
+First pass's data and valid out to the write pins         136        0
+Lanes' W registers in to the first pass                   132        0
+Ingress to the match unit (the compare's address)         185        250
+Write-back logic to and from the match unit and stage     385        9
+Other unit pairs                                          586        696
+Scan links                                                31         93
+Total                                                     3,480      1,338
+=======================================================  =========  =========
+
+The memory data were 1,039 nets, each bit crossing twice as the plan expected (about
+768), and more: both slots' outputs went down, and the input buffers stood in the lane
+bands. The largest structure, though, was not the memory data. Synthesis gave 3,799 cells
+no unit name where it merged logic across units, among them the match unit's address
+compare (an XNOR for each of the 32 entries' 35 address bits and their reduction), and
+these cells joined no region, so placement put them along the top of band 3, between
+the ingress address and the entry registers: 1,254 nets. By the same measure they move
+too, into the control band, where each entry's address bits meet the broadcast address
+(250 nets up, against 1,254 across).
+
+=========  ============================  ============================
+x (um)     Overflow within 3 um, 3.0     Overflow within 3 um, 3.1
+=========  ============================  ============================
+0-10       291                           0
+10-20      221                           0
+20-30      355                           0
+30-40      376                           0
+40-50      545                           12
+50-60      753                           0
+60-70      1,214                         0
+All        3,755 (4,113 in the core)     12 (913 in the core)
+=========  ============================  ============================
+
+The 3.1 layout's overflow lies in two strips across the lane bands, along the east macro
+column and the slices' west edge (x = 33 to 39 and 45 to 48 um), where the slot data now
+run west to the lanes' X0 select beside the macros' read data. The main route and the
+ECO's routing left no marker.
+
+The move
+~~~~~~~~
+
+* By element: the slots' data bits of elements k and k + 4, the first pass's data bits
+  of lane k and its two valid bits go to band k, 162 registers a band. The entry numbers
+  and the slot pointers stay in the control band.
+* By connectivity (``lane_edge_grow``): a cell joins a group when each of its inputs comes
+  from that group or from a net of more than 16 loads (selects, broadcasts), and one input
+  at least from the group; a cell that joins can bring in its loads. The write-back's
+  combinational cells may leave the control band so. In the netlist the slot select has
+  no cell of its own: synthesis merged it with the store's operand select into the lanes'
+  X0 inputs (``OA332`` cells of each lane, which stay with the lane), so the band groups
+  take 36 cells a band by connectivity, the 34 inverters from the first pass's QN outputs
+  to the write pins and two buffers of the write mask. The unnamed cells that read control
+  band registers join the control band by the same rule: 2,600 cells.
+* New cells join by the same rules through the flow (``join_lane_edge``): the hold cells
+  ahead of a moved register, the response pins' input buffers (their loads are the two
+  slots' bits) and the write pins' output buffers (their input is a moved register or its
+  inverter): 410 at legal placement.
+* Room: the slice regions ended 4 um short of the east edge, too little (review finding
+  E1). Each band's region is sized from its cells, a port buffer for each of its 136
+  memory data pins and two hold cells (``HB1xp67``) for each moved register, at 60%:
+  89.5 um2, 7.89 um over the band's 70 rows, snapped to 7.938 um. The slices' east bound
+  moves to the regions' west edge (x = 61.398 um). The floorplan check holds every moved
+  register inside its band's region after placement and after routing and bounds each
+  region's utilization by the placed limit of 75%, with three planted faults. Placed, the
+  regions stand at 48 to 49% and the bands at 60.4% (control) and 64.2 to 66.1% (lanes);
+  routed, at 54.5 to 57.5%, 65.4% and 65.7 to 69.1%.
+
+Clocks
+~~~~~~
+
+The two slot gates and the first pass's gate now clock registers in all four bands; the
+flow cannot clone them, and cloning would change the netlist. Each stands where its
+leaves are nearest on average: just west of the regions at its registers' middle height,
+placed and fixed before the tree is built (``lane_edge_place_gates``), so its subtree
+spreads about 38 um north and south rather than 76 um from the control band. The tree
+builder balances the gated subtrees, and leaf levelling brings early leaves to the
+register mean as before. After the tree stage (r53, slow corner, against the mean of all
+core_clk registers, 245.7 ps by the same arrival; ``cts_timing.rpt``):
+
+==============================  ========  ===========  ===========  ==================
+Gate                            Leaves    Mean (ps)    Range (ps)   Over 10 ps off
+==============================  ========  ===========  ===========  ==================
+Slot 0                          261       245.6        239.9-250.7  0
+Slot 1                          261       245.5        241.1-250.6  0
+First pass                      136       233.6        231.9-235.3  136 early
+==============================  ========  ===========  ===========  ==================
+
+The first pass's leaves arrive 12 ps early, which adds margin to their hold from the lanes
+and costs their 926 ps of setup little. The register spread at SS is 32.0 ps in the flow's
+final timing (3.0: 32.6 ps in sign-off), insertion 227.8 ps at the mean. The gates'
+enables from ``mem_rsp_valid`` are timed against the gate's own clock, which is earlier
+than the registers': +305.6 ps of setup on the routed extraction, against +173.9 ps in 3.0.
+
+Hold
+~~~~
+
+The move shortens ``mem_rsp_data`` to the slot inputs to a few um. After the tree stage,
+before any repair, all 512 slot data inputs read under +10 ps at FF (worst -30.5 ps) and 9
+of the moved registers' scan inputs (worst -32.4 ps); the first pass's inputs read +30.5
+ps at least, since its leaves are early. The tree stage's hold repair takes them to +12.3
+and +10.1 ps, and its cells land in the regions, which they were sized for.
+
+The ECO repairs hold first, then slew, reads hold again after the slew repair and repairs
+it once more only when the slew repair took it under the ECO's margin of 12 ps
+(``flow/eco.tcl``). It reports the worst hold endpoint after each step and its new cells
+by region (``eco_cells.rpt``). Called with no endpoint under its margin, the hold repair
+pads thousands of endpoints that meet it (r52: 656 buffers and 118 resized cells for no
+gain), so the second repair runs only when needed. In r53 the slew repair changed nothing,
+the worst hold stayed +12.1 ps, and the ECO's 1,517 cells routed with no marker over the
+whole core: 189 in the control band, 1,211 in the lane bands outside the regions, 117 in
+the regions.
+
+Bands, spares, grid
+~~~~~~~~~~~~~~~~~~~
+
+The bands would be rebalanced by placed utilization in whole rows. After the move the
+control band places at 60.4% and the lane bands at 64.2 to 66.1%, so a rebalance would
+move rows from the control band to the lanes. The pins bound it: the LEF stays release
+3.0's, and the east edge spreads each lane's 136 memory data pins over its band 0.14 um
+apart, so moving any band edge by a row (0.27 um) puts about two of a lane's pins beside
+the next band. The rebalance is therefore none, and every band stays under the 75% limit
+after routing.
+
+The ECO's keep-out at the east corner (4 um either side of the edge over the east 14 um)
+was there for the 1,214 of overflow within 3 um of the edge at x = 60 to 70 um. With none
+left there it would only keep band 3's hold cells out of the top 4 um of its region, so it
+is dropped (r52). The spare plan is unchanged: its east column of groups stands partly in
+the regions, as fixed cells, and the spare check measures the reach over every kind after
+placement and on the final layout (at most 19.7 um at placement, limit 20 um). The grid,
+its pads and their checks are release 3.0's.
+
+Closure and power
+~~~~~~~~~~~~~~~~~
+
+At 1.25 ns at SS with OCV, scan flops, clock gates and uncertainty (r53, sign-off): setup
++73.3 ps (3.0: +75.3), shift +603.1 ps, hold at FF +11.95 ps at every endpoint in both
+modes, SLVT 1.1% of the final cells (our count), static drop 1.27% on VDD and 1.20% on VSS,
+insertion 227.8 ps at the mean, register spread 32.0 ps at SS. The macro clock pins stay
+in their window (227.6 to 242.3 ps at SS, 127.1 to 141.1 ps at FF), but the registers'
+mean moved 25 ps earlier and the macros are now clocked about 10 ps after it rather than
+30 ps before, which leaves the address path into them +526.7 ps (3.0: +673.2) and takes
+458 hold cells at their inputs (3.0: 261). Power at TT under the four-lane workload at
+1.25 ns, by group (``flow/power_breakdown.py`` on sign-off's instance table), mW:
+
+=========================  ========  ========
+Group                      3.0 (r46) 3.1 (r53)
+=========================  ========  ========
+Macros, Liberty            7.028     7.029
+Array, the limits' figure  12.000    12.000
+Clock tree and gates       3.167     2.915
+Registers                  2.859     2.854
+Other logic                1.560     1.454
+Leakage                    0.836     0.832
+Total                      27.449    27.085
+=========================  ========  ========
+
+The gated nets grew, but the tree has 1,104 buffers and gates' worth of 2.915 mW against
+3.167, since the registers' mean came down and fewer leaves needed levelling buffers
+(152 levelled at the tree stage against 199), and the shorter data wires save 0.1 mW.
 
 Verification plan
 -----------------
@@ -1168,5 +1358,10 @@ What has run
   checks and sign-off's function checks (``runs/r38_r45_derivative_closure.rst``), and its
   layout passed the whole sign-off run with ``--record`` (r46) with one target of ours
   open, hold at FF at one endpoint (section Derivative: four lanes).
+* Release 3.1's layout of the derivative (section Derivative: the lane edge) passed the
+  whole sign-off run in the working copy but for the committed views and the record,
+  which the new layout changes (r53), the views check after the views were reissued, and
+  sign-off's DRC draws over the die's windows (r54); its release runs are recorded in
+  ``runs/README.rst``.
 
 The run records are in ``runs/``.

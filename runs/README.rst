@@ -65,6 +65,10 @@ r47    release 3.0, make signoff     +75.3     0         +2.1       --        0 
 r48    release 3.0, make release     --        --        --         --        --     --
 r50    release 3.0, make release     +75.3     0         +2.1       --        0      --
 r49    four lanes, DRC draws, 112    --        --        --         --        0      --
+r51    lane edge, final              +73.3     0         +11.96     913       0      --
+r52    lane edge, ECO again          +73.1     0         +11.95     913       0      --
+r53    lane edge, sign-off           +73.3     0         +11.95     913       0      5,739
+r54    lane edge, DRC draws, 112     --        --        --         --        0      --
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -73,7 +77,8 @@ r49    four lanes, DRC draws, 112    --        --        --         --        0 
 
 From r24 on, WNS is the setup slack at SS at the 900 MHz grade's 1.111 ns and
 hold the worst at FF; r25's setup at 800 MHz is +89.0 ps on the same layout.
-From r37 on the rows are the four-lane derivative's at 1.25 ns: r37 the pairs of
+From r51 on the overflow is the first global route's, over the core, and the area sign-off's
+cell area. From r37 on the rows are the four-lane derivative's at 1.25 ns: r37 the pairs of
 its macro trial at the clock tree stage, r38 and r39 sign-off's figures, r41 and
 r42 the flow's final timing, and DRC the router's markers after the hold ECO.
 
@@ -218,6 +223,27 @@ Records
   LEVEL=flagfish_amo_l4``). Seeds 15 to 40 were chosen by starting runs of seeds 13 to
   40 and stopping each once it had cut its windows, which shows the windows a seed draws
   without checking them; only the whole runs above count as checked.
+
+- ``r51_r54_lane_edge.rst``: release 3.1's respin of the derivative. The crossing count
+  on release 3.0's layout and the move of the slot and first-pass registers to the lane
+  bands and of the unnamed compare logic to the control band (r51: 3,480 nets across
+  the edge to 1,338, overflow along it 3,755 to 12, ``r51_congestion.png``), the ECO's
+  hold, slew and hold steps (r52, r53), r53's whole sign-off run (all passing but the
+  views and the record, which the layout changes), and r54, sign-off's DRC on r53's
+  final layout, ``--only drc --seed N`` for seeds 1, 2, 7, 8, 15, 17, 18, 20, 38 and 40:
+
+  ====  ======================================  ========
+  Draw  Result                                  Run time
+  ====  ======================================  ========
+  1     PASS  drc  3 of 3 items passed          811 s
+  2     PASS  drc  3 of 3 items passed          756 s
+  7     PASS  drc  3 of 3 items passed          762 s
+  8     PASS  drc  3 of 3 items passed          665 s
+  15    PASS  drc  3 of 3 items passed          669 s
+  17    PASS  drc  3 of 3 items passed          630 s
+  18    PASS  drc  3 of 3 items passed          670 s
+  20    PASS  drc  3 of 3 items passed          641 s
+  ====  ======================================  ========
 
 Releases
 --------
