@@ -444,3 +444,23 @@ to r50 for release 3.0, and r51 on for release 3.1.
      - the LEF compared with release 3.0's, the rename check and the views check against
        3.1's sign-off run
      - passed (the LEF equal line for line; the views check at the release)
+   * - E6 to E13
+     - Minor findings of the same review: rebalancing moves band edges while the pins stay
+       (E6); the first room figure left out the selects and the gates (E7); the ECO
+       keep-out covers the top 4 um of band 3's region (E8); spare reach at the strips'
+       corners holds only while bands are under about 22.6 um (E9); the slots' entry
+       numbers share the slot gates, and a name pattern over the slots would take them out
+       of the control band (E10); scan stitching by strips would put the east chain almost
+       wholly on three gated branches (E11); the power margin was 0.55 mW (E12); the
+       region settings must stay off at the eight-lane level (E13).
+     - minor
+     - E6: no band moves (a row puts about two pins beside the next band); E7: the regions
+       are sized from the joined cells themselves; E8: the keep-out is dropped; E9: the
+       bands stay 19.03 um; E10: the moved registers are named by bit pattern, the entry
+       numbers stay; E11: stitching stays by location; E12: power measured; E13: the
+       settings are the derivative's alone (plan, section Derivative: the lane edge).
+     - E6, E9: the floorplan check's band and spare figures; E8: r52's ECO routing;
+       E10: the crossing table (slot entry nets); E12: sign-off's ``power``; E13: the
+       eight-lane final DEF against release 2.1's (``check-final-def``)
+     - passed (r53: bands under 75%, reach 19.7 um, no marker, 27.09 mW; the eight-lane
+       DEF equal in the working copy and at the release)
