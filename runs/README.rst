@@ -243,7 +243,18 @@ Records
   17    PASS  drc  3 of 3 items passed          630 s
   18    PASS  drc  3 of 3 items passed          670 s
   20    PASS  drc  3 of 3 items passed          641 s
+  38    PASS  drc  3 of 3 items passed          647 s
+  40    PASS  drc  3 of 3 items passed          666 s
+  45    PASS  drc  3 of 3 items passed          1,222 s
   ====  ======================================  ========
+
+  A seed draws other windows on this layout than on release 3.0's: with r53's own draw
+  the ten seeds of r49 checked 111 of the 112 windows, all but window 64 (column 0, row
+  8). Seeds 41 to 48 were started and stopped once each had cut its windows, which shows
+  the windows a seed draws without checking them; seed 45 drew window 64 and was run in
+  full. ``runs/drc_windows_l4_r54.csv`` (``make drc-windows LEVEL=flagfish_amo_l4``) gives
+  the draw that checked each window: all 112.
+
 
 Releases
 --------

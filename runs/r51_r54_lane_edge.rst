@@ -139,4 +139,9 @@ r54: DRC draws over all windows
 Sign-off's DRC on r53's final layout, ``signoff run signoff/flagfish_amo_l4.toml --only
 drc --seed N -j 2 --out build/drc/seedN`` for the seeds that covered all 112 windows of
 release 3.0's die (1, 2, 7, 8, 15, 17, 18, 20, 38 and 40, r49), since a seed draws the
-same windows on the same die. Each draw's result is in the table of ``runs/README.rst``.
+same windows on the same die. That held only in part: on this layout those seeds drew
+other windows, and with r53's own draw they checked 111 of 112, all but window 64. Of
+seeds 41 to 48, started and stopped once their windows were cut, seed 45 drew it and ran
+in full. Every draw passed (3 of 3 items, no violation in the judged rules), and all 112
+windows have been checked once (``runs/drc_windows_l4_r54.csv``, ``make drc-windows``).
+Each draw's run time is in the table of ``runs/README.rst``.
