@@ -3,8 +3,9 @@ r51 to r54: the derivative's lane edge
 
 Each run built the four-lane derivative (``LEVEL=flagfish_amo_l4``) from its netlist.
 The reference is release 3.0's layout, rebuilt in the working copy at af63ef2 (release
-3.0's settings, r42's with the slew repairs of r46) up to its hold ECO; its final DEF was
-not built again and not compared with release 3.0's. The counts and path figures below
+3.0's settings) up to its hold ECO; its final stage, run later on those databases in a
+checkout of af63ef2, gave release 3.0's final DEF byte for byte (MD5
+``469b441f7efea5ce59da14d65f054fcd``). The counts and path figures below
 were read on that rebuild and on each new run with the scripts of 554bcd4 (``make
 edge-crossings``, ``flow/lane_edge_paths.tcl``). Timing is sign-off's where sign-off ran,
 and the flow's final timing on sign-off's extraction otherwise.
