@@ -69,6 +69,7 @@ r51    lane edge, final              +73.3     0         +11.96     913       0 
 r52    lane edge, ECO again          +73.1     0         +11.95     913       0      --
 r53    lane edge, sign-off           +73.3     0         +11.95     913       0      5,739
 r54    lane edge, DRC draws, 112     --        --        --         --        0      --
+r55    release 3.1, make signoff     +73.3     0         +11.95     --        0      5,739
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -254,6 +255,15 @@ Records
   the windows a seed draws without checking them; seed 45 drew window 64 and was run in
   full. ``runs/drc_windows_l4_r54.csv`` (``make drc-windows LEVEL=flagfish_amo_l4``) gives
   the draw that checked each window: all 112.
+- r55: ``make signoff SIGNOFF_JOBS=8`` at 0e62236 in a clean checkout into an empty
+  build folder, 92 minutes: the eight-lane final DEF equal to release 2.1's, SIGNOFF PASS
+  for ``flagfish_amo_900`` and ``flagfish_amo`` with their records unchanged, ``Mask
+  list: PASS``, VIEWS CHECK PASS in both grades; the derivative's final DEF equal to
+  r53's (MD5 ``efb406a7a467e532c68a7057d598e43e``), SIGNOFF PASS for
+  ``flagfish_amo_l4`` with 29 checks and the die-area goal, its rows of ``signoff.csv``
+  renewed, RENAMED VIEWS PASS and VIEWS CHECK PASS (``r55_signoff_excerpt.txt``). A
+  ``make release`` chained after it in the same folder was lost with its machine after
+  ``flagfish_amo_900`` had passed with 18 of 18 faults caught; no figure is taken from it.
 
 
 Releases

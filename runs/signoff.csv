@@ -41,18 +41,18 @@ flagfish_amo_l4,bench_cycles,9648
 flagfish_amo_l4,bench_distinct_per_kcycle,500
 flagfish_amo_l4,bench_lanes,4
 flagfish_amo_l4,bench_same_address_per_kcycle,254
-flagfish_amo_l4,cell_area_um2,5727.48
+flagfish_amo_l4,cell_area_um2,5738.88
 flagfish_amo_l4,core_area_um2,9325.13
 flagfish_amo_l4,die_area_um2,9772.33
 flagfish_amo_l4,distinct_update_rate,500
 flagfish_amo_l4,excepted_endpoints,360
 flagfish_amo_l4,exceptions,10
-flagfish_amo_l4,hold_slack_ns,0.002082
+flagfish_amo_l4,hold_slack_ns,0.011948
 flagfish_amo_l4,max_delays_ns,1.25
 flagfish_amo_l4,period_ns,1.25
-flagfish_amo_l4,power_mw,27.4494
+flagfish_amo_l4,power_mw,27.0852
 flagfish_amo_l4,same_address_update_rate,254
-flagfish_amo_l4,setup_slack_ns,0.075259
+flagfish_amo_l4,setup_slack_ns,0.07329
 flagfish_amo_l4,synth_cells,28988
 flagfish_amo_l4,timed_endpoints,31268
-flagfish_amo_l4,wire_length_um,337998
+flagfish_amo_l4,wire_length_um,284055

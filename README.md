@@ -5,12 +5,14 @@ port. It takes FP32 and BF16 add, minimum and maximum updates on 32-byte lines, 
 updates to the same line in a 32-entry buffer with eight merge lanes, and writes each
 merged line back to the memory pool with a locked read and a write. It is one flat
 level, `flagfish_amo`, on ASAP7 with `apb_clk` for its registers and six 32x46
-register-file macros in one column. Release 3.0 ships two blocks from the same sources
+register-file macros in one column. Release 3.1 ships two blocks from the same sources
 and flow. The eight-lane block keeps release 2.1's layout byte for byte: one layout in two
 speed grades, `core_clk` at 900 MHz (1.111 ns) and at 800 MHz (1.25 ns), closed at
 900 MHz and signed off at both, with each register file's clocks gated by its ports'
 enables. The four-lane derivative, `flagfish_amo_l4`, takes half the update rate at
-800 MHz in a smaller outline of its own (section Four-lane derivative).
+800 MHz in a smaller outline of its own (section Four-lane derivative); release 3.1 is a
+respin of its layout that takes the memory data off the edge between its lane bands and
+its control band and closes its hold at FF.
 
 ![Cells by unit: the control band at the north, eight lane bands, the SRAM column and the pins](doc/layout_units.png)
 
@@ -39,7 +41,27 @@ release 3.0"` (likewise v1.0 at bc76457, v1.1 at 3324656, v1.2 at 4454baf, v2.0 
 | 1.2 | 4454baf | STATUS bit 31 (ERRORS) as a metal-only patch on 1.1's spares, mask list in the hand-off | r21 (`make signoff`, record), r22 (`make release`), one clean checkout | SIGNOFF PASS, 18 of 18 faults caught, record matched, views check pass |
 | 2.0 | 1f89291 | base-layer respin from 1.2's RTL with ERRORS in the sources, closed at 900 MHz and signed off at 900 and 800 MHz on one layout, spare flops on `apb_clk` | r26 (`make signoff`, record), r27 (`make release`), one clean checkout | r26: SIGNOFF PASS in both grades, record matched, views check pass; r27: SIGNOFF PASS in both grades with the release bars, 16 of 16 faults caught in each, record matched, views check pass in both grades |
 | 2.1 | 5c96eca | base-layer respin of 2.0 for power: each register file's read and write clock gated by its port's enable, the age registers gated, 33.4 mW at 900 MHz and 30.0 mW at 800 MHz (2.0: 52.8 and 47.2 mW), in 2.0's outline and pins | r32 (record, working copy), r34 (`make signoff`), r35 (`make release`), one clean checkout | r34: SIGNOFF PASS in both grades, record unchanged, views check pass; r35: SIGNOFF PASS in both grades with the release bars, 17 of 17 faults caught in each, record matched, views check pass in both grades |
+| 3.1 | open | base-layer respin of the derivative: the response slots' data and the first pass's registers moved into the lane bands beside their pins and the unnamed address compare into the control band (3,480 nets across the lane/control edge to 1,338), hold at FF closed at +11.95 ps, 27.09 mW, LEF equal to 3.0's, the other views reissued; the eight-lane block's layout is release 2.1's byte for byte | r53 (working copy), r54 (DRC draws), r55 (`make signoff` at 0e62236, record) | r55: SIGNOFF PASS for all three configurations, the derivative's record renewed, views checks pass; the release runs from a clean checkout of the commit that holds r55's record are open |
 | 3.0 | 7136626 | the four-lane derivative `flagfish_amo_l4` in its own outline at 800 MHz, 27.45 mW, views under its own cell name; the eight-lane block's layout is release 2.1's byte for byte | r46 (record, working copy), r47 (`make signoff`, at 5e4e47d), r48 (`make release`, stopped on one fault), r50 (`make release`), r49 (DRC draws), one clean checkout | r47: SIGNOFF PASS for all three configurations, record unchanged, views checks pass; r50: SIGNOFF PASS for all three with the release bars, 18 of 18 faults caught in each, record matched, views checks pass |
+
+Release 3.1 is not made yet. Its layout is 0e62236's, built in a clean checkout of that
+commit into an empty build folder: `make signoff` (r55, 92 minutes) built both levels from the RTL: the
+eight-lane block with release 2.1's final DEF byte for byte (`check-final-def`), SIGNOFF
+PASS for `flagfish_amo_900` and `flagfish_amo` with their records unchanged, `Mask list:
+PASS` against release 2.0 and VIEWS CHECK PASS for both grades; then the derivative with
+the final DEF of r53 in the working copy (MD5 `efb406a7a467e532c68a7057d598e43e`), our own
+checks passing, SIGNOFF PASS for `flagfish_amo_l4` with 29 checks and the die-area goal,
+its record renewed (`runs/signoff.csv`: setup +73.3 ps, hold +11.95 ps, 27.09 mW, the
+wire length 284,055 um against 337,998), RENAMED VIEWS PASS and VIEWS CHECK PASS
+(`runs/r55_signoff_excerpt.txt`). The release is the commit that holds r55's record, with
+`make signoff` and then `make release` in one clean checkout of it; a `make release`
+started after r55 was lost with its machine before it ended. Sign-off's DRC
+checks 36 of the derivative's 112 windows a run; with r53's draw and eleven seed draws on
+the same layout (r54) every window has been checked once and passed
+(`runs/drc_windows_l4_r54.csv`). CI (`bash .ci/run`) passed at f294932, whose CI path
+equals 0e62236's, in a clean clone with an empty HOME in 17 minutes. Releases 3.0 and
+earlier stay buildable from their commits; in this session af63ef2's flow rebuilt release
+3.0's derivative layout with its final DEF byte for byte (`runs/r51_r54_lane_edge.rst`).
 
 Release 3.0 is commit 7136626, built in a clean checkout of 5e4e47d into an empty build folder. `make
 signoff` (r47, 91 minutes) built both levels from the RTL: the eight-lane block with
@@ -160,51 +182,67 @@ with the settings of `flow/levels/flagfish_amo_l4.tcl` over `flow/config.tcl`
 
 ![The derivative by unit: the control band at the north, four lane bands, the register files in pairs and the pins](doc/layout_units_l4.png)
 
-The picture shows the derivative's routed layout (run r46) without its wiring: the
-control band along the north edge, four lane bands below it, the six register files in
-two columns of three, macro j beside macro j + 3 since they feed the same lanes, the
-ingress logic west of them, and the 42 spare groups in pink. The routed layout with its
-wiring is `doc/layout_l4.png`. The plan derives its size, outline, bands, pins, grid,
-spares and power in section Derivative: four lanes; the choice of the macro pairs over one
-column is in `runs/r37_macro_arrangement.rst`.
+The picture shows the derivative's routed layout of release 3.1 (run r53, equal to the
+release's) without its wiring: the control band along the north edge, four lane bands
+below it, the six register files in two columns of three, macro j beside macro j + 3
+since they feed the same lanes, the ingress logic west of them, the write-back's response
+slots and first pass in a strip at the east end of each lane band, beside their pins,
+and the 42 spare groups in pink. The routed layout with its wiring is
+`doc/layout_l4.png`. The plan derives its size, outline, bands, pins, grid, spares and
+power in section Derivative: four lanes, and release 3.1's move in section Derivative:
+the lane edge; the choice of the macro pairs over one column is in
+`runs/r37_macro_arrangement.rst`.
+
+Release 3.1 counted the nets across the edge between the lane bands and the control band
+on release 3.0's layout: 3,480, of them 1,039 memory data that left the lane bands only to
+come back and 1,254 between the match unit's entry registers and its address compare,
+which synthesis had named after no unit and placement had put below the edge. The
+response slots' data and the first pass's registers now stand in one region a lane band
+beside their pins (elements k and k + 4 in band k), and the compare joins the control
+band, both found by connectivity (`flow/lane_edge.tcl`). 1,338 nets cross, none of them
+slot or first-pass data, and the global route's overflow along the edge fell from 3,755
+to 12 (`make edge-crossings LEVEL=flagfish_amo_l4`, `runs/r51_r54_lane_edge.rst`). The
+outline, pins and abstract are release 3.0's; every other view changed (integration
+notes, section Release 3.1).
 
 ### Targets and measured results of the derivative
 
-Figures come from run r46, the derivative's whole sign-off run with `--record` on the
-layout that the flow builds at cfb2cce and after (final DEF MD5
-`469b441f7efea5ce59da14d65f054fcd`), and from the flow's final timing on sign-off's
-extraction for the clock rows. Its verdict is SIGNOFF PASS, 29 checks with the die-area
-goal. r47, `make signoff` of release 3.0 in a clean checkout, built the same final DEF and
-left the record unchanged, so its figures are r47's too.
+Figures come from release 3.1's `make signoff` (r55, in a clean checkout of 0e62236),
+the derivative's whole sign-off run with `--record` on the layout that the flow builds
+(final DEF MD5 `efb406a7a467e532c68a7057d598e43e`, equal to r53's in the working copy), and from the flow's final
+timing on sign-off's extraction for the clock rows. Its verdict is SIGNOFF PASS, 29 checks
+with the die-area goal. Release 3.0's figures (r46) stand beside them.
 
-| Target | Limit | `flagfish_amo_l4` at 800 MHz |
-|---|---|---|
-| Lanes, from CONFIG | 4 | 4 (`FIGURE lanes 4`) |
-| Distinct update rate | >= 500 / kcycle | 500 |
-| Same-address update rate | >= 250 / kcycle | 254 |
-| Die area (goal) | <= 9,773 um2 | 9,772 um2 (70.416 x 138.780 um), 53.7% at the start |
-| Power at TT, four-lane workload at 1.25 ns | <= 28 mW | 27.45 mW, 19.80 mW of it in the macros (estimate); estimate 25.6 mW; eight lanes at 800 MHz: 30.0 mW |
-| Setup slack, func, SS with OCV | >= 0 | +75.3 ps |
-| Setup slack, shift, SS | >= 0 | +625.7 ps |
-| Hold slack, both modes, FF | >= 0, and +10 ps kept for the top | +2.1 ps at one scan input, +11.6 ps elsewhere (open, `tb/pending`) |
-| Clock insertion delay, SS | < 300 ps | 253 ps mean, 272 ps latest register |
-| Register clock spread, SS | <= 35 ps | 32.6 ps (22.4 ps at FF) |
-| Port registers around the mean, SS | <= 5% of the period | 13.2 ps (limit 62.5 ps) |
-| Macro clock pins, gated by the port's enable | every pin, our own checks | 12 of 12 traced after the tree and on the routed database; every edge checked on the final netlist's workload and random run |
-| Macro clock pins, window | 215 to 260 ps at SS, 120 to 156 ps at FF | 218.9 to 227.0 ps at SS, 124.3 to 131.7 ps at FF |
-| Clock slew, TT | < 60 ps | 15.8 ps at the registers, 21.5 ps at the macro clock pins |
-| Macro paths, SS | reported | read data +171.3 ps, address path +673.2 ps, 261 hold cells at the macro inputs |
-| Static IR drop per rail | <= 3% | VDD 1.28% (8.9 mV), VSS 1.20% (8.4 mV) |
-| Router violations, DRC, LVS | 0 | 0, pass, pass |
-| DRC windows over the draws | all 112 | 112 of 112 (r46's draw and ten seed draws, r49), all passing |
-| Cells | <= 58,000 | 28,994 synthesized, 36,764 in the final netlist |
-| SLVT share | <= 32% | 2.0% (742 of 36,764 cells, our count) |
-| Utilization | start 54% | 63.4% placed, 68.7% routed |
-| Spare cells | 1 to 2% of the cells, reach 20 um | 566 (1.45%), reach 18.7 um, APB registers within 7.6 um of an APB spare flop |
-| Scan chains | 15 on core_clk + 1 on apb_clk | 16 chains shift clean through the final netlist |
-| Mutants | 85% of 30, 70% of 20 in control | 29/30 (97%), 19/20 (95%) |
-| Coverage | 90% lines and branches | 100% lines, 100% branches |
-| Hand-off views | renamed views equal to what sign-off judged, views check | RENAMED VIEWS PASS (GDS by XOR of every layer), VIEWS CHECK PASS against r46 (slack within 0.6 ps, arcs within 0.9 ps) |
+| Target | Limit | `flagfish_amo_l4` at 800 MHz, release 3.1 | Release 3.0 |
+|---|---|---|---|
+| Lanes, from CONFIG | 4 | 4 (`FIGURE lanes 4`) | same |
+| Distinct update rate | >= 500 / kcycle | 500 | same |
+| Same-address update rate | >= 250 / kcycle | 254 | same |
+| Die area (goal) | <= 9,773 um2 | 9,772 um2 (70.416 x 138.780 um), 53.7% at the start | same |
+| Nets across the lane bands' north edge, global route | no slot or first-pass data net | 1,338, none of them slot or first-pass data; overflow within 3 um of the edge 12 | 3,480, 1,039 of them; 3,755 |
+| Power at TT, four-lane workload at 1.25 ns | <= 28 mW | 27.09 mW, 19.80 mW of it in the macros (estimate) | 27.45 mW |
+| Setup slack, func, SS with OCV | >= 0 | +73.3 ps | +75.3 ps |
+| Setup slack, shift, SS | >= 0 | +603.1 ps | +625.7 ps |
+| Hold slack, both modes, FF | >= 0, and +10 ps kept for the top | +11.95 ps at every endpoint | +2.1 ps at one scan input |
+| Clock insertion delay, SS | < 300 ps | 227.8 ps mean, 246.8 ps latest register | 253 ps, 272 ps |
+| Register clock spread, SS | <= 35 ps | 32.0 ps (25.3 ps at FF) | 32.6 ps (22.4 ps) |
+| Port registers around the mean, SS | <= 5% of the period | 12.0 ps (limit 62.5 ps) | 13.2 ps |
+| Clock gates of the moved registers | leaves at the register mean | slot gates' leaves within 6 ps, the first pass's 12 ps early | -- |
+| Macro clock pins, gated by the port's enable | every pin, our own checks | 12 of 12 traced after the tree and on the routed database; every edge checked on the final netlist's workload and random run | same |
+| Macro clock pins, window | 215 to 260 ps at SS, 120 to 156 ps at FF | 227.6 to 242.3 ps at SS, 127.1 to 141.1 ps at FF | 218.9 to 227.0, 124.3 to 131.7 ps |
+| Clock slew, TT | < 60 ps | 28.1 ps at most over every clock pin (sign-off), 21.8 ps at the macro clock pins | 21.5 ps at the macro clock pins |
+| Macro paths, SS | reported | read data +142.5 ps, address path +526.7 ps, 458 hold cells at the macro inputs | +171.3, +673.2 ps, 261 |
+| Static IR drop per rail | <= 3% | VDD 1.27% (8.9 mV), VSS 1.20% (8.4 mV) | 1.28%, 1.20% |
+| Router violations, DRC, LVS | 0 | 0 in the main route and in the hold ECO, pass, pass | same |
+| DRC windows over the draws | all 112 | 112 of 112 (r53's draw and eleven seed draws, r54), all passing | 112 of 112 |
+| Cells | <= 58,000 | 28,988 synthesized, 37,004 in the final netlist | 28,994, 36,764 |
+| SLVT share | <= 32% | 1.1% (395 of 37,004 cells, our count) | 2.0% |
+| Utilization | start 54% | 63.3% placed, 68.8% routed; lane edge regions 48 to 49% placed, 54.5 to 57.5% routed | 63.4%, 68.7% |
+| Spare cells | 1 to 2% of the cells, reach 20 um | 566 (1.44%), reach 19.7 um, APB registers within 6.9 um of an APB spare flop | 566, 18.7 um |
+| Scan chains | 15 on core_clk + 1 on apb_clk | 16 chains shift clean through the final netlist | same |
+| Mutants | 85% of 30, 70% of 20 in control | 29/30 (97%), 19/20 (95%) | same |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | same |
+| Hand-off views | LEF equal to 3.0's, the rest reissued, rename check, views check | LEF equal line for line; RENAMED VIEWS PASS (GDS by XOR of every layer), VIEWS CHECK PASS (slack within 1.75 ps, arcs within 0.6 ps) | -- |
 
 ## RTL freeze
 
@@ -273,9 +311,20 @@ Coverage runs in CI.
   with its record (r46), and its views under its own cell name with the rename check and
   the views check. The eight-lane layout is checked against release 2.1's DEF at every
   `make signoff` and `make release`.
+- Release 3.1's lane edge: the crossing count by unit pair with its check that no slot or
+  first-pass data net crosses (`make edge-crossings`), the move by element and by
+  connectivity into regions sized from their cells, the floorplan check over the regions
+  with three planted faults, the clock gates placed at their registers and reported
+  against the register mean, hold read after the tree stage at the moved registers, the
+  ECO's hold, slew and hold steps with the worst endpoint and new cells by region, hold
+  at FF +11.95 ps at every endpoint (the open row of release 3.0 is closed), the views
+  reissued with the LEF unchanged and the integration notes' list of what changed for the
+  top (`runs/r51_r54_lane_edge.rst`).
 
 ## Open and known weaknesses
 
+- Release 3.1 is not made: its `make signoff` and `make release` in one clean checkout of
+  the commit that holds r55's record have not run to their end.
 - Setup at 900 MHz is +38.6 ps at SS, on the memory response port path into
   `u_writeback.mem_rsp_ready`; release 2.0's worst path, from `u_ingress.select_capture`
   through the M-stage compare to the capture slices' gate enables, has +41.9 ps. The
@@ -311,24 +360,28 @@ Coverage runs in CI.
   fault at the release; it was seen to fail on release 2.0's layout.
 - The metal-only ECO stage has not run on the release 2.1 layout or on the derivative's;
   no fix has been needed.
-- The derivative misses the hold target of +10 ps at FF at one endpoint, a scan input
-  of the match unit's entry registers at +2.1 ps in both modes (the next endpoint has
-  +11.6 ps), behind a driver that the ECO's slew repair sized up. Three repairs after the
-  slew repair left the ECO's routing with markers where the lane bands meet the control
-  band (runs r43 to r45), so it stands open in `tb/pending`. Sign-off's hold check passes.
-- The derivative's lane bands meet its control band along an edge that 3,463 nets cross
-  (50.7 a um against 42.4 at eight lanes), so its global route overflows the adjusted
-  capacity there and its ECO routing is sensitive to the cells it adds near the east end;
-  the ECO keeps its new cells off that corner. Moving the write-back's slot registers out
-  of the control band, which would take most of the crossing away, was not tried.
-- The derivative's power is 27.45 mW against 28 mW, 1.9 mW over the plan's estimate, with
-  0.8 mW more in the clock tree and 0.6 mW more in the hold and slew buffers than
-  estimated.
+- The derivative's global route now overflows its adjusted capacity by 913 in two strips
+  across the lane bands (x = 33 to 39 and 45 to 48 um), where the slot data run west to
+  the lanes' X0 select beside the macros' read data; the main route and the ECO left no
+  marker, but a later metal fix in those strips has less room. The read path into X1
+  lost 29 ps there (+125.7 ps on the routed extraction before the ECO).
+- The derivative's slot select is merged by synthesis into the lanes' X0 input cells,
+  which stay with the lanes; only the registers and the first pass's inverters moved.
+- The derivative's macros are now clocked about 10 ps after its registers' mean (the
+  registers moved 25 ps earlier, the macro clock gates still aim at their window's
+  middle): 458 hold cells at the macro inputs against 261, the address path +526.7 ps.
+- The derivative's power is 27.09 mW against 28 mW, 1.5 mW over the plan's first
+  estimate.
+- The derivative's crossing count takes a net's pins on both sides of the edge, not its
+  routed wires, and follows repair buffers by name; 93 scan links between the moved
+  registers and the control band still cross, since the chains are stitched by place.
+- The band rebalance after the move is none: any band edge moved by a row would put about
+  two of a lane's memory pins beside the next band, and the LEF stays release 3.0's. The
+  lane bands route at 65.7 to 69.1% against the control band's 65.4%.
+- The first sign-off run on r51's folder was not valid (a stage script changed while its
+  own checks ran); r53's and the release's runs replace it.
 - At four lanes each macro is read once a request, so the macro clock check asks only
   for isolated reads there; back-to-back reads do not occur at that level.
-- The derivative's macro clock pins arrive about 30 ps before its registers' mean at SS,
-  since the window is the eight-lane block's and its tree is 14 ps later; this costs the
-  address path (+673 ps) and nothing else.
 - The hold ECO's repair runs in the place-and-route program's timer, which reads setup
   apart from sign-off's timer. Every reported figure comes from sign-off's timer or from
   the final timing report in the same timer.
@@ -370,6 +423,10 @@ XOR and the map of sign-off's DRC windows, for the reasons given there.
     make release-1-2-layout   # release 1.2's merged layout, built from 4454baf
     make eco-layout ECO_SPARE_PATCH=FILE [ECO_BASE=DIR] [ECO_RTL_PATCH=FILE]
                           # a metal-only fix on the final database, in build/eco
+    make edge-crossings LEVEL=flagfish_amo_l4
+                          # the nets across the lane bands' north edge by unit pair, the
+                          # overflow along it, and the check that no slot or first-pass
+                          # data net crosses (EDGE_STAGE=place for the placement)
     make drc-windows DRC_DRAWS="LABEL=FOLDER ..."
                           # which of the DRC windows sign-off's draws have checked
     make TARGET LEVEL=flagfish_amo_l4
