@@ -10,7 +10,9 @@ SS, hold over both modes and all corners), and otherwise the global route
 estimate. Overflow is the global placer's final density overflow up to r05, and
 from r06 the gcell edges over the capacity left by the layer adjustments (no
 run overflowed the real capacity). DRC is the router's marker count. Area is the
-design area with the macros and taps, without fillers.
+design area with the macros and taps, without fillers. Folders are given relative
+to the checkout: ``build`` is the checkout's link to its build folder, and the
+excerpts' log folders are written so.
 
 =====  ============================  ========  ========  =========  ========  =====  ==========
 Run    Stage reached                 WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)

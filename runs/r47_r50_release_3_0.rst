@@ -1,8 +1,8 @@
 r47, r48 and r50: release 3.0 from a clean checkout
 ===================================================
 
-A clone of 5e4e47d at /work/rel30 with an empty build folder (a link to an empty folder
-under /var/cache) ran ``make signoff SIGNOFF_JOBS=8`` (r47) and then ``make release
+A clone of 5e4e47d with an empty build folder (``build``, a link to an empty folder
+outside the checkout) ran ``make signoff SIGNOFF_JOBS=8`` (r47) and then ``make release
 SIGNOFF_JOBS=12`` (r48), which failed on one planted fault; after the fix of that check
 (7136626) the same clone ran ``make release-level`` for both levels side by side (r50).
 ``make signoff`` and ``make release`` take the two levels in turn: the eight-lane block, its own
