@@ -72,6 +72,8 @@ r52    lane edge, ECO again          +73.1     0         +11.95     913       0 
 r53    lane edge, sign-off           +73.3     0         +11.95     913       0      5,739
 r54    lane edge, DRC draws, 112     --        --        --         --        0      --
 r55    release 3.1, make signoff     +73.3     0         +11.95     --        0      5,739
+r56    release 3.1, make signoff     +73.3     0         +11.95     --        0      5,739
+r57    release 3.1, make release     +73.3     0         +11.95     --        0      5,739
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -266,6 +268,20 @@ Records
   renewed, RENAMED VIEWS PASS and VIEWS CHECK PASS (``r55_signoff_excerpt.txt``). A
   ``make release`` chained after it in the same folder was lost with its machine after
   ``flagfish_amo_900`` had passed with 18 of 18 faults caught; no figure is taken from it.
+- r56 and r57: release 3.1 at b1ab0cd, the commit that holds r55's record, in one clean
+  checkout into an empty build folder. r56, ``make signoff SIGNOFF_JOBS=8``, 91 minutes
+  (18:23 to 19:55): both levels built from the RTL, the eight-lane final DEF equal to
+  release 2.1's, the derivative's equal to r53's and r55's (MD5
+  ``efb406a7a467e532c68a7057d598e43e``), our own checks passing, SIGNOFF PASS for all
+  three configurations with 29 checks each, ``Mask list: PASS``, RENAMED VIEWS PASS,
+  VIEWS CHECK PASS in all three (the derivative's slack within 1.75 ps, arcs within
+  0.6 ps), and the record unchanged: the checkout had no change after the run
+  (``r56_signoff_excerpt.txt``). r57, ``make release SIGNOFF_JOBS=8`` after it in the
+  same folder, 58 minutes: SIGNOFF PASS with the release bars for ``flagfish_amo_900``
+  and ``flagfish_amo`` (31 checks, 18 of 18 faults caught in each) and for
+  ``flagfish_amo_l4`` (31 checks, 21 of 21 faults caught), the record matched in all
+  three (21 of 21 items), the views checks and the rename check passing
+  (``r57_release_excerpt.txt``).
 
 
 Releases
@@ -273,8 +289,8 @@ Releases
 
 A release is a commit of the branch, named here by its commit. A tag is set on
 a checkout with ``git tag -a v1.2 4454baf -m "Flagfish-AMO release 1.2"``
-(likewise for 1.0 at bc76457, 1.1 at 3324656, 2.0 at 1f89291 and 2.1 at
-5c96eca).
+(likewise for 1.0 at bc76457, 1.1 at 3324656, 2.0 at 1f89291, 2.1 at
+5c96eca, 3.0 at 7136626 and 3.1 at b1ab0cd).
 
 =======  ========  =================================================  ==============
 Release  Commit    Runs                                               Verdict
@@ -284,6 +300,8 @@ Release  Commit    Runs                                               Verdict
 1.2      4454baf   r21 (record), r22 (release), one clean checkout    SIGNOFF PASS
 2.0      1f89291   r26 (record), r27 (release), one clean checkout    SIGNOFF PASS
 2.1      5c96eca   r32 (record), r34, r35 (release), clean checkout   SIGNOFF PASS
+3.0      7136626   r46 (record), r47, r50 (release), clean checkout   SIGNOFF PASS
+3.1      b1ab0cd   r55 (record), r56, r57 (release), clean checkout   SIGNOFF PASS
 =======  ========  =================================================  ==============
 
 Commands

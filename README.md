@@ -30,9 +30,9 @@ integration receives is in `doc/integration.rst`, and the flow runs are in `runs
 ## Releases
 
 A release is a commit of this branch. Tags are not part of what integration receives,
-so each release is named by its commit, and `git tag -a v3.0 7136626 -m "Flagfish-AMO
-release 3.0"` (likewise v1.0 at bc76457, v1.1 at 3324656, v1.2 at 4454baf, v2.0 at
-1f89291 and v2.1 at 5c96eca) sets the tag on a checkout.
+so each release is named by its commit, and `git tag -a v3.1 b1ab0cd -m "Flagfish-AMO
+release 3.1"` (likewise v1.0 at bc76457, v1.1 at 3324656, v1.2 at 4454baf, v2.0 at
+1f89291, v2.1 at 5c96eca and v3.0 at 7136626) sets the tag on a checkout.
 
 | Release | Commit | What changed | Runs | Verdict |
 |---|---|---|---|---|
@@ -41,27 +41,30 @@ release 3.0"` (likewise v1.0 at bc76457, v1.1 at 3324656, v1.2 at 4454baf, v2.0 
 | 1.2 | 4454baf | STATUS bit 31 (ERRORS) as a metal-only patch on 1.1's spares, mask list in the hand-off | r21 (`make signoff`, record), r22 (`make release`), one clean checkout | SIGNOFF PASS, 18 of 18 faults caught, record matched, views check pass |
 | 2.0 | 1f89291 | base-layer respin from 1.2's RTL with ERRORS in the sources, closed at 900 MHz and signed off at 900 and 800 MHz on one layout, spare flops on `apb_clk` | r26 (`make signoff`, record), r27 (`make release`), one clean checkout | r26: SIGNOFF PASS in both grades, record matched, views check pass; r27: SIGNOFF PASS in both grades with the release bars, 16 of 16 faults caught in each, record matched, views check pass in both grades |
 | 2.1 | 5c96eca | base-layer respin of 2.0 for power: each register file's read and write clock gated by its port's enable, the age registers gated, 33.4 mW at 900 MHz and 30.0 mW at 800 MHz (2.0: 52.8 and 47.2 mW), in 2.0's outline and pins | r32 (record, working copy), r34 (`make signoff`), r35 (`make release`), one clean checkout | r34: SIGNOFF PASS in both grades, record unchanged, views check pass; r35: SIGNOFF PASS in both grades with the release bars, 17 of 17 faults caught in each, record matched, views check pass in both grades |
-| 3.1 | open | base-layer respin of the derivative: the response slots' data and the first pass's registers moved into the lane bands beside their pins and the unnamed address compare into the control band (3,480 nets across the lane/control edge to 1,338), hold at FF closed at +11.95 ps, 27.09 mW, LEF equal to 3.0's, the other views reissued; the eight-lane block's layout is release 2.1's byte for byte | r53 (working copy), r54 (DRC draws), r55 (`make signoff` at 0e62236, record) | r55: SIGNOFF PASS for all three configurations, the derivative's record renewed, views checks pass; the release runs from a clean checkout of the commit that holds r55's record are open |
+| 3.1 | b1ab0cd | base-layer respin of the derivative: the response slots' data and the first pass's registers moved into the lane bands beside their pins and the unnamed address compare into the control band (3,480 nets across the lane/control edge to 1,338), hold at FF closed at +11.95 ps, 27.09 mW, LEF equal to 3.0's, the other views reissued; the eight-lane block's layout is release 2.1's byte for byte | r53 (working copy), r54 (DRC draws), r55 (`make signoff` at 0e62236, record), r56 (`make signoff`), r57 (`make release`), one clean checkout | r56: SIGNOFF PASS for all three configurations, record unchanged, views checks pass; r57: SIGNOFF PASS for all three with the release bars, 18 of 18 faults caught at each grade of the eight-lane block and 21 of 21 at the derivative, record matched, views checks pass |
 | 3.0 | 7136626 | the four-lane derivative `flagfish_amo_l4` in its own outline at 800 MHz, 27.45 mW, views under its own cell name; the eight-lane block's layout is release 2.1's byte for byte | r46 (record, working copy), r47 (`make signoff`, at 5e4e47d), r48 (`make release`, stopped on one fault), r50 (`make release`), r49 (DRC draws), one clean checkout | r47: SIGNOFF PASS for all three configurations, record unchanged, views checks pass; r50: SIGNOFF PASS for all three with the release bars, 18 of 18 faults caught in each, record matched, views checks pass |
 
-Release 3.1 is not made yet. Its layout is 0e62236's, built in a clean checkout of that
-commit into an empty build folder: `make signoff` (r55, 92 minutes) built both levels from the RTL: the
-eight-lane block with release 2.1's final DEF byte for byte (`check-final-def`), SIGNOFF
-PASS for `flagfish_amo_900` and `flagfish_amo` with their records unchanged, `Mask list:
+Release 3.1 is commit b1ab0cd, built in a clean checkout of that commit into an empty
+build folder; it adds to 0e62236, whose layout and views it ships, the derivative's
+record from r55 and documents. `make signoff` (r56, 91 minutes) built both levels from
+the RTL: the eight-lane block with release 2.1's final DEF byte for byte
+(`check-final-def`), SIGNOFF PASS for `flagfish_amo_900` and `flagfish_amo`, `Mask list:
 PASS` against release 2.0 and VIEWS CHECK PASS for both grades; then the derivative with
-the final DEF of r53 in the working copy (MD5 `efb406a7a467e532c68a7057d598e43e`), our own
-checks passing, SIGNOFF PASS for `flagfish_amo_l4` with 29 checks and the die-area goal,
-its record renewed (`runs/signoff.csv`: setup +73.3 ps, hold +11.95 ps, 27.09 mW, the
-wire length 284,055 um against 337,998), RENAMED VIEWS PASS and VIEWS CHECK PASS
-(`runs/r55_signoff_excerpt.txt`). The release is the commit that holds r55's record, with
-`make signoff` and then `make release` in one clean checkout of it; a `make release`
-started after r55 was lost with its machine before it ended. Sign-off's DRC
+the final DEF of r53 and r55 (MD5 `efb406a7a467e532c68a7057d598e43e`), our own checks
+passing, SIGNOFF PASS for `flagfish_amo_l4` with 29 checks and the die-area goal,
+RENAMED VIEWS PASS and VIEWS CHECK PASS; the record was unchanged in all three
+(`runs/r56_signoff_excerpt.txt`). `make release` (r57, 58 minutes) after it in the same
+folder gave SIGNOFF PASS with the release bars for all three configurations, 18 of 18
+planted faults caught at each grade of the eight-lane block and 21 of 21 at the
+derivative, the record matched, and the rename and views checks passing
+(`runs/r57_release_excerpt.txt`). r55, `make signoff` of 0e62236 in another clean
+checkout, wrote the derivative's record (`runs/r55_signoff_excerpt.txt`). Sign-off's DRC
 checks 36 of the derivative's 112 windows a run; with r53's draw and eleven seed draws on
 the same layout (r54) every window has been checked once and passed
-(`runs/drc_windows_l4_r54.csv`). CI (`bash .ci/run`) passed at f294932, whose CI path
-equals 0e62236's, in a clean clone with an empty HOME in 17 minutes. Releases 3.0 and
-earlier stay buildable from their commits; in this session af63ef2's flow rebuilt release
-3.0's derivative layout with its final DEF byte for byte (`runs/r51_r54_lane_edge.rst`).
+(`runs/drc_windows_l4_r54.csv`). CI (`bash .ci/run`) passed at b1ab0cd in a clean
+clone with an empty HOME in 19 minutes. Releases 3.0 and earlier stay buildable from
+their commits: af63ef2's flow rebuilt release 3.0's derivative layout with its final DEF
+byte for byte (`runs/r51_r54_lane_edge.rst`).
 
 Release 3.0 is commit 7136626, built in a clean checkout of 5e4e47d into an empty build folder. `make
 signoff` (r47, 91 minutes) built both levels from the RTL: the eight-lane block with
@@ -207,11 +210,13 @@ notes, section Release 3.1).
 
 ### Targets and measured results of the derivative
 
-Figures come from release 3.1's `make signoff` (r55, in a clean checkout of 0e62236),
-the derivative's whole sign-off run with `--record` on the layout that the flow builds
-(final DEF MD5 `efb406a7a467e532c68a7057d598e43e`, equal to r53's in the working copy), and from the flow's final
-timing on sign-off's extraction for the clock rows. Its verdict is SIGNOFF PASS, 29 checks
-with the die-area goal. Release 3.0's figures (r46) stand beside them.
+Figures come from r55, `make signoff` of 0e62236 in a clean checkout, the derivative's
+whole sign-off run with `--record` on the layout that the flow builds (final DEF MD5
+`efb406a7a467e532c68a7057d598e43e`, equal to r53's in the working copy), and from the
+flow's final timing on sign-off's extraction for the clock rows. Its verdict is SIGNOFF
+PASS, 29 checks with the die-area goal. Release 3.1's own runs at b1ab0cd (r56 `make
+signoff`, r57 `make release`) built the same final DEF and matched the record, so the
+figures are theirs too. Release 3.0's figures (r46) stand beside them.
 
 | Target | Limit | `flagfish_amo_l4` at 800 MHz, release 3.1 | Release 3.0 |
 |---|---|---|---|
@@ -323,8 +328,6 @@ Coverage runs in CI.
 
 ## Open and known weaknesses
 
-- Release 3.1 is not made: its `make signoff` and `make release` in one clean checkout of
-  the commit that holds r55's record have not run to their end.
 - Setup at 900 MHz is +38.6 ps at SS, on the memory response port path into
   `u_writeback.mem_rsp_ready`; release 2.0's worst path, from `u_ingress.select_capture`
   through the M-stage compare to the capture slices' gate enables, has +41.9 ps. The
