@@ -43,7 +43,7 @@ $(ECO_BUILD)/$(1).sum: FORCE | eco-inputs
 	@md5sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(eval $(call eco_stamp,source,$(ECO_RTL_PATCH) design.json flow/eco_source.py $(wildcard rtl/*.sv tb/*.sv tb/*.v)))
+$(eval $(call eco_stamp,source,$(ECO_RTL_PATCH) $(DESIGN_JSON) flow/eco_source.py $(wildcard rtl/*.sv tb/*.sv tb/*.v)))
 $(eval $(call eco_stamp,synth,$(FLOW_SDC_FILES) flow/config.tcl tools/synthesis.tcl $(ECO_BASE)/core_period.txt))
 $(eval $(call eco_stamp,patch,$(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_SPARE_PATCH) flow/eco_patch.tcl flow/setup.tcl))
 $(eval $(call eco_stamp,route,flow/eco_route.tcl flow/eco_config.tcl flow/eco_splice.py))
@@ -54,19 +54,21 @@ $(eval $(call eco_stamp,layout_merge,flow/gds_merge.py))
 
 # SOURCES
 # A copy of the sources, with the RTL and bench patch applied if there is one.
-# The copy's design.json names the copy's files.
+# The copy's design.json is the level's design file, naming the copy's files.
 $(ECO_SOURCE)/design.json: $(ECO_BUILD)/source.sum
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb design.json $(ECO_SOURCE)/
+	cp -r rtl tb $(ECO_SOURCE)/
+	cp $(DESIGN_JSON) $(ECO_SOURCE)/design.json
 	$(if $(ECO_RTL_PATCH),patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $(ECO_RTL_PATCH))
 	python3 flow/eco_source.py $@ $(ECO_SOURCE)
 
 # SYNTHESIS OF THE CHANGED RTL
+# With the level's defines, as every other synthesis.
 $(ECO_BUILD)/synth/synth.v: $(ECO_SOURCE)/design.json $(ECO_BUILD)/synth.sum
 	mkdir -p $(ECO_BUILD)/synth
 	FLOW_BUILD=$(ECO_BUILD)/synth FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) FLOW_THREADS=$(FLOW_THREADS) \
-	  CORE_PERIOD=$(ECO_CORE_PERIOD) FLOW_RTL="$(ECO_RTL)" $(SYNTHESIS) > $(ECO_BUILD)/synth/synth.log 2>&1 \
+	  CORE_PERIOD=$(ECO_CORE_PERIOD) FLOW_DEFINES="$(DESIGN_DEFINES)" FLOW_RTL="$(ECO_RTL)" $(SYNTHESIS) > $(ECO_BUILD)/synth/synth.log 2>&1 \
 	  || (tail -30 $(ECO_BUILD)/synth/synth.log; false)
 	grep -E "^cells|^area|worst slack" $(ECO_BUILD)/synth/synth.log
 
