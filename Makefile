@@ -19,6 +19,7 @@ include model/cases.mk
 include model/murphi.mk
 include tests/checks.mk
 include tests/errors_flag/errors_flag.mk
+include tests/full_buffer/full_buffer.mk
 include tests/macro_clocks/macro_clocks.mk
 include tests/levels/levels.mk
 include flow/handoff.mk
@@ -33,13 +34,13 @@ all: place
 # The sources through synthesis and legal placement at 900 MHz, in a build folder
 # of its own. On it run the function checks (coverage from RTL freeze on), the
 # equivalence proof of the globally placed netlist, the early constraint check,
-# our own floorplan, scan and spare checks and the ERRORS test. The function run
+# our own floorplan, scan and spare checks, the ERRORS test and the full buffer test. The function run
 # also judges the legal placement, which gives the die area of the outline goal.
 # The four-lane derivative takes the same path in a folder of its own.
 CI_CHECKS := check-design-files lane-test model-test check-reset-x place-ci equivalence check-early check-floorplan check-function \
-  check-scan-shift check-spares-placed check-errors-flag check-macro-clocks-rtl
+  check-scan-shift check-spares-placed check-errors-flag check-full-buffer check-macro-clocks-rtl
 CI_CHECKS_L4 := check-reset-x place-ci equivalence check-early check-floorplan check-function \
-  check-scan-shift check-spares-placed check-errors-flag check-macro-clocks-rtl
+  check-scan-shift check-spares-placed check-errors-flag check-full-buffer check-macro-clocks-rtl
 
 ci:
 	$(MAKE) $(CI_CHECKS) FLOW_BUILD=build/ci
@@ -56,14 +57,14 @@ check-early: $(FLOW_BUILD)/spares.def
 # SIGN-OFF
 # For each level, the layout from the sources, then our own checks of the
 # targets that the sign-off command does not measure (floorplan and slices after
-# placement and after routing, SLVT share of the final netlist, reset X and the
-# ERRORS test, scan shift through the final netlist, spares, macro clocks, the
+# placement and after routing, SLVT share of the final netlist, reset X, the
+# ERRORS test and the full buffer test, scan shift through the final netlist, spares, macro clocks, the
 # eight-lane layout against release 2.1's), the abstract and timing models that
 # the runs compare with the committed ones, then the whole sign-off run of each
 # grade, whose figures go to runs/signoff.csv, and last the hand-off views with
 # their check against the runs.
 LEVELS := flagfish_amo flagfish_amo_l4
-SIGNOFF_OWN_CHECKS := check-floorplan check-routed check-vt-final check-reset-x check-errors-flag check-scan-final \
+SIGNOFF_OWN_CHECKS := check-floorplan check-routed check-vt-final check-reset-x check-errors-flag check-full-buffer check-scan-final \
   check-spares-final check-macro-clocks check-final-def
 
 signoff:

@@ -333,9 +333,10 @@ priority.
 
 1. Force-out of the entry by a request at M.
 2. Flush of its address at M.
-3. Full. The number of OPEN entries is greater than OPEN_LIMIT. The oldest OPEN entry
-   without a predecessor is closed, so a chained entry of a hot line keeps merging while
-   its predecessor is written back.
+3. Full. The number of OPEN entries is greater than OPEN_LIMIT, or every entry is OPEN
+   and a request at M waits to allocate. The oldest OPEN entry without a predecessor is
+   closed, so a chained entry of a hot line keeps merging while its predecessor is
+   written back.
 4. Age. Every OPEN entry has an 8-bit saturating age that is 0 at allocation and counts
    the ticks of a free-running divider of 16 cycles. The entry is a candidate when its age
    is greater than AGE_LIMIT, which is between 16 x AGE_LIMIT + 1 and
@@ -591,8 +592,9 @@ is not 0. STATUS still resets to 0x00100020.
 
 A write to a read-only register, and any access to an offset not in the table, completes
 with ``apb_pslverr`` high, read data 0 and no effect. A read of CONTROL returns 0 without
-an error. An OPEN_LIMIT of 32 or more turns the full rule off, and allocations then wait
-for closes by age, force-out and flush.
+an error. An OPEN_LIMIT of 32 or more turns the full rule off, except that an allocation
+that finds every entry OPEN closes the oldest one; other allocations then wait for closes
+by age, force-out and flush.
 
 Resets
 ------

@@ -232,7 +232,10 @@ wins, chosen by an age matrix.
   4). It closes the oldest OPEN entry that has no predecessor, so a chained entry of a hot
   line keeps merging while its predecessor is out. The rule counts OPEN entries rather
   than FREE ones, so write-back starts as soon as a fifth line is open, also when traffic
-  resumes after a pause.
+  resumes after a pause. It also holds while every entry is OPEN and a request at M waits
+  to allocate, whatever OPEN_LIMIT says: with OPEN_LIMIT at 32 or more and AGE_LIMIT at
+  255 nothing else could free an entry, since a flush or force-out queued behind that
+  request cannot reach M. The close counts in CLOSES_FULL.
 * Age holds when an OPEN entry's age is greater than the AGE_LIMIT register (reset value
   16). The age is an 8-bit saturating count of the ticks of a free-running divider of 16
   cycles, started at allocation.

@@ -299,7 +299,10 @@ module flagfish_match (
   // CLOSES
   // A force-out closes its tail at once, even while its allocation waits for a free entry,
   // and the request is a chained miss from then on.
-  assign full = (open_count > open_limit);
+  // With every entry OPEN and a request at M waiting to allocate, nothing else could free
+  // an entry (OPEN_LIMIT of 32 or more, no age close, a flush queued behind the request),
+  // so the full rule then holds whatever OPEN_LIMIT says.
+  assign full = (open_count > open_limit) | (m_request & ~hit & ~pick_valid & (open_count == 6'd32));
   assign full_pick = oldest(state_open & ~linked, entry_older);
   assign age_pick = oldest(age_over, entry_older);
 
