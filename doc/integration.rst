@@ -7,7 +7,7 @@ give what the chip needs to place, clock, power, time and test it. The behaviour
 ports is specified in Flagfish-AMO ports and registers, and the floorplan, grid and clock
 tree in the plan.
 
-These notes are those of release 3.0. Its eight-lane block is release 2.1's layout, one
+These notes are those of release 3.1. Its eight-lane block is release 2.1's layout, one
 layout in two speed grades, ``core_clk`` at 900 MHz and at 800 MHz, and the sections below
 describe it unless they name the four-lane derivative, ``flagfish_amo_l4``, which has a
 section of its own (Four-lane derivative). Unless another run is named, the figures come from the sign-off

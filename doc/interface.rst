@@ -151,6 +151,8 @@ A flush is accepted in a cycle in which ``flush_valid`` and ``flush_ready`` are 
 ``flush_ready`` is low from the cycle after the acceptance up to and including the cycle of
 ``flush_done``, so at most one flush is outstanding. It can also be low at other times (a
 full input queue, a core reset), and the testbench must not assume when it rises.
+``flush_ready`` never depends on ``flush_valid``, and a flush that was not accepted may be
+withdrawn.
 
 A flush is ordered behind every request accepted before it, and behind a request accepted
 in the same cycle. When ``flush_done`` pulses, every update to ``flush_addr`` accepted
@@ -193,8 +195,8 @@ high. The pool holds the response stable until it is accepted. ``mem_rsp_ready``
 a flop. The block takes a response only while no earlier one waits for the merge lanes,
 so ``mem_rsp_ready`` is low in the cycle after a response is left waiting for a write
 credit. At ``LANES`` = 8 it is also low for one cycle after an apply has delayed a hit,
-and at ``LANES`` = 4 it takes at most one response every two cycles. The testbench must
-not assume when it is high.
+and at ``LANES`` = 4 it takes at most one response for a READING entry every two cycles.
+The testbench must not assume when it is high.
 
 The block accepts a response whatever its id. What it does with one depends on the state
 of the named entry (see `Where requests meet`_).
@@ -340,7 +342,8 @@ priority.
 4. Age. Every OPEN entry has an 8-bit saturating age that is 0 at allocation and counts
    the ticks of a free-running divider of 16 cycles. The entry is a candidate when its age
    is greater than AGE_LIMIT, which is between 16 x AGE_LIMIT + 1 and
-   16 x AGE_LIMIT + 16 cycles after allocation. With AGE_LIMIT at 255 no entry closes by
+   16 x AGE_LIMIT + 16 cycles counted from the entry's first cycle as OPEN, the cycle
+   after the allocating request's cycle at M. With AGE_LIMIT at 255 no entry closes by
    age.
 
 Among several candidates of one cause, the oldest entry closes. A candidate that loses the
@@ -445,9 +448,11 @@ testbench must accept either order.
    * - Response for a READING entry
      - Accepted, and the entry becomes APPLYING.
    * - Response for a FREE, OPEN, CLOSED or APPLYING entry
-     - Accepted, dropped and counted in STRAY_RESPONSES, with no write and no credit
-       spent. This holds only up to the pool's next accepted read with the same id (see
-       `The pool contract`_).
+     - Accepted, dropped and counted in STRAY_RESPONSES, with no write. When the lane
+       slot and a credit are free it is granted like an apply and dropped at R in the
+       next cycle, so it holds the slot (both passes at ``LANES`` = 4) and one credit for
+       that cycle. This holds only up to the pool's next accepted read with the same id
+       (see `The pool contract`_).
    * - Locked reads of different lines
      - The order is free. The oldest ready entry goes first, but the testbench must not
        assume it.
@@ -513,16 +518,24 @@ write after its response is accepted, ``LANES`` = 8    exactly 6 cycles, when a 
                                                        pulse in that cycle counts)
 write after a wait for a credit, ``LANES`` = 8         at most 6 cycles after the pulse
                                                        that ends the wait
+write after a wait for a credit, ``LANES`` = 4         at most 9 cycles after the pulse
+                                                       that ends the wait
 write after its response is accepted, ``LANES`` = 4    at least 7 cycles, and 7 to 9 when
                                                        a credit is free in the response's
                                                        cycle
 ``flush_done`` after the tail's read is accepted       1 cycle
 ``flush_done`` with no read to wait for                1 cycle after M, at the earliest
                                                        2 cycles after acceptance
-age close after allocation                             16 x AGE_LIMIT + 1 to
-                                                       16 x AGE_LIMIT + 16 cycles, plus
-                                                       any wait for the close slot
+age close                                              16 x AGE_LIMIT + 1 to
+                                                       16 x AGE_LIMIT + 16 cycles counted
+                                                       from the entry's first cycle as
+                                                       OPEN, the cycle after the
+                                                       allocating request's cycle at M,
+                                                       plus any wait for the close slot
 =====================================================  ===================================
+
+A response accepted in the cycle after a stray can leave its write one cycle later than
+these figures (7 cycles at ``LANES`` = 8, at most 10 at ``LANES`` = 4).
 
 An accepted update is in its entry 8 cycles after acceptance at ``LANES`` = 8 (9 at
 ``LANES`` = 4), within the limit of 9 cycles when nothing contends. This is not seen at
@@ -532,7 +545,9 @@ Timing the testbench must not assume
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * When ``in_ready``, ``flush_ready`` and ``mem_rsp_ready`` are high, beyond the rates above.
-* The cycle in which a request or flush reaches M, beyond cycle 1 at the earliest.
+* The cycle in which a request or flush reaches M, beyond cycle 1 at the earliest. It is
+  cycle 1 when no item accepted before it is still queued or waiting at M (a flush
+  accepted with a request: cycle 2).
 * When a closed entry sends its read, and the order of reads, writes and responses across
   lines.
 * When a full close happens, and which entry it picks in a stream with stalls.
