@@ -1242,17 +1242,17 @@ mean moved 25 ps earlier and the macros are now clocked about 10 ps after it rat
 458 hold cells at their inputs (3.0: 261). Power at TT under the four-lane workload at
 1.25 ns, by group (``flow/power_breakdown.py`` on sign-off's instance table), mW:
 
-=========================  ========  ========
-Group                      3.0 (r46) 3.1 (r53)
-=========================  ========  ========
-Macros, Liberty            7.028     7.029
-Array, the limits' figure  12.000    12.000
-Clock tree and gates       3.167     2.915
-Registers                  2.859     2.854
-Other logic                1.560     1.454
-Leakage                    0.836     0.832
-Total                      27.449    27.085
-=========================  ========  ========
+=========================  =========  =========
+Group                      3.0 (r46)  3.1 (r53)
+=========================  =========  =========
+Macros, Liberty            7.028      7.029
+Array, the limits' figure  12.000     12.000
+Clock tree and gates       3.167      2.915
+Registers                  2.859      2.854
+Other logic                1.560      1.454
+Leakage                    0.836      0.832
+Total                      27.449     27.085
+=========================  =========  =========
 
 The gated nets grew, but the tree has 1,104 buffers and gates' worth of 2.915 mW against
 3.167, since the registers' mean came down and fewer leaves needed levelling buffers
