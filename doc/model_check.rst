@@ -4,8 +4,9 @@ Flagfish-AMO model checks
 The order in which entries read, apply and write their lines is the part of the block
 that can lose updates, so we check it in two Murphi models before the match and
 write-back RTL is written. Both run at two lines and three entries, the smallest size at
-which a request can meet an entry in every state, a chain and a second line at once.
-``make model`` builds them with rumur in ``build/model/`` and runs each for at most five
+which a request can meet an entry in every state, a chain and a second line at once. The
+message model runs a second time with the full and age rules off (below). ``make model``
+builds the three runs with rumur in ``build/model/`` and runs each for at most five
 minutes on 4 threads. A time-out, a crash, a deadlock or any failed property fails the
 target.
 
@@ -31,9 +32,17 @@ may repeat its last answer once (a duplicate) and send a response for an id that
 reading (a stray). The core reset may happen once in a run, at any point.
 
 The block closes an entry by force-out and flush at M, by the full rule (more entries OPEN
-than OPEN_LIMIT, which is 1 at this size) and by age, which may close the oldest OPEN entry
-at any time. A response whose entry is not READING is dropped. A message that the block or
-the pool does not expect in its state fails an assertion.
+than OPEN_LIMIT, which is 1 at this size, or every entry OPEN while a request at M waits to
+allocate) and by age, which may close the oldest OPEN entry at any time. A response whose
+entry is not READING is dropped. A message that the block or the pool does not expect in
+its state fails an assertion.
+
+Rules off. The second run of the message model (``flagfish_messages_rules_off``, made from
+the model by ``model/murphi.mk``) has two entries and three lines, OPEN_LIMIT at 2 and no
+age close, which stands for OPEN_LIMIT at 32 or more and AGE_LIMIT at 255. With more lines
+than entries every entry can be OPEN while a request for another line waits at M with a
+flush behind it. Entries may then stay OPEN for good, so its liveness property asks only
+that the queue can empty and every flush can end.
 
 Pipeline model
 --------------
@@ -113,7 +122,9 @@ What the models leave out
 * The pipeline model has one op, so it has no force-out, and it has no flush, reset,
   duplicate or stray response. The message model covers them.
 * ``WRITE_CREDITS`` is 1 and OPEN_LIMIT is 1 in both models, and the age limit is a free
-  choice of the inputs.
+  choice of the inputs, but for the rules-off run of the message model. The pipeline
+  model's full rule leaves out the term for every entry OPEN with an allocation waiting,
+  which adds nothing at OPEN_LIMIT 1 and three entries.
 * The pool of the pipeline model processes a write in the cycle it is sent.
 
 Runs
@@ -132,6 +143,11 @@ Runs
      - 2,174,414
      - 12,650,712
      - 120 s
+     - no error, liveness proved
+   * - Message, rules off
+     - 202,300
+     - 1,024,758
+     - 5 s
      - no error, liveness proved
    * - Pipeline
      - 4,430,544
@@ -209,6 +225,10 @@ not committed.
    * - Message
      - The tail's read no longer ends the flush.
      - liveness "every entry frees and every flush ends" violated, 2,496,644 states
+   * - Message, rules off
+     - The full rule without its term for every entry OPEN with an allocation waiting (the
+       rule up to release 3.1).
+     - liveness "every entry frees and every flush ends" violated, 163,708 states
    * - Pipeline
      - B2 removed (the SRAM word is selected instead).
      - "unknown entry operand used at X0", 16,019 states

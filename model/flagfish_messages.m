@@ -5,6 +5,7 @@ const
   INGRESS_DEPTH: 2;
   WRITE_CREDITS: 1;
   OPEN_LIMIT: 1;
+  AGE_CLOSES: true;         -- false stands for AGE_LIMIT 255
   DELTA_MOD: 2;
 
 type
@@ -417,8 +418,15 @@ begin
 end;
 
 -- CLOSES
+-- A request at M that finds no OPEN tail of its line and no free entry waits to allocate.
+function allocation_waits(): boolean;
+begin
+  return ingress_fill > 0 & ingress[0].kind = REQUEST & !has_free()
+       & !(has_tail(ingress[0].addr) & entries[tail_of(ingress[0].addr)].state = OPEN);
+end;
+
 rule "close full"
-  open_count() > OPEN_LIMIT
+  open_count() > OPEN_LIMIT | (open_count() = ENTRY_COUNT & allocation_waits())
 ==>
 begin
   for e: Entry do
@@ -430,7 +438,7 @@ end;
 
 ruleset e: Entry do
   rule "close age"
-    oldest_open(e, false)
+    AGE_CLOSES & oldest_open(e, false)
   ==>
   begin
     entries[e].state := CLOSED;
@@ -641,4 +649,4 @@ invariant "credits conserved"
 -- PROGRESS
 liveness "every entry frees and every flush ends"
   resets_left = 0 & ingress_fill = 0 & !flush_outstanding
-  & forall e: Entry do !live(e) endforall;
+  & (AGE_CLOSES -> forall e: Entry do !live(e) endforall);

@@ -1,7 +1,7 @@
 MURPHI_BUILD := build/model
 MURPHI_THREADS := 4
 MURPHI_TIME_LIMIT := 300
-MURPHI_MODELS := flagfish_messages flagfish_pipeline
+MURPHI_MODELS := flagfish_messages flagfish_messages_rules_off flagfish_pipeline
 MURPHI_CHECKERS := $(addprefix $(MURPHI_BUILD)/,$(MURPHI_MODELS))
 
 .PHONY: model $(addprefix model-,$(MURPHI_MODELS))
@@ -12,7 +12,20 @@ model: $(addprefix model-,$(MURPHI_MODELS))
 # lines. That costs time per state but leaves a third fewer states than the default sort.
 MURPHI_OPTIONS_flagfish_pipeline := --symmetry-reduction exhaustive --pack-state off
 
-$(addsuffix .c,$(MURPHI_CHECKERS)): $(MURPHI_BUILD)/%.c: model/%.m model/murphi.mk
+# The message model with the full and age rules off by their registers (OPEN_LIMIT at the
+# entry count, no age close) and more lines than entries, so that every entry can be OPEN
+# with a request for another line waiting at M. Its liveness property asks that the queue
+# empties and every flush ends.
+$(MURPHI_BUILD)/flagfish_messages_rules_off.m: model/flagfish_messages.m model/murphi.mk
+	mkdir -p $(MURPHI_BUILD)
+	sed -e 's/^  ENTRY_COUNT: 3;/  ENTRY_COUNT: 2;/' -e 's/^  ADDRESS_COUNT: 2;/  ADDRESS_COUNT: 3;/' \
+	  -e 's/^  OPEN_LIMIT: 1;/  OPEN_LIMIT: 2;/' -e 's/^  AGE_CLOSES: true;/  AGE_CLOSES: false;/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 4
+
+$(MURPHI_BUILD)/flagfish_messages_rules_off.c: $(MURPHI_BUILD)/flagfish_messages_rules_off.m
+	rumur --threads $(MURPHI_THREADS) --output $@ $<
+
+$(addsuffix .c,$(filter-out %_rules_off,$(MURPHI_CHECKERS))): $(MURPHI_BUILD)/%.c: model/%.m model/murphi.mk
 	mkdir -p $(MURPHI_BUILD)
 	rumur --threads $(MURPHI_THREADS) $(MURPHI_OPTIONS_$*) --output $@ $<
 
