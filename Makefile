@@ -58,11 +58,11 @@ check-early: $(FLOW_BUILD)/spares.def
 # For each level, the layout from the sources, then our own checks of the
 # targets that the sign-off command does not measure (floorplan and slices after
 # placement and after routing, SLVT share of the final netlist, reset X, the
-# ERRORS test and the full buffer test, scan shift through the final netlist, spares, macro clocks, the
-# eight-lane layout against release 2.1's), the abstract and timing models that
-# the runs compare with the committed ones, then the whole sign-off run of each
-# grade, whose figures go to runs/signoff.csv, and last the hand-off views with
-# their check against the runs.
+# ERRORS test and the full buffer test, scan shift through the final netlist,
+# spares, macro clocks, the layout against the release's), the abstract and
+# timing models that the runs compare with the committed ones, then the whole
+# sign-off run of each grade, whose figures go to runs/signoff.csv, and last the
+# hand-off views with their check against the runs.
 LEVELS := flagfish_amo flagfish_amo_l4
 SIGNOFF_OWN_CHECKS := check-floorplan check-routed check-vt-final check-reset-x check-errors-flag check-full-buffer check-scan-final \
   check-spares-final check-macro-clocks check-final-def
@@ -96,8 +96,8 @@ release-level: signoff-inputs $(SIGNOFF_OWN_CHECKS)
 release-grades:
 	set -e; for config in $(GRADE_CONFIGS); do signoff run $$config -j $(SIGNOFF_JOBS) --release; done
 
-# The eight-lane block keeps release 2.1's layout: its final DEF must equal that
-# release's byte for byte. The derivative has no earlier layout.
+# Each level's final DEF must equal that of the release's layout run byte for byte
+# (flow/levels.mk).
 check-final-def: $(FLOW_BUILD)/final.def
 	@if [ -n "$(LEVEL_FINAL_DEF_MD5)" ]; then \
 	  echo "$(LEVEL_FINAL_DEF_MD5)  $(FLOW_BUILD)/final.def" | md5sum --check --strict \

@@ -17,16 +17,17 @@ LEVEL_PERIOD := 1111
 # Grades as GRADE:PERIOD_PS:CONFIGURATION; the first is the main one, at which the
 # layout is closed.
 LEVEL_GRADES := 900:1111:flagfish_amo_900 800:1250:flagfish_amo
-# Release 2.1's final DEF, which the eight-lane layout keeps
-LEVEL_FINAL_DEF_MD5 := feaf8de082bc9fbc3b50637229e4eb00
-LEVEL_FINAL_DEF_NAME := release 2.1's (5c96eca)
+# The final DEF of release 3.2's layout (run r58), which a rebuild must equal
+LEVEL_FINAL_DEF_MD5 := c74f1438758b98368fcfdaa59d184449
+LEVEL_FINAL_DEF_NAME := release 3.2's (r58)
 else ifeq ($(LEVEL),flagfish_amo_l4)
 DESIGN_JSON := designs/flagfish_amo_l4.json
 LEVEL_SUFFIX := _l4
 LEVEL_BUILD := build/flow_l4
 LEVEL_PERIOD := 1250
 LEVEL_GRADES := 800:1250:flagfish_amo_l4
-LEVEL_FINAL_DEF_MD5 :=
+LEVEL_FINAL_DEF_MD5 := 8c99cffd8d2a9a9a7eb06f6be28b4751
+LEVEL_FINAL_DEF_NAME := release 3.2's (r58)
 else
 $(error LEVEL is flagfish_amo or flagfish_amo_l4, not $(LEVEL))
 endif
