@@ -16,7 +16,9 @@ plan's section on the four-lane derivative, its limits and the eight-lane block'
 specification, RTL, bench and flow, for release 3.0. E1 to E5 come from a review of the
 plan's section Derivative: the lane edge, the derivative's run records, write-back RTL,
 region, slice, clock tree, ECO and spare scripts and the kit's cell sizes, for release
-3.1. The plan and the interface specification carry every fix.
+3.1. H1 to H3 are faults reported against release 3.1 after it was released: H1 changes
+the match unit and both layouts for release 3.2, H2 the ECO stage and H3 only the
+interface specification. The plan and the interface specification carry every fix.
 
 A row is passed when every run that covers it has run and passes, and open otherwise.
 Bench runs up to R19 are those of the testbench at 5f1eb6b, which passes all 11 runs at
@@ -25,7 +27,7 @@ Verilator. The testbench gained a 12th run, ``errors``, in release 1.2, and rele
 testbench is release 1.2's. A case name in quotes is a case inside the named run. Model
 runs are those of the model checks document. Flow runs are the recorded runs r01 to r13,
 r18 to r22 for release 1.2, r24 to r28 for release 2.0, r29 to r36 for release 2.1, r37
-to r50 for release 3.0, and r51 on for release 3.1.
+to r50 for release 3.0, r51 to r57 for release 3.1, and r58 on for release 3.2.
 
 .. list-table::
    :header-rows: 1
@@ -463,4 +465,45 @@ to r50 for release 3.0, and r51 on for release 3.1.
        E10: the crossing table (slot entry nets); E12: sign-off's ``power``; E13: the
        eight-lane final DEF against release 2.1's (``check-final-def``)
      - passed (r53: bands under 75%, reach 19.7 um, no marker, 27.09 mW; the eight-lane
-       DEF equal in the working copy and at the release)
+       DEF equal in the working copy and at release 3.1; from release 3.2 on the check
+       holds each level to its DEF of r58)
+   * - H1
+     - With OPEN_LIMIT at 32 or more and AGE_LIMIT at 255, 33 requests to distinct lines
+       stop the block: the 33rd waits at M for a FREE entry, the full rule cannot hold, no
+       entry ages out, and a flush or force-out that could close one waits behind it. No
+       read leaves, the flush never ends and the input queue stays full until a register
+       write or a reset.
+     - serious
+     - The full rule also holds while every entry is OPEN and a request at M waits to
+       allocate; it closes the oldest OPEN entry without a predecessor, counted in
+       CLOSES_FULL (interface specification, sections Closes and Registers; plan, section
+       Closing). Both layouts are built again from the changed RTL.
+     - ``make check-full-buffer`` at both lane counts in both simulators (33 requests and
+       a flush, bounds on the first read and on ``flush_done``; 32 lines open with no
+       allocation waiting stay open), which fails on release 3.1's RTL; the message
+       model's rules-off run, whose liveness fails with release 3.1's rule; the locked
+       bench; sign-off of both levels
+     - open until the release runs
+   * - H2
+     - The ECO stage copied ``design.json`` and synthesized the patched RTL with no define,
+       so a metal fix of ``flagfish_amo_l4`` would be proved and simulated against an
+       eight-lane reference.
+     - serious
+     - The source copy takes the level's design file as its ``design.json``, its stamp
+       names that file, and its synthesis gets the level's defines (``flow/eco.mk``).
+     - a dry run of the derivative's ECO synthesis (``make -n eco-synth
+       LEVEL=flagfish_amo_l4``), before and after the change (``runs/r58_r60_release_3_2.rst``)
+     - passed (after the change the copy takes ``designs/flagfish_amo_l4.json`` and the
+       synthesis ``FLAGFISH_LANES=4``; the stage has not run on a layout)
+   * - H3
+     - The interface specification misstated what the block does: a stray response holds
+       the lane slot and a credit for a cycle, which can delay the next response's write
+       by one cycle; the age window counts from the entry's first cycle as OPEN; a flush
+       may be withdrawn; the cycle of M was left unstated; the four-lane credit wait had no
+       figure; the integration notes named release 3.0.
+     - minor
+     - The sentences and table rows are changed to what the block does (interface
+       specification, sections Flush handshake, Memory response, Where requests meet,
+       Closes, Fixed timing and Timing the testbench must not assume).
+     - no run: the block is unchanged and no test was added for these statements
+     - documents changed

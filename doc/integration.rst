@@ -7,31 +7,44 @@ give what the chip needs to place, clock, power, time and test it. The behaviour
 ports is specified in Flagfish-AMO ports and registers, and the floorplan, grid and clock
 tree in the plan.
 
-These notes are those of release 3.1. Its eight-lane block is release 2.1's layout, one
-layout in two speed grades, ``core_clk`` at 900 MHz and at 800 MHz, and the sections below
-describe it unless they name the four-lane derivative, ``flagfish_amo_l4``, which has a
-section of its own (Four-lane derivative). Unless another run is named, the figures come from the sign-off
+These notes are those of release 3.2. Its eight-lane block is one layout in two speed
+grades, ``core_clk`` at 900 MHz and at 800 MHz, and the sections below describe it unless
+they name the four-lane derivative, ``flagfish_amo_l4``, which has a section of its own
+(Four-lane derivative). Unless another run is named, the figures come from the sign-off
 runs of both grades in ``make signoff``, with extracted parasitics and 5% OCV at SS, TT and
 FF, and ``make release`` checked them again.
 
-* ``make signoff``: run r34 (record in ``runs/``)
-* ``make release``: run r35 (record in ``runs/``)
-
-Release 3.0's runs, r47 (``make signoff``) and r50 (``make release``), built the eight-lane
-block's final DEF equal to release 2.1's and gave the same figures, so the eight-lane
-figures below stand for release 3.0 too.
-
-Figures named by run r32, the working copy's ``make signoff`` that wrote the record, are
-also r34's, since r34 built the same final DEF byte for byte and gave the same figures.
+* ``make signoff``: run r59, which wrote the record, and r61 at the release commit (records
+  in ``runs/``)
+* ``make release``: run r62 (record in ``runs/``)
 
 The register file has a typical-only timing model and no power model of its array, so the
 figures that rest on it (macro path timing, power and drop) are estimates.
 
-Release 2.1
+Release 3.2
 -----------
 
 What changed
 ~~~~~~~~~~~~
+
+Release 3.2 mends the match unit's full rule and lays out both blocks again from that RTL,
+so every mask of both is new. The ports, register map, pins, outlines, floorplans and
+speed grades are release 3.1's, and each block drops into the same place in the top.
+
+* Function: an allocation that finds every entry OPEN now closes the oldest OPEN entry
+  without a predecessor (counted in CLOSES_FULL) whatever OPEN_LIMIT says. Up to release
+  3.1 a block with OPEN_LIMIT at 32 or more and AGE_LIMIT at 255 stopped for good once 33
+  lines were open, until a register write or a reset; a driver that kept either register
+  below those values never met it.
+* The abstracts are release 3.1's line for line. The timing models, netlists, SPEF, slice
+  scripts and spare lists are reissued, since the cells and wires were placed and routed
+  again, and the stand-alone SDCs are written again from the new netlists.
+* The clock insertion delay that the top balances to moved: 241.2 ps at SS at the
+  eight-lane block (release 3.1: 239.2 ps) and, at the derivative, the figure in section
+  Four-lane derivative.
+
+Release 2.1
+~~~~~~~~~~~
 
 Release 2.1 is a base-layer respin of release 2.0 for power, so every mask is new. Its
 function, ports, register map, pins, outline and speed grades are release 2.0's, and it
@@ -98,17 +111,17 @@ period in both grades, rounded up to 0.1 ps, so the ingress budget at 800 MHz is
      - 33.4 mW, 24.8 mW of it in the macros (release 2.0: 52.8 mW, 43.3 mW)
      - 30.0 mW, 22.3 mW of it in the macros (release 2.0: 47.2 mW, 38.6 mW)
    * - Leakage at TT, and the SLVT cells' part of the power
-     - 0.85 mW leakage (0.77 mW in the macros); SLVT cells 0.23 mW, 0.016 mW of it leakage
-     - 0.85 mW leakage (0.77 mW in the macros); SLVT cells 0.21 mW, 0.016 mW of it leakage
+     - 0.85 mW leakage (0.77 mW in the macros); SLVT cells 0.17 mW, 0.012 mW of it leakage
+     - 0.85 mW leakage (0.77 mW in the macros); SLVT cells 0.16 mW, 0.012 mW of it leakage
    * - Static drop, VDD and VSS
      - 1.43% and 1.24% (release 2.0: 2.47% and 2.13%)
      - 1.28% and 1.11% (release 2.0: 2.21% and 1.90%)
    * - Worst setup at SS, func and shift
-     - +38.6 ps and +521.3 ps
-     - +90.6 ps and +660.3 ps
+     - +22.8 ps and +534.3 ps
+     - +112.9 ps and +673.3 ps
    * - Worst hold at FF, func and shift
-     - +12.0 ps and +12.0 ps
-     - +12.0 ps and +12.0 ps
+     - +11.9 ps and +11.9 ps
+     - +11.9 ps and +11.9 ps
 
 Masks
 ~~~~~
@@ -119,8 +132,8 @@ number and name, the mask, the shapes in each release, the differing polygons, t
 area, and its state, equal or differing. Release 2.0's merged GDS is built from commit
 1f89291 by ``make release-2-0-layout``, and its final DEF equals r26's byte for byte. The
 list fails only when the comparison cannot run or a layer is drawn in one of the two files
-alone. A chip that moves from release 2.0 to release 2.1 makes every mask again, because
-the base layers are new. On release 2.1 the list gives this result (r32): of 43 layers
+alone. A chip that moves from release 3.1 to release 3.2 makes every mask again, because
+the base layers are new. On release 3.2 the list gives this result (r59): of 43 layers
 compared, 26 differ (the masks well P_SUB, Gate, GCut, Active, LIG, LISD, V0 to V6, M1 to
 M7, SDT, SLVT and LVT), and 17 are equal by XOR. These are the well, fin, Nselect and
 Pselect drawings, which cover the rows evenly, the grid layers V7, M8, V8 and M9, the M4,
@@ -225,7 +238,7 @@ with a minimum input and output delay of 0 at the reference register's clock, th
 hold uncertainty and the derates. An input may change that much before the reference
 register's clock edge, and an output holds its value at least that long after the edge,
 before the top's own skew and hold are counted. Hold does not depend on the period, so the
-figure holds for both grades: the port paths were not timed apart for release 2.1, and the worst hold of all endpoints at FF is +12.0 ps in both modes (r32).
+figure holds for both grades: the port paths were not timed apart for release 3.2, and the worst hold of all endpoints at FF is +11.9 ps in both modes (r59).
 
 Clock insertion delay
 ---------------------
@@ -242,13 +255,13 @@ and 62.5 ps at 800 MHz.
    * - Arrival from the clock pin
      - SS and FF
    * - ``core_clk``, mean at the registers
-     - 239.2 ps at SS, 140.4 ps at FF (r32)
+     - 241.2 ps at SS, 141.5 ps at FF (r59)
    * - ``core_clk``, register spread
-     - 25.0 ps at SS, 16.4 ps at FF (r32)
+     - 26.5 ps at SS, 22.6 ps at FF (r59)
    * - Register-file clock pins
-     - 219.6 to 226.5 ps at SS, 124.8 to 131.4 ps at FF (r32)
+     - 220.4 to 227.9 ps at SS, 123.3 to 137.1 ps at FF (r59)
    * - Port registers, furthest from the mean
-     - 12.6 ps at SS, 8.2 ps at FF (r32)
+     - 13.1 ps at SS (r59); not read at FF for release 3.2
 
 Power
 -----
@@ -298,7 +311,7 @@ Chain    Clock       Ports
 =======  ==========  ==============================================
 
 The chains hold every functional flop of the final netlist, ERRORS among them
-(8,915 flops, 590 or 591 on each core_clk chain and 61 on the apb_clk chain, in r32's final netlist). The 108
+(8,915 flops, 590 or 591 on each core_clk chain and 61 on the apb_clk chain, in r59's final netlist). The 108
 spare flops are on no chain. The kit's scan flop has only an inverted output and the
 stitching adds no inverter, so a chain of odd length inverts. The test program must take
 each chain's order and parity from the hand-off netlist.
@@ -391,7 +404,7 @@ Hand-off views
 then runs our views check for each grade. ``make views`` copies the abstract and the three
 timing models into ``views/``, where they are committed, and the sign-off runs compare the
 committed views with the ones they build. The views in ``views/`` are those of release
-2.1's layout. The GDS, netlists, SPEF and constraint files are not committed.
+3.2's layouts. The GDS, netlists, SPEF and constraint files are not committed.
 
 =====================================  ========  ===========================================
 File                                   In views  Contents
@@ -422,10 +435,10 @@ Reading the views
   signal pins lie on the edges. VDD and VSS carry the M9 straps and the M8 straps as pin
   shapes, so the top can join the grid on M9 or drop to M8. M1 to M7 are obstructed over
   the whole die except for a window one spacing wide around each pin, so signals reach the
-  pins from outside the block and the top routes no signal over it. The outline and the
-  abstract of release 2.1 equals release 2.0's line for line (r32), so its outline, pins
-  and obstructions are those of release 2.0, whose signal pins and obstructions equal
-  release 1.2's.
+  pins from outside the block and the top routes no signal over it. The abstract of
+  release 3.2 equals release 3.1's and release 2.0's line for line (r58), so its outline,
+  pins and obstructions are those of release 2.0, whose signal pins and obstructions
+  equal release 1.2's.
 * Liberty. One model per corner, each written in its own session, because with several
   corners loaded the fast model took the slow corner's clock-to-output and hid hold misses
   at the top. The models cover the functional mode only. One set serves both grades. It
@@ -489,8 +502,8 @@ The views check compares the views with the final layout and with the sign-off f
 the same layout. It runs once for each grade (``make check-views-900`` and
 ``check-views-800``), with that grade's constraint files and sign-off report, and it fails
 on a report of the other configuration. Its slack sessions run in the timer that sign-off
-runs. On release 2.1 it gave VIEWS CHECK PASS in both grades, the slack within 0.99 ps of
-sign-off's in both grades, and the model arcs within 0.6 ps (r32).
+runs. On release 3.2 it gave VIEWS CHECK PASS in both grades, the slack within 1.71 ps of
+sign-off's (1.46 ps at 900 MHz), and the model arcs within 0.52 ps (r59).
 
 =============  =========================================================  ============
 Check          What                                                       Bound
@@ -521,12 +534,31 @@ four cycles to a single address, at ``core_clk`` 800 MHz (1.25 ns) alone. Its po
 register map, clocks, resets, modes and port budgets are those of ``flagfish_amo`` at
 800 MHz, and so is its behaviour at the ports apart from the rate (CONFIG.LANES reads 4).
 It was release 3.0's new block. Release 3.1 is a base-layer respin of it with the same
-RTL, outline, pins and abstract (section Release 3.1). Both releases ship the eight-lane
-block with release 2.1's layout unchanged beside it.
+RTL, outline, pins and abstract (section Release 3.1), and release 3.2 a base-layer
+respin of both blocks from the mended match unit, in the same outline, pins and abstract
+(section Release 3.2 of the derivative).
 
-Unless another run is named, the figures in this section are release 3.1's and come from
-the derivative's sign-off run r53, with extracted parasitics and 5% OCV at SS, TT and FF
-(``runs/r51_r54_lane_edge.rst``); the release's own runs are in ``runs/README.rst``.
+Unless another run is named, the figures in this section are release 3.2's and come from
+the derivative's sign-off run in r59, with extracted parasitics and 5% OCV at SS, TT and
+FF (``runs/r58_r62_release_3_2.rst``); figures named by r53 are release 3.1's.
+
+Release 3.2 of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same change as the eight-lane block's (section Release 3.2), on release 3.1's
+floorplan, regions and settings. For the top:
+
+* The abstract (``views/flagfish_amo_l4.lef``) is release 3.1's and 3.0's line for line.
+* The timing models, netlists, SPEF, GDS, slice script and spare list are reissued.
+* Insertion delay: the registers' mean clock arrival is 235.4 ps at SS, 173.1 ps at TT and
+  137.9 ps at FF (3.1: 227.8, 168.0 and 134.6 ps), and the top balances to the new
+  figures.
+* The stand-alone constraint files are reissued. Their reference registers follow the
+  rule of section Timing budgets on 3.2's arrivals: a register of ``u_match.gen_entry[24]``
+  for ``core_clk`` and ``u_apb.apb_prdata[8]`` for ``apb_clk``; the files name them.
+* Power at TT under the four-lane workload at 1.25 ns is 26.84 mW (3.1: 27.09 mW), setup
+  at SS +107.7 ps (3.1: +73.3 ps), and hold at FF +11.5 ps at every endpoint in both modes
+  (3.1: +11.95 ps).
 
 Release 3.1
 ~~~~~~~~~~~
@@ -619,24 +651,24 @@ lane bands are 19.03 um tall, so the 64 data pins beside a band lie on a pitch o
 Power and drop
 ~~~~~~~~~~~~~~
 
-Power at TT under the four-lane workload at 1.25 ns is 27.1 mW, 19.8 mW of it in
+Power at TT under the four-lane workload at 1.25 ns is 26.8 mW, 19.8 mW of it in
 the macros (their Liberty model and the limits' 2 mW a macro, an estimate). The bump grid
 is the eight-lane block's, 40 um with 16 um pads, VDD pads at (10 + 40i, 10 + 40j) um and
 VSS pads at (30 + 40i, 30 + 40j) um from the die origin, unrotated and unmirrored. Over
 this die that is eight whole VDD pads (x = 10 and 50 um), three whole VSS pads (x = 30 um)
 and three VSS pads at x = 70 um that reach only 8.4 um over the east edge. The grid puts
 four M9 straps under each whole pad and two under the part of each cut pad over the die,
-and the drop was computed from those only. The static drop at the workload is 1.27% on VDD (8.9 mV, at macro 2) and 1.20% on
-VSS (8.4 mV, at macro 0), against 3%.
+and the drop was computed from those only. The static drop at the workload is 1.27% on
+VDD (8.9 mV) and 1.20% on VSS (8.4 mV), against 3%.
 
 Timing
 ~~~~~~
 
 The port budgets, the reference registers' rule and the uncertainty are those of the
-800 MHz grade (sections Timing budgets and Hold at the ports). Setup at SS has +73.3 ps
-and hold at FF +11.95 ps in both modes, so the +10 ps that the eight-lane block keeps for
+800 MHz grade (sections Timing budgets and Hold at the ports). Setup at SS has +107.7 ps
+and hold at FF +11.5 ps in both modes, so the +10 ps that the eight-lane block keeps for
 flat timing at the top holds here too. The registers' mean insertion delay at SS is
-227.8 ps, 11 ps less than the eight-lane block's, which the top's clock must allow for. The stand-alone
+235.4 ps, 5.8 ps less than the eight-lane block's, which the top's clock must allow for. The stand-alone
 constraint files are ``flagfish_amo_l4_800_func.sdc`` and ``flagfish_amo_l4_800_shift.sdc``.
 
 What the top does alike

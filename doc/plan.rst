@@ -860,7 +860,8 @@ and takes a four-lane derivative of the block, ``flagfish_amo_l4``. Its RTL is r
 takes one request per two cycles to distinct addresses and one every four cycles to a
 single address. It is judged by its own limits at ``core_clk`` 1.25 ns alone, with the
 clocks, modes, resets, ports, port budgets, uncertainty, routing layers, drop limit and
-SRAM estimate of ``flagfish_amo``. The eight-lane block keeps release 2.1's layout.
+SRAM estimate of ``flagfish_amo``. Release 3.0 kept the eight-lane block's release 2.1
+layout beside it; release 3.2 lays out both again from the mended match unit.
 
 Lane count
 ~~~~~~~~~~

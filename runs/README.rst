@@ -74,6 +74,10 @@ r54    lane edge, DRC draws, 112     --        --        --         --        0 
 r55    release 3.1, make signoff     +73.3     0         +11.95     --        0      5,739
 r56    release 3.1, make signoff     +73.3     0         +11.95     --        0      5,739
 r57    release 3.1, make release     +73.3     0         +11.95     --        0      5,739
+r58    3.2 layouts, eight lanes      +22.8     0         +11.88     --        0      7,035
+r58    3.2 layouts, four lanes       +107.7    0         +11.54     800       0      5,710
+r59    release 3.2, make signoff     +22.8     0         +11.9      --        0      7,035
+r60    DRC draws, both levels        --        --        --         --        0      --
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -83,7 +87,8 @@ r57    release 3.1, make release     +73.3     0         +11.95     --        0 
 From r24 on, WNS is the setup slack at SS at the 900 MHz grade's 1.111 ns and
 hold the worst at FF; r25's setup at 800 MHz is +89.0 ps on the same layout.
 From r51 on the overflow is the first global route's, over the core, and the area sign-off's
-cell area. From r37 on the rows are the four-lane derivative's at 1.25 ns: r37 the pairs of
+cell area. r58 and r59 give the eight-lane block at 1.111 ns in its row and the
+derivative's figures in the four-lane row; r59's derivative has +107.7 ps and +11.5 ps. From r37 on the rows are the four-lane derivative's at 1.25 ns: r37 the pairs of
 its macro trial at the clock tree stage, r38 and r39 sign-off's figures, r41 and
 r42 the flow's final timing, and DRC the router's markers after the hold ECO.
 
@@ -283,6 +288,17 @@ Records
   three (21 of 21 items), the views checks and the rename check passing
   (``r57_release_excerpt.txt``).
 
+- ``r58_r62_release_3_2.rst``: release 3.2, the match unit's full rule mended. The
+  directed full buffer test before and after the mend, the message model's rules-off
+  run, a dry run of the ECO stage at the derivative; r58, both layouts from the mended
+  RTL in the working copy (eight lanes +22.8 ps at 900 MHz, the derivative +107.7 ps);
+  r59, ``make signoff SIGNOFF_JOBS=8`` at 007e38e in a clean checkout into an empty
+  build folder, 95 minutes: both final DEFs equal to r58's, our own checks passing,
+  SIGNOFF PASS for all three configurations with 29 checks each, ``Mask list: PASS``,
+  RENAMED VIEWS PASS and VIEWS CHECK PASS in all three, the record of all three written
+  (``r59_signoff_excerpt.txt``); r60, sign-off's DRC draws on r58's layouts; r61 and r62,
+  ``make signoff`` and ``make release`` at the release commit.
+
 
 Releases
 --------
@@ -302,6 +318,7 @@ Release  Commit    Runs                                               Verdict
 2.1      5c96eca   r32 (record), r34, r35 (release), clean checkout   SIGNOFF PASS
 3.0      7136626   r46 (record), r47, r50 (release), clean checkout   SIGNOFF PASS
 3.1      b1ab0cd   r55 (record), r56, r57 (release), clean checkout   SIGNOFF PASS
+3.2      --        r59 (record), r61, r62 (release), clean checkout   r59: SIGNOFF PASS
 =======  ========  =================================================  ==============
 
 Commands
