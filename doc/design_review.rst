@@ -483,7 +483,9 @@ to r50 for release 3.0, r51 to r57 for release 3.1, and r58 on for release 3.2.
        allocation waiting stay open), which fails on release 3.1's RTL; the message
        model's rules-off run, whose liveness fails with release 3.1's rule; the locked
        bench; sign-off of both levels
-     - open until the release runs
+     - passed (the test and the model run fail on release 3.1's RTL and rule and pass on
+       3.2's; the bench's 12 runs at both lane counts; r61 and r62: SIGNOFF PASS for all
+       three configurations)
    * - H2
      - The ECO stage copied ``design.json`` and synthesized the patched RTL with no define,
        so a metal fix of ``flagfish_amo_l4`` would be proved and simulated against an

@@ -78,6 +78,8 @@ r58    3.2 layouts, eight lanes      +22.8     0         +11.88     --        0 
 r58    3.2 layouts, four lanes       +107.7    0         +11.54     800       0      5,710
 r59    release 3.2, make signoff     +22.8     0         +11.9      --        0      7,035
 r60    DRC draws, both levels        --        --        --         --        0      --
+r61    release 3.2, make signoff     +22.8     0         +11.9      --        0      7,035
+r62    release 3.2, make release     +22.8     0         +11.9      --        0      7,035
 =====  ============================  ========  ========  =========  ========  =====  ==========
 
 .. [#] Synthesized cell area with the macros' Liberty area, before scan.
@@ -296,8 +298,13 @@ Records
   build folder, 95 minutes: both final DEFs equal to r58's, our own checks passing,
   SIGNOFF PASS for all three configurations with 29 checks each, ``Mask list: PASS``,
   RENAMED VIEWS PASS and VIEWS CHECK PASS in all three, the record of all three written
-  (``r59_signoff_excerpt.txt``); r60, sign-off's DRC draws on r58's layouts; r61 and r62,
-  ``make signoff`` and ``make release`` at the release commit.
+  (``r59_signoff_excerpt.txt``); r60, sign-off's DRC draws on r58's layouts until all
+  128 and 112 windows were checked (``drc_windows_r60.csv``, ``drc_windows_l4_r60.csv``);
+  r61 and r62 at 4d6762b in one clean checkout: ``make signoff``, 76 minutes, SIGNOFF
+  PASS for all three configurations, the record unchanged (``r61_signoff_excerpt.txt``),
+  and ``make release`` after it, 48 minutes, SIGNOFF PASS with the release bars, 18 of 18
+  faults caught at each eight-lane grade and 21 of 21 at the derivative, the record
+  matched (``r62_release_excerpt.txt``).
 
 
 Releases
@@ -318,7 +325,7 @@ Release  Commit    Runs                                               Verdict
 2.1      5c96eca   r32 (record), r34, r35 (release), clean checkout   SIGNOFF PASS
 3.0      7136626   r46 (record), r47, r50 (release), clean checkout   SIGNOFF PASS
 3.1      b1ab0cd   r55 (record), r56, r57 (release), clean checkout   SIGNOFF PASS
-3.2      --        r59 (record), r61, r62 (release), clean checkout   r59: SIGNOFF PASS
+3.2      4d6762b   r59 (record), r61, r62 (release), clean checkout   SIGNOFF PASS
 =======  ========  =================================================  ==============
 
 Commands

@@ -38,6 +38,17 @@ The run on release 3.1's match unit gave ``FULL_BUFFER_RTL`` a file list with th
 place of ``rtl/flagfish_match.sv``. The locked bench passed its 12 runs at both lane
 counts in Verilator on 16885d8 (``make bench``, ``make bench LEVEL=flagfish_amo_l4``).
 
+Where else an allocation could wait for good. A CLOSED, READING or APPLYING entry
+becomes FREE without help from M as long as the pool keeps its contract: the oldest ready
+CLOSED entry sends its read, a response moves it to APPLYING, and its write frees it once
+a credit returns. A CLOSED entry waits only for its predecessor's write, and a chain ends
+at an entry without one. So an allocation can wait for good only while every entry is
+OPEN. An OPEN entry with a predecessor was linked to an entry that was not OPEN, and that
+entry stays live until its write, so with every entry OPEN none has a predecessor and the
+full rule's pick is never empty. The term therefore covers every such state, at either
+lane count and at any ``WRITE_CREDITS``. The message model's rules-off run checks the
+same at its size, with ``WRITE_CREDITS`` at 1.
+
 The message model gained the same term and a second run with the rules off
 (``flagfish_messages_rules_off``: two entries, three lines, OPEN_LIMIT 2, no age close),
 whose liveness property asks that the queue can empty and every flush can end. With
@@ -131,7 +142,68 @@ configurations, the same layout) and its derivative draw are the release's own; 
 chosen by screening (a draw started and stopped once its 36 window layouts were written,
 which checks nothing) and then run in full.
 
+Every draw gave ``PASS  drc  3 of 3 items passed``. r59's draw of the 800 MHz configuration
+took the same 36 windows as its 900 MHz draw. Eight lanes, 128 windows
+(``drc_windows_r60.csv``, ``make drc-windows``):
+
+=====================  =============  =========
+Draw                   Windows added  Run time
+=====================  =============  =========
+r59 (900 and 800 MHz)  36             part of r59
+seed 1                 26             937 s
+seed 2                 16             888 s
+seed 10                14             883 s
+seed 3                 11             889 s
+seed 38                8              886 s
+seed 13                5              689 s
+seed 57                4              729 s
+seed 20                2              714 s
+seed 21                2              608 s
+seed 14                1              605 s
+seed 25                1              584 s
+seed 44                1              644 s
+seed 80                1              643 s
+=====================  =============  =========
+
+Four lanes, 112 windows (``drc_windows_l4_r60.csv``, ``make drc-windows
+LEVEL=flagfish_amo_l4``):
+
+=====================  =============  =========
+Draw                   Windows added  Run time
+=====================  =============  =========
+r59                    36             part of r59
+seed 1                 25             616 s
+seed 2                 17             581 s
+seed 21                15             559 s
+seed 14                5              553 s
+seed 15                7              584 s
+seed 23                4              584 s
+seed 18                2              598 s
+seed 17                1              538 s
+=====================  =============  =========
+
+Every window of both layouts has been checked once and passed. Screening seeds 1 to 40
+of the eight-lane layout left windows 2 and 18 (column 2, rows 0 and 2) undrawn; r59's
+draw checked window 18, and of seeds 41 to 100, screened too, seed 80 drew window 2.
+Seeds 1 to 40 of the derivative drew all 112 windows between them.
+
 r61 and r62: the release runs
 -----------------------------
 
-``make signoff`` and then ``make release`` in one clean clone of the release commit.
+One clean clone of 4d6762b, the release commit, with an empty build folder.
+
+r61, ``make signoff SIGNOFF_JOBS=8``, 07:13 to 08:29 (76 minutes): both levels built from
+the RTL with r58's final DEFs (``check-final-def``), our own checks passing, SIGNOFF PASS
+for ``flagfish_amo_900``, ``flagfish_amo`` and ``flagfish_amo_l4`` (29 checks each), the
+flow's timing within 0.01 ps of sign-off's, ``Mask list: PASS`` against release 2.0,
+VIEWS CHECK PASS in all three and RENAMED VIEWS PASS. The record written again equals
+the committed one: the clone had no change after the run (``r61_signoff_excerpt.txt``).
+
+r62, ``make release SIGNOFF_JOBS=8`` after it in the same folder, 08:29 to 09:17 (48
+minutes): SIGNOFF PASS with the release bars for ``flagfish_amo_900`` and
+``flagfish_amo`` (31 checks, 18 of 18 planted faults caught in each) and for
+``flagfish_amo_l4`` (31 checks, 21 of 21 caught), the record matched in all three (21 of
+21 items), the views checks and the rename check passing (``r62_release_excerpt.txt``).
+
+CI (``bash .ci/run``) passed at 4d6762b in a clean clone with an empty HOME in 13
+minutes, beside r62.

@@ -32,9 +32,10 @@ integration receives is in `doc/integration.rst`, and the flow runs are in `runs
 ## Releases
 
 A release is a commit of this branch. Tags are not part of what integration receives,
-so each release is named by its commit, and `git tag -a v3.1 b1ab0cd -m "Flagfish-AMO
-release 3.1"` (likewise v1.0 at bc76457, v1.1 at 3324656, v1.2 at 4454baf, v2.0 at
-1f89291, v2.1 at 5c96eca and v3.0 at 7136626) sets the tag on a checkout.
+so each release is named by its commit, and `git tag -a v3.2 4d6762b -m "Flagfish-AMO
+release 3.2"` (likewise v1.0 at bc76457, v1.1 at 3324656, v1.2 at 4454baf, v2.0 at
+1f89291, v2.1 at 5c96eca, v3.0 at 7136626 and v3.1 at b1ab0cd) sets the tag on a
+checkout.
 
 | Release | Commit | What changed | Runs | Verdict |
 |---|---|---|---|---|
@@ -44,10 +45,26 @@ release 3.1"` (likewise v1.0 at bc76457, v1.1 at 3324656, v1.2 at 4454baf, v2.0 
 | 2.0 | 1f89291 | base-layer respin from 1.2's RTL with ERRORS in the sources, closed at 900 MHz and signed off at 900 and 800 MHz on one layout, spare flops on `apb_clk` | r26 (`make signoff`, record), r27 (`make release`), one clean checkout | r26: SIGNOFF PASS in both grades, record matched, views check pass; r27: SIGNOFF PASS in both grades with the release bars, 16 of 16 faults caught in each, record matched, views check pass in both grades |
 | 2.1 | 5c96eca | base-layer respin of 2.0 for power: each register file's read and write clock gated by its port's enable, the age registers gated, 33.4 mW at 900 MHz and 30.0 mW at 800 MHz (2.0: 52.8 and 47.2 mW), in 2.0's outline and pins | r32 (record, working copy), r34 (`make signoff`), r35 (`make release`), one clean checkout | r34: SIGNOFF PASS in both grades, record unchanged, views check pass; r35: SIGNOFF PASS in both grades with the release bars, 17 of 17 faults caught in each, record matched, views check pass in both grades |
 | 3.1 | b1ab0cd | base-layer respin of the derivative: the response slots' data and the first pass's registers moved into the lane bands beside their pins and the unnamed address compare into the control band (3,480 nets across the lane/control edge to 1,338), hold at FF closed at +11.95 ps, 27.09 mW, LEF equal to 3.0's, the other views reissued; the eight-lane block's layout is release 2.1's byte for byte | r53 (working copy), r54 (DRC draws), r55 (`make signoff` at 0e62236, record), r56 (`make signoff`), r57 (`make release`), one clean checkout | r56: SIGNOFF PASS for all three configurations, record unchanged, views checks pass; r57: SIGNOFF PASS for all three with the release bars, 18 of 18 faults caught at each grade of the eight-lane block and 21 of 21 at the derivative, record matched, views checks pass |
-| 3.2 | this commit | base-layer respin of both blocks from the mended match unit: an allocation that finds every entry OPEN closes the oldest by the full rule, also with OPEN_LIMIT at 32 or more and AGE_LIMIT at 255 (up to 3.1 such a block stopped for good); LEFs equal to 3.1's, the other views reissued | r58 (layouts, working copy), r59 (`make signoff` at 007e38e, record), r60 (DRC draws), r61 (`make signoff`), r62 (`make release`), one clean checkout | r59: SIGNOFF PASS for all three configurations, record renewed, views checks pass; r61 and r62 to run at this commit |
+| 3.2 | 4d6762b | base-layer respin of both blocks from the mended match unit: an allocation that finds every entry OPEN closes the oldest by the full rule, also with OPEN_LIMIT at 32 or more and AGE_LIMIT at 255 (up to 3.1 such a block stopped for good); LEFs equal to 3.1's, the other views reissued | r58 (layouts, working copy), r59 (`make signoff` at 007e38e, record), r60 (DRC draws), r61 (`make signoff`), r62 (`make release`), one clean checkout | r59: SIGNOFF PASS for all three configurations, record renewed, views checks pass; r61: SIGNOFF PASS for all three, record unchanged, views checks pass; r62: SIGNOFF PASS for all three with the release bars, 18 of 18 faults caught at each grade of the eight-lane block and 21 of 21 at the derivative, record matched, views checks pass |
 | 3.0 | 7136626 | the four-lane derivative `flagfish_amo_l4` in its own outline at 800 MHz, 27.45 mW, views under its own cell name; the eight-lane block's layout is release 2.1's byte for byte | r46 (record, working copy), r47 (`make signoff`, at 5e4e47d), r48 (`make release`, stopped on one fault), r50 (`make release`), r49 (DRC draws), one clean checkout | r47: SIGNOFF PASS for all three configurations, record unchanged, views checks pass; r50: SIGNOFF PASS for all three with the release bars, 18 of 18 faults caught in each, record matched, views checks pass |
 
-Release 3.2 is built from the RTL of 16885d8 with the layouts of r58. r59, `make signoff
+Release 3.2 is commit 4d6762b, built in a clean checkout of that commit into an empty
+build folder. `make signoff` (r61, 76 minutes) built both levels from the RTL with r58's
+final DEFs byte for byte (`check-final-def`), passed our own checks and gave SIGNOFF PASS
+for `flagfish_amo_900`, `flagfish_amo` and `flagfish_amo_l4` (29 checks each with the
+die-area goal), `Mask list: PASS` against release 2.0, VIEWS CHECK PASS in all three and
+RENAMED VIEWS PASS, and left the record unchanged (`runs/r61_signoff_excerpt.txt`).
+`make release` (r62, 48 minutes) after it in the same folder gave SIGNOFF PASS with the
+release bars for all three configurations (31 checks each), 18 of 18 planted faults
+caught at each grade of the eight-lane block and 21 of 21 at the derivative, the record
+matched and the rename and views checks passing (`runs/r62_release_excerpt.txt`). CI
+(`bash .ci/run`) passed at 4d6762b in a clean clone with an empty HOME in 13 minutes.
+Sign-off's DRC checks 36 windows a draw; with the release's draws and seed draws on the
+same layouts (r60) every one of the 128 eight-lane windows and the 112 derivative windows
+has been checked once and passed (`runs/drc_windows_r60.csv`,
+`runs/drc_windows_l4_r60.csv`).
+
+The release is built from the RTL of 16885d8 with the layouts of r58. r59, `make signoff
 SIGNOFF_JOBS=8` in a clean checkout of 007e38e into an empty build folder (95 minutes),
 built both levels with r58's final DEFs byte for byte (`check-final-def`: eight lanes
 MD5 `c74f1438758b98368fcfdaa59d184449`, derivative `8c99cffd8d2a9a9a7eb06f6be28b4751`),
@@ -145,9 +162,9 @@ r16's (`runs/r25_closure_900.rst`).
 Figures come from run r59, `make signoff SIGNOFF_JOBS=8` in a clean checkout of 007e38e,
 which built the layout from the RTL (final DEF equal to r58's in the working copy), ran
 our own checks and then the whole sign-off run of each grade with `--record`
-(`runs/signoff.csv`). Both verdicts are SIGNOFF PASS. Release 3.2's own runs at the
-release commit built the same final DEF and matched the record, so the figures are theirs
-too. Release 3.1's figures (release 2.1's layout, r32) stand beside them where the respin
+(`runs/signoff.csv`). Both verdicts are SIGNOFF PASS. Release 3.2's own runs at 4d6762b
+(r61 `make signoff`, r62 `make release`) built the same final DEF and matched the record,
+so the figures are theirs too. Release 3.1's figures (release 2.1's layout, r32) stand beside them where the respin
 moved them. The register clock spread, the latest register and the macro clock pins come
 from the flow's final timing report, which times sign-off's extraction in sign-off's
 timer and equals its slack figures. The same layout serves both grades, so only the
@@ -170,7 +187,7 @@ period-dependent rows differ.
 | SLVT cells' part of the power at TT | reported | 0.17 mW (0.5%), 0.012 mW of it leakage | 0.16 mW (0.5%) |
 | Die area (goal) | <= 11,818 um2 | 11,817 um2 (77.328 x 152.820 um), release 2.0's outline | same |
 | Router violations, DRC, LVS | 0 | 0, pass, pass | same |
-| DRC windows over the release's draws | all 128 | see section Releases (r59's two draws and the seed draws of r60) | same layout |
+| DRC windows over the release's draws | all 128 | 128 of 128 (r59's draws and 13 seed draws, r60), all passing | same layout |
 | Distinct update rate | 1000 / kcycle | 1000 | 1000 |
 | Same-address update rate | 250 / kcycle | 254 | 254 |
 | Cells | <= 100,000 | 37,483 synthesized, 45,843 in the final netlist, 734 of them spares | same |
@@ -231,7 +248,9 @@ Figures come from r59, `make signoff` of 007e38e in a clean checkout, the deriva
 whole sign-off run with `--record` on the layout that the flow builds (final DEF MD5
 `8c99cffd8d2a9a9a7eb06f6be28b4751`, equal to r58's in the working copy), and from the
 flow's final timing on sign-off's extraction for the clock rows. Its verdict is SIGNOFF
-PASS, 29 checks with the die-area goal. Release 3.1's figures (r55) stand beside them.
+PASS, 29 checks with the die-area goal. Release 3.2's own runs at 4d6762b (r61, r62)
+built the same final DEF and matched the record. Release 3.1's figures (r55) stand beside
+them.
 
 | Target | Limit | `flagfish_amo_l4` at 800 MHz, release 3.2 | Release 3.1 |
 |---|---|---|---|
@@ -253,7 +272,7 @@ PASS, 29 checks with the die-area goal. Release 3.1's figures (r55) stand beside
 | Macro paths, SS | reported | read data +176.9 ps, address path +625.5 ps, 403 hold cells at the macro inputs | +142.5, +526.7 ps, 458 |
 | Static IR drop per rail | <= 3% | VDD 1.27% (8.9 mV), VSS 1.20% (8.4 mV) | same |
 | Router violations, DRC, LVS | 0 | 0 in the main route and in the hold ECO, pass, pass | same |
-| DRC windows over the draws | all 112 | see section Releases (r59's draw and the seed draws of r60) | 112 of 112 |
+| DRC windows over the draws | all 112 | 112 of 112 (r59's draw and 8 seed draws, r60), all passing | 112 of 112 |
 | Cells | <= 58,000 | 28,939 synthesized, 36,452 in the final netlist | 28,988, 37,004 |
 | SLVT share | <= 32% | 1.5% (546 of 36,452 cells, our count) | 1.1% |
 | Utilization | start 54% | 63.2% placed, 68.5% routed; lane edge regions 48.2 to 49.1% placed, 56.6 to 61.1% routed | 63.3%, 68.8% |
