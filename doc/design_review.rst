@@ -494,7 +494,7 @@ to r50 for release 3.0, r51 to r57 for release 3.1, and r58 on for release 3.2.
      - The source copy takes the level's design file as its ``design.json``, its stamp
        names that file, and its synthesis gets the level's defines (``flow/eco.mk``).
      - a dry run of the derivative's ECO synthesis (``make -n eco-synth
-       LEVEL=flagfish_amo_l4``), before and after the change (``runs/r58_r60_release_3_2.rst``)
+       LEVEL=flagfish_amo_l4``), before and after the change (``runs/r58_r62_release_3_2.rst``)
      - passed (after the change the copy takes ``designs/flagfish_amo_l4.json`` and the
        synthesis ``FLAGFISH_LANES=4``; the stage has not run on a layout)
    * - H3

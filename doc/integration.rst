@@ -358,8 +358,8 @@ A metal-only fix uses them as follows.
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
 
-The flow keeps an ECO stage for a later fix on release 2.0's layout in metal and vias
-alone. It takes these inputs.
+The flow keeps an ECO stage for a later fix on release 3.2's layout of either block in
+metal and vias alone. It takes these inputs.
 
 * ``ECO_BASE``, the final database folder of the layout to fix (``final.odb``,
   ``final.def``, ``outline.txt``, ``core_period.txt`` and ``spares.txt``). It defaults to
@@ -387,14 +387,15 @@ removed, moved or resized. The stage times the result at both grades' periods
 ``eco-check-spares`` holds the used spares to the patch and the free ones to the spare
 rules, with the reach over the free ones. The tree has no sign-off configuration for such
 a fix. Each grade needs one, with that grade's limits and a ``[frozen]`` table that holds
-release 2.1's cells, places, fill, clock tree and every layer from V4 up. ``make handoff
+release 3.2's cells, places, fill, clock tree and every layer from V4 up. ``make handoff
 HANDOFF_FLOW=build/eco HANDOFF_SPARE_PATCH=eco/NAME.spares HANDOFF_BASE_GDS=FILE``, with
-release 2.1's merged GDS as ``FILE``, then builds the views of the fixed layout and its
-mask list. The list does not fail on a differing layer above M4, so it must be read.
+release 3.2's merged GDS of that block as ``FILE``, then builds the views of the fixed
+layout and its mask list. The list does not fail on a differing layer above M4, so it
+must be read.
 
-The stage has not run on the layouts of releases 2.0 and 2.1, since no fix has been
-needed. It last ran for release 1.2's patch (runs r18 to r22), and for releases 2.0 and
-2.1 only its make recipes were expanded (``make -n``), not run.
+The stage has not run on release 3.2's layouts, since no fix has been needed. It last
+ran for release 1.2's patch (runs r18 to r22), and for releases 2.0 and 2.1 only its make
+recipes were expanded (``make -n``), not run.
 
 Hand-off views
 --------------
@@ -527,8 +528,8 @@ should keep a few ps at the memory-side inputs.
 Four-lane derivative
 --------------------
 
-``flagfish_amo_l4`` is release 2.1's RTL with four merge lanes, laid out in an outline
-of its own for a switch whose memory-facing ports take half the update bandwidth
+``flagfish_amo_l4`` is the eight-lane block's RTL with four merge lanes, laid out in an
+outline of its own for a switch whose memory-facing ports take half the update bandwidth
 (12.8 GB/s). It takes one request per two cycles to distinct addresses and one every
 four cycles to a single address, at ``core_clk`` 800 MHz (1.25 ns) alone. Its ports,
 register map, clocks, resets, modes and port budgets are those of ``flagfish_amo`` at

@@ -855,13 +855,12 @@ Derivative: four lanes
 ----------------------
 
 A cheaper switch gives its memory-facing ports half the update bandwidth (12.8 GB/s)
-and takes a four-lane derivative of the block, ``flagfish_amo_l4``. Its RTL is release
-2.1's with ``LANES`` = 4: lane k works word lanes k and k + 4 in two passes, so the block
-takes one request per two cycles to distinct addresses and one every four cycles to a
-single address. It is judged by its own limits at ``core_clk`` 1.25 ns alone, with the
+and takes a four-lane derivative of the block, ``flagfish_amo_l4``. Its RTL is the
+eight-lane block's with ``LANES`` = 4: lane k works word lanes k and k + 4 in two passes,
+so the block takes one request per two cycles to distinct addresses and one every four
+cycles to a single address. It is judged by its own limits at ``core_clk`` 1.25 ns alone, with the
 clocks, modes, resets, ports, port budgets, uncertainty, routing layers, drop limit and
-SRAM estimate of ``flagfish_amo``. Release 3.0 kept the eight-lane block's release 2.1
-layout beside it; release 3.2 lays out both again from the mended match unit.
+SRAM estimate of ``flagfish_amo``. Both blocks are laid out from this RTL.
 
 Lane count
 ~~~~~~~~~~
