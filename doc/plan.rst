@@ -1081,7 +1081,7 @@ edge, not the repair. Release 3.1 removes the traffic from the edge in the same 
 with the same pins and RTL, and closes hold at its cause. Runs r51 to r53 (run record
 ``runs/r51_r53_lane_edge.rst``) give the figures below; ``flow/lane_edge.tcl`` does the
 move, with the settings in ``flow/levels/flagfish_amo_l4.tcl``. The eight-lane block sets
-none of them, and its final DEF stays release 2.1's.
+none of them.
 
 Count
 ~~~~~
